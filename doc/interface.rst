@@ -180,7 +180,13 @@ that it announces                        sent after the ACK that covers the last
 A register request and a control reset   A request that reaches the request FIFO while the control domain is in
                                          reset waits there and is served normally in the first cycle after the
                                          reset. A request taken before the reset whose response has not reached
-                                         the egress gets no response, and the bridge must repeat it.
+                                         the egress gets no response, and the bridge must repeat it. A
+                                         per-queue or per-ring access cut off by the reset can still be answered
+                                         by its port after the reset. Each access carries a sequence bit that
+                                         the reset does not clear and that comes back with its answer, and the
+                                         control block drops an answer whose bit is not that of the access it
+                                         waits for. A later request therefore never takes the answer of an
+                                         access that the reset cut off.
 A register request while egress credit   The response is a frame, so it waits for credit like every other frame.
 is used up                               Page posts and link status need no credit and keep flowing. Up to 14
                                          responses wait, 13 in the egress and one in the register block, and

@@ -619,7 +619,13 @@ never sees the partial frame, because frames cross to it by count.
 Event pulses between the packer-domain units are held in the same way. A
 ring reservation that admission raises in the last cycle before the reset, and
 an op done that the packer raises then or during the reset, stay set and are
-offered in the first cycle after it. Note that the packer engine still works
+offered in the first cycle after it. The timer scanner's row read holds with
+the stages behind it, so a row that is being read when the reset begins is
+checked against its own time stamps after the reset, and no queue is flushed
+early or a sweep late because of the reset. The reservation is offered straight from
+admission's flop, so ``reserve_valid`` can stay high through the reset; the
+completion writer, whose reset copy changes in the same cycle, takes it only
+outside the reset. Note that the packer engine still works
 through the words already in its input skid while it is held, so an op can end
 inside the reset. Admission must count every op done exactly once, because an
 op that it never sees end keeps its queue in flight and blocks that queue's

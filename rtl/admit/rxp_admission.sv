@@ -238,6 +238,7 @@ module rxp_admission
   logic                  cand_valid = 1'b0;
   logic [QUEUE_BITS-1:0] cand_queue;
   logic                  cand_flight = 1'b0;
+  logic                  cand_fresh = 1'b0;
   logic                  defer_valid = 1'b0;
   logic [QUEUE_BITS-1:0] defer_queue;
   logic                  defer_flight = 1'b0;
@@ -294,7 +295,7 @@ module rxp_admission
   wire may_change = idle && !clear_pending;
 
   wire defer_start = defer_valid && !defer_busy && !defer_flight;
-  wire cand_start  = cand_valid && !cand_flight && !cand_busy;
+  wire cand_start  = cand_valid && !cand_fresh && !cand_flight && !cand_busy;
   // The packer's flush ready arrives late, so every other term is worked out first and
   // the ready chooses between the flush and the other command in the last step.
   (* keep *) logic flush_could_start;
@@ -342,8 +343,11 @@ module rxp_admission
   // Drop the candidate of a queue with a packet in flight. That packet completes the
   // partial line, and its done event arms the timer again for the tail it leaves.
   wire take_cand = cmd_start == CMD_FLUSH && !defer_start;
-  wire drop_cand = cand_valid && (cand_flight || (cand_busy && defer_valid && defer_queue == cand_queue));
-  wire move_cand = cand_valid && !cand_flight && cand_busy && !defer_valid;
+  // A candidate waits one cycle after it is loaded, while its in-flight match is worked out
+  // from the candidate register rather than from the request queue's head.
+  wire drop_cand = cand_valid && !cand_fresh &&
+                   (cand_flight || (cand_busy && defer_valid && defer_queue == cand_queue));
+  wire move_cand = cand_valid && !cand_fresh && !cand_flight && cand_busy && !defer_valid;
   wire cand_free = !cand_valid || drop_cand || move_cand;
   wire head_empty = head_valid && head_mask == 4'b0;
   wire cand_load  = cand_free && head_valid && !head_empty;
@@ -355,7 +359,6 @@ module rxp_admission
 
   // match each queue against the packets in flight next cycle, then pick
   wire push_packet = flight_push && accept;
-  wire head_match  = in_flight(head_queue) || (push_packet && queue_eval == head_queue);
   wire cand_match  = in_flight(cand_queue) || (push_packet && queue_eval == cand_queue);
   wire defer_match = in_flight(defer_queue) || (push_packet && queue_eval == defer_queue);
 
@@ -413,7 +416,8 @@ module rxp_admission
     if (!rst) begin
       cand_queue   <= cand_next;
       defer_queue  <= defer_next;
-      cand_flight  <= cand_load ? head_match : cand_match;
+      cand_fresh   <= cand_load;
+      cand_flight  <= cand_match;
       defer_flight <= move_cand ? cand_match : defer_match;
       if (scan_push) request_wr <= request_wr + 1'b1;
       if (head_pop)  request_rd <= request_rd + 1'b1;
@@ -721,7 +725,9 @@ module rxp_admission
     end
   end
 
-  assign reserve_valid = reserve_pulse && !rst;
+  // Offered straight from the flop: it stays high through a reset, and the writer, whose
+  // reset copy moves in the same cycle as this one, takes it only outside the reset.
+  assign reserve_valid = reserve_pulse;
   assign reserve_ring  = reserve_target;
 
   // port bus read data
@@ -855,9 +861,12 @@ module rxp_admission
   wire scan_collide = timer_we && timer_queue[9:2] == scan_row;
   wire scan_issue   = !rst && !scan_collide && request_count <= ($clog2(REQUESTS)+1)'(REQUESTS - 5);
 
+  // hold the read through a reset with the stages behind it, so the row in flight keeps its data
   always_ff @(posedge clk) begin
-    scan_low  <= timer_low[scan_row];
-    scan_high <= timer_high[scan_row];
+    if (!rst) begin
+      scan_low  <= timer_low[scan_row];
+      scan_high <= timer_high[scan_row];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -656,19 +656,25 @@ module rxp_completion
     end
   end
 
-  logic [2:0] later_count;
+  // The reservations already queued are counted from flops; the one arriving in this cycle
+  // comes from the admission stage across the packer, so it only selects between two finished
+  // bounds in the last step. It is taken without this unit's reset gate: bound_e holds during
+  // a reset, so the value formed then is never used.
+  logic [2:0] held_count;
   always_comb begin
-    later_count = 3'(reserve_push && reserve_ring == ring_a);
+    held_count = 3'd0;
     for (int j = 0; j < RESERVES; j++)
       if (reserve_live[j] && reserve_match[j])
-        later_count = later_count + 1'b1;
+        held_count = held_count + 1'b1;
   end
+  wire later_in = reserve_valid && reserve_ring == ring_a;
 
   // form the bound for each outcome of the placement, then select with it
-  wire [4:0] bound_idle_a   = 5'(later_count) + 5'd1;
-  wire [4:0] bound_placed_a = 5'd8 - 5'(producer_a.open) + 5'(later_count);
-  wire [4:0] bound_open_a   = 5'd9 - 5'(producer_a.open) + 5'(later_count);
-  wire [4:0] bound_a        = !pending_a ? bound_idle_a : placed_a ? bound_placed_a : bound_open_a;
+  wire [4:0] bound_idle_a   = 5'(held_count) + 5'd1;
+  wire [4:0] bound_placed_a = 5'd8 - 5'(producer_a.open) + 5'(held_count);
+  wire [4:0] bound_open_a   = 5'd9 - 5'(producer_a.open) + 5'(held_count);
+  wire [4:0] bound_held_a   = !pending_a ? bound_idle_a : placed_a ? bound_placed_a : bound_open_a;
+  wire [4:0] bound_a        = later_in ? bound_held_a + 5'd1 : bound_held_a;
 
   producer_t  producer_e;
   irq_state_t irq_e;

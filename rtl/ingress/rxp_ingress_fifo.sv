@@ -36,8 +36,8 @@ module rxp_ingress_fifo
 
   function automatic logic [ADDR_BITS:0] data_from_gray(input logic [ADDR_BITS:0] g);
     logic [ADDR_BITS:0] b;
-    b[ADDR_BITS] = g[ADDR_BITS];
-    for (int i = ADDR_BITS - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    // each bit is the parity of the bits above it, a tree per bit rather than one chain
+    for (int i = 0; i <= ADDR_BITS; i++) b[i] = ^(g >> i);
     return b;
   endfunction
 
@@ -47,8 +47,8 @@ module rxp_ingress_fifo
 
   function automatic logic [DESC_BITS:0] desc_from_gray(input logic [DESC_BITS:0] g);
     logic [DESC_BITS:0] b;
-    b[DESC_BITS] = g[DESC_BITS];
-    for (int i = DESC_BITS - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    // each bit is the parity of the bits above it, a tree per bit rather than one chain
+    for (int i = 0; i <= DESC_BITS; i++) b[i] = ^(g >> i);
     return b;
   endfunction
 

@@ -34,6 +34,7 @@ endfunction
 // packer domain, per port
 for (genvar port = 0; port < 2; port++) begin : g_reset_packer
   bit admission_last = 1'b1;
+  bit reserve_last   = 1'b0;
 
   always @(posedge dut.clk_pk) begin
     bit admission, packer, writer, link, post, egress, taken;
@@ -58,8 +59,15 @@ for (genvar port = 0; port < 2; port++) begin : g_reset_packer
       reset_violation($sformatf("flush op %0d", port));
     if ((admission || packer) && dut.g_port[port].done_valid)
       reset_violation($sformatf("op done %0d", port));
-    if ((admission || writer) && dut.g_port[port].reserve_valid)
+    // The reservation is offered from admission's flop and may stay high through a reset;
+    // the writer takes it only outside its own reset. That is sound only while both reset
+    // copies move in the same cycle, and a reservation must never start inside a reset.
+    if (admission != writer)
+      fail($sformatf("admission and writer reset copies of port %0d differ", port));
+    if (admission_last && admission && dut.g_port[port].reserve_valid && !reserve_last)
       reset_violation($sformatf("ring reservation %0d", port));
+    if ((admission || writer) && dut.g_port[port].writer.reserve_push)
+      reset_violation($sformatf("ring reservation taken %0d", port));
     if ((packer || writer) && dut.g_port[port].cpl_valid && dut.g_port[port].cpl_ready)
       reset_violation($sformatf("completion event %0d", port));
     if ((packer || egress) && dut.line_valid[port] && dut.line_ready[port])
@@ -83,6 +91,7 @@ for (genvar port = 0; port < 2; port++) begin : g_reset_packer
       note_reset_end($sformatf("packer %0d", port), taken);
     end
     admission_last = admission;
+    reserve_last   = dut.g_port[port].reserve_valid;
   end
 end
 

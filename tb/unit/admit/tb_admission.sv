@@ -63,6 +63,7 @@ module tb_admission;
   longint     flush_cycles [$];
   logic [63:0] releases [$];
   logic [RING_BITS-1:0] reserves [$];
+  logic                 reserve_before;
 
   // model the packer, which ends a packet or drop a few cycles after its words and never in reset
   longint               done_due [$];
@@ -664,11 +665,15 @@ module tb_admission;
       send(1, 64);
       repeat (delay) @(negedge clk);
       rst = 1'b1;
+      // reserve_valid may stay high through a reset, where the writer ignores it, but a
+      // reservation never starts inside one
+      reserve_before = reserve_valid;
       repeat (6) begin
         @(negedge clk);
-        if (desc_ready || post_ready || pkt_op_valid || flush_op_valid || release_valid || pr_valid ||
-            reserve_valid)
+        if (desc_ready || post_ready || pkt_op_valid || flush_op_valid || release_valid || pr_valid)
           fail("transfer possible in reset");
+        if (reserve_valid && !reserve_before) fail("reservation raised in reset");
+        reserve_before = reserve_valid;
       end
       rst = 1'b0;
       expect_count(TABLE_QUEUE_ACCEPT, 2, 10 + delay);
@@ -683,9 +688,10 @@ module tb_admission;
     if (!(dut.pkt_issue && dut.accept)) fail("no packet issued for queue 2");
     @(negedge clk);
     rst = 1'b1;
+    // the held reservation stays offered through the reset and counts once after it
     repeat (6) begin
       @(negedge clk);
-      if (reserve_valid) fail("reservation offered in reset");
+      if (!reserve_valid) fail("reservation lost in reset");
     end
     rst = 1'b0;
     idle(4);
