@@ -94,6 +94,7 @@ OOC_CLOCKS_packer     := clk=125
 OOC_CLOCKS_admission  := clk=125
 OOC_CLOCKS_completion := clk=125
 OOC_CLOCKS_egress     := clk_eg=200 clk_pk=125 clk_ctl=67
+OOC_RAMS_egress    := 46:78
 OOC_TIMEOUT        := 1500
 OOC_JOBS           := 3
 OOC                := $(BUILD)/ooc/$(UNIT)
@@ -104,9 +105,10 @@ ooc:
 	yosys -q -l $(OOC)/yosys.log -p "read_slang -D RXP_CELL_LIBRARY -v $$(yosys-config --datdir)/ecp5/cells_bb.v \
 	  $(filter rtl/common/%,$(RTL)) $(wildcard $(OOC_DIR_$(UNIT))/*.sv) --top $(OOC_TOP_$(UNIT)); \
 	  synth_ecp5 -top $(OOC_TOP_$(UNIT)) -nowidelut -json $(OOC)/$(UNIT).json; tee -o $(OOC)/stat.txt stat"
-	printf '%s\n' $(OOC_SEEDS) | OOC_CLOCKS="$(OOC_CLOCKS_$(UNIT))" xargs -P $(OOC_JOBS) -I{} \
-	  timeout $(OOC_TIMEOUT) nextpnr-ecp5 $(DEVICE) --out-of-context --json $(OOC)/$(UNIT).json \
-	    --pre-pack flow/ooc_clocks.py --placer static --seed {} --report $(OOC)/seed{}.json \
+	printf '%s\n' $(OOC_SEEDS) | OOC_CLOCKS="$(OOC_CLOCKS_$(UNIT))" OOC_RAM_SITES="$(OOC_RAMS_$(UNIT))" \
+	  xargs -P $(OOC_JOBS) -I{} timeout $(OOC_TIMEOUT) nextpnr-ecp5 $(DEVICE) --out-of-context \
+	    --json $(OOC)/$(UNIT).json --pre-pack flow/ooc_clocks.py \
+	    $(if $(OOC_RAMS_$(UNIT)),--pre-place flow/ooc_rams.py) --placer static --seed {} --report $(OOC)/seed{}.json \
 	    --detailed-timing-report --log $(OOC)/seed{}.log --quiet || true
 	python3 scripts/ooc_summary.py --clocks "$(OOC_CLOCKS_$(UNIT))" --markdown $(OOC)/summary.md \
 	  $(foreach seed,$(OOC_SEEDS),$(OOC)/seed$(seed).log)

@@ -60,10 +60,12 @@ Instance                                       From         To           Mechani
 ``egress.g_accepted[s].crossing``              egress       packer       held value of the accepted frame count of  32     112 ns
                                                                          stream *s*
 ``egress.tx.train_synchronizer``               pin          egress       training request level                     1      20 ns
-``control.ports[p].bus.commands``              control      packer       port-bus commands (write, table, entry, 42 57     63 ns
-                                                                         data bits), 16 entries, then a register
-``control.ports[p].bus.answers``               packer       control      port-bus answers (read data, or zero for a 42     81 ns
-                                                                         write), 4 entries, one access outstanding
+``control.ports[p].bus.commands``              control      packer       port-bus commands (sequence bit, write,    58     63 ns
+                                                                         table, entry, 42 data bits), 16 entries,
+                                                                         then a register
+``control.ports[p].bus.answers``               packer       control      port-bus answers (sequence bit, read data  43     81 ns
+                                                                         or zero for a write), 4 entries, one
+                                                                         access outstanding
 ``control.cross_in0``, ``cross_in1``,          ingress 0,   control      held value of the unit's eight statistics  256    187 ns
 ``cross_ret``, ``cross_eg``                    1, return,                counters
                                                egress

@@ -32,7 +32,9 @@ Status Name         Meaning
                     or reboot register cannot be used yet. Nothing changed
 5      TIMEOUT      a per-queue or per-ring access got no answer from the
                     port within 1,024 control cycles outside a packer reset
-                    (20.5 µs). A read returns 0, and a write may or may not
+                    (20.5 µs), or was never sent because the answer to an
+                    access cut off by a control reset did not come within
+                    that limit. A read returns 0, and a write may or may not
                     have taken effect
 6      PORT_RESET   the packer domain is in reset, so the per-queue and
                     per-ring tables cannot be reached. Nothing changed

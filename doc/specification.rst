@@ -671,6 +671,18 @@ A control reset keeps the staged and active global settings and sends the
 active set to both ports again, so the ports see no change. The settings
 return to the map's values only at configuration.
 
+A per-queue or per-ring access that a control reset cuts off is still taken
+by its port and answered after the reset. Every access therefore carries a
+sequence bit, which flips with each access to the port and which no reset
+clears. The port bus returns with each answer the bit of the last command that
+it passed to the port, and the writes of the active set carry the bit of the
+access before them. The control block takes only an answer whose bit is that
+of the access it waits for. It also holds a new access to a port while the
+answer to the last one is still owed, and drops that answer when it comes, so
+each port has at most one access open and one bit at the port is enough. An
+owed answer that has not come within the answer limit is given up, and the
+waiting request is answered TIMEOUT.
+
 An egress reset cuts off the link packet on the wire. The idle words after it
 let the bridge discard that packet and find the start of the next one, which
 relies on the bridge treating an idle word where a frame header or trailer is

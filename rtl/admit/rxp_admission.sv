@@ -214,7 +214,7 @@ module rxp_admission
   logic [7:0]                  request_row [REQUESTS];
   logic [3:0]                  request_mask [REQUESTS];
   logic [REQUESTS-1:0]         request_live = '0;
-  logic [$clog2(REQUESTS)-1:0] request_rd = '0;
+  logic [REQUESTS-1:0]         request_head = REQUESTS'(1);
   logic [$clog2(REQUESTS)-1:0] request_wr = '0;
   logic [$clog2(REQUESTS):0]   request_count = '0;
 
@@ -224,15 +224,29 @@ module rxp_admission
       request_mask[i] = '0;
     end
 
-  wire [3:0] head_mask  = request_mask[request_rd];
-  wire       head_valid = request_live[request_rd];
+  // the read index is kept one-hot, so the head is an AND-OR of the entries
+  logic [3:0] head_mask;
+  logic       head_valid;
+  logic [7:0] head_row;
+  always_comb begin
+    head_mask  = '0;
+    head_valid = 1'b0;
+    head_row   = '0;
+    for (int i = 0; i < REQUESTS; i++)
+      if (request_head[i]) begin
+        head_mask  = head_mask | request_mask[i];
+        head_valid = head_valid | request_live[i];
+        head_row   = head_row | request_row[i];
+      end
+  end
+
   logic [1:0] head_bit;
   always_comb begin
     head_bit = 2'd0;
     for (int b = 3; b >= 0; b--)
       if (head_mask[b]) head_bit = 2'(b);
   end
-  wire [QUEUE_BITS-1:0] head_queue = {request_row[request_rd], head_bit};
+  wire [QUEUE_BITS-1:0] head_queue = {head_row, head_bit};
 
   // flush candidate and deferred flush, with their in-flight match registered
   logic                  cand_valid = 1'b0;
@@ -243,8 +257,12 @@ module rxp_admission
   logic [QUEUE_BITS-1:0] defer_queue;
   logic                  defer_flight = 1'b0;
 
-  wire cand_busy  = busy_valid && busy_queue == cand_queue;
-  wire defer_busy = busy_valid && busy_queue == defer_queue;
+  // The packer's busy queue is compared a cycle late, in flops. A queue that the packer
+  // streams also has its op in flight from issue to done, and the flight match is exact, so a
+  // busy flag one cycle stale can only hold a flush aside one cycle longer.
+  logic cand_busy = 1'b0;
+  logic defer_busy = 1'b0;
+  logic cand_deferred = 1'b0;
 
   command_e              cmd_read = CMD_NONE;
   logic [QUEUE_BITS-1:0] queue_read = '0;
@@ -346,7 +364,7 @@ module rxp_admission
   // A candidate waits one cycle after it is loaded, while its in-flight match is worked out
   // from the candidate register rather than from the request queue's head.
   wire drop_cand = cand_valid && !cand_fresh &&
-                   (cand_flight || (cand_busy && defer_valid && defer_queue == cand_queue));
+                   (cand_flight || (cand_busy && defer_valid && cand_deferred));
   wire move_cand = cand_valid && !cand_fresh && !cand_flight && cand_busy && !defer_valid;
   wire cand_free = !cand_valid || drop_cand || move_cand;
   wire head_empty = head_valid && head_mask == 4'b0;
@@ -365,6 +383,19 @@ module rxp_admission
   logic       scan_push;
   logic [7:0] scan_push_row;
   logic [3:0] scan_push_mask;
+
+  // compare every pair of queues that the next candidate and deferred flush can hold, so that
+  // the late load and move only select
+  wire busy_head     = busy_valid && busy_queue == head_queue;
+  wire busy_cand     = busy_valid && busy_queue == cand_queue;
+  wire busy_defer    = busy_valid && busy_queue == defer_queue;
+  wire head_is_cand  = head_queue == cand_queue;
+  wire head_is_defer = head_queue == defer_queue;
+  wire cand_is_defer = cand_queue == defer_queue;
+
+  // count the requests for both outcomes of the pop, which is settled late
+  wire [$clog2(REQUESTS):0] request_more = request_count + ($clog2(REQUESTS)+1)'(scan_push);
+  wire [$clog2(REQUESTS):0] request_less = request_more - 1'b1;
 
   // a descriptor that consumes a tail also cancels any request for it that is still queued
   logic                  cancel = 1'b0;
@@ -386,7 +417,7 @@ module rxp_admission
         logic [3:0] keep;
         keep = 4'b1111;
         if (cancel && request_row[i] == cancel_queue[QUEUE_BITS-1:2]) keep = keep & ~(4'b1 << cancel_queue[1:0]);
-        if (cand_load && 4'(i) == 4'(request_rd)) keep = keep & ~(4'b1 << head_bit);
+        if (cand_load && request_head[i]) keep = keep & ~(4'b1 << head_bit);
         if (scan_push && 4'(i) == 4'(request_wr)) begin
           request_row[i]  <= scan_push_row;
           request_mask[i] <= scan_push_mask &
@@ -394,7 +425,7 @@ module rxp_admission
           request_live[i] <= 1'b1;
         end else begin
           request_mask[i] <= request_mask[i] & keep;
-          if (head_pop && 4'(i) == 4'(request_rd)) request_live[i] <= 1'b0;
+          if (head_pop && request_head[i]) request_live[i] <= 1'b0;
         end
       end
       if (cmd_read == CMD_FLUSH) begin
@@ -420,8 +451,16 @@ module rxp_admission
       cand_flight  <= cand_match;
       defer_flight <= move_cand ? cand_match : defer_match;
       if (scan_push) request_wr <= request_wr + 1'b1;
-      if (head_pop)  request_rd <= request_rd + 1'b1;
-      request_count <= request_count + ($clog2(REQUESTS)+1)'(scan_push) - ($clog2(REQUESTS)+1)'(head_pop);
+      if (head_pop)  request_head <= {request_head[REQUESTS-2:0], request_head[REQUESTS-1]};
+      request_count <= head_pop ? request_less : request_more;
+      cand_busy     <= cand_load ? busy_head : busy_cand;
+      defer_busy    <= move_cand ? busy_cand : busy_defer;
+      case ({move_cand, cand_load})
+        2'b11:   cand_deferred <= head_is_cand;
+        2'b10:   cand_deferred <= 1'b1;
+        2'b01:   cand_deferred <= head_is_defer;
+        default: cand_deferred <= cand_is_defer;
+      endcase
 
       cand_valid <= cand_load || (cand_valid && !cand_free && !take_cand);
       if (move_cand) begin

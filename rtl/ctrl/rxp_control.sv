@@ -195,18 +195,21 @@ module rxp_control
   logic [1:0]  cmd_valid;
   logic [1:0]  cmd_ready;
   logic [1:0]  cmd_write;
+  logic [1:0]  cmd_sequence;
   logic [19:0] cmd_addr [2];
   logic [63:0] cmd_data [2];
   logic [1:0]  answer_valid;
   logic [1:0]  answer_ready;
   logic [63:0] answer_data [2];
+  logic [1:0]  answer_sequence;
 
   for (genvar p = 0; p < 2; p++) begin : ports
     rxp_port_bus bus (
       .clk_ctl(clk_ctl), .rst_ctl(rst),
       .cmd_valid(cmd_valid[p]), .cmd_ready(cmd_ready[p]), .cmd_write(cmd_write[p]),
-      .cmd_addr(cmd_addr[p]), .cmd_data(cmd_data[p]),
+      .cmd_sequence(cmd_sequence[p]), .cmd_addr(cmd_addr[p]), .cmd_data(cmd_data[p]),
       .answer_valid(answer_valid[p]), .answer_ready(answer_ready[p]), .answer_data(answer_data[p]),
+      .answer_sequence(answer_sequence[p]),
       .clk_pk(clk_pk), .rst_pk(rst_pk),
       .pb_valid(pb_valid[p]), .pb_write(pb_write[p]), .pb_addr(pb_addr[p]), .pb_wdata(pb_wdata[p]),
       .pr_valid(pr_valid[p]), .pr_rdata(pr_rdata[p])
@@ -231,6 +234,14 @@ module rxp_control
   logic [1:0]  answer_field = '0;
   logic        ring_update = 1'b0;
   logic [9:0]  answer_wait = '0;
+
+  // Sequence bit of the last access sent and of the last answer seen on each port. A control
+  // reset leaves them alone, because an access that it cuts off can still be answered after it.
+  logic [1:0]  sent_sequence = '0;
+  logic [1:0]  answered_sequence = '0;
+  logic [1:0]  answer_owed;
+
+  assign answer_owed = sent_sequence ^ answered_sequence;
 
   // settings
   logic [SETTING_BITS-1:0] staged [SETTINGS];
@@ -580,14 +591,18 @@ module rxp_control
 
   assign pushing   = push_pending && !packer_in_reset;
   assign push_fire = pushing && &cmd_ready;
-  assign port_fire = r_state == R_PORT && !pushing && !packer_in_reset && cmd_ready[pb_port];
+  assign port_fire = r_state == R_PORT && !pushing && !packer_in_reset && cmd_ready[pb_port]
+                     && !answer_owed[pb_port];
 
+  // An access carries the next sequence bit and a write of the active set the current one, so
+  // the set never changes the bit that the port returns.
   for (genvar p = 0; p < 2; p++) begin : command_mux
-    assign cmd_valid[p] = push_fire || (port_fire && pb_port == p);
-    assign cmd_write[p] = pushing ? 1'b1 : pb_is_write;
-    assign cmd_addr[p]  = pushing ? {TABLE_GLOBAL, 12'd0, push_index} : pb_address;
-    assign cmd_data[p]  = pushing ? 64'(active[push_index]) : pb_data;
-    // take every answer, so one left over from a request cut short by a control reset is dropped
+    assign cmd_valid[p]    = push_fire || (port_fire && pb_port == p);
+    assign cmd_write[p]    = pushing ? 1'b1 : pb_is_write;
+    assign cmd_sequence[p] = pushing ? sent_sequence[p] : ~sent_sequence[p];
+    assign cmd_addr[p]     = pushing ? {TABLE_GLOBAL, 12'd0, push_index} : pb_address;
+    assign cmd_data[p]     = pushing ? 64'(active[push_index]) : pb_data;
+    // take every answer, and use only one that carries the bit of the access waited for
     assign answer_ready[p] = 1'b1;
   end
 
@@ -646,6 +661,13 @@ module rxp_control
 
     if (reboot_armed && !reboot_count[REBOOT_DELAY_BITS])
       reboot_count <= reboot_count + 1'b1;
+
+    // track the accesses sent and the answers seen
+    if (port_fire)
+      sent_sequence[pb_port] <= ~sent_sequence[pb_port];
+    for (int p = 0; p < 2; p++)
+      if (answer_valid[p])
+        answered_sequence[p] <= answer_sequence[p];
 
     if (rst) begin
       // the settings in force survive, because the ports keep applying them through the reset
@@ -795,6 +817,15 @@ module rxp_control
               active_rings     <= (pb_data[3:0] != '0) ? active_rings + 1'b1 : active_rings - 1'b1;
             end
             r_state <= R_ANSWER;
+          end else if (answer_owed[pb_port]) begin
+            // Hold the access until an answer owed from before a control reset has come, so that
+            // the port never has two accesses open. Give that answer up at the limit.
+            answer_wait <= answer_wait + 1'b1;
+            if (answer_wait == 10'(ANSWER_TIMEOUT - 1)) begin
+              answered_sequence[pb_port] <= sent_sequence[pb_port];
+              rsp_status <= STATUS_TIMEOUT;
+              r_state    <= R_RESPOND;
+            end
           end
         end
 
@@ -803,10 +834,11 @@ module rxp_control
         R_ANSWER: begin
           if (!packer_in_reset)
             answer_wait <= answer_wait + 1'b1;
-          if (answer_valid[pb_port]) begin
+          if (answer_valid[pb_port] && answer_sequence[pb_port] == sent_sequence[pb_port]) begin
             rsp_data <= answer_value(answer_field, answer_data[pb_port]);
             r_state  <= R_RESPOND;
           end else if (answer_wait == 10'(ANSWER_TIMEOUT - 1)) begin
+            answered_sequence[pb_port] <= sent_sequence[pb_port];
             rsp_status <= STATUS_TIMEOUT;
             r_state    <= R_RESPOND;
           end

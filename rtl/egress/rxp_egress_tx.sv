@@ -175,6 +175,7 @@ module rxp_egress_tx
   logic [4:0]  current_queue = '0;
   logic [4:0]  frame_pop = '0;
   logic [3:0]  word_index = '0;
+  logic        word_last = 1'b0;
   logic [1:0]  current_stream = '0;
   logic        current_counted = 1'b0;
   logic [3:0]  packet_frames = '0;
@@ -385,14 +386,14 @@ module rxp_egress_tx
   (* keep *) logic allowed_wait;
 
   assign abort_next    = rst || pattern_active;
-  assign in_frame_next = !abort && ((start && grant[2:0] != '0) || (in_frame && word_index != 4'd8));
+  assign in_frame_next = !abort && ((start && grant[2:0] != '0) || (in_frame && !word_last));
   assign credit_next   = credit_at_least[3'd1 + 3'(start) + 3'(started_last[0]) + 3'(started_last[1])];
 
   // Work the conditions out for both values of the start register and pick
   // with it in the last LUT, because the start register sits with its
   // fan-out and is a long wire away from these terms.
   assign allowed_base  = !abort && !abort_next && !queue_flush && status_seen && !replay_pending &&
-                         !(in_frame && word_index != 4'd8);
+                         !(in_frame && !word_last);
   assign allowed_start = allowed_base && grant[2:0] == '0 && (mode_idle || mode_new) && packet_frames != 4'd7 &&
                          credit_at_least[3'd2 + 3'(started_last[0]) + 3'(started_last[1])];
   assign allowed_wait  = allowed_base && credit_at_least[3'd1 + 3'(started_last[0]) + 3'(started_last[1])] &&
@@ -642,7 +643,7 @@ module rxp_egress_tx
     end
 
     if (do_frame_word) begin
-      if (word_index == 4'd8) begin
+      if (word_last) begin
         in_frame     <= 1'b0;
         packet_words <= packet_words + 7'd9;
         if (current_counted)
@@ -651,6 +652,10 @@ module rxp_egress_tx
         word_index <= word_index + 4'd1;
       end
     end
+
+    // flag the eighth word of a frame a cycle ahead, for the decisions that wait on it
+    if (do_frame_word && !word_last) word_last <= word_index == 4'd7;
+    else if (start && grant[2:0] != '0) word_last <= 1'b0;
 
     // advance the replay buffer write address, an abort below rewinds it
     if (start || in_frame) write_address <= next_address(write_address);
@@ -680,7 +685,7 @@ module rxp_egress_tx
     // move between new packets, replay and idle
     // The rewind of a frame cut by an abort is flagged a cycle ahead.
     mode_new    <= !abort && (start || (mode_new && in_frame));
-    rewind      <= abort_next && !abort && (start ? grant[2:0] != '0 : in_frame && word_index != 4'd8);
+    rewind      <= abort_next && !abort && (start ? grant[2:0] != '0 : in_frame && !word_last);
     mode_replay <= !abort && ((mode_replay && (replay_in_packet ||
                                                (replay_trailer_due ? !replay_at_end
                                                                    : !(replay_ready || (replay_passed && walk_quiet)) ||

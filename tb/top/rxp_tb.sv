@@ -67,6 +67,7 @@ module rxp_tb;
   `include "rxp_tb_monitors.svh"
   `include "rxp_tb_tasks.svh"
   `include "rxp_tb_tests_resets.svh"
+  `include "rxp_tb_tests_cutoff.svh"
   `include "rxp_tb_tests_host.svh"
   `include "rxp_tb_tests_data.svh"
   `include "rxp_tb_tests_lanes.svh"

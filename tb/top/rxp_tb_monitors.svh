@@ -210,3 +210,31 @@ always @(posedge dut.clk_in[0]) begin
                    dut.g_ingress[0].phy.g_lane[6].delay.tap, dut.g_ingress[0].phy.g_lane[7].delay.tap));
   end
 end
+
+// Admission compares the packer's busy queue a cycle late, which is sound only while every
+// queue that the packer streams also has a packet op in flight in admission
+for (genvar port = 0; port < 2; port++) begin : g_busy_in_flight
+  int unsigned busy_cycles = 0;
+
+  always @(posedge dut.clk_pk) begin
+    bit found;
+    if (dut.g_port[port].busy_valid) begin
+      found = 1'b0;
+      for (int i = 0; i < 4; i++)
+        if (dut.g_port[port].admission.flight_live[i] && !dut.g_port[port].admission.flight_drop[i] &&
+            dut.g_port[port].admission.flight_queue[i] == dut.g_port[port].busy_queue)
+          found = 1'b1;
+      busy_cycles++;
+      if (!found)
+        fail($sformatf("port %0d: packer busy with queue %0d that has no packet op in flight", port,
+                       dut.g_port[port].busy_queue));
+    end
+  end
+end
+
+// admission's flush-request head is a one-hot read index
+for (genvar port = 0; port < 2; port++) begin : g_request_head
+  always @(posedge dut.clk_pk)
+    if (!$onehot(dut.g_port[port].admission.request_head))
+      fail($sformatf("port %0d: request head %b is not one-hot", port, dut.g_port[port].admission.request_head));
+end

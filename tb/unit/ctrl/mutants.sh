@@ -17,7 +17,15 @@ plant() {
     failed=1
     return
   fi
-  sed -i "s|$from|$to|" "$copy/ctrl/$file"
+  # take both texts literally
+  from_pattern=$(printf '%s' "$from" | sed 's/[][\\.*^$|]/\\&/g')
+  to_text=$(printf '%s' "$to" | sed 's/[\\&|]/\\&/g')
+  sed -i "s|$from_pattern|$to_text|" "$copy/ctrl/$file"
+  if cmp -s "$copy/ctrl/$file" "$root/rtl/ctrl/$file"; then
+    echo "[mutants] $name: nothing changed in $file"
+    failed=1
+    return
+  fi
   echo "[mutants] $name: running"
   if BUILD="$out/$name" RTL="$copy" "$root/tb/unit/ctrl/run.sh" > "$out/$name/run.log" 2>&1; then
     echo "[mutants] $name: NOT caught"
@@ -39,6 +47,10 @@ plant loss_slow    rxp_link_guard.sv "LOSS_CYCLES   = 10" "LOSS_CYCLES   = 15"
 plant write_unanswered rxp_control.sv "r_state <= R_ANSWER;" "r_state <= pb_is_write ? R_RESPOND : R_ANSWER;"
 plant answer_wait_in_reset rxp_control.sv "if (!packer_in_reset)" "if (1'b1)"
 plant bus_dropped_in_reset rxp_port_bus.sv "if (!rst_pk) begin" "if (1'b1) begin"
+plant answer_bit_ignored rxp_control.sv \
+  "answer_valid[pb_port] && answer_sequence[pb_port] == sent_sequence[pb_port]" "answer_valid[pb_port]"
+plant owed_answer_sent_past rxp_control.sv "&& !answer_owed[pb_port];" ";"
+plant push_bit_advanced rxp_control.sv "pushing ? sent_sequence[p] : ~sent_sequence[p]" "~sent_sequence[p]"
 
 if [ $failed -ne 0 ]; then
   echo "[mutants] FAILED"

@@ -99,17 +99,22 @@ module tb_control;
     end
   endtask
 
-  // port tables, each access but a global setting answered after a few packer cycles out of reset
+  // Port tables. Each access but a global setting is answered in order, a few packer cycles out of
+  // reset after it, plus an extra latency; held answers wait until they are let go.
   logic [63:0] port_table [2][int unsigned];
   int          global_writes [2] = '{0, 0};
   int          global_last [2] = '{0, 0};
   logic [63:0] global_seen [2][9];
   bit          silent_table8 = 0;
   bit          silent_writes = 0;
+  int          extra_latency = 0;
+  bit          hold_answers [2] = '{0, 0};
+  int          answers_shown [2] = '{0, 0};
 
   for (genvar p = 0; p < 2; p++) begin : port_models
-    int          answer_delay = 0;
-    logic [63:0] answer_value;
+    logic [63:0] answer_queue [$];
+    int          answer_due [$];
+    int          cycle = 0;
     bit          answer_shown = 0;
 
     // show an answer only out of reset, and hold it until a cycle out of reset has taken it
@@ -117,13 +122,13 @@ module tb_control;
 
     always @(posedge clk_pk) begin
       if (!rst_pk) begin
+        cycle++;
         answer_shown <= 1'b0;
-        if (answer_delay > 0) begin
-          answer_delay--;
-          if (answer_delay == 0) begin
-            pr_rdata[p]  <= answer_value;
-            answer_shown <= 1'b1;
-          end
+        if (answer_queue.size() > 0 && answer_due[0] <= cycle && !hold_answers[p]) begin
+          pr_rdata[p]  <= answer_queue.pop_front();
+          void'(answer_due.pop_front());
+          answer_shown <= 1'b1;
+          answers_shown[p]++;
         end
       end
 
@@ -137,12 +142,13 @@ module tb_control;
             global_seen[p][pb_addr[p][3:0]] = pb_wdata[p];
             if (pb_addr[p][15:0] == 16'd8) global_writes[p]++;
           end else if (!silent_writes) begin
-            answer_value = 64'd0;
-            answer_delay = 1;
+            answer_queue.push_back(64'd0);
+            answer_due.push_back(cycle + 1 + extra_latency);
           end
         end else if (!(silent_table8 && pb_addr[p][19:16] == TABLE_PORT_STATS)) begin
-          answer_value = port_table[p].exists(pb_addr[p]) ? port_table[p][pb_addr[p]] : 64'hDEAD_0000 + 64'(pb_addr[p]);
-          answer_delay = 3;
+          answer_queue.push_back(port_table[p].exists(pb_addr[p]) ? port_table[p][pb_addr[p]]
+                                 : 64'hDEAD_0000 + 64'(pb_addr[p]));
+          answer_due.push_back(cycle + 3 + extra_latency);
         end
       end
     end
@@ -156,6 +162,101 @@ module tb_control;
     rst_pk <= 1;
     repeat (hold) @(posedge clk_ctl);
     rst_pk <= 0;
+  endtask
+
+  // Send a port 0 access and cut it off with a control reset a number of cycles after it enters the
+  // port bus, optionally with a packer reset from that point, while a read of another entry waits
+  // for the reset to end. The read must get its own answer, or PORT_RESET while the packer is held.
+  localparam int CUT_HOLDS [3] = '{2, 6, 30};
+  int cut_after_reset = 0;
+  int cut_across_reset = 0;
+
+  task automatic cut_by_control_reset(input bit write, input int after, input int hold, input int latency,
+                                      input int packer_hold = 0);
+    logic [31:0] expected;
+    logic [63:0] word;
+    realtime     reset_end, answer_at;
+    int          shown;
+    string       first;
+
+    first = write ? "write" : "read";
+
+    expected = 32'h0ACC_0000 + 32'($urandom_range(0, 16'hFFFF));
+    port_table[0][{TABLE_QUEUE_ACCEPT, 16'd0}] = 64'(expected);
+    extra_latency = latency;
+
+    // first access, queue 0 of port 0 as the selects are after a control reset
+    @(negedge clk_ctl);
+    req_tag   = req_tag + 1;
+    req_valid = 1;
+    req_write = write;
+    req_addr  = 16'h0204;
+    req_data  = 32'h155;
+    while (!req_ready) @(negedge clk_ctl);
+    @(negedge clk_ctl);
+    req_valid = 0;
+    while (!dut.port_fire) @(negedge clk_ctl);
+    shown = answers_shown[0];
+
+    // drive both resets on falling edges, clear of the edges that sample them
+    @(negedge clk_ctl);
+    if (packer_hold > 0) begin
+      @(negedge clk_pk);
+      rst_pk = 1;
+      @(negedge clk_ctl);
+    end
+    repeat (after) @(negedge clk_ctl);
+    rst_ctl = 1;
+
+    // the next request waits through the reset
+    fork
+      begin
+        repeat (packer_hold - after) @(negedge clk_ctl);
+        @(negedge clk_pk);
+        rst_pk = 0;
+      end
+      begin
+        req_tag   = req_tag + 1;
+        req_valid = 1;
+        req_write = 0;
+        req_addr  = 16'h0208;
+        repeat (hold) @(negedge clk_ctl);
+        rst_ctl = 0;
+        reset_end = $realtime;
+        #1ns;
+        while (!req_ready) @(negedge clk_ctl);
+        @(negedge clk_ctl);
+        req_valid = 0;
+        while (!rsp_valid) @(negedge clk_ctl);
+        word      = rsp_word;
+        rsp_ready = 1;
+        @(negedge clk_ctl);
+        rsp_ready = 0;
+      end
+      begin
+        answer_at = $realtime;
+        while (answers_shown[0] == shown && $realtime - answer_at < 20us) @(posedge clk_pk);
+        check(answers_shown[0] != shown, "the access cut off by the reset is answered");
+        answer_at = $realtime;
+      end
+    join
+
+    // sort the case, then check the response
+    if (answer_at > reset_end) cut_after_reset++;
+    else cut_across_reset++;
+    check(word[11:4] == req_tag && word[31:16] == 16'h0208, "response to the waiting read");
+    if (word[15:12] == 4'd6)
+      check(packer_hold > 0, "PORT_RESET only with a packer reset");
+    else
+      check(word[15:12] == 0 && word[63:32] == expected,
+            $sformatf("waiting read after a control reset %0d cycles after a %0s (hold %0d, latency %0d, packer %0d): status %0d, %08x, expected %08x",
+                      after, first, hold, latency, packer_hold, word[15:12], word[63:32], expected));
+
+    // let the port answer everything before the next case
+    extra_latency = 0;
+    repeat (latency / 2 + 20) @(posedge clk_ctl);
+    if (write)
+      check(port_table[0][{TABLE_QUEUE_CONFIG, 16'd0}] == 64'h155, "the write cut off by the reset took effect");
   endtask
 
   // one register access, checking the response frame
@@ -567,6 +668,38 @@ module tb_control;
       reset_after_push(0, 1100);
     join
 
+    $display("[tb] port-bus access cut off by a control reset");
+    write_expect(16'h0200, 0, 0);
+    for (int latency = 0; latency <= 60; latency += 20)
+      for (int after = 0; after < 8; after++)
+        foreach (CUT_HOLDS[h]) begin
+          cut_by_control_reset(0, after, CUT_HOLDS[h], latency);
+          cut_by_control_reset(1, after, CUT_HOLDS[h], latency);
+        end
+
+    // a packer reset from the access on, ending around the end of the control reset
+    for (int offset = -4; offset <= 6; offset++) begin
+      cut_by_control_reset(0, 2, 10, 0, 12 + offset);
+      cut_by_control_reset(1, 2, 10, 20, 12 + offset);
+    end
+    $display("[tb] old answer after the control reset in %0d cases, across it in %0d", cut_after_reset,
+             cut_across_reset);
+    check(cut_after_reset > 10 && cut_across_reset > 10, "both orders of old answer and reset end were met");
+
+    // An answer given up at the limit and let go just before the next access is sent carries the
+    // old bit, so it must not be taken for that access.
+    port_table[0][{TABLE_QUEUE_ACCEPT, 16'd0}] = 64'h0ACC_1234;
+    hold_answers[0] = 1;
+    read_expect(16'h0204, 0, 5);
+    fork
+      read_expect(16'h0208, 32'h0ACC_1234);
+      begin
+        do @(negedge clk_ctl); while (!dut.port_fire);
+        hold_answers[0] = 0;
+      end
+    join
+    read_expect(16'h0204, 32'h155);
+
     $display("[tb] links");
     // all links were running at reset, so they came up 10 us later
     check(link_reset == 3'b000, "links out of reset after the stable time");
@@ -585,7 +718,7 @@ module tb_control;
     t_stop = $realtime;
     wait_reset(0, 1, 10us);
     $display("[tb] link 0 reset %0.3f us after the clock stopped", (t_event - t_stop) / 1us);
-    check(link_reset[0] === 1 && t_event - t_stop <= 0.26us && t_event - t_stop >= 0.18us, "clock loss detection time");
+    check(link_reset[0] === 1 && t_event - t_stop <= 0.28us && t_event - t_stop >= 0.21us, "clock loss detection time");
     #2us link_run[0] = 1;
     t_stop = $realtime;
     #5us link_run[0] = 0;

@@ -321,6 +321,11 @@ module tb_egress;
     endcase
   endfunction
 
+  // the transmitter keeps the last-word flag beside the word index, which must agree in a frame
+  always @(posedge clk_eg)
+    if (dut.tx.in_frame && dut.tx.word_last != (dut.tx.word_index == 4'd8))
+      fail($sformatf("word_last %0d with word index %0d", dut.tx.word_last, dut.tx.word_index));
+
   always @(posedge clk_eg) begin
     cycle <= cycle + 1;
     if (measure_rate) begin

@@ -243,3 +243,38 @@ runs 8 and 9. The committed seed and seed 2 meet every clock, as the release ask
 packer keeps only 3.8 to 4.2 % on them. Offering the reservation from a register after the reset
 gate is the next change for the packer; it was not made in this round. The placement picture
 runs/placement.png is seed 1 of this run.
+
+## Run 10, commit 2cf3bab: the reservation selects last, candidates load a cycle early
+
+Run 9's packer limits were admission's reservation gate into the writer's `bound_e` (seeds 3
+and 4) and the request-queue head through the in-flight compare into `cand_flight`, 13 LUTs
+(seeds 1 and 2). Ingress 1 on seed 3 ended on a 12-XOR chain that decodes the synchronized
+Gray read pointer. Three changes:
+
+- The writer counts the queued reservations from flops, forms the bound for both values of the
+  arriving one, and lets `reserve_valid && reserve_ring == ring_a` select last. Admission offers
+  `reserve_valid` straight from its flop, without its reset gate; the writer ignores it in reset,
+  and its reset copy moves in the same cycle (a testbench check fails if the copies ever differ).
+- A flush candidate is loaded one cycle before it may start (`cand_fresh`), and its in-flight
+  match is taken from the candidate register instead of the queue head.
+- The ingress FIFO decodes each Gray pointer bit as the parity of the bits above it, a tree
+  per bit.
+
+| Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| target | 150 | 150 | 150 | 150 | 93.75 | 50 | 25 | | |
+| 1 (committed) | 183.6 | 177.4 | 178.4 | 183.9 | 97.4 | 71.8 | 180.1 | 0 | met |
+| 2 | 184.2 | 183.2 | 193.7 | 178.9 | **93.3** | 73.2 | 191.3 | 0 | missed |
+| 3 | 191.9 | 182.1 | 188.5 | 165.4 | 101.7 | 74.7 | 188.8 | 0 | met |
+| 4 | 183.8 | 184.7 | 201.5 | 178.9 | 101.3 | 72.5 | 180.3 | 0 | met |
+
+Both ingress clocks rose from 143.6 to 168.6 MHz to 177.4 to 191.9 MHz. The reservation path
+left the list. Every seed's packer limit is now admission's candidate logic: the packer's
+`cur_queue` or `cur_valid` compared with `cand_queue` (`cand_busy`), then `move_cand`,
+`cand_free`, `cand_load` and `head_pop` into `request_count` or a request mask, 11 to 13 LUTs
+and 9.8 to 10.7 ns, of which 7.1 to 8.0 ns is wire. Seed 2 misses by 0.5 %.
+
+```
+seed 2: 10.72 ns, 13 levels, logic 2.74 ns
+    g_port[0].packer.cur_queue -> admission.move_cand -> cand_load -> request_count
+```
