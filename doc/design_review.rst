@@ -315,3 +315,23 @@ Tests are named as follows.
        the lead that follows them.
      - ``ctrl: flush lead against the timeouts``, ``admit`` mutant
        ``threshold_without_lead``, ``top: timer_flush_short``
+   * - V-8
+     - A control reset cuts off a per-queue read after it was sent. The port
+       answers it late, after the next per-queue request on that port has
+       sent its own access, and that request returns the old entry.
+     - medium
+     - Every port-bus access carries a sequence bit that no reset clears,
+       the answer returns it, and the control block takes only the answer
+       of the access it waits for. A new access waits while an answer is
+       owed.
+     - ``ctrl: port-bus access cut off by a control reset``,
+       ``top: reset_control_port_answer``
+   * - V-9
+     - A packer reset begins while a timer-scanner row is being read. The
+       read registers keep loading during the reset, so after it the row is
+       checked against the next row's stamps. A queue is flushed early and
+       a due queue waits a sweep.
+     - low
+     - The scanner's table read holds through the reset with the stages
+       behind it.
+     - ``top: reset_packer_scanner``

@@ -12,25 +12,35 @@ module rxp_register_slice #(
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data
 );
-  // two entries, so both sides see registered handshakes at full rate
-  logic [WIDTH-1:0] entry [2];
-  logic [1:0]       full = '0;
-  logic             read_index = 1'b0;
-  logic             write_index = 1'b0;
+  // Two entries, so both sides see registered handshakes at full rate. The output entry is a
+  // register of its own, so the data leave from flops rather than through a read mux.
+  logic [WIDTH-1:0] head = '0;
+  logic [WIDTH-1:0] spare = '0;
+  logic             head_full = 1'b0;
+  logic             spare_full = 1'b0;
 
-  assign in_ready  = !rst && !full[write_index];
-  assign out_valid = !rst && full[read_index];
-  assign out_data  = entry[read_index];
+  assign in_ready  = !rst && !spare_full;
+  assign out_valid = !rst && head_full;
+  assign out_data  = head;
 
+  wire take_in  = in_valid && in_ready;
+  wire take_out = out_valid && out_ready;
+
+  // refill the head from the spare entry first, to keep the order
   always_ff @(posedge clk) begin
-    if (in_valid && in_ready) begin
-      entry[write_index] <= in_data;
-      full[write_index]  <= 1'b1;
-      write_index        <= ~write_index;
-    end
-    if (out_valid && out_ready) begin
-      full[read_index] <= 1'b0;
-      read_index       <= ~read_index;
+    if (!head_full || take_out) begin
+      if (spare_full) begin
+        head       <= spare;
+        head_full  <= 1'b1;
+        spare_full <= take_in;
+        if (take_in) spare <= in_data;
+      end else begin
+        head_full <= take_in;
+        if (take_in) head <= in_data;
+      end
+    end else if (take_in) begin
+      spare      <= in_data;
+      spare_full <= 1'b1;
     end
   end
 endmodule

@@ -375,7 +375,7 @@ module rxp_completion
   // flag a taken command in its own flop, to keep the ten-bit test off the choice
   always_ff @(posedge clk) begin
     take  <= (rst || taken) ? '0 : choice;
-    taken <= !rst && !taken && choice != '0;
+    taken <= !rst && !taken && ready != '0;
   end
 
   wire [SOURCES-1:0] start = rst ? '0 : take;
@@ -605,6 +605,7 @@ module rxp_completion
   // sits behind one carry chain rather than two in series.
   wire [15:0] size_low   = 16'((17'd1 << producer_a.size_log2) - 17'd1);
   wire [16:0] size_above = ~((17'd2 << producer_a.size_log2) - 17'd1);
+  wire [15:0] size_bit   = 16'(17'd1 << producer_a.size_log2);
   wire [15:0] head_gap   = arg_a[15:0] - tail_open;
   wire [15:0] size_neg   = (producer_a.size_log2 == 4'd0) ? 16'd0 : ~size_low;
   wire [15:0] tail_sum   = tail_open ^ producer_a.free ^ size_neg;
@@ -641,32 +642,35 @@ module rxp_completion
   // Each slot is compared with the ring a cycle ahead, with a write of that cycle
   // forwarded, and a flag per slot marks the live entries.
   logic [RESERVES-1:0] reserve_live = '0;
-  logic [RESERVES-1:0] reserve_match = '0;
   wire  [RING_BITS-1:0] ring_a_next = rst ? ring_a : ring_d;
 
-  always_ff @(posedge clk) begin
+  logic [RESERVES-1:0] live_next, match_next;
+  logic [2:0]          held_next;
+  logic [2:0]          held_count = '0;
+
+  always_comb begin
+    held_next = 3'd0;
     for (int j = 0; j < RESERVES; j++) begin
       if (reserve_taken && reserve_wr == 2'(j)) begin
-        reserve_live[j]  <= 1'b1;
-        reserve_match[j] <= reserve_ring == ring_a_next;
+        live_next[j]  = 1'b1;
+        match_next[j] = reserve_ring == ring_a_next;
       end else begin
-        if (reserve_pop && reserve_rd == 2'(j)) reserve_live[j] <= 1'b0;
-        reserve_match[j] <= reserve_fifo[j] == ring_a_next;
+        live_next[j]  = reserve_live[j] && !(reserve_pop && reserve_rd == 2'(j));
+        match_next[j] = reserve_fifo[j] == ring_a_next;
       end
+      if (live_next[j] && match_next[j]) held_next = held_next + 1'b1;
     end
   end
 
-  // The reservations already queued are counted from flops; the one arriving in this cycle
-  // comes from the admission stage across the packer, so it only selects between two finished
-  // bounds in the last step. It is taken without this unit's reset gate: bound_e holds during
-  // a reset, so the value formed then is never used.
-  logic [2:0] held_count;
-  always_comb begin
-    held_count = 3'd0;
-    for (int j = 0; j < RESERVES; j++)
-      if (reserve_live[j] && reserve_match[j])
-        held_count = held_count + 1'b1;
+  // The reservations already queued are counted into a flop a cycle ahead; the one arriving
+  // in this cycle comes from the admission stage across the packer, so it only selects between
+  // two finished bounds in the last step. It is taken without this unit's reset gate: bound_e
+  // holds during a reset, so the value formed then is never used.
+  always_ff @(posedge clk) begin
+    reserve_live  <= live_next;
+    held_count    <= held_next;
   end
+
   wire later_in = reserve_valid && reserve_ring == ring_a;
 
   // form the bound for each outcome of the placement, then select with it
@@ -684,7 +688,7 @@ module rxp_completion
   logic [4:0]  bound_e;
   logic [7:0]  ring_high_e;
   logic [15:0] ring_low_e;
-  logic        placed_e, full_e, pending_e, arm_e;
+  logic        placed_e, full_e, pending_e, arm_e, pop_e;
   logic [2:0]  open_e;
   logic [15:0] free_less, free_pad, free_head, reserved_more, reserved_less;
   logic        head_bad;
@@ -713,6 +717,7 @@ module rxp_completion
       empty_e   <= empty_a;
       bound_e   <= bound_a;
       placed_e  <= placed_a;
+      pop_e     <= cmd_a == CMD_PLACE && (placed_a || producer_a.size_log2 == 4'd0);
       full_e    <= full_a;
       pending_e <= pending_a;
       arm_e     <= arm_a;
@@ -727,7 +732,7 @@ module rxp_completion
       free_head     <= (used_head == 16'd0) ? 16'(entries_a) : (head_gap & size_low);
       head_bad      <= (producer_a.size_log2 == 4'd0) ? used_head != 16'd0
                      : (({1'b0, used_head} & size_above) != 17'd0
-                        || (used_head[producer_a.size_log2] && (used_head & size_low) != 16'd0));
+                        || ((used_head & size_bit) != 16'd0 && (used_head & size_low) != 16'd0));
       head_value    <= tail_sum + tail_carry;
       line_index    <= producer_a.tail_line[11:0] & line_span;
       size_new         <= size_write;
@@ -897,7 +902,8 @@ module rxp_completion
     if (placed) line_mem[{ring_e, producer_e.open}] <= arg_e;
   end
 
-  assign wait_pop = live_cmd == CMD_PLACE && (placed || discarded);
+  // a placement pops its event whether it lands or is discarded, decided a stage early
+  assign wait_pop = pop_e && !rst;
 
   // ring room, exact after one reservation in flight and conservative after more
   logic [RINGS-1:0] room = '0;

@@ -887,14 +887,18 @@ module rxp_egress_tx
 
   assign nak_step = nak_value - nak_seen;
 
+  // count replay time-outs a cycle late, to keep the counter's enable off the replay request
+  logic timer_fired = 1'b0;
+
   always_ff @(posedge clk) begin
     idle_step <= !pattern_active && !rst && s3_kind == WORD_IDLE;
+    timer_fired <= timer_expired;
     if (record_write) stat[0] <= stat[0] + 32'd1;
     if (start) stat[1] <= stat[1] + 32'd1;
     else if (rewind) stat[1] <= stat[1] - 32'd1;
     if (replay_counted) stat[2] <= stat[2] + 32'd1;
     if (nak_value != nak_seen) stat[3] <= stat[3] + 32'(nak_step);
-    if (timer_expired) stat[4] <= stat[4] + 32'd1;
+    if (timer_fired) stat[4] <= stat[4] + 32'd1;
     if (pick_control_only) stat[5] <= stat[5] + 32'd1;
     if (credit_held) stat[6] <= stat[6] + 32'd1;
     if (idle_step) stat[7] <= stat[7] + 32'd1;

@@ -46,6 +46,22 @@ module tb_completion;
     $display("ERROR at cycle %0d: %s", cycle, message);
   endfunction
 
+  // the wait-queue pop and the reservation count are decided a stage early, check them against
+  // the terms they stand for
+  // encoding of the writer's place command
+  localparam logic [3:0] COMMAND_PLACE = 4'd2;
+
+  always @(posedge clk) begin
+    int held;
+    if (dut.wait_pop != (4'(dut.live_cmd) == COMMAND_PLACE && (dut.placed || dut.discarded)))
+      fail($sformatf("wait_pop %0d against the placement outcome", dut.wait_pop));
+    held = 0;
+    for (int j = 0; j < 4; j++)
+      if (dut.reserve_live[j] && dut.reserve_fifo[j] == dut.ring_a) held++;
+    if (!rst && dut.held_count != 3'(held))
+      fail($sformatf("held_count %0d, %0d reservations queued for ring %0d", dut.held_count, held, dut.ring_a));
+  end
+
   // host model of each ring
   logic [LINE_ADDR_BITS-1:0] ring_base [RINGS];
   int                        ring_size [RINGS];
@@ -212,10 +228,46 @@ module tb_completion;
     end
   endtask
 
+  // expected entries of sized rings, and the rings in the order their lines fill
+  logic [63:0] ring_expected [RINGS][$];
+  int          line_order [$];
+  int          discards_sent = 0;
+  int          mixed_rings [26] = '{10, 127, 10, 11, 12, 12, 10, 10, 11, 127, 12, 10, 11,
+                                    12, 10, 11, 11, 127, 10, 11, 12, 11, 12, 127, 11, 10};
+
+  task automatic complete_any(input int ring, input int line_seq);
+    logic [63:0] sent;
+    complete(ring, line_seq, sent);
+    if (ring_size[ring] == 0) begin
+      discards_sent++;
+    end else begin
+      ring_expected[ring].push_back(sent);
+      if (ring_expected[ring].size() % 8 == 0) line_order.push_back(ring);
+    end
+  endtask
+
+  task automatic expect_filled_lines();
+    while (line_order.size() != 0) begin
+      int ring;
+      logic [63:0] words [8];
+      ring = line_order.pop_front();
+      for (int j = 0; j < 8; j++) words[j] = ring_expected[ring].pop_front();
+      expect_line(ring, words);
+    end
+  endtask
+
+  function automatic void expect_counts(input string when, input int placed, input int discarded);
+    if (int'(stats[31:0]) != placed)
+      fail($sformatf("%0d completions placed %s, expected %0d", int'(stats[31:0]), when, placed));
+    if (int'(stats[223:192]) != discarded)
+      fail($sformatf("%0d completions discarded %s, expected %0d", int'(stats[223:192]), when, discarded));
+  endfunction
+
   logic [63:0] expected [8];
   logic [63:0] entry;
   logic [63:0] value;
   int placed_before;
+  int discarded_before;
   longint released_at;
 
   initial begin
@@ -441,6 +493,93 @@ module tb_completion;
     idle(3000);
     irqs.delete();
     irq_cycles.delete();
+
+    $display("test: a ring sized and then set back to size 0");
+    // Disable the ring timer, so that a line stuck behind an undrained event is never padded.
+    table_write(TABLE_GLOBAL, 5, 64'd0);
+    ring_setup(10, 42'hA00, 4);
+    ring_setup(11, 42'hB00, 4);
+    ring_setup(12, 42'hC00, 3);
+    for (int i = 0; i < 8; i++) reserve(12);
+    for (int i = 0; i < 8; i++) begin
+      complete(12, 150, entry);
+      expected[i] = entry;
+    end
+    expect_line(12, expected);
+    cpl_lines_accepted = 32'(lines_sent);
+    expect_irq(12, 8, 2000);
+    host_consume(12, 8);
+    ring_size[12] = 0;
+    table_write(TABLE_RING_SIZE, 12, 64'd0);
+    table_read(TABLE_RING_SIZE, 12, value);
+    if (value != 64'd0) fail($sformatf("ring 12 size reads %0d after the write of 0", value));
+    table_read(TABLE_RING_TAIL, 12, value);
+    if (value != 64'd0) fail($sformatf("ring 12 tail reads %0d after the write of size 0", value));
+
+    // check room of both size-0 rings
+    idle(20);
+    if (ring_room[12]) fail("ring 12 shows room at size 0");
+    if (ring_room[127]) fail("ring 127 shows room without a size");
+
+    $display("test: completions for rings of size 0 are discarded among other rings' completions");
+    // queue events of sized and size-0 rings behind a held line count
+    for (int i = 0; i < 8; i++) reserve(10);
+    for (int i = 0; i < 8; i++) reserve(11);
+    placed_before = int'(stats[31:0]);
+    discarded_before = int'(stats[223:192]);
+    discards_sent = 0;
+    foreach (mixed_rings[i]) complete_any(mixed_rings[i], 200);
+    idle(150);
+    expect_counts("while held", placed_before, discarded_before);
+    if (lines.size() != 0) fail("line written while its completions were held");
+    // release all, lines of ring 11 and then ring 10
+    lines_accepted = 32'd201;
+    expect_filled_lines();
+    idle(100);
+    expect_counts("after release", placed_before + 16, discarded_before + discards_sent);
+
+    $display("test: a discard at the head while the events behind it wait");
+    for (int i = 0; i < 8; i++) reserve(10);
+    placed_before = int'(stats[31:0]);
+    discarded_before = int'(stats[223:192]);
+    discards_sent = 0;
+
+    // release the two discards at the head first, then the rest
+    complete_any(127, 300);
+    complete_any(12, 300);
+    for (int i = 0; i < 4; i++) complete_any(10, 301);
+    complete_any(127, 301);
+    for (int i = 0; i < 4; i++) complete_any(10, 302);
+    complete_any(12, 302);
+    lines_accepted = 32'd301;
+    idle(150);
+    expect_counts("with only the head released", placed_before, discarded_before + 2);
+    lines_accepted = 32'd303;
+    expect_filled_lines();
+    idle(100);
+    expect_counts("after release", placed_before + 8, discarded_before + discards_sent);
+    if (lines.size() != 0) fail($sformatf("%0d completion lines beyond the sized rings' lines", lines.size()));
+    if (ring_expected[10].size() != 0 || ring_expected[11].size() != 0) fail("sized ring left with an open line");
+    table_read(TABLE_RING_TAIL, 127, value);
+    if (value != 64'd0) fail($sformatf("ring 127 tail reads %0d at size 0", value));
+    table_read(TABLE_RING_TAIL, 12, value);
+    if (value != 64'd0) fail($sformatf("ring 12 tail reads %0d at size 0", value));
+
+    // check that only the sized rings interrupt
+    cpl_lines_accepted = 32'(lines_sent);
+    idle(3000);
+    begin
+      logic [RINGS-1:0] interrupted = '0;
+      while (irqs.size() != 0) begin
+        logic [63:0] word;
+        word = irqs.pop_front();
+        void'(irq_cycles.pop_front());
+        interrupted[word[10:4]] = 1'b1;
+      end
+      if (interrupted != (RINGS'(1) << 10 | RINGS'(1) << 11))
+        fail($sformatf("interrupts from rings %h, expected rings 10 and 11", interrupted));
+    end
+    table_write(TABLE_GLOBAL, 5, 64'd20);
 
     idle(20);
     if (lines.size() != 0) fail($sformatf("%0d unexpected completion lines", lines.size()));

@@ -32,14 +32,14 @@ Trellis database, Verilator, Icarus Verilog and rumur (Debian package).
 | Command | What it does | Time |
 |---|---|---|
 | `bash .ci/run` | the CI test command: installs packages, then `make -j4 ci` | about 7 min (6 min 33 s from a fresh clone with an empty HOME, commit 55d8134) |
-| `make ci` | lint, document check, unit testbenches, 34 top-level tests, four-state Icarus run, synthesis, packing, pin check, planted bugs | |
+| `make ci` | lint, document check, unit testbenches, 35 top-level tests, four-state Icarus run, synthesis, packing, pin check, planted bugs | |
 | `make test` | the CI list of top-level tests (`scripts/run_tests.py --list ci`) | |
 | `make model` | the Murphi models (outside CI) | |
 | `make pnr` | place and route on four seeds side by side, timing and crossing checks, placement picture | about 17 min |
 | `make full` | `make pnr`, the bitstream, and every top-level test with line coverage | |
 | `make rate` | six full-rate runs of 20,000 packets a port (outside CI) | about 25 min |
 | `make netlist` | the smoke test on the synthesized netlist | about 8 min after synthesis |
-| `make ooc UNIT=packer` | one unit alone (packer, admission, completion, egress) on three seeds | |
+| `make ooc UNIT=packer` | one unit alone (packer, admission, completion, egress) on three seeds; the egress places its block RAMs first (flow/ooc_rams.py) | |
 | `make release` | `make ci`, `make full`, `make netlist` and `make rate` from a clean checkout | |
 
 A stage reruns only when the content of its inputs or its command changes, so `build/` can be

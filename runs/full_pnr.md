@@ -278,3 +278,128 @@ and 9.8 to 10.7 ns, of which 7.1 to 8.0 ns is wire. Seed 2 misses by 0.5 %.
 seed 2: 10.72 ns, 13 levels, logic 2.74 ns
     g_port[0].packer.cur_queue -> admission.move_cand -> cand_load -> request_count
 ```
+
+## Run 11: the packer's busy queue compared in flops (failed)
+
+Admission now registers its compare of the packer's busy queue with the next candidate and the
+next deferred flush (`cand_busy`, `defer_busy`, `cand_deferred`). The flight match is exact and
+every queue that the packer streams has an op in flight, so a busy flag one cycle stale can only
+hold a flush aside one cycle longer. A testbench check fails if the packer is ever busy with a
+queue that has no packet op in flight; it fired on a copy of admission that marked every op a
+drop. The full list passed (83 of 83).
+
+| Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 175.9 | 167.6 | 191.5 | 186.0 | 96.1 | 75.4 | 191.9 | 0 | met |
+| 2 | 180.2 | 179.8 | 189.7 | 175.3 | **93.0** | 76.2 | 182.0 | 0 | missed |
+| 3 | 181.8 | 177.8 | 189.2 | 197.9 | 98.2 | 73.5 | 165.3 | 0 | met |
+| 4 | 183.9 | 188.0 | 189.5 | 151.8 | 95.3 | 73.3 | 176.3 | 0 | met |
+
+It was worse. The compare took `cand_next`, the output of the load mux, so the head read, the
+load decision and the 10-bit compare stood in series (`request_rd` to `cand_busy`, 14 LUTs,
+10.2 to 10.8 ns on every seed). The next run compares every pair of queues that the candidate and
+the deferred flush can hold and lets the load and move only select.
+
+## Run 12: every pair compared, the load selects
+
+| Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 186.2 | 161.9 | 195.0 | 184.0 | 98.3 | 77.9 | 180.9 | 0 | met |
+| 2 | 197.0 | 172.1 | 168.3 | 160.1 | 98.1 | 77.0 | 189.1 | 0 | met |
+| 3 | 193.3 | 179.5 | 203.2 | 170.7 | 102.0 | 78.7 | 179.7 | 0 | met |
+| 4 | 180.0 | 176.5 | 167.9 | 175.5 | 102.5 | 74.3 | 197.2 | 0 | met |
+
+Every seed met every clock, the packer with 4.6 to 9.3 %. Resources on seed 1: 45,490 logic
+cells, 30,151 flip-flops, 142 EBR. The admission candidate logic left the list, and three
+different paths now limit the packer, each about 10 ns:
+
+| Seed | Path | ns | LUTs |
+|---|---|---|---|
+| 1 | writer `cmd_a` through the hazard checks and the source choice into `taken` | 10.17 | 13 |
+| 2, 3 | ingress 1 descriptor slice, read from distributed RAM, into admission's `desc_flush` | 10.20, 9.81 | 12 |
+| 4 | writer `row_a` through the head check carry into `head_bad` | 9.76 | 21 |
+
+## Run 13: one-hot request head, register slice from flops, the writer's taken flag from the ready bits
+
+Three more changes: admission keeps the read index of its request queue one-hot, so the head
+entry is an AND-OR of the eight entries; the descriptor slice between each ingress link and its
+admission keeps its output entry in a register instead of reading a two-entry distributed RAM;
+and the writer's `taken` flag tests the ready bits rather than the priority choice (the same
+value). The full list passed (85 of 85).
+
+| Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 192.7 | 168.0 | 195.7 | 166.7 | 102.7 | 74.6 | 182.8 | 0 | met |
+| 2 | 183.5 | 167.5 | 208.2 | 179.2 | 105.1 | 73.2 | 171.0 | 0 | met |
+| 3 | 176.8 | 186.6 | 182.2 | 181.5 | 100.1 | 73.1 | 184.0 | 0 | met |
+| 4 | 187.2 | 185.9 | 194.7 | **138.3** | 97.7 | 73.3 | 179.0 | 0 | missed |
+
+The packer rose to 97.7 to 105.1 MHz, and its limits are now all in the completion writer: the
+reservation count into `bound_e` (seed 4, 10.24 ns, 16 cells with the carry), the hazard checks
+through the source choice into `take` (seeds 2 and 3, 9.51 and 9.99 ns) and the writer's reset
+copy through the placement outcome into the wait-queue read address (seed 1, 9.73 ns, 2.52 ns on
+the `wait_pop` net). Seed 4 misses the egress clock on `walk_phase` through `timer_expired` into
+`replay_pending`, three LUTs and 7.23 ns, of which 2.19 ns is the `timer_expired` net. That net
+also enables the 32-bit replay time-out counter.
+
+## Run 14: the writer's count, pop and time-out statistic from flops
+
+The writer counts the queued reservations for its ring into a flop a cycle ahead
+(`held_count`) and decides the wait-queue pop of a placement in the stage before (`pop_e`). The
+egress counts replay time-outs a cycle late, so the counter no longer loads the `timer_expired`
+net. The writer's unit testbench checks both early decisions against the terms they stand for in
+every cycle; copies with a wrong count and a pop without the size-0 discard failed it. The full
+list passed (85 of 85).
+
+| Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 192.6 | 168.3 | 201.7 | 181.3 | 96.6 | 75.2 | 183.6 | 0 | met |
+| 2 | 178.6 | 171.5 | 198.9 | 205.9 | 99.0 | 74.5 | 192.1 | 0 | met |
+| 3 | 191.3 | 170.6 | 194.9 | 189.5 | 94.4 | 72.7 | 185.2 | 0 | met |
+| 4 | 189.5 | 158.7 | 168.7 | 179.9 | 97.5 | 74.0 | 173.3 | 0 | met |
+
+Every seed met every clock, and the egress of seed 4 recovered (138.3 to 179.9 MHz). The packer
+fell to 94.4 to 99.0 MHz, now on one path on every seed: the writer's ring row (`row_a`) through
+the 16-bit head difference and the head check into `head_bad`, 15 cells and 10.1 to 10.6 ns, of
+which 3.4 ns is logic. The check picked one bit of the difference by the ring size
+(`used_head[size_log2]`), a 16-way mux of four LUT levels behind the carry chain.
+
+## Run 15: the head check picks the size bit with a mask
+
+The writer's head check now tests the size bit of the head difference with a one-hot mask of
+the ring size, `(used_head & size_bit) != 0`, instead of selecting it with `used_head[size_log2]`.
+The value is the same for every size; the mask is decoded from the ring row beside the carry
+chain, so only an AND-OR follows the chain. Synthesis and four seeds took 14 minutes.
+
+| Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| target | 150 | 150 | 150 | 150 | 93.75 | 50 | 25 | | |
+| 1 (committed) | 187.1 | 170.2 | 186.1 | 185.6 | 105.6 | 73.9 | 163.4 | 0 | met |
+| 2 | 182.5 | 189.1 | 179.5 | 185.9 | 101.2 | 71.4 | 182.6 | 0 | met |
+| 3 | 174.6 | 183.2 | 168.8 | 186.6 | 107.0 | 70.2 | 162.3 | 0 | met |
+| 4 | 178.9 | 174.7 | 173.8 | 179.9 | 100.8 | 70.7 | 155.1 | 0 | met |
+
+```
+pnr: seed 1 and seeds [2, 3, 4] meet every clock
+check_crossings: PASS, 79 crossing groups within their bounds (5.0 ns, or one destination period for a single-bit level)
+Info:           TRELLIS_FF:   30254/  83640    36%
+Info:         TRELLIS_COMB:   45389/  83640    54%
+Info:               DP16KD:     142/    208    68%
+```
+
+Every seed meets every clock, the packer with 7.5 to 14.1 % (100.8 to 107.0 MHz), the ingress
+clocks with 13 % or more, the egress with 20 % or more. The head check left the list. The packer
+now ends in admission on every seed, 9.35 to 9.92 ns and 11 LUTs with 2.38 ns of logic: the held
+or arriving descriptor's queue through the request-row compares into `desc_flush` (seeds 1 and 3),
+and a request mask through the head bit and the candidate load into the request queue's live and
+write flags (seeds 2 and 4). The placement picture runs/placement.png is seed 1 of this run.
+
+| Run | Packer, seeds 1 / 2 / 3 / 4 (MHz) | Seeds meeting every clock |
+|---|---|---|
+| 9 (start of this round) | 97.7 / 97.5 / 94.7 / 92.0 | 1, 2 |
+| 10 | 97.4 / 93.3 / 101.7 / 101.3 | 1, 3, 4 |
+| 11 | 96.1 / 93.0 / 98.2 / 95.3 | 1, 3, 4 |
+| 12 | 98.3 / 98.1 / 102.0 / 102.5 | all |
+| 13 | 102.7 / 105.1 / 100.1 / 97.7 | 1, 2, 3 |
+| 14 | 96.6 / 99.0 / 94.4 / 97.5 | all |
+| 15 | 105.6 / 101.2 / 107.0 / 100.8 | all |

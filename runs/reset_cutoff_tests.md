@@ -120,3 +120,16 @@ that it will catch the fault if the push or the answer path changes.
 - The figures of the fault run of reset_control_port_answer come from the test before its packer
   release offsets were moved from -4..+2 to -2..+4 cycles. The checks are the same.
 - reset_control_port_answer takes about 165 s of wall time, so it is on the full list only.
+
+## With the sequence bit
+
+After the sequence bit of runs/control_reset_answers.md was merged, both tests ran again in the
+full list (85 of 85 behave as listed):
+
+```
+test reset_packer_scanner     pass             9 checks passed, 0 failed, 22 s
+test reset_control_port_answer pass             9 checks passed, 0 failed, 178 s
+```
+
+At the top level the answer check is therefore guarded twice, by the settings push and by the
+sequence bit. The control unit testbench is the only place where the bit alone is seen to matter.

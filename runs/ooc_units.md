@@ -1,0 +1,46 @@
+# Egress and admission alone
+
+Out-of-context runs with `make ooc` (`synth_ecp5 -nowidelut`, static placer, each clock from
+flow/ooc_clocks.py): the egress at 200 MHz (`clk_eg`), 125 MHz (`clk_pk`) and 67 MHz (`clk_ctl`),
+admission at 125 MHz. A seed that does not finish in 1,500 s is stopped and fails the target.
+
+## Egress: block RAMs placed
+
+On the egress netlist of commit 2cf3bab, seed 1 routed at 199.0 MHz and seeds 2 and 3 never
+converged. Their RAM overlap stayed at 25.0 % for 29,800 placer iterations until the time-out,
+while the logic overlap was down to 0.5 %. This was the same stall as in earlier rounds
+(runs/ooc_timing.md, runs/replay_pointer.md). The 16 PDPW16KD of the egress are the only cells
+in the RAM group.
+
+flow/ooc_rams.py now places the block RAMs before the placer starts, in name order on EBR row 46
+from column 78, which is where the floorplan's egress region begins and where the full device puts
+most of them. Only the egress uses it (`OOC_RAMS_egress` in the Makefile). Every seed then
+converges, and each run takes about 40 s instead of stalling.
+
+| Netlist | Block RAMs | clk_eg, seeds 1 / 2 / 3 (MHz) | Seeds 4 / 5 / 6 (MHz) |
+|---|---|---|---|
+| commit 2cf3bab | placed by the static placer | **199.0** / not converged / not converged | not run |
+| commit 2cf3bab | flow/ooc_rams.py | 225.8 / 206.4 / 207.1 | 217.2 / 223.0 / **197.1** |
+| `word_last` flag | flow/ooc_rams.py | 214.1 / 206.2 / 204.1 | 201.9 / 216.2 / 214.7 |
+
+Seed 6 of the placed run ended on `tx.word_index` through the compare with 8 into
+`tx.packet_words` (5 LUTs, 5.07 ns). The transmitter now keeps `word_last`, set when the word
+index steps to 8 and cleared when a frame starts, and every decision that waited on the compare
+reads the flag. The egress unit testbench checks in every frame cycle that the flag equals
+`word_index == 8`; a copy that set it at 7 failed at cycle 444. After the change every one of six
+seeds meets 200 MHz, `clk_pk` gives 165.1 to 172.4 MHz and `clk_ctl` 213.2 to 245.8 MHz. The
+limiting `clk_eg` paths are the transmitter's grant into `packet_words`, the read pointer of the
+control FIFO and the fetch of the line and completion FIFOs, 5 to 6 LUTs, about two thirds wire.
+
+## Admission
+
+| RTL | Seeds 1 / 2 / 3 (MHz) | Limiting path |
+|---|---|---|
+| before the candidate work (runs/packer_resets.md) | 122.1 on one of three seeds | |
+| busy compare registered (run 11) | 132.9 / 130.9 / 128.9 | `request_rd` to `request_mask` and `cand_deferred`, 8 to 9 LUTs |
+| every pair compared (run 12) | 135.5 / 137.0 / 136.0 | `request_rd` to `request_live` enable, `desc_held_queue` to `desc_flush`, 8 LUTs |
+| one-hot request head | 136.8 / 140.1 / 137.1 | `cand_queue` and `request_row` to `desc_flush`, `request_head` to `request_mask`, 8 to 9 LUTs |
+
+The request queue's read index is now one-hot (`request_head`), so the head entry is an AND-OR of
+the eight entries. A testbench check fails if the index is not one-hot; a copy that started it
+at 3 failed at 66 ns.
