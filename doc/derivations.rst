@@ -207,7 +207,7 @@ Detection, the line falls due just after the     256 packer cycles         2.731
 scanner passed it
 Scanner reads skipped by timer writes to the     up to 116 packer cycles   1.237 µs
 scanned row, at most one a sweep per write
-Admission, scan read to evaluated op             11 packer cycles          0.117 µs
+Admission, scan read to evaluated op             12 packer cycles          0.128 µs
 Packer pipeline, op to line header in the FIFO   8 packer cycles           0.085 µs
 Line FIFO crossing and egress fetch              1 packer + 13 egress      0.097 µs
                                                  cycles
@@ -220,13 +220,16 @@ line itself, each with one frame of the other    the FIFO, 1 line, the
 port (9 words), one control frame (1 word) and   line itself,
 3/8 trailer word, plus one link packet in        1,082 × 19.375 + 73
 progress                                         words
-Total                                                                      200.408 µs
+Total                                                                      200.419 µs
 ================================================ ========================= ============
 
-The sum is 200.408 / 0.16 = 1,252.6 ticks. The full lead is set to 1,260
+The sum is 200.419 / 0.16 = 1,252.6 ticks. The full lead is set to 1,260
 ticks (201.6 µs), which leaves 1.2 µs for the terms that are not counted
 here, such as the crossing lag of the accepted-line count. A line whose queue
 has no packet in flight skips the three packets and needs about 146 µs.
+
+The admission term includes the cycle that a flush candidate waits after it
+is loaded, while its in-flight match is formed from the candidate register.
 
 The three packets are charged at the link's contended rate rather than the
 packer's own 1,291 cycles each (41.3 µs), because their 432 lines share the
@@ -281,7 +284,7 @@ For larger *D* the first limit sets *B*, which then grows more slowly, so the
 formula stays an upper bound. The full sum with *B* in place of its 1,024
 lines is
 
-  200.408 − (1,024 − *B*) × 0.12917 µs = 103.25 µs + *D*,
+  200.419 − (1,024 − *B*) × 0.12917 µs = 103.26 µs + *D*,
 
 because each tail costs 19.375 words (0.12917 µs) and 7.742 × 0.12917 = 1.
 Each tick of spread costs exactly one tick of lead. The validator adds the

@@ -213,3 +213,24 @@ tests/cases/model_*.txt are written but not yet run, because the top-level
 testbench does not read them yet. The return-link receiver in the RTL still
 counts a NAK for every message out of sequence, so
 `model_return_duplicate.txt` will fail until it follows L11.
+
+## Rerun on commit c2a947a
+
+`make model` was run again after the admission and port-bus changes of place-and-route runs 10
+to 15, with the model files unchanged. The models take a flush's busy check in one step.
+Admission now compares the packer's busy queue a cycle late and a new flush candidate waits a
+cycle, which the models do not represent; the late busy flag is safe because a streamed queue
+always has its op in flight, and a top-level testbench check holds that in every cycle
+(runs/full_pnr.md, run 11). The port-bus sequence bit is outside the models. The planted-bug
+targets were not rerun.
+
+```
+model link: 	2062716 states, 13016254 rules fired in 52s. wall 52 s
+model link: PASS
+model packer: 	2144325 states, 5577235 rules fired in 19s. wall 19 s
+model packer: PASS
+model packer_rtl: 	2581850 states, 8890402 rules fired in 112s. wall 112 s
+model packer_rtl: PASS
+model packer_rtl_3q: 	8214178 states, 29073482 rules fired in 69s. wall 69 s
+model packer_rtl_3q: PASS
+```

@@ -111,3 +111,15 @@ PDPW16KD instances. Both gave 0 mismatches. Each fault planted in a copy of the 
 every fix of this round included) gave the same verdicts: `smoke` passed with 9 checks and
 `smoke_corrupt_host` failed in the host data check only, each in 47 s of simulation, while CI and
 the rate runs shared the machine.
+
+## Rerun on commit c2a947a
+
+`make netlist BUILD=build/run15` on the synthesis of place-and-route run 15 (commit c2a947a)
+gave the same verdicts. The netlist testbench built in 454 s while the full list with coverage
+and CI shared the machine.
+
+```
+test smoke                pass 9 checks passed, 0 failed, 51 s
+test smoke_corrupt_host   pass 8 checks passed, 1 failed, 52 s
+netlist_smoke: PASS
+```

@@ -167,6 +167,30 @@ included, with the same figures to within the run-to-run spread. A first attempt
 | rate_partial_pause | 0 | 2.0112 | 2.0109 | 100.0 | 74.2 | 4060.5 | 0 | 880 | 56 | 512 | 122 | pass |
 | rate_partial_pause | 1 | 2.0096 | 2.0094 | 100.0 | 74.2 | 4040.7 | 0 | 880 | 56 | 512 | 122 | pass |
 
+## Rerun after the timing changes of runs 10 to 15
+
+The timing changes of this round move admission's flush candidate, its busy compare and the
+descriptor slice, so `make rate` was run again (`scripts/run_rate.py --build build/rate14`). The
+testbench was built from the tree of commit c2a947a before its last RTL edit, the head check's
+size bit taken with a mask instead of a bit select, which gives the same value in every cycle.
+All six runs pass every check, host memory and every ring word for word included, with the same
+figures as before to within the run-to-run spread.
+
+| Run | Port | Offered Gb/s | Delivered Gb/s | Egress load % | Line busy % | Pause us | Drops | Packet FIFO words | Line FIFO frames | Events | Replay words | Verdict |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| rate_burst_64 | 0 | 3.0000 | 3.0000 | 82.2 | 56.2 | 0.0 | 0 | 13 | 2 | 9 | 108 | pass |
+| rate_burst_64 | 1 | 3.0000 | 3.0000 | 82.2 | 56.2 | 0.0 | 0 | 13 | 2 | 8 | 108 | pass |
+| rate_burst_65 | 0 | 3.0000 | 3.0000 | 82.0 | 56.2 | 0.0 | 0 | 15 | 2 | 8 | 116 | pass |
+| rate_burst_65 | 1 | 3.0000 | 3.0000 | 82.0 | 56.2 | 0.0 | 0 | 15 | 2 | 8 | 116 | pass |
+| rate_spread_64 | 0 | 3.0000 | 2.9998 | 87.0 | 56.2 | 0.0 | 0 | 14 | 2 | 89 | 122 | pass |
+| rate_spread_64 | 1 | 3.0000 | 2.9998 | 87.0 | 56.2 | 0.0 | 0 | 13 | 2 | 89 | 122 | pass |
+| rate_spread_65 | 0 | 3.0000 | 2.9773 | 91.2 | 59.7 | 0.0 | 0 | 24 | 3 | 22 | 122 | pass |
+| rate_spread_65 | 1 | 3.0000 | 2.9780 | 91.2 | 59.8 | 0.0 | 0 | 19 | 4 | 25 | 122 | pass |
+| rate_mix | 0 | 3.0027 | 2.9998 | 76.7 | 56.2 | 348.9 | 0 | 1150 | 38 | 16 | 140 | pass |
+| rate_mix | 1 | 2.9992 | 3.0008 | 76.7 | 56.3 | 408.3 | 0 | 1151 | 39 | 15 | 140 | pass |
+| rate_partial_pause | 0 | 2.0171 | 2.0169 | 100.0 | 74.5 | 4043.7 | 0 | 880 | 56 | 512 | 122 | pass |
+| rate_partial_pause | 1 | 2.0039 | 2.0037 | 100.0 | 74.0 | 4089.0 | 0 | 880 | 56 | 512 | 122 | pass |
+
 ## What failed or was not checked
 
 - The first full-length runs of rate_spread_65 and rate_partial_pause failed the completion ring
