@@ -169,6 +169,13 @@ package rxp_tb_pkg;
     logic [41:0] ring_base [2*RINGS];
     int      ring_log2 [2*RINGS];
     int      ring_head [2*RINGS];
+    int      ring_log2_before_zero [2*RINGS];
+    realtime ring_zero_time [2*RINGS];
+
+    // A ring is off while its size is 0, from power-up or from the size write that set it back.
+    function bit ring_off(int ring, realtime t);
+      return ring_log2[ring] == 0 && (ring_log2_before_zero[ring] == 0 || t >= ring_zero_time[ring]);
+    endfunction
   endclass
 
   // shared state of the models and the checker
@@ -418,7 +425,8 @@ package rxp_tb_pkg;
                                       1'(packet.port), split);
       record.ring = packet.port * RINGS + ring;
       record.packet_id = packet.id;
-      completions[record.ring].push_back(record);
+      // the writer discards the completion of a ring of size 0
+      if (!sb.settings.ring_off(record.ring, packet.t_op)) completions[record.ring].push_back(record);
     endfunction
 
     // replay each port's committed packets against the posts and observed tails
@@ -458,13 +466,17 @@ package rxp_tb_pkg;
           if (packet.dropped) begin
             q.dropped++;
             if (enabled && sb.settings.queue_enable_time[q.host_queue] + sb.post_lag <= packet.t_op
-                && room(q, certain) >= packet.length)
+                && room(q, certain) >= packet.length
+                && !sb.settings.ring_off(packet.port * RINGS + sb.settings.queue_ring[q.host_queue], packet.t_op))
               fail($sformatf("queue %0d: packet %0d (length %0d) dropped with %0d bytes of room",
                              q.host_queue, packet.id, packet.length, room(q, certain)));
           end else begin
             q.admitted++;
             if (!enabled)
               fail($sformatf("queue %0d: packet %0d admitted on a disabled queue", q.host_queue, packet.id));
+            if (sb.settings.ring_off(packet.port * RINGS + sb.settings.queue_ring[q.host_queue], packet.t_op))
+              fail($sformatf("queue %0d: packet %0d admitted on ring %0d of size 0", q.host_queue, packet.id,
+                             sb.settings.queue_ring[q.host_queue]));
             if (room(q, possible) < packet.length) begin
               fail($sformatf("queue %0d: packet %0d (length %0d) admitted with %0d bytes of room",
                              q.host_queue, packet.id, packet.length, room(q, possible)));
@@ -579,6 +591,8 @@ package rxp_tb_pkg;
         int next = 0;
         int line_index = 0;
         int lines_in_ring;
+        int size_log2 = sb.settings.ring_log2[ring] != 0 ? sb.settings.ring_log2[ring]
+                        : sb.settings.ring_log2_before_zero[ring];
         eg_frame ring_frames [$];
         if (completions.exists(ring)) list = completions[ring];
         release_order(list);
@@ -586,11 +600,11 @@ package rxp_tb_pkg;
           if (int'(sb.cpl_frames[ring / RINGS][i].header[59:53]) == ring % RINGS)
             ring_frames.push_back(sb.cpl_frames[ring / RINGS][i]);
         if (list.size() == 0 && ring_frames.size() == 0) continue;
-        if (sb.settings.ring_log2[ring] < 3) begin
+        if (size_log2 < 3) begin
           fail($sformatf("ring %0d: completions for a ring that is not enabled", ring));
           continue;
         end
-        lines_in_ring = 1 << (sb.settings.ring_log2[ring] - 3);
+        lines_in_ring = 1 << (size_log2 - 3);
 
         foreach (ring_frames[i]) begin
           eg_frame f = ring_frames[i];

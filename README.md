@@ -32,7 +32,7 @@ Trellis database, Verilator, Icarus Verilog and rumur (Debian package).
 | Command | What it does | Time |
 |---|---|---|
 | `bash .ci/run` | the CI test command: installs packages, then `make -j4 ci` | about 8 min (7 min 20 s from a fresh clone with an empty HOME, commit c2a947a, while other runs shared the machine) |
-| `make ci` | lint, document check, unit testbenches, 35 top-level tests, four-state Icarus run, synthesis, packing, pin check, planted bugs | |
+| `make ci` | lint, document check, unit testbenches, 36 top-level tests, four-state Icarus run, synthesis, packing, pin check, planted bugs | |
 | `make test` | the CI list of top-level tests (`scripts/run_tests.py --list ci`) | |
 | `make model` | the Murphi models (outside CI) | |
 | `make pnr` | place and route on four seeds side by side, timing and crossing checks, placement picture | about 17 min |
@@ -65,7 +65,7 @@ ECLKSYNCB, all four CLKDIVF, both ECLKBRIDGECS, two PLLs).
 | Every port has a pin and an I/O standard, banks as planned | 52 pins in 7 banks, LVDS on every link pin, all 17 right-side A/B pairs for the egress | `make pins` |
 | Each unit alone a third above its clock | egress at 200 MHz on six of six seeds (201.9 to 216.2 MHz) with its block RAMs placed first; admission 136.8 to 140.1 and the completion writer 131.3 to 132.2 MHz at 125 MHz on three seeds; packer at 125 MHz on three seeds (an earlier commit, runs/packer_resets.md); ingress and return at 200 MHz; control at 67 MHz (73.8 and 79.7 MHz) | runs/ooc_units.md, runs/control_reset_answers.md, runs/ooc_timing.md, runs/packer_resets.md |
 | 3 Gb/s per port at minimum size into 2,048 queues, no drop | 3.0 Gb/s a port delivered at 64 bytes as bursts and over 2,048 queues and 256 rings, 2.98 to 3.0 at 65 bytes, 3.0 in the 64 to 9,216-byte mix, no drop, host memory and rings word for word; partial-line interleaving pauses at 2.0 Gb/s with nothing dropped (testbench built before the last RTL edit of c2a947a, which changes no cycle) | runs/rate.md, `make rate` |
-| Every top-level test passes | all 85 lines of tests/full.list behave as listed: 73 tests pass and 12 planted-fault lines fail as they must; no known failure is left | tests/full.list |
+| Every top-level test passes | all 86 lines of tests/full.list behave as listed: 74 tests pass and 12 planted-fault lines fail as they must; no known failure is left (commit of `ring_size_zero`; the other 85 lines also on c2a947a with coverage) | tests/full.list |
 | Line coverage of the RTL by the testbench (90 %) | 96.0 % of RTL lines (3,362 of 3,501) over the full list; the two 0 % files hold only functions evaluated at elaboration | `make full`, scripts/coverage.py |
 | Smoke test on the synthesized netlist | `smoke` passes and `smoke_corrupt_host` fails in the host data check, on the synthesis of run 15 | runs/netlist_smoke.md, `make netlist` |
 | Four-state Icarus run: no unknown output after reset | 1,000 samples from 60 to 100 µs, none unknown; a forced unknown is caught | `make fourstate` (in CI) |
@@ -127,5 +127,7 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
 17. **Out-of-context block RAM placement.** The egress alone converges in the static placer only
     because flow/ooc_rams.py places its 16 block RAMs on one row first; without it the placer's
     RAM overlap stays at 25 % on about half of the seeds (runs/ooc_units.md).
-18. **Rings of size 0.** The writer's discard of a completion for a ring of size 0 is covered by
-    its unit testbench only; no top-level test sends one (runs/ring_size_zero.md).
+18. **Rings of size 0.** A ring of size 0 never shows room, so admission drops every packet of
+    its queues and the writer's discard of a completion for such a ring cannot be reached at the
+    top level. `ring_size_zero` checks the drops and the counters there; the discard itself is
+    covered by the writer's unit testbench only (runs/ring_size_zero.md).
