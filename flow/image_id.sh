@@ -9,7 +9,7 @@ mkdir -p "$out"
 # synthesize the control unit, then invert the image LUT as the update configuration does
 echo "image_id: synthesizing rxp_control"
 yosys -q -l "$out/yosys.log" -p "read_slang -D RXP_CELL_LIBRARY -v $cells/cells_bb.v $rtl \
-  rtl/egress/rxp_egress_parity.sv --top rxp_control; synth_ecp5 -top rxp_control -nowidelut; \
+  rtl/common/rxp_lut4.sv --top rxp_control; synth_ecp5 -top rxp_control -nowidelut; \
   select -assert-count 1 t:LUT4 n:image_lut %i r:INIT=16'b0000000000000000 %i; \
   write_verilog -noattr $out/golden.v; setparam -set INIT 16'b1111111111111111 n:image_lut; \
   write_verilog -noattr $out/update.v"

@@ -22,7 +22,7 @@ task automatic test_full_scale();
   note($sformatf("page size %0d bytes, %0d queues of each port cross a page end", 1 << page_log2, split_queues));
 
   bring_up();
-  set_globals(page_log2, 1278, 512);
+  set_globals(page_log2, 1278, 594);
   t0 = $realtime;
 
   // set up all 256 rings
