@@ -78,10 +78,15 @@ covers both links.
 The step range comes from the scan (127 steps must cover 1,667 + 679 ps, so at least 18.5 ps) and
 from the lock rule (a window less one step at each end must stay 8 steps long, so at most 67.9 ps).
 
+## Simulation with the wider window
+
+The IDDRX2F cell model of the testbench (sim/prims/rxp_prims.sv, `APERTURE_PS`) and the eye centre
+of the lane tests (`EYE_CENTRE_PS`) use 688 ps from commit cb5a9bf on. The full list, the lane
+tests among them, ran on that window on seeds 1, 2 and 3 (runs/simulation_seeds.md and the release
+record in runs/release.md). `lanes_eye_closed` (600 ps either way) still closes the eye.
+
 ## What was not run
 
-No simulation was run with the wider window. The IDDRX2F cell model of the testbench
-(sim/prims/rxp_prims.sv, `APERTURE_PS`) and the eye centre of the lane tests still use 640 ps,
-48 ps less than the budget, so the testbench's measured windows of 30 to 36 taps are about two
-taps wider than the 688 ps figure would give. `lanes_eye_closed` (600 ps either way) closes the eye
-under either window.
+No figure for the DELAYF step was found, so the 25 ps step stays assumed, and the budget holds for
+any step from 19 to 67 ps. No board measurement of lane jitter or skew exists, so 300 ps of jitter
+stays an assumed board figure.
