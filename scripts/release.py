@@ -20,7 +20,7 @@ PARALLEL = [
     ("netlist", ["make", "netlist"]),
     ("rate", ["make", "rate"]),
 ]
-FOLLOWS = {"netlist": [("ooc", ["make", "ooc-all"])], "rate": [("seeds", ["make", "seeds"])]}
+FOLLOWS = {"netlist": [("ooc", ["make", "ooc-all"]), ("seeds", ["make", "seeds"])]}
 
 # report excerpts for the record, each stage's own summary files
 EXCERPTS = {

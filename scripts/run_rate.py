@@ -131,8 +131,8 @@ def table(results):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/rate")
-    parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--build-jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--build-jobs", type=int, default=8)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--tests", help="comma-separated names, run only these from tests/rate.list")
     parser.add_argument("--extra", default="", help="plusargs added to every run, without the plus")
@@ -147,6 +147,11 @@ def main():
         if missing:
             sys.exit("run_rate: not on the rate list: %s" % " ".join(missing))
         tests = [(name, options) for name, options in tests if name in wanted]
+    # a run listed in tests/known_failures.list that fails is a known miss, and one that passes is
+    # reported as an unexpected pass, which fails the stage until the list is brought up to date
+    expected = {name: " ".join(options) for name, options in
+                read_list(os.path.join(ROOT, "tests", "known_failures.list"))
+                if name in [test for test, _ in tests]}
     build_dir = os.path.abspath(args.build)
     os.makedirs(build_dir, exist_ok=True)
 
@@ -179,7 +184,12 @@ def main():
         if code != 0:
             problems.append("exit %s" % code)
         verdict = "pass" if not problems and not failed_checks else "FAIL"
-        failures += verdict != "pass"
+        # a known miss must still have run to its end and reported every figure
+        ran = not any("cannot be read" in problem or problem == "no closing line" for problem in problems) \
+            and not str(code).startswith("time-out")
+        if name in expected:
+            verdict = "UNEXPECTED PASS" if verdict == "pass" else ("known miss" if ran else "FAIL")
+        failures += verdict not in ("pass", "known miss")
         print("run %-20s %s, %.0f s" % (name, verdict, seconds))
         for check in failed_checks:
             print("  check failed: %s" % check)
@@ -193,7 +203,10 @@ def main():
     print(summary)
     with open(os.path.join(build_dir, "rate_summary.md"), "w") as handle:
         handle.write(summary + "\n")
-    print("%d runs passed, %d failed" % (len(results) - failures, failures))
+    known = [name for name, _, verdict in results if verdict == "known miss"]
+    for name in known:
+        print("run_rate: %s is a known miss: %s" % (name, expected[name]))
+    print("%d runs passed, %d known misses, %d failed" % (len(results) - failures - len(known), len(known), failures))
     if failures:
         sys.exit(1)
 
