@@ -395,6 +395,31 @@ ring padding at that floor, the egress would need about 151.6 M words/s of its
 150 M, even with the completions of the padded lines taken out of the full
 lines, and the ports would pause about 1 % of the time.
 
+Completion writer line closes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floor above counts egress words. The completion writer has a limit of
+its own, because it closes one line at a time and places no completion while
+a closed line waits for the line reader and for room among the 15 lines not
+yet accepted. In the padded-line runs at 64 bytes and 3 Gb/s
+(runs/interrupt_load.md), the writer kept up with its 5.86 M completions/s a
+port at 1.00 to 1.13 M line closes/s a port. At 1.46 M/s it fell behind, its
+512-event store filled, and the ports were paused for 6 % of the time. The
+interrupt count and time did not change the placement rate.
+
+At full load the whole lines take 5.86 M / 8 = 0.73 M closes/s a port, so
+padded lines may add about 1.13 − 0.73 = 0.40 M/s a port, or 0.80 M/s for
+both ports. With every active ring padding one line per period, this needs
+
+  ring timer ≥ active rings / 0.80 M/s = active rings × 1.25 µs,
+
+which is active rings × 7.8 ticks, or 2,000 ticks (320 µs) for 256 rings.
+The validator keeps the egress floor, so this bound is stated in
+*Receive packer specification, Ring reservation and the ring timer* and in
+*Registers, Global settings*. A padded line that holds two or more
+completions takes fewer closes, so the bound is reached only when nearly
+every ring gets one completion per period.
+
 With 16-byte entries the full completion lines double, their interrupts need
 3.30 M words/s, the spare is 16.33 M words/s, and the ring timer per active ring
 is 0.787 µs or 4.92 ticks, so the floor for 256 rings is 201 µs.

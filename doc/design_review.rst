@@ -388,3 +388,29 @@ Tests are named as follows.
        script checks to be the output of one flip-flop.
      - ``make netlist`` (runs/netlist_resets.md): the seven reset tests,
        ``ingress0_clock_loss``, ``smoke`` and ``smoke_corrupt_host``
+   * - V-13
+     - On simulation seeds other than 1, ``model_replay_pointer`` and
+       ``model_return_duplicate`` did not reach the link-model cases that
+       they aim at. Both cases depend on where a return-link slot lands
+       against the egress clock, which the seed's clock offsets and trained
+       taps set, and the tests reached them only in a narrow phase window.
+     - low
+     - The tests measure the slot phase and aim each trial from it, and
+       retry up to a bound. Where the case is still not reached they fail
+       with their original message.
+     - ``top: model_replay_pointer``, ``top: model_return_duplicate`` on
+       seeds 1 to 16, ``make seeds`` (runs/simulation_seeds.md)
+   * - V-14
+     - The ring timer floor counts egress words only. With every trickle
+       ring padding a line each period at the floor of 594 ticks for 256
+       rings, beside one ring that takes most of the traffic, the
+       completion writer places fewer completions than arrive at 64 bytes
+       and 3 Gb/s a port, and the ports are paused. Nothing is dropped. The
+       writer closes one line at a time, and while a closed line waits for
+       the line reader and for room among the 15 lines that the bridge has
+       not yet accepted, no completion is placed.
+     - medium
+     - Not fixed. The specification and the register map state the bound,
+       and the README lists it as a known issue.
+     - rate runs ``rate_padded`` and ``rate_padded_irq_min``, listed in
+       tests/known_failures.list (runs/interrupt_load.md)

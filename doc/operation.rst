@@ -117,6 +117,12 @@ RING_TIMER_FLOOR (0x01A8). A size write that enables a ring is refused with
 error code 7 if the ring timer in force is below the floor for one more ring,
 so raise RING_TIMER and commit before you enable more rings.
 
+The floor protects the egress link only. If many rings can each receive
+about one completion per ring timer period while the ports run at full rate
+with small packets, set RING_TIMER to at least 7.8 ticks for each active ring
+(2,000 ticks for 256 rings). Below that the completion writer can fall
+behind, and the ports are then paused, although nothing is dropped.
+
 Then write QUEUE_SELECT (0x0200) with the host queue (port × 1,024 + local
 queue) and QUEUE_CONFIG (0x0204) with bit 0 enable, bits 7:1 the ring of the
 queue's own port and bits 9:8 the timeout select. A write takes effect for
@@ -167,7 +173,7 @@ Code Name               Recovery
 6    TIMEOUT_RANGE      lower every flush timeout to 32,767 ticks or less
 7    RING_TIMER_FLOOR   raise RING_TIMER to RING_TIMER_FLOOR or more. For a
                         refused ring enable, raise it to the floor of one more
-                        ring (25 × timer ≥ 48 × rings), commit, and enable the
+                        ring (25 × timer ≥ 58 × rings), commit, and enable the
                         ring again
 8    RING_TIMER_RANGE   lower RING_TIMER to 32,767 ticks or less
 9    IRQ_RANGE          write IRQ_COUNT and IRQ_TIME from 1 to 32,767

@@ -172,9 +172,14 @@ limits:
   rings. The ring timer must also be at least 1 and at most 32,767.
   RING_TIMER_FLOOR shows the present floor.
 * The interrupt count must be from 1 to 32,767 completions and the interrupt
-  time from 1 to 32,767 ticks. Every such setting keeps 3 Gb/s a port at
-  minimum size, because a ring sends at most one interrupt per completion
-  line and the ring timer floor counts that interrupt.
+  time from 1 to 32,767 ticks. A ring sends at most one interrupt per
+  completion line, and the ring timer floor counts that interrupt.
+* The floor keeps the egress link in bounds, but not the completion writer.
+  Below 7.8 ticks for each active ring (2,000 ticks for 256 rings), a load in
+  which most rings get about one completion per ring timer period can hold
+  each port below 3 Gb/s at minimum size by pausing it, at any interrupt
+  setting. Nothing is dropped. The validator accepts such a ring timer (see
+  *Receive packer specification, Ring reservation and the ring timer*).
 
 Error codes:
 

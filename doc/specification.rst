@@ -393,6 +393,20 @@ setting. The rule is ring timer ≥ active rings × 2.32 ticks (371 ns),
 counting every ring of both ports whose size is not zero. For 256 rings this
 is 594 ticks (95.0 µs).
 
+The floor counts egress words only, and the completion writer sets a second
+bound. The writer closes one line at a time, and while a closed line waits
+for the line reader and for room among the 15 lines that the bridge has not
+yet accepted, no completion is placed. With minimum-size packets at 3 Gb/s on
+both ports, the writer keeps up with about 1.1 line closes a µs a port, full
+and padded lines together, and falls behind at 1.4. A load in which most
+rings get about one completion per ring timer period can exceed this at a
+ring timer below 7.8 ticks (1.25 µs) for each active ring, which is 2,000
+ticks (320 µs) for 256 rings. The writer's event store then fills, the packer
+waits for it, and the ports are paused. Nothing is dropped, but the port no
+longer carries 3 Gb/s at minimum size. The interrupt settings do not change
+this bound, and the validator does not enforce it, so set the ring timer to
+at least 7.8 ticks for each active ring wherever such a load can occur.
+
 Interrupts
 ~~~~~~~~~~
 

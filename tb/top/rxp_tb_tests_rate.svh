@@ -233,9 +233,21 @@ endfunction
 // keep a port's packet engine supplied, a length of 0 draws from the mix
 int rate_feeders_done = 0;
 
+// A trickle of 0 spreads the packets as round_robin says. A trickle of N sends every Nth packet to
+// the next of queues 1 to queues - 1 in turn and the rest to queue 0.
+int rate_trickle_every = 0;
+
 task automatic rate_feed(int port, int packets, int queues, int length, bit round_robin);
+  int trickle = 0;
   for (int i = 0; i < packets; i++) begin
     int queue = round_robin ? i % queues : $urandom_range(0, queues - 1);
+    if (rate_trickle_every > 0) begin
+      queue = 0;
+      if (i % rate_trickle_every == rate_trickle_every - 1) begin
+        queue = 1 + trickle % (queues - 1);
+        trickle++;
+      end
+    end
     while (pending_count(port) >= 64) wait_us(0.5);
     void'(send(port, queue, length > 0 ? length : rate_mix_length()));
   end
@@ -565,6 +577,24 @@ task automatic rate_partial();
   rate_traffic_run(rate_packets(20000), QUEUES, 65, 1);
 endtask
 
+// Padded lines at the ring timer floor. On each port queue 0 on ring 0 takes most packets and
+// fills whole lines, while queues 1 to 127, one to a ring, take every sixth packet in turn. At
+// 5.86 M packets/s a port each of rings 1 to 127 then gets one completion every 130 us, later
+// than the 95 us ring timer plus a scan, so each such completion leaves in a padded line of its
+// own: about 0.98 M padded lines/s a port with 256 active rings at 594 ticks. Rings of 32,768
+// entries keep ring 0 from filling, because the rate runs never write a ring head. +ring_timer=N
+// sets a longer ring timer and +trickle_every=N another share.
+task automatic rate_padded();
+  int ring_timer;
+  if (!$value$plusargs("ring_timer=%d", ring_timer)) ring_timer = 594;
+  if (!$value$plusargs("trickle_every=%d", rate_trickle_every)) rate_trickle_every = 6;
+  note($sformatf("rate: padded lines, ring timer %0d ticks, every %0dth packet to a trickle ring", ring_timer,
+                 rate_trickle_every));
+  bring_up();
+  rate_setup(RINGS, RINGS, 15, 4000, ring_timer);
+  rate_traffic_run(rate_packets(20000), RINGS, 64, 0);
+endtask
+
 // test table
 `RXP_TEST("rate_burst_64", rate_burst(64))
 `RXP_TEST("rate_burst_65", rate_burst(65))
@@ -572,3 +602,4 @@ endtask
 `RXP_TEST("rate_spread_65", rate_spread(65))
 `RXP_TEST("rate_mix", rate_mix())
 `RXP_TEST("rate_partial_pause", rate_partial())
+`RXP_TEST("rate_padded", rate_padded())
