@@ -10,8 +10,31 @@ ring timer ≥ 58 × active rings, 594 ticks for 256 rings, *Derivations, Ring t
 tests/rate.list runs `rate_burst_64` and `rate_spread_65` (the highest egress load) at a count of 1
 and a time of 1 tick, and at a count of 32 and a time of 64 ticks. It also runs `rate_spread_65` with
 both packet engines 300 ppm fast and the board oscillator 300 ppm slow, and `rate_burst_64` and
-`rate_spread_64` on simulation seed 2. The figures of these runs come from the release run and are
-in runs/release.md.
+`rate_spread_64` on simulation seed 2. The figures below come from release run 2 on commit 8d0915e
+(runs/release.md), 20,000 packets a port, beside the runs at the default moderation from the same
+release run, and `rate_padded_bound` (below). Every run in this table passes every check, host memory and every ring word for word included.
+Figures are port 0 and port 1 where they differ.
+
+| Run | Interrupt count, time | Interrupts a µs | Egress load % | Delivered Gb/s | Pause µs | Drops | Events, most |
+|---|---|---|---|---|---|---|---|
+| rate_burst_64 | 256, 4,000 | 0.046 | 83.1 | 3.0000, 3.0007 | 0 | 0 | 8 |
+| rate_burst_64_irq_32 | 32, 64 | 0.366 | 83.3 | 3.0000, 3.0007 | 0 | 0 | 8 |
+| rate_burst_64_irq_min | 1, 1 | 1.465 | 84.2 | 3.0000, 3.0007 | 0 | 0 | 8 |
+| rate_spread_65 | 256, 4,000 | 0.364 | 90.4 | 2.9788 | 0 | 0 | 20 |
+| rate_spread_65_irq_32 | 32, 64 | 2.043 | 91.6 | 2.9786 | 0 | 0 | 20 |
+| rate_spread_65_irq_min | 1, 1 | 2.051 | 91.6 | 2.9788 | 0 | 0 | 19 |
+| rate_padded_bound | 1, 1 | 2.008 | 87.4 | 3.0002, 3.0009 | 0 | 0 | 34 |
+| rate_spread_65_offset | 256, 4,000 | 0.361 | 89.9 | 2.9791, 2.9788 | 0 | 0 | 23 |
+| rate_burst_64_seed2 | 256, 4,000 | 0.046 | 83.0 | 2.9998, 3.0005 | 0 | 0 | 8 |
+| rate_spread_64_seed2 | 256, 4,000 | 0.373 | 86.4 | 3.0000, 3.0007 | 0 | 0 | 78 |
+
+At a count of 1, `rate_burst_64` sends one interrupt per completion line (1.465 a µs for 2 × 5.86 M
+completions/s in lines of 8), and the egress load rises by 1.1 points. In `rate_spread_65` the
+interrupts add 1.2 points, to 91.6 %, the highest egress load of the list. The delivered figure of
+the 65-byte spread runs is 0.7 % below the offered one because the bytes held in partial lines grow
+during the window (runs/rate.md), and the ports never paused. The offset run, with both packet
+engines 300 ppm fast and the oscillator 300 ppm slow, offered 3.0009 Gb/s on each port and kept
+every figure of `rate_spread_65`.
 
 ## A load that the floor does not cover
 
@@ -87,6 +110,10 @@ it was not attempted in this round. Instead the bound is stated, as follows.
 - scripts/run_rate.py reads tests/known_failures.list. A listed run that fails after reporting every
   figure is a known miss. A listed run that passes, and a listed run whose log lacks a figure or its
   closing line, fail the stage.
+
+In release run 2 (runs/release.md) `rate_padded`, `rate_padded_irq_min` and `rate_padded_bound`
+gave the figures of G, F and H to the last digit, because the released tree builds the same
+testbench, and the first two were reported as known misses.
 
 ## The known-miss check seen to fail
 

@@ -44,3 +44,28 @@ control FIFO and the fetch of the line and completion FIFOs, 5 to 6 LUTs, about 
 The request queue's read index is now one-hot (`request_head`), so the head entry is an AND-OR of
 the eight entries. A testbench check fails if the index is not one-hot; a copy that started it
 at 3 failed at 66 ns.
+
+## Every unit at one commit
+
+`make ooc-all` ran in release run 2 on commit 8d0915e, every unit alone on seeds 1 to 3 at a third
+above its clocks. Every seed of every unit met every clock. The figures are the routed maximum
+frequencies in MHz, and the cell counts come from each unit's own synthesis.
+
+| Unit | Clock and target | Seed 1 | Seed 2 | Seed 3 | LUT4 | Flip-flops | Block RAMs |
+|---|---|---|---|---|---|---|---|
+| ingress | `clk_link`, 200 | 225.2 | 228.1 | 218.2 | 2,034 | 1,609 | 9 DP16KD |
+| | `clk_pk`, 125 | 190.6 | 197.1 | 198.8 | | | |
+| return | `clk_link`, 200 | 235.4 | 220.6 | 232.7 | 598 | 1,004 | 0 |
+| packer | `clk`, 125 | 141.7 | 148.9 | 145.8 | 5,838 | 4,906 | 34 DP16KD |
+| admission | `clk`, 125 | 135.7 | 136.2 | 128.3 | 2,628 | 2,409 | 12 DP16KD |
+| completion writer | `clk`, 125 | 131.3 | 131.8 | 132.2 | 2,156 | 2,212 | 7 DP16KD |
+| egress | `clk_eg`, 200 | 215.6 | 214.6 | 211.7 | 3,424 | 3,080 | 16 PDPW16KD |
+| | `clk_pk`, 125 | 162.3 | 152.9 | 169.6 | | | |
+| control | `clk_ctl`, 67 | 75.7 | 80.9 | 81.0 | 3,327 | 4,064 | 2 DP16KD |
+
+The return unit's other clocks (`clk_pk` 259 to 272, `clk_ctl` 254 to 287, `clk_eg` 485 to 540
+MHz), the egress's `clk_ctl` (227 to 228 MHz) and the control unit's five other clocks (224 to
+352 MHz) carry only crossing registers. The tightest units are admission (2.6 % above its
+125 MHz target on seed 3) and the control unit (13 % above 67 MHz on seed 1). The ingress and
+control figures are the same as in the runs of commits b8fec60 and b45a2c2, because nextpnr gives
+the same result for the same netlist and seed.
