@@ -29,12 +29,13 @@ acknowledgements and register access. A quad-SPI flash holds a golden and an upd
 ## Build and test
 
 The tools are those of this machine: Yosys with read_slang, nextpnr-ecp5 and ecppack with the
-Trellis database, Verilator, Icarus Verilog and rumur (Debian package). Times are from release run 2
+Trellis database, Verilator, Icarus Verilog and rumur (Debian package `rumur`, which `make model`
+needs and CI does not install). Times are from release run 2
 (runs/release.md), where the stages after CI shared the machine's 15 cores.
 
 | Command | What it does | Time |
 |---|---|---|
-| `bash .ci/run` | the CI test command: installs packages, then `make -j4 ci` | 9.3 min for `make -j4 ci` in the release run; FRESH_CI from a fresh clone with an empty HOME |
+| `bash .ci/run` | the CI test command: installs packages, then `make -j4 ci` | 7.0 min from a fresh clone of commit f45bcb4 with an empty HOME, 9.3 min for `make -j4 ci` in the release run |
 | `make ci` | lint, document check, unit testbenches, the CI list of top-level tests, four-state Icarus run, synthesis, packing, pin check, planted bugs, flash-image check | |
 | `make test` | the CI list of top-level tests (`scripts/run_tests.py --list ci`) | |
 | `make pnr` | place and route on four seeds side by side, timing and crossing checks, placement picture | |
@@ -84,7 +85,7 @@ four CLKDIVF, both ECLKBRIDGECS, two PLLs).
 | Image identity | RELEASE reads 0x00000100 (1.0) beside VERSION 1, and USERCODE holds the first eight hex digits of the commit | doc/registers.rst, `top: reg_commit_traffic`, `top: bringup_guide`, runs/boot_flash.md |
 | Bring-up sequence of the user guide | the worked sequence of doc/operation.rst is the sequence that `bringup_guide` runs | runs/bringup_guide.md |
 | Each domain reset alone in mid-traffic, an access in the first cycle after it | ingress 0, ingress 1, return, egress, packer, control, sequencer, PLL lock loss, port-bus access at 80 reset offsets, a control reset over a port-bus read, a packer reset over the timer scanner's read | runs/domain_resets.md, runs/port_bus_reset.md, runs/reset_cutoff_tests.md |
-| Murphi models of the link protocol and the packer pipeline | every model run passes on commit c2a947a (`make model` is not part of the release run), and each fails on its planted bug (an earlier commit) | runs/model.md, doc/models.rst |
+| Murphi models of the link protocol and the packer pipeline | every model run passes, and every planted bug and finding is found again, on commit f45bcb4, whose models are those of the release commit (`make model` is not part of the release run) | runs/model.md, doc/models.rst |
 | Flush timeout | 671 ticks (107.4 µs) with four equal timeouts, 1,278 ticks when they spread over 607 ticks or more (derived and tested on an earlier commit; the tests pass in the release's full list) | runs/flush_lead.md |
 
 ### Known issues

@@ -25,6 +25,21 @@ model packer_rtl_3q: PASS
 The largest run, packer_rtl_3q, peaked at 644 MB resident. `make model
 planted findings` took 9 min 5 s in all.
 
+## Rerun on the released tree
+
+`make -C model model planted findings` ran again on commit f45bcb4, whose model/ folder is the same
+as at the release commit 8d0915e and at c2a947a, on a machine that ran nothing else. rumur had to be
+installed first (`apt-get install rumur`), because a first attempt stopped at "model link: FAIL
+(rumur not found)". Every model passed with the same state counts as above, the three planted bugs
+and the fourteen findings were each found again, and the whole target took 6 min 16 s.
+
+```
+model link: 	2062716 states, 13016254 rules fired in 49s. wall 49 s
+model packer: 	2144325 states, 5577235 rules fired in 17s. wall 17 s
+model packer_rtl: 	2581850 states, 8890402 rules fired in 95s. wall 95 s
+model packer_rtl_3q: 	8214178 states, 29073482 rules fired in 62s. wall 62 s
+```
+
 ## Bridge duplicate rule
 
 The bridge now drops a link packet whose sequence number is one of the 2,048
