@@ -399,9 +399,9 @@ Completion writer line closes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The floor above counts egress words. The completion writer has a limit of
-its own, because it closes one line at a time and places no completion while
-a closed line waits for the line reader and for room among the 15 lines not
-yet accepted. In the padded-line runs at 64 bytes and 3 Gb/s
+its own, because a line close holds its single closer slot, and with it
+every placement, until the line reader has copied the line's entries. In
+the padded-line runs at 64 bytes and 3 Gb/s
 (runs/interrupt_load.md), the writer kept up with its 5.86 M completions/s a
 port at 1.00 to 1.13 M line closes/s a port. At 1.46 M/s it fell behind, its
 512-event store filled, and the ports were paused for 6 % of the time. The

@@ -406,11 +406,13 @@ Tests are named as follows.
        rings, beside one ring that takes most of the traffic, the
        completion writer places fewer completions than arrive at 64 bytes
        and 3 Gb/s a port, and the ports are paused. Nothing is dropped. The
-       writer closes one line at a time, and while a closed line waits for
-       the line reader and for room among the 15 lines that the bridge has
-       not yet accepted, no completion is placed.
+       line close holds the writer's single closer slot until the line
+       reader has copied the line's entries, and no completion is placed
+       meanwhile.
      - medium
      - Not fixed. The specification and the register map state the bound,
-       and the README lists it as a known issue.
+       and the README lists it as a known issue. A deeper queue of lines
+       awaiting acceptance (31 instead of 15) was tried and changed
+       nothing.
      - rate runs ``rate_padded`` and ``rate_padded_irq_min``, listed in
        tests/known_failures.list (runs/interrupt_load.md)

@@ -394,9 +394,9 @@ counting every ring of both ports whose size is not zero. For 256 rings this
 is 594 ticks (95.0 µs).
 
 The floor counts egress words only, and the completion writer sets a second
-bound. The writer closes one line at a time, and while a closed line waits
-for the line reader and for room among the 15 lines that the bridge has not
-yet accepted, no completion is placed. With minimum-size packets at 3 Gb/s on
+bound. A line close holds the writer's single closer slot until the line
+reader has copied the line's eight entries, about 16 packer cycles when the
+reader is free, and no completion is placed meanwhile. With minimum-size packets at 3 Gb/s on
 both ports, the writer keeps up with about 1.1 line closes a µs a port, full
 and padded lines together, and falls behind at 1.4. A load in which most
 rings get about one completion per ring timer period can exceed this at a

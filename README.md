@@ -100,8 +100,9 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
    `rate_padded_irq_min` fail and are listed in tests/known_failures.list. The bound of 7.8 ticks a
    ring (2,000 ticks for 256 rings) is stated in the specification, the register map and the
    guide, and `rate_padded_bound` passes there, but the validator does not enforce it and no
-   counter shows the pause (runs/interrupt_load.md). The fix is a writer that keeps several closed
-   lines, which has not been built.
+   counter shows the pause (runs/interrupt_load.md). A deeper queue of lines awaiting acceptance
+   changed nothing. The fix is a writer that goes on placing on other rings while a closed line is
+   read out, which has not been built.
 2. **Packer margin.** The packer domain reaches 97.8 to 102.8 MHz against 93.75, 4.3 % above it
    on its worst seed (seed 2). On seeds 1, 2 and 4 the worst path runs from the completion
    writer's pipeline stages through its row-hazard checks into the command choice (`take`), and on

@@ -80,20 +80,23 @@ waits on its completion queue (14 of 16) and the packet FIFO reaches the pause t
 
 The interrupt setting is not the cause. F (count 1) and G (count 256) place completions at the same
 rate, and so do A, B and C at counts of 1, 256 and 32. The egress is not the cause either, at
-87 to 89 % load with its line FIFOs nearly empty. The completion writer is. It closes one line at a
-time. A closed line holds the single closer slot until its line command starts, and that command
-waits for the line reader to finish the previous line and for room among the 15 lines that the
-bridge has not yet accepted, which the runs at 594 ticks reach (ring lines 15 of 15). While the
-closer slot is held no completion is placed, so every padded line costs placements. At 1.46 line
+87 to 89 % load with its line FIFOs nearly empty. The completion writer is. A closed line holds
+the single closer slot until its line command has started and the line reader has fetched the
+line's eight entries, about 16 packer cycles when the reader is free. The line command also waits
+for the reader to finish the previous line and for room among the 15 lines that the bridge has not
+yet accepted, which the runs at 594 ticks reach (ring lines 15 of 15), but the attempt below shows
+that this room is not what limits the rate. While the closer slot is held no completion is placed,
+so every padded line costs placements. At 1.46 line
 closes a µs a port the writer spends 24 % of its cycles with an event waiting behind a closing line
 and a further 34 % behind another closer in flight. The floor of the derivations counts egress words
 only, so it does not bound this.
 
 ## What changed
 
-The RTL did not change. A writer that keeps several closed lines would remove the limit, but it
-changes the hazard rules that protect a closed line's entries until the reader has copied them, and
-it was not attempted in this round. Instead the bound is stated, as follows.
+The RTL did not change. A writer that goes on placing completions on other rings while a closed
+line is read out would remove the limit, but it changes the hazard rules that protect a closed
+line's entries until the reader has copied them, and it was not attempted in this round. Instead
+the bound is stated, as follows.
 
 - *Derivations, Completion writer line closes* works out the ring timer that keeps padded lines
   inside what the writer kept up with. At full load whole lines take 0.73 M closes/s a port, so
@@ -124,6 +127,23 @@ With the logs of G and H copied into a build folder, `scripts/run_rate.py --logs
 | G as `rate_padded` and `rate_padded_irq_min`, H as `rate_padded_bound` | 1 run passed, 2 known misses, 0 failed, exit 0 |
 | H as `rate_padded` | UNEXPECTED PASS, exit 1 |
 | G cut before the port 1 figures, as `rate_padded` | FAIL, "port 1 offered cannot be read" and the other port 1 figures, exit 1 |
+
+## A deeper queue of sent lines, tried and not kept
+
+Because the runs at 594 ticks filled the queue of 15 lines sent and not yet accepted, one attempt
+doubled it: `WRITTEN` 32 in rtl/cpl/rxp_completion.sv, with 5-bit pointers and a 6-bit count, on a
+branch of commit f45bcb4. The rate testbench was built from that tree and run at 64 bytes.
+
+| Run | Packets a port | Line closes a µs | Places a µs | Ring lines, most | Line closing % | Pause, port 0 | Delivered Gb/s, port 0 and 1 |
+|---|---|---|---|---|---|---|---|
+| `rate_padded`, 15 lines (G) | 20,000 | 1.46 | 5.39 | 15 | 24.2 | 171.2 µs | 2.8224, 2.8179 |
+| `rate_padded`, 31 lines | 20,000 | 1.46 | 5.38 | 19 | 24.2 | 166.6 µs | 2.8206, 2.8250 |
+| `rate_padded_irq_min`, 31 lines | 20,000 | 1.46 | 5.38 | 19 | 24.1 | 170.1 µs | 2.8233, 2.8254 |
+| `rate_burst_64`, 31 lines | 20,000 | 0.73 | 5.86 | 1 | 8.2 | 0 | 3.0000, 3.0007 |
+
+The queue never held more than 19 lines, and the placement rate and the share of cycles behind a
+closing line did not move. The room for sent lines is therefore not what limits the writer. The
+closer slot held through each line command and its fetch is. The change was not kept.
 
 ## What is left
 
