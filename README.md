@@ -144,7 +144,8 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
     74 ns later. No directed test puts several packets in that window (runs/replay_pointer.md,
     runs/simulation_seeds.md).
 12. **16-byte completions.** Not built. The rate recheck is in the specification's section on
-    16-byte completions, which doubles the ring timer floor.
+    16-byte completions, which raises the ring timer floor to 201 µs for 256 rings. The writer's
+    bound of known issue 1 has not been worked out for them.
 13. **RING_TIMER reset value.** RING_TIMER resets to 512 ticks, which covers only 220 active
     rings, so enabling more is refused with code 7 until RING_TIMER is raised and committed.
 14. **A port answer later than the answer limit.** An answer that comes more than 1,024 control
