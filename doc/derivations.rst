@@ -20,6 +20,10 @@ idle word, so 20 words or 80 bytes on the link.
   uses 117.2 M of the 150 M words/s (78 %).
 * A 65-byte packet takes 21 words. At 3 Gb/s that is 5.77 M × 21 = 121.2 M
   words/s (81 %), still inside the link.
+* With the three-word header a 64-byte packet takes 21 words, so the link
+  carries 150 M / 21 = 7.14 M packets/s, or 3.66 Gb/s of payload (22 %
+  margin), and 3 Gb/s uses 123.0 M words/s (82 %). A 65-byte packet then
+  takes 22 words, 126.9 M words/s (85 %) at 3 Gb/s.
 
 A clock error of ±300 ppm between the packet engine and the oscillator changes
 these figures by 0.03 %.
@@ -127,8 +131,9 @@ Each committed packet has at least 8 words, so the data FIFO holds at most
 2,048 / 8 = 256 committed packets. Admission takes a descriptor before the
 packet's first data word is read, so the number of unread descriptors never
 exceeds the number of packets with unread data. A descriptor FIFO of 256
-entries therefore never fills before the data FIFO does. An entry is 36 bits
-(local queue 10, length 14, end pointer 12), so the FIFO fits one EBR.
+entries therefore never fills before the data FIFO does. An entry is 69 bits
+(local queue 10, length 14, end pointer 12 and the hash with its valid bit
+33), so the FIFO takes two EBRs.
 
 Replay buffer
 -------------
@@ -362,67 +367,87 @@ is sooner.
 Ring timer floor
 ----------------
 
-At full load the egress has 29.70 M words/s to spare. In the worst case the
-traffic fills whole lines on a few rings, while every other active ring gets
-just enough completions to send one padded line per timer period. Each padded
-line is counted as a whole extra line of 9 words plus 1/8 trailer word.
+Both floors start from one baseline, the egress load measured with full
+completion lines, and add the padded lines that the floor admits. In the 8-byte
+run `rate_burst_64_irq_min` of release 1.0 (runs/interrupt_load.md), with one
+interrupt per completion line, the link carried 84.2 % (126.3 M words/s)
+against 81.3 % derived for the lines, trailers and interrupts. The 2.9 points
+between them (4.35 M words/s) come from the page releases, control-only link
+packets and acknowledgements of a real run, and are taken to be the same in
+words/s at either completion size.
 
-Interrupts take their share as well. A ring fires only when a completion line
-is accepted or when its interrupt time runs out after one was, and firing
-clears the ring's count, so a ring sends at most one interrupt per completion
-line. With an interrupt count of 1, every line carries one, an interrupt frame
-of 1 word plus 1/8 trailer word. The full completion lines at full load
-(1.465 M a second) then need 1.65 M words/s, which leaves 28.05 M words/s,
-and a padded line with its interrupt costs 10.25 words. The padded lines fit if
+================================== ================= =================
+Words per second at full load      8-byte entries    16-byte entries
+================================== ================= =================
+Lines and trailers, derived        120.30 M          133.67 M
+Interrupts, one per completion     1.65 M            3.30 M
+line, 1.125 words each
+Measured excess                    4.35 M            4.35 M
+Baseline                           126.30 M (84.2 %) 141.32 M (94.2 %)
+Left for padded lines              23.70 M           8.68 M
+================================== ================= =================
 
-  active rings × 10.25 / ring timer ≤ 28.05 M words/s,
+In the worst case the traffic fills whole lines on a few rings, while every
+other active ring gets just enough completions to send one padded line per
+ring timer period. A padded line is counted as a whole extra line of 9 words
+plus 1/8 trailer word, with its own interrupt frame of 1 word plus 1/8
+trailer word, so 10.25 words. The padded lines fit if
 
-so the ring timer must be at least active rings × 0.365 µs, which is
-active rings × 2.284 ticks. The validator checks 25 × ring timer ≥ 58 ×
-active rings in ticks (2.32 ticks a ring), so that every legal interrupt
-setting keeps the rate. For 256 rings the floor is 594 ticks (95.0 µs).
+  active rings × 10.25 / ring timer ≤ words left for padded lines,
 
-Counting a padded line as a whole extra line is conservative by one eighth,
-because a padded line holds at least one completion that would otherwise have
-taken an eighth of a full line. That eighth, 3.1 M words/s at the floor, and
-the 0.4 M words/s that the rounding of the rule leaves, are what full load
-leaves for flushed tails, register answers and page releases. Past them, the
-ports are paused, and nothing is lost.
+which needs a ring timer of at least 0.4325 µs (2.70 ticks) a ring with 8-byte
+entries and 1.181 µs (7.38 ticks) a ring with 16-byte entries. The validator
+rounds these up to 2.75 and 7.5 ticks and checks
 
-An earlier rule of 25 × ring timer ≥ 48 × active rings (492 ticks for 256
-rings) left no room for interrupts. At an interrupt count of 1 with every
-ring padding at that floor, the egress would need about 151.6 M words/s of its
-150 M, even with the completions of the padded lines taken out of the full
-lines, and the ports would pause about 1 % of the time.
+  4 × ring timer ≥ 11 × active rings (8-byte entries),
+  2 × ring timer ≥ 15 × active rings (16-byte entries),
+
+which for 256 rings is 704 ticks (112.6 µs) and 1,920 ticks (307.2 µs).
+
+Counting a padded line as a whole extra line is conservative, because it
+holds at least one completion that a full line would otherwise have carried,
+an eighth of a line with 8-byte entries and a quarter with 16-byte entries.
+That share, 2.6 M and 1.9 M words/s at the floors, and the rounding of the
+rules are what full load leaves for flushed tails and register answers. Past
+them, the ports are paused, and nothing is lost.
+
+The release 1.0 floor, 2.32 ticks a ring (594 for 256 rings), came from the
+derived load alone and left no room for the measured excess. With the close
+limit of the release 1.0 writer gone, a load near that floor would need about
+103 % of the link.
 
 Completion writer line closes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The floor above counts egress words. The completion writer has a limit of
-its own, because a line close holds its single closer slot, and with it
-every placement, until the line reader has copied the line's entries. In
-the padded-line runs at 64 bytes and 3 Gb/s
-(runs/interrupt_load.md), the writer kept up with its 5.86 M completions/s a
-port at 1.00 to 1.13 M line closes/s a port. At 1.46 M/s it fell behind, its
-512-event store filled, and the ports were paused for 6 % of the time. The
-interrupt count and time did not change the placement rate.
+Once the floor holds the egress, the writer must close lines as fast as the
+floor lets them arrive on one port. The floor counts the active rings of both
+ports, so all of them can sit on one port. Padded lines then reach at most one
+per ring timer period per ring, or 1 / (2.75 × 160 ns) = 2.27 M/s with 8-byte
+entries and 1 / (7.5 × 160 ns) = 0.83 M/s with 16-byte entries. The full lines
+of a port at 3 Gb/s add 5.86 M / 8 = 0.73 M/s and 5.86 M / 4 = 1.47 M/s.
 
-At full load the whole lines take 5.86 M / 8 = 0.73 M closes/s a port, so
-padded lines may add about 1.13 − 0.73 = 0.40 M/s a port, or 0.80 M/s for
-both ports. With every active ring padding one line per period, this needs
+================================== ================= =================
+Line closes a second, one port     8-byte entries    16-byte entries
+================================== ================= =================
+Full lines                         0.73 M            1.47 M
+Padded lines at the floor          2.27 M            0.83 M
+Worst close rate                   3.00 M            2.30 M
+================================== ================= =================
 
-  ring timer ≥ active rings / 0.80 M/s = active rings × 1.25 µs,
+The writer's target is therefore 3.0 M closes a second a port while it places
+5.86 M completions a second, and it is built for 3.3 M. A close costs one
+command of the writer's pipeline, because it passes a buffer index to the
+closed-line queue and the line is read out while placement goes on. The
+release 1.0 writer held its single closer slot until the line reader had
+copied the line, and fell behind at 1.46 M closes a second a port (the cycle
+trace is in runs/writer_close_trace.md).
 
-which is active rings × 7.8 ticks, or 2,000 ticks (320 µs) for 256 rings.
-The validator keeps the egress floor, so this bound is stated in
-*Receive packer specification, Ring reservation and the ring timer* and in
-*Registers, Global settings*. A padded line that holds two or more
-completions takes fewer closes, so the bound is reached only when nearly
-every ring gets one completion per period.
-
-With 16-byte entries the full completion lines double, their interrupts need
-3.30 M words/s, the spare is 16.33 M words/s, and the ring timer per active ring
-is 0.787 µs or 4.92 ticks, so the floor for 256 rings is 201 µs.
+The pool needs a buffer for every ring with an open line, 128 at most, and
+buffers for the closed lines that wait for the egress. With 144 buffers, 16
+closed lines can wait, which is 5.3 µs of closes at 3.0 M a second. The
+completion lines yield to every other stream of the egress, so they can wait
+that long only when the link itself is full, and the writer then holds its
+events and the packer pauses the port, as the floor intends.
 
 Receive eye
 -----------

@@ -8,7 +8,10 @@ covers it. The DR rows come from that review, the R2 rows from a second one,
 and the S rows were found while the sizes in *Derivations* were worked out.
 The V rows are faults that top-level verification and the rate runs found
 later, and the changes they brought were checked against their own cases in
-the same way.
+the same way. The CR rows come from the review of the change to 16-byte
+completions with a flow hash, held on that section of the plan before any
+design work on it. Where the design answers a CR row differently from the
+plan, the Fix column says how.
 
 Tests are named as follows.
 
@@ -416,3 +419,101 @@ Tests are named as follows.
        nothing.
      - rate runs ``rate_padded`` and ``rate_padded_irq_min``, listed in
        tests/known_failures.list (runs/interrupt_load.md)
+   * - CR-1
+     - In 8-byte mode at a ring timer near the release 1.0 floor, with one
+       heavy ring a port and 254 rings each getting one completion just
+       after each expiry, padded lines reach 3.26 M/s. Once the writer no
+       longer caps the line closes, the link needs about 103 % of its
+       words with the measured excess and an interrupt frame per padded
+       line, and the ports pause at 64 bytes.
+     - high
+     - Both floors are derived again from one baseline, the measured load
+       of the full-line run with one interrupt per line, with an interrupt
+       frame for each padded line and the tick stated once: 4 T ≥ 11 N with
+       8-byte entries (704 ticks for 256 rings) and 2 T ≥ 15 N with 16-byte
+       entries (1,920 ticks). The validator checks the floor of the
+       selected size, and RING_TIMER resets to 704.
+     - rate runs ``rate_padded`` and ``rate_padded_irq_min`` at 704 ticks,
+       ``rate_padded_wide`` and ``rate_padded_wide_irq_min`` at 1,920
+       ticks (pending)
+   * - CR-2
+     - The floor divides the ring timer among the rings of both ports. With
+       128 active rings on port 0 and one on port 1, port 0 pads 2.67 M
+       lines/s and needs 3.07 M closes/s with its full lines, above a
+       writer target of 3 M/s, while the egress still has room.
+     - medium
+     - The writer's target is the worst single-port close rate that the
+       validator admits in either size, 3.0 M/s with 8-byte entries, and
+       it is built for 3.3 M/s while placing 5.86 M completions/s.
+     - rate runs ``rate_padded_one_port`` and ``rate_padded_wide_one_port``
+       with every active ring on port 0 (pending), ``cpl: placement
+       rate`` (pending)
+   * - CR-3
+     - Moving a 512-bit line in the cycle that it closes would read 15
+       EBRs in parallel a port, and the resource plan counted only the
+       33-bit widening.
+     - medium
+     - Open lines come from a pool of 144 line buffers a port with a free
+       list, a close passes a buffer index to the closed-line queue, and
+       the device total is recounted (see *Derivations, Resources*).
+     - ``make ooc UNIT=completion`` at 125 MHz on three seeds, the
+       four-seed place and route of the release (pending)
+   * - CR-4
+     - The commit that disables the last ring crosses to the packer domain
+       in 60 to 100 ns. A packet admitted in that window reserves a slot,
+       and a size commit made before the waiting count returns sees zero.
+       Its completion is written as a 16-byte entry into a ring set up for
+       8-byte entries.
+     - medium
+     - The packer domain of each port checks its own state and switches
+       only when every ring has size 0, no room bit is set, admission holds
+       no packet that has read a room bit, and no reservation, event, open
+       line or closed line is left. The plan's single check is answered by
+       two port accesses, port 0 first, and a refusal by port 1 sends the
+       set in force again, which switches port 0 back.
+     - ``top: wide_switch_window`` (pending)
+   * - CR-5
+     - The release 1.0 limit of 1.46 M closes/s equals 93.75 MHz / 64
+       exactly, so a 64-cycle sweep rather than the closer slot may set it.
+     - low
+     - The cause was found by a cycle trace of ``rate_padded`` on the
+       release 1.0 writer before the rebuild.
+     - runs/writer_close_trace.md (pending)
+   * - CR-6
+     - The hash word has no check of its own, so a corrupted hash could be
+       delivered, and a start code close to the first could be taken for
+       it.
+     - low
+     - The packet's CRC-32 covers the hash word, and the two start codes
+       differ in 20 bits and each from the idle code in at least 19.
+     - ``ingress`` unit testbench hash steps, ``top: wide_hash_corrupt``
+       (pending)
+   * - CR-7
+     - A ring's size in entries covers twice the bytes with 16-byte
+       entries, so a ring set up for one size is wrong after a switch.
+     - low
+     - A switch needs every ring disabled, and every enable clears the
+       ring's producer and interrupt state, so the rings are set up again
+       after the switch and their enables are checked against the floor
+       of the new size.
+     - ``top: wide_switch_largest`` with rings of 2\ :sup:`15` entries
+       (pending)
+   * - CR-8
+     - A fallback to an older golden image brings back map version 1,
+       where 16-byte entries do not exist, and a driver that assumes them
+       misreads every ring.
+     - low
+     - VERSION reads 2 and the map only grows. The register chapter and
+       the guide tell you to read VERSION before you select 16-byte
+       entries and again after a reconfiguration.
+     - ``ctrl`` unit testbench register steps, *Registers, Compatibility*
+   * - CR-9
+     - The spread estimate depends on the ring timer, so a 16-byte run at
+       an 8-byte timer would test an illegal setting. The descriptor
+       crossing grows by 33 bits, and the size is global, so a switch
+       stops both ports.
+     - low
+     - Every 16-byte rate run names a ring timer legal in 16-byte mode.
+       The descriptor FIFO is recounted (*Derivations, Descriptor FIFO*),
+       and the guide states that a switch stops both ports' completions.
+     - tests/rate.list (pending)

@@ -53,29 +53,39 @@ links a word of all ones never begins traffic, so the start is unambiguous.
 Ingress link
 ------------
 
-A packet is sent as a header of two words, the payload, a CRC word, and at
-least one idle word.
+A packet is sent as a header of two or three words, the payload, a CRC word,
+and at least one idle word. The start code tells the two headers apart. The
+three-word header carries the packet's flow hash, which the packet engine
+computes when it classifies the packet to its queue.
 
 ======= ========================================================
 Word    Contents
 ======= ========================================================
-0       start code 0xFB5DA2C3
+0       start code, 0xFB5DA2C3 for a two-word header or
+        0x2CE6915A for a three-word header
 1       bits 9:0 local queue, bits 23:10 length in bytes, bits
         31:24 CRC-8 over bytes 0 to 2 of this word
-2..     payload, four bytes per word, the last word padded with
+2       flow hash, three-word header only
+next    payload, four bytes per word, the last word padded with
         zero bytes
-next    CRC-32 over every payload word, padding included
+next    CRC-32 over the hash word (if any) and every payload word,
+        padding included
 next    idle code 0x4B1ED287
 ======= ========================================================
 
+The two start codes differ in 20 bits, and each differs from the idle code in
+at least 19. The hash word has no check of its own, so the packet's CRC-32
+covers it, and a corrupted hash discards the packet like a corrupted payload.
 Between packets the transmitter sends idle words. A 64-byte packet takes 20
-words, so the link carries at most 3.84 Gb/s of minimum-size payload.
+words with the two-word header and 21 with the three-word header, so the link
+carries at most 3.84 or 3.66 Gb/s of minimum-size payload.
 
 The receiver trusts a header only if its CRC-8 is correct and its length is
 from 64 to 9,216. The first header that fails either check is lost framing,
 because the receiver can no longer tell where the packet ends, and an embedded
 start code in the payload could then be taken for a header. A word other than
-the idle or start code where one of them is expected is also lost framing.
+the idle code or one of the two start codes where one of them is expected is
+also lost framing.
 Lost framing discards the packet in progress and takes the same path as a lost
 clock (see *Clock loss and retraining*). A correct header followed by a
 CRC-32 mismatch discards that packet only, and the framing stays locked.
@@ -242,6 +252,8 @@ count is greater than the number of the packet's last line.
 Completion entry
 ----------------
 
+An 8-byte entry is one 64-bit word.
+
 ======= =====================================================
 Bits    Contents
 ======= =====================================================
@@ -254,9 +266,24 @@ Bits    Contents
 63      valid, always one in an entry (padding entries are zero)
 ======= =====================================================
 
-A ring holds 2\ :sup:`n` entries of 8 bytes, eight to a line, at a line-aligned
-base address. The packer writes entries in the order of their release, eight
-at a time as one whole aligned line.
+A 16-byte entry is two 64-bit words. The first word is the 8-byte entry
+above, unchanged. The second word holds the hash.
+
+============ =====================================================
+Bits         Contents
+============ =====================================================
+31:0         flow hash from the three-word ingress header, zero if
+             the packet came with a two-word header
+32           hash valid, one if the packet came with a hash
+63:33        zero
+============ =====================================================
+
+A padding entry is zero in every byte at either size. A ring holds 2\
+:sup:`n` entries at a line-aligned base address, eight 8-byte entries or four
+16-byte entries to a line. The packer writes entries in the order of their
+release, a line at a time as one whole aligned line. The completion-line frame
+carries the line's eight words after its header, and with 16-byte entries
+entry *i* is in words 2\ *i* + 1 and 2\ *i* + 2 of the frame.
 
 Internal interfaces
 -------------------
@@ -267,8 +294,8 @@ happens in a cycle where both are high. The structures are in ``rxp_pkg``.
 =============== ================ ======== =====================================
 Interface       From, to         Clock    Contents
 =============== ================ ======== =====================================
-descriptor      ingress,         packer   queue and length of each committed
-                admission                 packet
+descriptor      ingress,         packer   queue, length, hash and hash valid of
+                admission                 each committed packet
 packet data     ingress, packer  packer   64-bit words of each committed
                                           packet, ceil(length/8) a packet
 packet op       admission,       packer   ``packer_op_t``, kind packet or drop
@@ -303,7 +330,8 @@ Table Name              Access Entry
 0     global            W      0 page size (log2 bytes, 12 to 16), 1 to 4 flush
                                timeouts (ticks), 5 ring timer (ticks), 6
                                interrupt count, 7 interrupt time (ticks), 8
-                               flush lead (ticks)
+                               flush lead (ticks), 9 completion size (bit 0
+                               set for 16 bytes), applied without a check
 1     queue config      R/W    bit 0 enable, bits 7:1 ring, bits 9:8 timer select
 2     queue accepted    R      packets accepted
 3     queue dropped     R      packets dropped
@@ -312,14 +340,19 @@ Table Name              Access Entry
 6     ring head         R/W    host consumer index (entries)
 7     ring tail         R      producer index (entries written)
 8     port statistics   R      port counters
+9     size switch       W      bit 0 set for 16 bytes. The port checks its own
+                               state and switches only when idle (see
+                               *Receive packer specification, Completion
+                               size*). The answer is 0 when the port switched
+                               and 1 when it refused
 ===== ================= ====== =================================================
 
 A tick is 15 packer cycles (160 ns).
 
 The bus has no handshake. The port takes a command in the first cycle in which
 it is presented outside a packer reset, and the registers between the FIFOs and
-the port hold their contents through the reset. Every command to tables 1 to 8
-gets exactly one answer, which carries the entry for a read and zero for a
-write. A write is answered once the port has taken it. Writes to table 0 get
+the port hold their contents through the reset. Every command to tables 1 to 9
+gets exactly one answer, which carries the entry for a read, the verdict for
+a size switch and zero for any other write. A write is answered once the port has taken it. Writes to table 0 get
 no answer. The control block sends the next access only after the answer to
 the one before, so at most one access per port is outstanding.

@@ -57,10 +57,11 @@ REBOOT (see *Flash and image update* below).
 Configuration
 -------------
 
-Identify the image first. VERSION (0x0000) must read 1, the map version that
-this chapter describes. RELEASE (0x0010) gives the release of the image, and
-STATUS bits 7:0 tell you whether the golden image (0) or the update image (1)
-is running.
+Identify the image first. VERSION (0x0000) reads 2 in release 1.1, the map
+version that this chapter describes. RELEASE (0x0010) gives the release of
+the image, and STATUS bits 7:0 tell you whether the golden image (0) or the
+update image (1) is running. A golden image of release 1.0 reads VERSION 1
+and knows only 8-byte completions (see *Completion size* below).
 
 Global settings
 ~~~~~~~~~~~~~~~
@@ -85,14 +86,18 @@ Address        Register            What to choose
                                    queue selects one of the four.
 0x0114         RING_TIMER          the longest time an open completion line
                                    waits before it is padded, at least
-                                   RING_TIMER_FLOOR (2.32 ticks per active
-                                   ring, 594 for 256 rings)
+                                   RING_TIMER_FLOOR (2.75 ticks per active
+                                   ring with 8-byte entries, 704 for 256
+                                   rings, and 7.5 ticks with 16-byte
+                                   entries, 1,920 for 256 rings)
 0x0118         IRQ_COUNT           completions per interrupt, 1 to 32,767
 0x011C         IRQ_TIME            the longest delay of an interrupt, 1 to
                                    32,767 ticks
 0x0120         FLUSH_LEAD          at least 653 ticks plus the spread of the
                                    four timeouts. A lead of 1,260 ticks is
                                    always enough.
+0x0128         CPL_SIZE            0 for 8-byte completions, 1 for 16-byte
+                                   completions with the flow hash
 ============== =================== ============================================
 
 A partial line is flushed between (timeout − lead) and the timeout after its
@@ -117,16 +122,43 @@ RING_TIMER_FLOOR (0x01A8). A size write that enables a ring is refused with
 error code 7 if the ring timer in force is below the floor for one more ring,
 so raise RING_TIMER and commit before you enable more rings.
 
-The floor protects the egress link only. If many rings can each receive
-about one completion per ring timer period while the ports run at full rate
-with small packets, set RING_TIMER to at least 7.8 ticks for each active ring
-(2,000 ticks for 256 rings). Below that the completion writer can fall
-behind, and the ports are then paused, although nothing is dropped.
+The floor keeps the egress link in bounds at full rate with small packets,
+even when every ring pads one line per ring timer period, so any ring timer
+at or above it keeps 3 Gb/s a port.
 
 Then write QUEUE_SELECT (0x0200) with the host queue (port × 1,024 + local
 queue) and QUEUE_CONFIG (0x0204) with bit 0 enable, bits 7:1 the ring of the
 queue's own port and bits 9:8 the timeout select. A write takes effect for
 packets that reach the ingress pins 1 µs or more after its write ack.
+
+Completion size
+~~~~~~~~~~~~~~~
+
+The device starts with 8-byte completions. A 16-byte completion adds the
+packet's flow hash, which the packet engine sends in a three-word ingress
+header, and a bit that tells you whether it sent one. Select 16-byte
+completions before you set up the rings, or follow these steps to change the
+size later:
+
+1. Read VERSION. Only map version 2 or later has CPL_SIZE.
+2. Disable every queue, then write RING_SIZE 0 to every ring of both ports.
+3. Wait until the ring tails have stopped moving and you have seen the
+   interrupt for the last line of every ring.
+4. Write CPL_SIZE and the ring timer for the new size (at least 1,920 ticks
+   for 256 rings with 16-byte entries), then COMMIT.
+5. Check the write ack. REFUSED with error code 11 means that a port still
+   had an enabled ring or a completion in progress, and nothing changed, so
+   wait and commit again. ACTIVE_CPL_SIZE (0x01AC) shows the size in force.
+6. Set up the rings again and enable the queues.
+
+The size is global, so a change stops the completions of both ports. A ring
+of 2\ :sup:`n` entries takes 2\ :sup:`n` × 16 bytes with 16-byte entries, so
+allocate the ring memory for the size that you select.
+
+If the update image is bad, the device falls back to the golden image. When
+the golden image is release 1.0, VERSION reads 1 after the fallback, CPL_SIZE
+answers ADDRESS, and every completion is 8 bytes. Read VERSION after every
+reconfiguration, and set up the rings for 8-byte entries when it reads 1.
 
 Pages
 ~~~~~
@@ -173,11 +205,15 @@ Code Name               Recovery
 6    TIMEOUT_RANGE      lower every flush timeout to 32,767 ticks or less
 7    RING_TIMER_FLOOR   raise RING_TIMER to RING_TIMER_FLOOR or more. For a
                         refused ring enable, raise it to the floor of one more
-                        ring (25 × timer ≥ 58 × rings), commit, and enable the
-                        ring again
+                        ring (4 × timer ≥ 11 × rings with 8-byte entries,
+                        2 × timer ≥ 15 × rings with 16-byte entries),
+                        commit, and enable the ring again
 8    RING_TIMER_RANGE   lower RING_TIMER to 32,767 ticks or less
 9    IRQ_RANGE          write IRQ_COUNT and IRQ_TIME from 1 to 32,767
 10   RING_SIZE_RANGE    write 0 or 3 to 15 to RING_SIZE
+11   CPL_SIZE_BUSY      disable every ring of both ports, let the last
+                        completions drain and commit again, and write 0 or 1
+                        to CPL_SIZE
 ==== ================== ========================================================
 
 A per-queue or per-ring access answered PORT_RESET (6) was not carried out,
@@ -190,17 +226,20 @@ Receiving packets
 Completion rings
 ~~~~~~~~~~~~~~~~
 
-A ring holds 2\ :sup:`n` entries of 8 bytes, eight to a 64-byte line, and the
-packer always writes a whole aligned line. An entry gives the offset of the
-packet's first byte in the queue's current page, its length, local queue and
-port, and a split bit that tells you the packet continues at byte 0 of the
-queue's next page (see *Link and data formats, Completion entry*). Bit 63 is
-set in every entry. When the ring timer pads a line that is not full, the empty
+A ring holds 2\ :sup:`n` entries of 8 bytes, eight to a 64-byte line, or of
+16 bytes, four to a line, and the packer always writes a whole aligned line.
+An entry gives the offset of the packet's first byte in the queue's current
+page, its length, local queue and port, and a split bit that tells you the
+packet continues at byte 0 of the queue's next page (see *Link and data
+formats, Completion entry*). Bit 63 is set in every entry. A 16-byte entry
+adds the flow hash in bytes 8 to 11 and the hash-valid bit in bit 0 of byte
+12. When the ring timer pads a line that is not full, the empty
 slots are zero, and the next completion of the ring starts the next line.
 
 The producer and consumer indices are free-running 16-bit counts of entries,
 so the slot of index *i* is *i* mod 2\ :sup:`n`. The producer index counts every
-entry written, padding included, and is always a multiple of 8. You read it in
+entry written, padding included, and is always a multiple of the entries in
+a line (8 or 4). You read it in
 RING_TAIL (0x0224) and it arrives with every interrupt. The consumer index is
 yours. Write it to RING_HEAD (0x0220) once you have read the entries before it,
 which gives their slots back. A packet is accepted only while its ring has a
@@ -244,6 +283,8 @@ Counter                   Meaning
 port counter 0, 1         packets accepted and dropped by the port
 port counter 3            page posts rejected, which must stay 0
 port counter 20           interrupts sent
+port counter 14           packer cycles (10.67 ns) with the port paused,
+                          which grows only when the port loses rate
 port counters 7, 23       internal check failures, which must stay 0
 0x0404, 0x0424            CRC-32 errors on ingress 0 and 1
 0x0408, 0x0428            lost framing on ingress 0 and 1
@@ -346,8 +387,8 @@ Step Action                               Address        Value        You read
      ``eg_train_request``
 2    poll STATUS until bits 13:8 read     0x0004         .            0x00002A00
      0x2A
-3    read VERSION                         0x0000         .            0x00000001
-3    read RELEASE                         0x0010         .            0x00000100
+3    read VERSION                         0x0000         .            0x00000002
+3    read RELEASE                         0x0010         .            0x00000101
 4    write PAGE_SIZE                      0x0100         14           .
 4    write FLUSH_TIMEOUT0..3              0x0104..0x0110 1278 each    .
 4    write RING_TIMER                     0x0114         64           .
@@ -366,7 +407,7 @@ Step Action                               Address        Value        You read
 5    write RING_BASE_HIGH                 0x0218         0            .
 5    write RING_SIZE                      0x021C         8            .
 5    read ACTIVE_RINGS                    0x01A4         .            2
-5    read RING_TIMER_FLOOR                0x01A8         .            5
+5    read RING_TIMER_FLOOR                0x01A8         .            6
 6    write QUEUE_SELECT                   0x0200         5            .
 6    write QUEUE_CONFIG                   0x0204         0x001        .
 6    write QUEUE_SELECT                   0x0200         1029         .

@@ -14,7 +14,24 @@ Requests are served one at a time in the order in which the return link
 delivers them. A request is not taken until the response to the one before it
 has been handed to the egress, so two requests never overlap, even when they
 address the same register or table entry. Every register is 32 bits wide and
-4-byte aligned. This chapter describes map version 1.
+4-byte aligned. This chapter describes map version 2.
+
+Compatibility
+-------------
+
+The map only grows. Version 2 adds CPL_SIZE, ACTIVE_CPL_SIZE, error code 11
+and the packer's pause counter, and keeps every address, reset value and
+meaning of version 1 except the reset value of RING_TIMER, which rises from
+512 to 704 ticks so that it is legal for all 256 rings. A driver written for
+version 1 therefore works unchanged with 8-byte entries.
+
+Read VERSION before you select 16-byte entries. A bad update image makes the
+device fall back to the golden image, and a golden image of release 1.0 has
+map version 1, where CPL_SIZE does not exist (a write to it answers ADDRESS)
+and every completion is 8 bytes. A driver that finds version 1 must use
+8-byte entries, and one that selected 16-byte entries must check VERSION again
+after every reconfiguration, because the fallback brings the rings back in
+8-byte mode.
 
 Response status
 ---------------
@@ -48,24 +65,28 @@ Register map
 ============== ==================== ====== =========== ========================================
 Address        Name                 Access Reset       Contents
 ============== ==================== ====== =========== ========================================
-0x0000         VERSION              R      0x00000001  register map version
+0x0000         VERSION              R      0x00000002  register map version
 0x0004         STATUS               R      see below   running image, link states, last error
 0x0008         COMMIT_COUNT         R      0           bits 15:0 commits applied, bits 31:16
                                                        commits refused, both wrapping
 0x000C         SCRATCH              RW     0           no effect on the design
-0x0010         RELEASE              R      0x00000100  image release, bits 15:8 major and bits
+0x0010         RELEASE              R      0x00000101  image release, bits 15:8 major and bits
                                                        7:0 minor
 0x0100         PAGE_SIZE            RW     14          staged page size, log2 bytes
 0x0104..0x0110 FLUSH_TIMEOUT0..3    RW     1278        staged flush timeouts, ticks
-0x0114         RING_TIMER           RW     512         staged ring timer, ticks
+0x0114         RING_TIMER           RW     704         staged ring timer, ticks
 0x0118         IRQ_COUNT            RW     8           staged interrupt count, completions
 0x011C         IRQ_TIME             RW     512         staged interrupt time, ticks
 0x0120         FLUSH_LEAD           RW     1260        staged flush lead, ticks
 0x0124         COMMIT               W      .           any write checks and applies the staged set
+0x0128         CPL_SIZE             RW     0           staged completion size, bit 0 set for
+                                                       16-byte entries
 0x0180..0x01A0 ACTIVE_*             R      as staged   settings in force, same order as
                                                        0x0100..0x0120
 0x01A4         ACTIVE_RINGS         R      0           rings of both ports with a nonzero size
-0x01A8         RING_TIMER_FLOOR     R      1           smallest legal ring timer, ticks
+0x01A8         RING_TIMER_FLOOR     R      1           smallest legal ring timer, ticks, for the
+                                                       staged completion size
+0x01AC         ACTIVE_CPL_SIZE      R      0           completion size in force
 0x0200         QUEUE_SELECT         RW     0           bits 10:0 host queue (bit 10 is the port)
 0x0204         QUEUE_CONFIG         RW     .           bit 0 enable, bits 7:1 ring, bits 9:8
                                                        timer select
@@ -96,9 +117,9 @@ Address        Name                 Access Reset       Contents
 Every address not in the table answers ADDRESS. Writes to the registers marked
 R answer READ_ONLY. Unused bits read as zero and are ignored on a write.
 
-RELEASE is set when the image is built (release 1.0 reads 0x00000100). The
-golden and the update image can carry different releases under the same map
-version.
+RELEASE is set when the image is built (release 1.1 reads 0x00000101, and
+release 1.0 read 0x00000100). The golden and the update image can carry
+different releases and different map versions.
 
 STATUS fields:
 
@@ -126,8 +147,10 @@ The global settings are staged. A write to 0x0100..0x0120 changes only the
 staged copy, and the packer keeps working with the set in force until you
 write COMMIT. The commit checks the whole staged set. If every check passes,
 the staged set becomes the active set, the write ack has status OK and the
-nine values are sent to table 0 of both ports (see *Port bus* in the chapter
-on formats) in entry order, page size first. If any check fails, the active
+ten values are sent to table 0 of both ports (see *Port bus* in the chapter
+on formats) in entry order, page size first. A commit that changes the
+completion size first asks each port to switch, as the next section gives,
+and sends the values only after both have switched. If any check fails, the active
 set is left as it was, nothing is sent, the write ack has status REFUSED and
 STATUS bits 19:16 give the lowest error code among the failing checks. A
 later commit that passes clears the code.
@@ -166,20 +189,22 @@ limits:
   timer stamps are 15 bits wide.
 * A padded completion line takes 9 words of the egress link plus its share
   of a trailer, and at an interrupt count of 1 it carries an interrupt frame
-  of its own. The share of the link left at full load allows one such line
-  every 0.365 µs. With N active rings the ring timer T (in ticks) must
-  therefore satisfy 25 T >= 58 N, which is 594 ticks (95.0 µs) for 256
-  rings. The ring timer must also be at least 1 and at most 32,767.
-  RING_TIMER_FLOOR shows the present floor.
+  of its own. With N active rings (rings of both ports whose size is not
+  zero) the ring timer T must satisfy 4 T ≥ 11 N with 8-byte entries and
+  2 T ≥ 15 N with 16-byte entries, checked for the staged completion size. For
+  256 rings this is 704 ticks (112.6 µs) or 1,920 ticks (307.2 µs). The ring
+  timer must also be at least 1 and at most 32,767. RING_TIMER_FLOOR shows
+  the floor for the staged size and the active rings.
 * The interrupt count must be from 1 to 32,767 completions and the interrupt
   time from 1 to 32,767 ticks. A ring sends at most one interrupt per
   completion line, and the ring timer floor counts that interrupt.
-* The floor keeps the egress link in bounds, but not the completion writer.
-  Below 7.8 ticks for each active ring (2,000 ticks for 256 rings), a load in
-  which most rings get about one completion per ring timer period can hold
-  each port below 3 Gb/s at minimum size by pausing it, at any interrupt
-  setting. Nothing is dropped. The validator accepts such a ring timer (see
-  *Receive packer specification, Ring reservation and the ring timer*).
+* CPL_SIZE must be 0 or 1. A commit that changes it is checked by the packer
+  domain of each port, which switches only when its own state shows every
+  ring disabled and no reservation, waiting completion, or open or closed
+  ring line (see *Receive packer specification, Completion size*). If either
+  port refuses, the commit is refused with error code 11 and both ports keep
+  the old size. Disable every ring and let its last completions drain before
+  you switch.
 
 Error codes:
 
@@ -201,6 +226,9 @@ Code Name               Cause
 8    RING_TIMER_RANGE   ring timer above 32,767 ticks
 9    IRQ_RANGE          interrupt count or time out of range
 10   RING_SIZE_RANGE    ring size write other than 0 or 3 to 15
+11   CPL_SIZE_BUSY      completion size change refused by a port that still
+                        had an enabled ring or completion work, or CPL_SIZE
+                        above 1
 ==== ================== ======================================================
 
 Per-queue and per-ring tables

@@ -5,7 +5,8 @@ The receive packer sits between the packet engine and the PCIe bridge on the
 SmartNIC receive board. It takes packets from the two network ports of the
 packet engine and places each one back to back in the host pages that you have
 posted for its queue. It then writes the result to the bridge as 64-byte line
-writes, followed by 8-byte completions that tell you where each packet landed.
+writes, followed by 8-byte or 16-byte completions that tell you where each
+packet landed, and with 16-byte completions its flow hash.
 You never hand it a descriptor per packet.
 
 The device is an LFE5U-85F, speed grade 8, in the 381-ball caBGA. The formats
@@ -45,8 +46,9 @@ Control           ``rxp_control``        control      registers, validator, stat
 ================= ====================== ============ ==========================================
 
 The ingress link stores a whole packet and commits it only after its CRC-32
-has been checked. Only committed packets are passed on, as a descriptor (queue
-and length) followed by the packet's data words, so admission and the packer
+has been checked. Only committed packets are passed on, as a descriptor (queue,
+length and, when the packet engine sent one, the flow hash) followed by the
+packet's data words, so admission and the packer
 never see a truncated or corrupted packet. Admission turns each descriptor
 into a packet op that carries the start offset, the host line address and the
 completion entry. The packer merges the packet into the queue's partial line
@@ -311,11 +313,15 @@ flight, from evaluation to ``done_valid``, and a further descriptor waits.
 Completions
 -----------
 
-A completion is the 8-byte entry given in *Link and data formats, Completion
-entry*. It tells you the page offset of the packet's first byte, its length,
-queue and port, and whether it continues in the next page. Each port has 128
-completion rings, and the queue config table maps each queue to one of them. A
-ring holds 2\ :sup:`n` entries (8 to 32,768) at a line-aligned base.
+A completion is an entry of 8 or 16 bytes, given in *Link and data formats,
+Completion entry*. It tells you the page offset of the packet's first byte,
+its length, queue and port, and whether it continues in the next page. A
+16-byte entry adds the packet's flow hash and a bit that says whether the
+packet engine sent one. The completion size is one global setting for both
+ports (see *Completion size* below). Each port has 128 completion rings, and
+the queue config table maps each queue to one of them. A ring holds 2\
+:sup:`n` entries (8 to 32,768) at a line-aligned base, so a ring line holds
+eight 8-byte entries or four 16-byte entries.
 
 The packer numbers every line it sends to the egress, and the egress returns
 the count of lines that the bridge has accepted. The completion writer keeps
@@ -323,10 +329,9 @@ up to 512 completion events, and ``cpl_ready`` is low while they fill it. A
 completion is released when the accepted count is greater than the number of
 its packet's last line, compared on the low 23 bits, because an event never
 waits 2\ :sup:`22` lines behind the count. Released completions join the open
-line of their ring in the order of release, and the writer sends the line when
-it holds eight entries. Every ring line is written whole and aligned. At most
-15 ring lines are sent and not yet accepted. A completion for a ring of size 0
-is discarded and counted.
+line of their ring in the order of release, and the writer closes the line
+when it holds a line's worth of entries. Every ring line is written whole and
+aligned. A completion for a ring of size 0 is discarded and counted.
 
 The order of release is the order in which the packets' last lines leave the
 port's line stream, so the completions of one queue are always in packet
@@ -336,6 +341,73 @@ that several queues share, its completion can therefore follow those of later
 packets of other queues. Packet order across queues is not kept, because it
 would hold every completion of the ring behind such a tail for up to the
 tail's flush timeout.
+
+Line buffers
+~~~~~~~~~~~~
+
+The writer keeps its ring lines in a pool of 144 line buffers a port, each of
+eight 42-bit slots. A 16-byte entry takes two slots, the 8-byte part in the
+even slot and the hash with its valid bit in the odd one. A ring has a buffer
+only while its line is open. The first completion that joins an empty line
+takes a buffer from the free list, and the completion that fills the line, or
+the ring timer's padding, closes it. A close passes the buffer's index, with
+the ring, its line address and entry count, to a queue of closed lines in the
+same command, and the ring's next completion takes a fresh buffer. Placement
+therefore never waits for a line to be read out.
+
+The line reader takes the closed lines in order, reads each buffer's eight
+slots and sends the line as one completion-line frame to the egress. It
+returns the buffer to the free list when the frame's last word has been taken.
+A completion waits only when the free list is empty, which happens only when
+the egress does not take completion lines as fast as they close. At most 31
+ring lines are sent and not yet accepted by the bridge, and the reader waits
+while 31 are.
+
+The writer must place the 5.86 M completions a second of a port at minimum
+size and 3 Gb/s while it closes 3.3 M lines a second on that port, in either
+completion size. This is above the worst close rate that the validator admits
+on one port, 3.0 M a second with 8-byte entries when every active ring sits
+on that port and pads one line per ring timer period (see *Derivations,
+Completion writer line closes*).
+
+Completion size
+~~~~~~~~~~~~~~~
+
+The completion size is 8 bytes after configuration. You select 16-byte
+entries with the staged register CPL_SIZE and a commit. Because the ring
+enables, reservations and waiting completions live in the packer domain and
+reach the control domain only with a lag, the packer domain of each port
+checks its own state and switches itself. It switches only when every one of
+the following holds in the same cycle:
+
+* every ring of the port has size 0,
+* no ring has room, and admission holds no packet that has read a room bit
+  and not yet reserved its slot,
+* no reservation waits, and every reservation that admission has made has
+  been placed or discarded, so no completion waits in the packer's tracker,
+  the packer's completion queue or the writer's event store,
+* no line is open, closed or being read out, so every line buffer is free.
+
+The switch clears every ring's producer state (tail, open line, free slots,
+reservations and pending expiry) and interrupt state. The ring bases are
+kept. The port answers whether it switched.
+
+A commit that changes the completion size is refused with error code 11
+(CPL_SIZE_BUSY) when either port refuses, and the set in force does not
+change. The control block asks port 0 first and port 1 next. If port 1 refuses
+after port 0 has switched, port 0 is switched back before the commit is
+answered, which cannot fail because port 0 was found idle and nothing can
+enable a ring of it in between. The size is global, so a switch stops the
+completions of both ports. To switch, disable every ring of both ports, wait
+until every enabled queue's packets have been completed and read (the ring
+tails stop moving and the last line has been accepted), commit the new size,
+and set up the rings again. The ring size writes that enable them are checked
+against the ring timer floor of the new size.
+
+The size in force is also sent with the rest of the active set after a
+control or packer reset. That copy is applied without the check, because it
+repeats the size that both ports already use, and it puts port 0 back in line
+if a control reset cut off a switch between the two ports.
 
 Ring state
 ~~~~~~~~~~
@@ -357,15 +429,16 @@ return-link message slot (80 ns).
 Ring reservation and the ring timer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For each ring the writer keeps the following counts.
+For each ring the writer keeps the following counts. *L* is the number of
+entries in a line, 8 with 8-byte entries and 4 with 16-byte entries.
 
 =========== ==================================================================
 Count       Meaning
 =========== ==================================================================
 *S*         ring size in entries
-*W*         entries written to the host (the tail, a multiple of 8)
+*W*         entries written to the host (the tail, a multiple of *L*)
 *H*         entries that you have consumed (the ring head that you write)
-*k*         completions in the open line, 0 to 7
+*k*         completions in the open line, 0 to *L* − 1
 *R*         completions reserved by admission that have not yet joined a line
 *F*         free slots beyond the open line's entries, *S* − (*W* − *H*) − *k*
 =========== ==================================================================
@@ -378,34 +451,30 @@ after ``reserve_valid``.
 The ring timer starts when the first completion joins an empty open line, and
 a ring timer of 0 disables it. The writer scans the 128 rings for expired
 timers, which takes 512 cycles (5.5 µs) when idle and about 49 µs under heavy
-port-bus traffic. On an expiry it pads the line with zero entries and sends it
-if *F* − *R* ≥ 8 − *k*. Otherwise the expiry stays pending, because a padded
-line would take slots that the reserved completions need. The writer checks a
-pending expiry again when a completion joins the line, after every write of
-the ring head, and at each scan, until the line is sent, full or padded.
-Either event can make the check pass, because a joining completion lowers *R*
-and the empty slots together, and a head write raises *F*. After a padded line
-the ring continues at the next line.
+port-bus traffic. On an expiry it pads the line with zero entries and closes
+it if *F* − *R* ≥ *L* − *k*. Otherwise the expiry stays pending, because a
+padded line would take slots that the reserved completions need. The writer
+checks a pending expiry again when a completion joins the line, after every
+write of the ring head, and at each scan, until the line is closed, full or
+padded. Either event can make the check pass, because a joining completion
+lowers *R* and the empty slots together, and a head write raises *F*. After a
+padded line the ring continues at the next line.
 
 The validator limits the ring timer so that padded lines and their
 interrupts fit in the egress capacity left at full load, at any interrupt
-setting. The rule is ring timer ≥ active rings × 2.32 ticks (371 ns),
-counting every ring of both ports whose size is not zero. For 256 rings this
-is 594 ticks (95.0 µs).
+setting. The rule counts every ring of both ports whose size is not zero.
 
-The floor counts egress words only, and the completion writer sets a second
-bound. A line close holds the writer's single closer slot until the line
-reader has copied the line's eight entries, about 16 packer cycles when the
-reader is free, and no completion is placed meanwhile. With minimum-size packets at 3 Gb/s on
-both ports, the writer keeps up with about 1.1 line closes a µs a port, full
-and padded lines together, and falls behind at 1.4. A load in which most
-rings get about one completion per ring timer period can exceed this at a
-ring timer below 7.8 ticks (1.25 µs) for each active ring, which is 2,000
-ticks (320 µs) for 256 rings. The writer's event store then fills, the packer
-waits for it, and the ports are paused. Nothing is dropped, but the port no
-longer carries 3 Gb/s at minimum size. The interrupt settings do not change
-this bound, and the validator does not enforce it, so set the ring timer to
-at least 7.8 ticks for each active ring wherever such a load can occur.
+=================== ==================== ============================
+Completion size     Rule (ticks)         Floor for 256 rings
+=================== ==================== ============================
+8 bytes             4 T ≥ 11 N           704 ticks (112.6 µs)
+16 bytes            2 T ≥ 15 N           1,920 ticks (307.2 µs)
+=================== ==================== ============================
+
+*T* is the ring timer and *N* the number of active rings. The floors are
+derived in *Derivations, Ring timer floor*. The writer closes lines faster
+than either floor can make them, so the floor is the only bound on the
+ring timer.
 
 Interrupts
 ~~~~~~~~~~
@@ -484,6 +553,12 @@ the threshold crossing to the pause pin. The descriptor FIFO needs no pause
 term of its own, because admission takes a descriptor before the packet's
 first data word is read, and a descriptor is written only when a packet of at
 least 8 words is committed.
+
+The packer counts the packer cycles in which its port's pause is asserted,
+as its counter 6 (port table entry 14), so every loss of rate to pause shows
+as a figure. Pause reaches the packer domain through a two-flop synchronizer,
+so the count is the pause time in units of 10.67 ns, within two cycles for
+each time that pause rises.
 
 Receive lanes
 -------------
@@ -727,7 +802,7 @@ messages, and each gets a write-ack or read-data frame back with the same tag.
 The map has a version register. Settings are staged, and a commit checks the
 whole staged set and either puts all of it in force or, if the validator finds
 an illegal combination, leaves the old set in force and reports an error
-code. A commit that passes sends the nine global settings to both ports in
+code. A commit that passes sends the ten global settings to both ports in
 entry order, one control cycle apart, so they reach a port over about 20
 packer cycles and each takes effect there as it arrives, except the four
 timeouts, which take effect together with the lead. The codes are listed
@@ -740,14 +815,16 @@ in *Registers*. The validator rejects the following:
   1,260), a set that lowers a timeout less the lead without the full lead, or
   a lead below 1,260 ticks within 1,320 ticks of such a set,
 * a timeout below lead + 18 ticks or above 32,767 ticks,
-* a ring timer below active rings × 2.32 ticks (checked as 25 × ring timer ≥
-  58 × active rings) or above 32,767 ticks,
+* a ring timer below the floor of the selected completion size for the
+  active rings (see *Ring reservation and the ring timer*) or above 32,767
+  ticks,
 * an interrupt count outside 1 to 32,767 or an interrupt time outside 1 to
   32,767 ticks, the widths that the completion writer keeps.
 
 A ring size write other than 0 or 3 to 15 is refused, and so is a write that
 enables a ring while the active ring timer is below the floor for one more
-active ring.
+active ring. A commit that changes the completion size is checked by the
+packer domain of both ports as given in *Completion size*.
 
 Statistics
 ----------
@@ -792,8 +869,8 @@ k   Admission (entry k)          Packer (entry 8 + k)         Completion writer 
 3   page posts rejected          packet ops finished          padded ring lines sent
 4   flushes issued               drop ops finished            interrupts sent
 5   stale flushes                flushed tails                ring-timer expiries held
-6   scanner rows with a due      zero                         completions discarded by a
-    queue                                                     ring of size 0
+6   scanner rows with a due      cycles with the port's       completions discarded by a
+    queue                        pause asserted               ring of size 0
 7   internal check failures      zero                         internal check failures
 === ============================ ============================ ============================
 
@@ -856,27 +933,3 @@ packet out to its ACK in                                     timer
 Bridge drops a link packet with an idle     always           egress reset,
 word where a header or trailer is due                        training
 =========================================== ================ =========================
-
-Future: 16-byte completions
----------------------------
-
-Completions may widen to 16 bytes to carry a flow hash, with the same pins and
-links. A ring line then holds four entries. The rates change as follows (see
-*Derivations, Egress load*).
-
-=================================== ================ =================
-Figure                              8-byte entries   16-byte entries
-=================================== ================ =================
-Egress load at full minimum-size    80.2 %           89.1 %
-load
-Egress left for tails and control   29.7 M words/s   16.3 M words/s
-Ring timer per active ring          2.32 ticks       4.92 ticks
-Ring timer floor, 256 rings         95.0 µs          201 µs
-=================================== ================ =================
-
-The flush lead does not change, because completion lines already yield to the
-line streams. If the hash comes from the packet engine in a third ingress
-header word, a 64-byte packet takes 21 link words and the ingress still
-carries 3.66 Gb/s against the 3 Gb/s required. The packer's cycles per packet
-stay the same, and the tracker's pending completion grows by the hash, which
-adds EBRs to the tracker. The image must then be closed again on the same pins.
