@@ -33,11 +33,13 @@ Instance                                       From         To           Mechani
 ``g_ingress[p].link.fifo.data_memory``         ingress *p*  packer       packet data, block RAM of 2,048 words,     64     covered by
                                                                          read only up to the end pointer of a              the
                                                                          fetched descriptor                                descriptor
-``g_ingress[p].link.fifo.desc_memory``,        ingress *p*  packer       descriptors (queue, length, end pointer),  36, 9  60 ns
-``...fifo.sync_desc_write``                                              256 entries, Gray write count
+``g_ingress[p].link.fifo.desc_memory``,        ingress *p*  packer       descriptors (queue, length, hash, end      69, 9  60 ns
+``...fifo.sync_desc_write``                                              pointer), 256 entries, Gray write count
 ``g_ingress[p].link.fifo.sync_read``           packer       ingress *p*  Gray data read pointer, for the free       12     44 ns
                                                                          count and pause
 ``g_ingress[p].link.fifo.sync_desc_read``      packer       ingress *p*  Gray descriptor read count, for room       9      44 ns
+``g_port[p].packer.sync_pause``                ingress *p*  packer       pause level, counted by the packer as      1      21 ns
+                                                                         the port's pause time
 ``ret_link.g_post[p].post_fifo``               return       packer       page posts (queue, page frame number), 16  46     49 ns
                                                                          entries
 ``ret_link.request_fifo``                      return       control      register requests (write, tag, data,       57     87 ns
@@ -119,3 +121,16 @@ The block RAM crossings (the ingress packet and descriptor memories and the
 egress frame FIFOs) have no routed net between the two clocks. The reader
 takes an entry only after the pointer or count that covers it has crossed,
 which is at least two read cycles after the write.
+
+Ingress clock names
+-------------------
+
+The routed report names the two ingress clocks ``clk_in[0]`` and
+``clk_in[1]`` (or ``clk_in0`` and ``clk_in1``), and the timing summary gives
+each port the figure of the clock named for it. The crossing check and the
+timing check of every seed therefore confirm that the names follow the ports.
+Every cell under ``g_ingress[p]``, ``control.cross_in``\ *p* and
+``control.guards[p]`` that runs on an ingress clock must run on the one named
+for port *p*, and each of the two clocks must carry cells of its own port, or
+both checks fail. An unpacked clock array that synthesis flattens in reverse
+gives exactly this failure, with every cell of port 0 on ``clk_in[1]``.

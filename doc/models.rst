@@ -370,7 +370,12 @@ What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
 The model has one endless page per queue, so page-end splits, page slots,
-page releases, dropped packets and ring reservations are left out. The line
+page releases, dropped packets and ring reservations are left out. It ends at
+the release of each completion and leaves out the completion writer: the
+ring lines, the line-buffer pool and its free list, the closed-line queue,
+the ring timer, interrupts, the completion size and its switch, and the flow
+hash, which travels with the pending completion as one more value and changes
+no ordering. The line
 FIFO never fills, so no backpressure stalls the pipeline, and ingress data is
 always ready. SECDED encoding and decoding are left out, since they change
 no value. Runs are four packets long. With five packets the model reached about 39

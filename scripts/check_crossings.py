@@ -29,6 +29,48 @@ def group_name(cell):
     return re.sub(r"\[\d+\]$", "", name)
 
 
+# the ingress clock of each port by net name, and the cells that belong to each port by instance name
+INGRESS_CLOCK = re.compile(r"^(?:clk_in(?:\[(\d)\]|(\d))|g_ingress\[(\d)\]\.phy\.clk_link)$")
+INGRESS_CELL = re.compile(r"^(?:g_ingress\[(\d)\]\.|control\.cross_in(\d)\.|control\.guards\[(\d)\]\.)")
+
+
+def ingress_port(pattern, name):
+    match = pattern.search(name)
+    return None if match is None else int(next(group for group in match.groups() if group is not None))
+
+
+def ingress_clock_errors(report):
+    """Check that the clock named for each ingress port carries that port's cells and no other's."""
+    clocks = {}
+    for name in report.get("fmax", {}):
+        port = ingress_port(INGRESS_CLOCK, clock_of(name))
+        if port is not None:
+            clocks[port] = clock_of(name)
+    errors = ["no clock named for ingress port %d in the report" % port for port in (0, 1) if port not in clocks]
+    if "detailed_net_timings" not in report:
+        errors.append("the report has no detailed net timings to place the ingress cells")
+
+    # count each port's cells on each ingress clock, once a cell
+    cells = collections.defaultdict(set)
+    for net in report.get("detailed_net_timings", []):
+        pins = [(net["driver"], net.get("event", ""))]
+        pins += [(endpoint["cell"], endpoint.get("event", "")) for endpoint in net["endpoints"]]
+        for cell, event in pins:
+            clock = clock_of(event)
+            cell_port = ingress_port(INGRESS_CELL, cell)
+            if ingress_port(INGRESS_CLOCK, clock) is not None and cell_port is not None:
+                cells[(clock, cell_port)].add(cell)
+
+    for port, clock in sorted(clocks.items()):
+        if not cells[(clock, port)]:
+            errors.append("clock %s, named for ingress port %d, carries no cell of that port" % (clock, port))
+        for other in sorted({cell_port for name, cell_port in cells if name == clock and cell_port != port}):
+            example = min(cells[(clock, other)], key=lambda cell: (not cell.startswith("g_ingress"), cell))
+            errors.append("clock %s, named for ingress port %d, carries %d cells of port %d (%s)"
+                          % (clock, port, len(cells[(clock, other)]), other, example))
+    return clocks, {key: len(value) for key, value in cells.items()}, errors
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="nextpnr --report JSON written with --detailed-timing-report")
@@ -38,8 +80,13 @@ def main():
     if "detailed_net_timings" not in report:
         sys.exit("check_crossings: FAIL the report has no detailed net timings")
 
+    # confirm that each ingress clock name follows its port
+    clocks, cells, errors = ingress_clock_errors(report)
+    for port, clock in sorted(clocks.items()):
+        print("check_crossings: %s carries %d cells of ingress port %d and %d of port %d"
+              % (clock, cells.get((clock, port), 0), port, cells.get((clock, 1 - port), 0), 1 - port), flush=True)
+
     crossings = collections.defaultdict(lambda: {"worst": 0.0, "count": 0, "bound": BOUND_NS, "cells": set()})
-    errors = []
     late = []
     periods = {clock_of(name): 1000.0 / values["constraint"] for name, values in report.get("fmax", {}).items()}
     for net in report["detailed_net_timings"]:
@@ -86,8 +133,8 @@ def main():
         print("check_crossings: FAIL " + error)
     if errors:
         sys.exit("check_crossings: %d errors" % len(errors))
-    print("check_crossings: PASS, %d crossing groups within their bounds (%.1f ns, or one destination period for a single-bit level)"
-          % (len(crossings), BOUND_NS))
+    print("check_crossings: PASS, %d crossing groups within their bounds (%.1f ns, or one destination period for a single-bit level), "
+          "each ingress clock named for its port" % (len(crossings), BOUND_NS))
 
 
 if __name__ == "__main__":

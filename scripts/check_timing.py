@@ -3,13 +3,17 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_crossings import ingress_clock_errors  # noqa: E402
+
 # clock domains by constraint, with the net names that carry them
 EXPECTED = [
-    ("ingress 0", 150.0, r"clk_in\[0\]|g_ingress\[0\]"),
-    ("ingress 1", 150.0, r"clk_in\[1\]|g_ingress\[1\]"),
+    ("ingress 0", 150.0, r"clk_in(\[0\]|0\b)|g_ingress\[0\]"),
+    ("ingress 1", 150.0, r"clk_in(\[1\]|1\b)|g_ingress\[1\]"),
     ("return", 150.0, r"clk_ret|ret_phy"),
     ("egress", 150.0, r"clk_eg"),
     ("packer", 93.75, r"clk_pk"),
@@ -23,6 +27,7 @@ def main():
     parser.add_argument("log")
     parser.add_argument("--pack-only", action="store_true")
     parser.add_argument("--json", help="write the figures here")
+    parser.add_argument("--report", help="routed report JSON, to confirm that each ingress clock is named for its port")
     args = parser.parse_args()
     text = open(args.log, errors="replace").read()
     errors = []
@@ -61,6 +66,14 @@ def main():
                                "setup_slack_ns": round(1000.0 / float(target) - 1000.0 / float(achieved), 3)}
             if verdict != "PASS":
                 errors.append("%s: %.2f MHz achieved against %.2f MHz" % (domain, float(achieved), float(target)))
+
+        # confirm the ingress names against the cells of the routed report
+        if args.report:
+            if not os.path.isfile(args.report):
+                errors.append("no report %s to confirm the ingress clock names" % args.report)
+            else:
+                errors += ingress_clock_errors(json.load(open(args.report)))[2]
+
         holds = re.search(r"(\d+) Hold/min time violations", text)
         figures["hold_violations"] = int(holds.group(1)) if holds else 0
         if holds:

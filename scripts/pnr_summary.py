@@ -24,7 +24,8 @@ def main():
             results[seed] = (False, {}, ["log missing"])
             continue
         run = subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "check_timing.py"),
-                              log, "--json", figures], capture_output=True, text=True)
+                              log, "--json", figures, "--report", log.replace(".log", ".json")],
+                             capture_output=True, text=True)
         data = json.load(open(figures)) if os.path.isfile(figures) else {"figures": {}, "errors": ["no figures"]}
         results[seed] = (run.returncode == 0, data["figures"], data["errors"])
 
@@ -47,7 +48,7 @@ def main():
 
     others = [seed for seed in results if seed != args.committed and results[seed][0]]
     if args.committed not in results or not results[args.committed][0]:
-        sys.exit("pnr: committed seed %d misses timing: %s" % (args.committed, results.get(args.committed, (0, 0, ["not run"]))[2]))
+        sys.exit("pnr: committed seed %d fails its timing check: %s" % (args.committed, results.get(args.committed, (0, 0, ["not run"]))[2]))
     if not others:
         sys.exit("pnr: no other seed meets timing")
     print("pnr: seed %d and seeds %s meet every clock" % (args.committed, others))

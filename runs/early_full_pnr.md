@@ -16,6 +16,10 @@ Info:               DP16KD:     142/    208    68%
 Info:         TRELLIS_COMB:   40164/  83640    48%
 ```
 
+The net that nextpnr calls `clk_in[0]` is the clock of ingress port 1, because synthesis
+flattened the unpacked clock array in reverse (runs/ingress_clock_names.md), so the table
+below gives 106.1 MHz to port 1.
+
 The limiting paths were the completion writer (135 levels from a ring base
 through carry chains into the room bits), the 64-bit CRC-32 of the egress
 trailer in one cycle, and the 32-bit payload CRC of the ingress link. Each
@@ -32,5 +36,5 @@ now dumps cell locations for a unit-coloured picture.
 | packer | 93.75 | 40.7 |
 | egress | 150 | 63.2 |
 | return | 150 | 88.2 |
-| ingress 0 / 1 | 150 | 106.1 / 95.1 |
+| ingress 0 / 1 | 150 | 95.1 / 106.1 |
 | control | 50 | 75.1 |

@@ -7,6 +7,11 @@ The timing check reads each seed's post-route report, the crossing check
 reads the committed seed's routed per-net delays, and nextpnr reports a
 hold violation only when one exists.
 
+In every run below the timing check reported port 1's clock as ingress 0 and port 0's as
+ingress 1, because of the net names that synthesis gave the two clocks
+(runs/ingress_clock_names.md). The ingress columns of these tables have been swapped back, so
+each gives its port's own clock.
+
 ## Run 1, no floorplan
 
 The first run of the nearly complete design (egress and links still being
@@ -29,11 +34,11 @@ port's logic on the two EBR rows of its half and the links by their banks.
 | Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Hold violations |
 |---|---|---|---|---|---|---|---|
 | target | 150 | 150 | 150 | 150 | 93.75 | 50 | |
-| run 1, seed 1 | 132.2 | 123.5 | 110.5 | 106.5 | 86.6 | 58.4 | 0 |
-| run 2, seed 1 | 178.8 | 181.9 | 132.4 | 170.7 | 91.9 | 61.0 | 0 |
-| run 2, seed 2 | 169.2 | 167.2 | 119.2 | 154.0 | 91.8 | 55.8 | 0 |
-| run 2, seed 3 | 178.6 | 182.9 | 139.9 | 160.5 | 95.8 | 56.7 | 0 |
-| run 2, seed 4 | 171.3 | 172.7 | 123.0 | 140.6 | 93.6 | 56.3 | 0 |
+| run 1, seed 1 | 123.5 | 132.2 | 110.5 | 106.5 | 86.6 | 58.4 | 0 |
+| run 2, seed 1 | 181.9 | 178.8 | 132.4 | 170.7 | 91.9 | 61.0 | 0 |
+| run 2, seed 2 | 167.2 | 169.2 | 119.2 | 154.0 | 91.8 | 55.8 | 0 |
+| run 2, seed 3 | 182.9 | 178.6 | 139.9 | 160.5 | 95.8 | 56.7 | 0 |
+| run 2, seed 4 | 172.7 | 171.3 | 123.0 | 140.6 | 93.6 | 56.3 | 0 |
 
 Figures are MHz from `Max frequency for clock` of each seed's post-route
 report. All 79 crossing groups route under the 5 ns bound. Utilisation of
@@ -59,10 +64,10 @@ same time (OOC 186 to 203 MHz against 157 to 163).
 
 | Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Hold violations | Result |
 |---|---|---|---|---|---|---|---|---|
-| 1 | 156.9 | 174.0 | 159.7 | 168.3 | 96.2 | 81.7 | 0 | met |
-| 2 | 178.7 | 169.5 | 124.9 | 190.2 | 82.4 | 81.3 | 0 | missed |
-| 3 | 156.1 | 156.6 | 137.1 | 178.8 | 85.8 | 83.6 | 0 | missed |
-| 4 | 181.6 | 173.5 | 148.2 | 168.0 | 89.3 | 82.3 | 0 | missed |
+| 1 | 174.0 | 156.9 | 159.7 | 168.3 | 96.2 | 81.7 | 0 | met |
+| 2 | 169.5 | 178.7 | 124.9 | 190.2 | 82.4 | 81.3 | 0 | missed |
+| 3 | 156.6 | 156.1 | 137.1 | 178.8 | 85.8 | 83.6 | 0 | missed |
+| 4 | 173.5 | 181.6 | 148.2 | 168.0 | 89.3 | 82.3 | 0 | missed |
 
 Seed 1 met every clock, with no hold violation and all 79 crossing groups
 under 5 ns, but no second seed met, which the release requires. Utilisation
@@ -85,10 +90,10 @@ edge.
 
 | Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Hold violations | Result |
 |---|---|---|---|---|---|---|---|---|
-| 1 | 174.6 | 166.7 | 162.7 | 176.1 | 85.5 | 85.6 | 0 | missed |
-| 2 | 166.8 | 169.6 | 159.5 | 181.1 | 91.8 | 81.5 | 0 | missed |
-| 3 | 175.2 | 173.6 | 178.1 | 179.7 | 90.5 | 82.3 | 0 | missed |
-| 4 | 168.6 | 163.7 | 154.0 | 181.7 | 91.2 | 82.9 | 0 | missed |
+| 1 | 166.7 | 174.6 | 162.7 | 176.1 | 85.5 | 85.6 | 0 | missed |
+| 2 | 169.6 | 166.8 | 159.5 | 181.1 | 91.8 | 81.5 | 0 | missed |
+| 3 | 173.6 | 175.2 | 178.1 | 179.7 | 90.5 | 82.3 | 0 | missed |
+| 4 | 163.7 | 168.6 | 154.0 | 181.7 | 91.2 | 82.9 | 0 | missed |
 
 The compact return region fixed the return link on every seed, but the
 packer missed on all four. Its worst path still began at one flop:
@@ -109,10 +114,10 @@ Run 3's seed 1 had met by the luck of where that one flop landed.
 | Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
 |---|---|---|---|---|---|---|---|---|---|
 | target | 150 | 150 | 150 | 150 | 93.75 | 50 | 25 | | |
-| 1 (committed) | 156.1 | 158.8 | 158.6 | 170.3 | 100.7 | 82.4 | 189.2 | 0 | met |
-| 2 | 163.1 | 170.0 | 159.7 | 171.1 | 103.4 | 78.3 | 183.0 | 0 | met |
-| 3 | 167.8 | 163.6 | 174.4 | 162.8 | 97.1 | 82.0 | 184.7 | 0 | met |
-| 4 | 167.1 | 159.9 | 161.0 | 166.5 | 94.3 | 79.9 | 198.5 | 0 | met |
+| 1 (committed) | 158.8 | 156.1 | 158.6 | 170.3 | 100.7 | 82.4 | 189.2 | 0 | met |
+| 2 | 170.0 | 163.1 | 159.7 | 171.1 | 103.4 | 78.3 | 183.0 | 0 | met |
+| 3 | 163.6 | 167.8 | 174.4 | 162.8 | 97.1 | 82.0 | 184.7 | 0 | met |
+| 4 | 159.9 | 167.1 | 161.0 | 166.5 | 94.3 | 79.9 | 198.5 | 0 | met |
 
 ```
 pnr: seed 1 and seeds [2, 3, 4] meet every clock
@@ -148,10 +153,10 @@ runs/ooc_timing.md, which had met every clock on seeds 1, 2 and 4 on its own bra
 
 | Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
 |---|---|---|---|---|---|---|---|---|---|
-| 1 (committed) | 150.2 | 161.6 | 183.6 | 174.1 | **92.5** | 74.0 | 181.7 | 0 | missed |
-| 2 | 154.8 | 162.1 | 189.8 | 172.8 | **93.4** | 76.0 | 188.6 | 0 | missed |
-| 3 | 160.6 | 153.6 | 197.6 | 188.4 | **92.4** | 74.5 | 191.8 | 0 | missed |
-| 4 | 171.1 | 168.4 | 198.4 | 184.2 | **90.3** | 76.5 | 184.1 | 0 | missed |
+| 1 (committed) | 161.6 | 150.2 | 183.6 | 174.1 | **92.5** | 74.0 | 181.7 | 0 | missed |
+| 2 | 162.1 | 154.8 | 189.8 | 172.8 | **93.4** | 76.0 | 188.6 | 0 | missed |
+| 3 | 153.6 | 160.6 | 197.6 | 188.4 | **92.4** | 74.5 | 191.8 | 0 | missed |
+| 4 | 168.4 | 171.1 | 198.4 | 184.2 | **90.3** | 76.5 | 184.1 | 0 | missed |
 
 ```
 pnr: committed seed 1 misses timing: ['packer: 92.46 MHz achieved against 93.76 MHz']
@@ -178,10 +183,10 @@ and the lane-driver race fix (testbench only). Synthesis and four seeds took 15.
 | Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
 |---|---|---|---|---|---|---|---|---|---|
 | target | 150 | 150 | 150 | 150 | 93.75 | 50 | 25 | | |
-| 1 (committed) | 152.2 | 164.0 | 192.8 | 192.1 | 95.5 | 73.0 | 166.1 | 0 | met |
-| 2 | 154.2 | 153.9 | 203.6 | 186.9 | 97.3 | 73.1 | 177.5 | 0 | met |
-| 3 | 161.8 | 165.6 | 201.7 | 179.5 | 95.2 | 74.5 | 168.9 | 0 | met |
-| 4 | 166.4 | 164.6 | 196.2 | 186.2 | **93.6** | 72.2 | 174.6 | 0 | missed |
+| 1 (committed) | 164.0 | 152.2 | 192.8 | 192.1 | 95.5 | 73.0 | 166.1 | 0 | met |
+| 2 | 153.9 | 154.2 | 203.6 | 186.9 | 97.3 | 73.1 | 177.5 | 0 | met |
+| 3 | 165.6 | 161.8 | 201.7 | 179.5 | 95.2 | 74.5 | 168.9 | 0 | met |
+| 4 | 164.6 | 166.4 | 196.2 | 186.2 | **93.6** | 72.2 | 174.6 | 0 | missed |
 
 ```
 pnr: seed 1 and seeds [2, 3] meet every clock
@@ -222,10 +227,10 @@ cycle; full list 83 of 83). Synthesis and four seeds took 17.4 minutes.
 | Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
 |---|---|---|---|---|---|---|---|---|---|
 | target | 150 | 150 | 150 | 150 | 93.75 | 50 | 25 | | |
-| 1 (committed) | 164.7 | 150.1 | 195.7 | 191.3 | 97.7 | 75.1 | 183.5 | 0 | met |
-| 2 | 161.9 | 155.7 | 199.4 | 175.1 | 97.5 | 75.8 | 176.7 | 0 | met |
-| 3 | 168.6 | **143.6** | 195.2 | 175.7 | 94.7 | 77.8 | 185.1 | 0 | missed |
-| 4 | 167.7 | 157.5 | 193.3 | 187.1 | **92.0** | 76.4 | 170.1 | 0 | missed |
+| 1 (committed) | 150.1 | 164.7 | 195.7 | 191.3 | 97.7 | 75.1 | 183.5 | 0 | met |
+| 2 | 155.7 | 161.9 | 199.4 | 175.1 | 97.5 | 75.8 | 176.7 | 0 | met |
+| 3 | **143.6** | 168.6 | 195.2 | 175.7 | 94.7 | 77.8 | 185.1 | 0 | missed |
+| 4 | 157.5 | 167.7 | 193.3 | 187.1 | **92.0** | 76.4 | 170.1 | 0 | missed |
 
 ```
 pnr: seed 1 and seeds [2] meet every clock
@@ -237,7 +242,7 @@ Info:         TRELLIS_COMB:   45413/  83640    54%
 The flush-intake path has left the top of the list. The packer now ends on port 0's admission
 reset copy through the reservation gate (`reserve_pulse && !rst`) into the writer's `bound_e`
 carry chain on seeds 3 and 4 (10.56 and 10.88 ns, three quarters wire), and on port 1's flush
-candidate check on seed 1. Ingress 1 on seed 3 misses on the packet FIFO's synchronized read
+candidate check on seed 1. Ingress 0 on seed 3 misses on the packet FIFO's synchronized read
 pointer into `read_at_link` (6.97 ns, 4.59 of wire), a path that met on every other seed of
 runs 8 and 9. The committed seed and seed 2 meet every clock, as the release asks, but the
 packer keeps only 3.8 to 4.2 % on them. Offering the reservation from a register after the reset
@@ -248,7 +253,7 @@ runs/placement.png is seed 1 of this run.
 
 Run 9's packer limits were admission's reservation gate into the writer's `bound_e` (seeds 3
 and 4) and the request-queue head through the in-flight compare into `cand_flight`, 13 LUTs
-(seeds 1 and 2). Ingress 1 on seed 3 ended on a 12-XOR chain that decodes the synchronized
+(seeds 1 and 2). Ingress 0 on seed 3 ended on a 12-XOR chain that decodes the synchronized
 Gray read pointer. Three changes:
 
 - The writer counts the queued reservations from flops, forms the bound for both values of the
@@ -263,10 +268,10 @@ Gray read pointer. Three changes:
 | Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
 |---|---|---|---|---|---|---|---|---|---|
 | target | 150 | 150 | 150 | 150 | 93.75 | 50 | 25 | | |
-| 1 (committed) | 183.6 | 177.4 | 178.4 | 183.9 | 97.4 | 71.8 | 180.1 | 0 | met |
-| 2 | 184.2 | 183.2 | 193.7 | 178.9 | **93.3** | 73.2 | 191.3 | 0 | missed |
-| 3 | 191.9 | 182.1 | 188.5 | 165.4 | 101.7 | 74.7 | 188.8 | 0 | met |
-| 4 | 183.8 | 184.7 | 201.5 | 178.9 | 101.3 | 72.5 | 180.3 | 0 | met |
+| 1 (committed) | 177.4 | 183.6 | 178.4 | 183.9 | 97.4 | 71.8 | 180.1 | 0 | met |
+| 2 | 183.2 | 184.2 | 193.7 | 178.9 | **93.3** | 73.2 | 191.3 | 0 | missed |
+| 3 | 182.1 | 191.9 | 188.5 | 165.4 | 101.7 | 74.7 | 188.8 | 0 | met |
+| 4 | 184.7 | 183.8 | 201.5 | 178.9 | 101.3 | 72.5 | 180.3 | 0 | met |
 
 Both ingress clocks rose from 143.6 to 168.6 MHz to 177.4 to 191.9 MHz. The reservation path
 left the list. Every seed's packer limit is now admission's candidate logic: the packer's
@@ -290,10 +295,10 @@ drop. The full list passed (83 of 83).
 
 | Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
 |---|---|---|---|---|---|---|---|---|---|
-| 1 (committed) | 175.9 | 167.6 | 191.5 | 186.0 | 96.1 | 75.4 | 191.9 | 0 | met |
-| 2 | 180.2 | 179.8 | 189.7 | 175.3 | **93.0** | 76.2 | 182.0 | 0 | missed |
-| 3 | 181.8 | 177.8 | 189.2 | 197.9 | 98.2 | 73.5 | 165.3 | 0 | met |
-| 4 | 183.9 | 188.0 | 189.5 | 151.8 | 95.3 | 73.3 | 176.3 | 0 | met |
+| 1 (committed) | 167.6 | 175.9 | 191.5 | 186.0 | 96.1 | 75.4 | 191.9 | 0 | met |
+| 2 | 179.8 | 180.2 | 189.7 | 175.3 | **93.0** | 76.2 | 182.0 | 0 | missed |
+| 3 | 177.8 | 181.8 | 189.2 | 197.9 | 98.2 | 73.5 | 165.3 | 0 | met |
+| 4 | 188.0 | 183.9 | 189.5 | 151.8 | 95.3 | 73.3 | 176.3 | 0 | met |
 
 It was worse. The compare took `cand_next`, the output of the load mux, so the head read, the
 load decision and the 10-bit compare stood in series (`request_rd` to `cand_busy`, 14 LUTs,
@@ -304,10 +309,10 @@ the deferred flush can hold and lets the load and move only select.
 
 | Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
 |---|---|---|---|---|---|---|---|---|---|
-| 1 (committed) | 186.2 | 161.9 | 195.0 | 184.0 | 98.3 | 77.9 | 180.9 | 0 | met |
-| 2 | 197.0 | 172.1 | 168.3 | 160.1 | 98.1 | 77.0 | 189.1 | 0 | met |
-| 3 | 193.3 | 179.5 | 203.2 | 170.7 | 102.0 | 78.7 | 179.7 | 0 | met |
-| 4 | 180.0 | 176.5 | 167.9 | 175.5 | 102.5 | 74.3 | 197.2 | 0 | met |
+| 1 (committed) | 161.9 | 186.2 | 195.0 | 184.0 | 98.3 | 77.9 | 180.9 | 0 | met |
+| 2 | 172.1 | 197.0 | 168.3 | 160.1 | 98.1 | 77.0 | 189.1 | 0 | met |
+| 3 | 179.5 | 193.3 | 203.2 | 170.7 | 102.0 | 78.7 | 179.7 | 0 | met |
+| 4 | 176.5 | 180.0 | 167.9 | 175.5 | 102.5 | 74.3 | 197.2 | 0 | met |
 
 Every seed met every clock, the packer with 4.6 to 9.3 %. Resources on seed 1: 45,490 logic
 cells, 30,151 flip-flops, 142 EBR. The admission candidate logic left the list, and three
@@ -329,10 +334,10 @@ value). The full list passed (85 of 85).
 
 | Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
 |---|---|---|---|---|---|---|---|---|---|
-| 1 (committed) | 192.7 | 168.0 | 195.7 | 166.7 | 102.7 | 74.6 | 182.8 | 0 | met |
-| 2 | 183.5 | 167.5 | 208.2 | 179.2 | 105.1 | 73.2 | 171.0 | 0 | met |
-| 3 | 176.8 | 186.6 | 182.2 | 181.5 | 100.1 | 73.1 | 184.0 | 0 | met |
-| 4 | 187.2 | 185.9 | 194.7 | **138.3** | 97.7 | 73.3 | 179.0 | 0 | missed |
+| 1 (committed) | 168.0 | 192.7 | 195.7 | 166.7 | 102.7 | 74.6 | 182.8 | 0 | met |
+| 2 | 167.5 | 183.5 | 208.2 | 179.2 | 105.1 | 73.2 | 171.0 | 0 | met |
+| 3 | 186.6 | 176.8 | 182.2 | 181.5 | 100.1 | 73.1 | 184.0 | 0 | met |
+| 4 | 185.9 | 187.2 | 194.7 | **138.3** | 97.7 | 73.3 | 179.0 | 0 | missed |
 
 The packer rose to 97.7 to 105.1 MHz, and its limits are now all in the completion writer: the
 reservation count into `bound_e` (seed 4, 10.24 ns, 16 cells with the carry), the hazard checks
@@ -353,10 +358,10 @@ list passed (85 of 85).
 
 | Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
 |---|---|---|---|---|---|---|---|---|---|
-| 1 (committed) | 192.6 | 168.3 | 201.7 | 181.3 | 96.6 | 75.2 | 183.6 | 0 | met |
-| 2 | 178.6 | 171.5 | 198.9 | 205.9 | 99.0 | 74.5 | 192.1 | 0 | met |
-| 3 | 191.3 | 170.6 | 194.9 | 189.5 | 94.4 | 72.7 | 185.2 | 0 | met |
-| 4 | 189.5 | 158.7 | 168.7 | 179.9 | 97.5 | 74.0 | 173.3 | 0 | met |
+| 1 (committed) | 168.3 | 192.6 | 201.7 | 181.3 | 96.6 | 75.2 | 183.6 | 0 | met |
+| 2 | 171.5 | 178.6 | 198.9 | 205.9 | 99.0 | 74.5 | 192.1 | 0 | met |
+| 3 | 170.6 | 191.3 | 194.9 | 189.5 | 94.4 | 72.7 | 185.2 | 0 | met |
+| 4 | 158.7 | 189.5 | 168.7 | 179.9 | 97.5 | 74.0 | 173.3 | 0 | met |
 
 Every seed met every clock, and the egress of seed 4 recovered (138.3 to 179.9 MHz). The packer
 fell to 94.4 to 99.0 MHz, now on one path on every seed: the writer's ring row (`row_a`) through
@@ -374,10 +379,10 @@ chain, so only an AND-OR follows the chain. Synthesis and four seeds took 14 min
 | Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
 |---|---|---|---|---|---|---|---|---|---|
 | target | 150 | 150 | 150 | 150 | 93.75 | 50 | 25 | | |
-| 1 (committed) | 187.1 | 170.2 | 186.1 | 185.6 | 105.6 | 73.9 | 163.4 | 0 | met |
-| 2 | 182.5 | 189.1 | 179.5 | 185.9 | 101.2 | 71.4 | 182.6 | 0 | met |
-| 3 | 174.6 | 183.2 | 168.8 | 186.6 | 107.0 | 70.2 | 162.3 | 0 | met |
-| 4 | 178.9 | 174.7 | 173.8 | 179.9 | 100.8 | 70.7 | 155.1 | 0 | met |
+| 1 (committed) | 170.2 | 187.1 | 186.1 | 185.6 | 105.6 | 73.9 | 163.4 | 0 | met |
+| 2 | 189.1 | 182.5 | 179.5 | 185.9 | 101.2 | 71.4 | 182.6 | 0 | met |
+| 3 | 183.2 | 174.6 | 168.8 | 186.6 | 107.0 | 70.2 | 162.3 | 0 | met |
+| 4 | 174.7 | 178.9 | 173.8 | 179.9 | 100.8 | 70.7 | 155.1 | 0 | met |
 
 ```
 pnr: seed 1 and seeds [2, 3, 4] meet every clock
@@ -413,10 +418,10 @@ placement moved, and two seeds missed the packer clock.
 
 | Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
 |---|---|---|---|---|---|---|---|---|---|
-| 1 (committed) | 174.5 | 179.2 | 193.7 | 167.6 | **92.0** | 71.4 | 181.9 | 0 | missed |
-| 2 | 178.2 | 185.0 | 182.9 | 189.3 | **89.2** | 74.4 | 174.9 | 0 | missed |
-| 3 | 174.2 | 173.0 | 175.7 | 177.4 | 95.1 | 71.1 | 186.2 | 0 | met |
-| 4 | 168.2 | 179.5 | 183.7 | 180.0 | 101.5 | 76.8 | 176.1 | 0 | met |
+| 1 (committed) | 179.2 | 174.5 | 193.7 | 167.6 | **92.0** | 71.4 | 181.9 | 0 | missed |
+| 2 | 185.0 | 178.2 | 182.9 | 189.3 | **89.2** | 74.4 | 174.9 | 0 | missed |
+| 3 | 173.0 | 174.2 | 175.7 | 177.4 | 95.1 | 71.1 | 186.2 | 0 | met |
+| 4 | 179.5 | 168.2 | 183.7 | 180.0 | 101.5 | 76.8 | 176.1 | 0 | met |
 
 Both misses end in the path that run 15 already named, 10.87 and 11.22 ns over 13 LUTs:
 
@@ -447,10 +452,10 @@ Run 17 (`make pnr BUILD=build/run17`, commit 1baca99) took 17 minutes for synthe
 | Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
 |---|---|---|---|---|---|---|---|---|---|
 | target | 150 | 150 | 150 | 150 | 93.75 | 50 | 25 | | |
-| 1 (committed) | 182.8 | 172.6 | 198.5 | 194.1 | 102.9 | 73.5 | 190.3 | 0 | met |
-| 2 | 170.1 | 171.9 | 193.5 | 182.0 | 102.6 | 75.0 | 171.3 | 0 | met |
-| 3 | 187.8 | 172.7 | 176.8 | 192.6 | 98.5 | 73.9 | 179.3 | 0 | met |
-| 4 | 184.7 | 173.5 | 179.3 | 194.4 | 101.3 | 77.3 | 193.5 | 0 | met |
+| 1 (committed) | 172.6 | 182.8 | 198.5 | 194.1 | 102.9 | 73.5 | 190.3 | 0 | met |
+| 2 | 171.9 | 170.1 | 193.5 | 182.0 | 102.6 | 75.0 | 171.3 | 0 | met |
+| 3 | 172.7 | 187.8 | 176.8 | 192.6 | 98.5 | 73.9 | 179.3 | 0 | met |
+| 4 | 173.5 | 184.7 | 179.3 | 194.4 | 101.3 | 77.3 | 193.5 | 0 | met |
 
 ```
 pnr: seed 1 and seeds [2, 3, 4] meet every clock

@@ -31,7 +31,7 @@ The reset windows that the tests wait for are read from the registered reset cop
 `keep` (`\g_port[0].reset_admission.copy`, `\reset_eg_egress.copy`, `\reset_ctl_control.copy`,
 `\reset_ret_link.copy`), and from `rst_reg` of each ingress synchronizer. All of these names
 survive synthesis.
-Note that the netlist flattens the unpacked arrays `clk_in` and `rst_in` in reverse order, so
+Note that the netlist flattens an unpacked array such as `rst_in` in reverse order, so
 `rst_in[0]` of the netlist is the reset of ingress port 1. The monitor takes each port's clock
 and reset by its instance name to avoid this. The egress test needs the transmitter's
 `do_abort_close`, which synthesis absorbed into LUTs. The netlist test computes it from the flops

@@ -203,14 +203,17 @@ an assertion in every cycle ran through the unit testbench on seeds 1 to 3
 ## Full device with these changes
 
 The whole design was synthesized and placed and routed with `make pnr` on
-seeds 1, 2 and 4 (three at a time), first with the floorplan of run 5:
+seeds 1, 2 and 4 (three at a time), first with the floorplan of run 5. The
+ingress columns of the three tables below are swapped back from the timing
+check, which named each port's clock after the other port
+(runs/ingress_clock_names.md).
 
 | Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations |
 |---|---|---|---|---|---|---|---|---|
 | target | 150 | 150 | 150 | 150 | 93.75 | 50 | 25 | |
-| 1 (committed) | 174.2 | 177.8 | **149.4** | 166.2 | 109.6 | 84.1 | 196.8 | 0 |
-| 2 | 167.9 | 183.1 | 152.5 | 168.8 | 106.1 | 84.8 | 190.1 | 0 |
-| 4 | 168.0 | 170.6 | **140.8** | 155.8 | 109.3 | 84.4 | 209.3 | 0 |
+| 1 (committed) | 177.8 | 174.2 | **149.4** | 166.2 | 109.6 | 84.1 | 196.8 | 0 |
+| 2 | 183.1 | 167.9 | 152.5 | 168.8 | 106.1 | 84.8 | 190.1 | 0 |
+| 4 | 170.6 | 168.0 | **140.8** | 155.8 | 109.3 | 84.4 | 209.3 | 0 |
 
 The packer clock rose from 100.7, 103.4 and 94.3 MHz (run 5, same seeds) to
 109.6, 106.1 and 109.3 MHz, which is 13 to 17 % above 93.75 MHz. All 79
@@ -239,9 +242,9 @@ return region was then made tighter instead, from (96, 38) to (124, 66) to
 
 | Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations |
 |---|---|---|---|---|---|---|---|---|
-| 1 (committed) | 173.1 | 171.8 | 185.9 | 173.2 | 101.6 | 82.7 | 195.3 | 0 |
-| 2 | 178.2 | 176.6 | 170.5 | 173.1 | 109.4 | 85.6 | 203.8 | 0 |
-| 4 | 163.1 | 187.6 | 170.0 | **149.8** | 107.3 | 83.7 | 188.5 | 0 |
+| 1 (committed) | 171.8 | 173.1 | 185.9 | 173.2 | 101.6 | 82.7 | 195.3 | 0 |
+| 2 | 176.6 | 178.2 | 170.5 | 173.1 | 109.4 | 85.6 | 203.8 | 0 |
+| 4 | 187.6 | 163.1 | 170.0 | **149.8** | 107.3 | 83.7 | 188.5 | 0 |
 
 ```
 pnr: seed 1 and seeds [2] meet every clock
@@ -263,9 +266,9 @@ every clock:
 | Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
 |---|---|---|---|---|---|---|---|---|---|
 | target | 150 | 150 | 150 | 150 | 93.75 | 50 | 25 | | |
-| 1 (committed) | 189.9 | 170.6 | 204.5 | 186.3 | 107.3 | 68.4 | 186.8 | 0 | met |
-| 2 | 172.1 | 173.4 | 201.7 | 162.6 | 109.2 | 82.3 | 189.3 | 0 | met |
-| 4 | 166.6 | 177.4 | 194.6 | 186.4 | 108.0 | 79.1 | 196.7 | 0 | met |
+| 1 (committed) | 170.6 | 189.9 | 204.5 | 186.3 | 107.3 | 68.4 | 186.8 | 0 | met |
+| 2 | 173.4 | 172.1 | 201.7 | 162.6 | 109.2 | 82.3 | 189.3 | 0 | met |
+| 4 | 177.4 | 166.6 | 194.6 | 186.4 | 108.0 | 79.1 | 196.7 | 0 | met |
 
 ```
 pnr: seed 1 and seeds [2, 4] meet every clock

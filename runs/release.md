@@ -53,14 +53,16 @@ cores that ran nothing else but a second clone's flash build (below). Every stag
 ### Place and route
 
 Four seeds side by side, with the LPF, the floorplan script and the static placer. Maximum
-frequency against the constraint in MHz:
+frequency against the constraint in MHz, with the two ingress columns swapped back from the
+run's summary, which had named each port's clock after the other port
+(runs/ingress_clock_names.md):
 
 | Seed | ingress 0 | ingress 1 | return | egress | packer | control | oscillator | Hold violations | Result |
 |---|---|---|---|---|---|---|---|---|---|
-| 1 (committed) | 177.9 / 150.01 | 178.4 / 150.01 | 159.0 / 150.01 | 181.1 / 150.01 | 100.5 / 93.76 | 76.6 / 50.00 | 184.6 / 25.00 | 0 | met |
-| 2 | 181.5 / 150.01 | 178.4 / 150.01 | 193.1 / 150.01 | 183.6 / 150.01 | 97.8 / 93.76 | 74.9 / 50.00 | 175.1 / 25.00 | 0 | met |
-| 3 | 191.5 / 150.01 | 166.5 / 150.01 | 172.1 / 150.01 | 177.0 / 150.01 | 102.8 / 93.76 | 71.9 / 50.00 | 179.7 / 25.00 | 0 | met |
-| 4 | 178.2 / 150.01 | 178.1 / 150.01 | 165.8 / 150.01 | 193.9 / 150.01 | 98.8 / 93.76 | 67.3 / 50.00 | 184.5 / 25.00 | 0 | met |
+| 1 (committed) | 178.4 / 150.01 | 177.9 / 150.01 | 159.0 / 150.01 | 181.1 / 150.01 | 100.5 / 93.76 | 76.6 / 50.00 | 184.6 / 25.00 | 0 | met |
+| 2 | 178.4 / 150.01 | 181.5 / 150.01 | 193.1 / 150.01 | 183.6 / 150.01 | 97.8 / 93.76 | 74.9 / 50.00 | 175.1 / 25.00 | 0 | met |
+| 3 | 166.5 / 150.01 | 191.5 / 150.01 | 172.1 / 150.01 | 177.0 / 150.01 | 102.8 / 93.76 | 71.9 / 50.00 | 179.7 / 25.00 | 0 | met |
+| 4 | 178.1 / 150.01 | 178.2 / 150.01 | 165.8 / 150.01 | 193.9 / 150.01 | 98.8 / 93.76 | 67.3 / 50.00 | 184.5 / 25.00 | 0 | met |
 
 ```
 pnr: seed 1 and seeds [2, 3, 4] meet every clock
