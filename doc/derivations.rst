@@ -437,10 +437,13 @@ Worst close rate                   3.00 M            2.30 M
 The writer's target is therefore 3.0 M closes a second a port while it places
 5.86 M completions a second, and it is built for 3.3 M. A close costs one
 command of the writer's pipeline, because it passes a buffer index to the
-closed-line queue and the line is read out while placement goes on. The
-release 1.0 writer held its single closer slot until the line reader had
-copied the line, and fell behind at 1.46 M closes a second a port (the cycle
-trace is in runs/writer_close_trace.md).
+closed-line queue and the line is read out while placement goes on. In the
+release 1.0 writer every placement, ring scan and close went through one
+closer slot, and a close held it until the line reader had copied the line,
+19 cycles on average. On the padded-line load the writer then spent 63.7
+cycles a close (30.6 on placements, 18.9 on the close itself and 12.7 on ring
+scans) and fell behind at 1.46 M closes a second a port, close to 93.75 MHz /
+64 by chance and not from a 64-cycle sweep (runs/writer_close_trace.md).
 
 The pool needs a buffer for every ring with an open line, 128 at most, and
 buffers for the closed lines that wait for the egress. With 144 buffers, 16

@@ -476,9 +476,12 @@ Tests are named as follows.
      - The release 1.0 limit of 1.46 M closes/s equals 93.75 MHz / 64
        exactly, so a 64-cycle sweep rather than the closer slot may set it.
      - low
-     - The cause was found by a cycle trace of ``rate_padded`` on the
-       release 1.0 writer before the rebuild.
-     - runs/writer_close_trace.md (pending)
+     - A cycle trace of ``rate_padded`` on the release 1.0 writer, taken
+       before the rebuild, shows no 64-cycle period. Every placement, ring
+       scan and close shared one closer slot, a close held it for 19 cycles
+       on average, and the sum came to 63.7 cycles a close. The rebuilt
+       writer takes a close off that slot.
+     - runs/writer_close_trace.md
    * - CR-6
      - The hash word has no check of its own, so a corrupted hash could be
        delivered, and a start code close to the first could be taken for
