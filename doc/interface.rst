@@ -119,8 +119,8 @@ a packet in the pipeline                 placed and completed normally, and an e
                                          more after the bridge receives the write ack sees the new value, and
                                          an earlier one may see either. A disabled queue's partial line is
                                          still flushed by its timer.
-A commit during traffic                  The nine global settings go to each port in entry order, page size
-                                         first and flush lead last, one control cycle apart, and reach the port
+A commit during traffic                  The ten global settings go to each port in entry order, page size
+                                         first and completion size last, one control cycle apart, and reach the port
                                          over about 20 packer cycles. Each takes effect as it arrives, except
                                          the four timeouts, which take effect together with the lead. Every
                                          intermediate combination keeps the flush and ring guarantees, so the
@@ -198,6 +198,14 @@ Frames of different streams              The order between streams is free. With
                                          has a frame.
 A page release and a new post for that   The bridge posts into the slot only after it has received the release, so
 slot                                     the post always finds the slot free.
+A commit that changes the completion     Each port decides against its own state in one cycle. A packet that
+size and a packet of a ring that was     read its ring's room bit before the last ring disable reached the
+just disabled                            writer is either still waiting as a reservation, event or line, so
+                                         the port refuses and the commit is answered REFUSED with error code
+                                         11, or it was dropped for lack of room. A packet that reads the room
+                                         bit after the disable is dropped and counted. A 16-byte entry
+                                         is never written into a ring set up for 8-byte entries, nor the
+                                         reverse.
 A packet that ends just before its       A packet whose CRC word is still inside the receiver when the link reset
 forwarded clock stops                    begins is discarded with the cut packet and counted as lost. This
                                          covers a packet that ended up to about 0.1 µs before the clock stopped.

@@ -358,6 +358,8 @@ therefore never waits for a line to be read out.
 The line reader takes the closed lines in order, reads each buffer's eight
 slots and sends the line as one completion-line frame to the egress. It
 returns the buffer to the free list when the frame's last word has been taken.
+A line that was closed before its ring was disabled is still sent, to the
+base address in force when it is read out.
 A completion waits only when the free list is empty, which happens only when
 the egress does not take completion lines as fast as they close. At most 31
 ring lines are sent and not yet accepted by the bridge, and the reader waits
@@ -386,18 +388,21 @@ the following holds in the same cycle:
 * no reservation waits, and every reservation that admission has made has
   been placed or discarded, so no completion waits in the packer's tracker,
   the packer's completion queue or the writer's event store,
-* no line is open, closed or being read out, so every line buffer is free.
+* no line is open, closed or being read out, so every line buffer is free,
+  and every ring line sent has been accepted by the bridge.
 
 The switch clears every ring's producer state (tail, open line, free slots,
 reservations and pending expiry) and interrupt state. The ring bases are
-kept. The port answers whether it switched.
+kept. The port answers whether it switched, within 16 packer cycles of the
+command.
 
 A commit that changes the completion size is refused with error code 11
 (CPL_SIZE_BUSY) when either port refuses, and the set in force does not
 change. The control block asks port 0 first and port 1 next. If port 1 refuses
-after port 0 has switched, port 0 is switched back before the commit is
-answered, which cannot fail because port 0 was found idle and nothing can
-enable a ring of it in between. The size is global, so a switch stops the
+after port 0 has switched, the set in force is sent to both ports again
+before the commit is answered, and its size entry switches port 0 back. Every
+later access reaches port 0 behind it, and nothing can enable a ring of port 0
+in between, because port 0 was found idle. The size is global, so a switch stops the
 completions of both ports. To switch, disable every ring of both ports, wait
 until every enabled queue's packets have been completed and read (the ring
 tails stop moving and the last line has been accepted), commit the new size,
@@ -445,15 +450,19 @@ Count       Meaning
 
 The writer tells admission that a ring has room when *F* − *R* − *E* ≥ 1,
 where *E* is the number of empty slots of the open line while a ring timer
-expiry waits and 0 otherwise. The room bit follows a reservation in the cycle
-after ``reserve_valid``.
+expiry waits and 0 otherwise. The room bit is exact from the third cycle after
+``reserve_valid``, and in the two cycles before it may read 0 although the
+ring has room. Admission starts at most one command every 5 cycles, so it
+reads a room bit no sooner than the third cycle after its own last
+reservation.
 
 The ring timer starts when the first completion joins an empty open line, and
 a ring timer of 0 disables it. The writer scans the 128 rings for expired
 timers, which takes 512 cycles (5.5 µs) when idle and about 49 µs under heavy
 port-bus traffic. On an expiry it pads the line with zero entries and closes
-it if *F* − *R* ≥ *L* − *k*. Otherwise the expiry stays pending, because a
-padded line would take slots that the reserved completions need. The writer
+it if *F* − *R* ≥ *L* − *k* and admission holds no packet that has read a room
+bit and not yet reserved its slot. Otherwise the expiry stays pending, because
+a padded line would take slots that the reserved completions need. The writer
 checks a pending expiry again when a completion joins the line, after every
 write of the ring head, and at each scan, until the line is closed, full or
 padded. Either event can make the check pass, because a joining completion
@@ -521,8 +530,14 @@ link packet in its replay buffer of 2,560 words and a record of each in a
 table of 64, and opens no link packet while 61 are unacknowledged. It resends
 them all, in order, when the NAK count changes or when the ACK has not advanced
 for 4 µs, and the replay timer is held while a replay runs. An ACK taken
-during a replay removes the packets it covers from the replay. A packet whose
-resend has begun is finished, and the replay goes on with the oldest
+during a replay removes the packets it covers from the replay as the
+acknowledgement walk frees them, one link packet every 4 cycles. A
+one-frame link packet replays in 2 cycles, so the walk does not catch up with
+a replay of such packets, and an ACK taken 3 or more cycles into it removes
+none of them. Every packet that it covers is then resent, up to 38 cycles
+(263 ns) after the ACK for 16 packets, and the bridge drops each copy as a
+duplicate (runs/replay_window.md). A packet whose resend has begun is
+finished, and the replay goes on with the oldest
 unacknowledged packet, or ends when none is left. A control-only
 link packet goes out 32 cycles after the last frame word once the return ACK
 or NAK count has changed, and every 1 µs while the link is idle. The bridge

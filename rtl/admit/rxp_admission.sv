@@ -13,6 +13,7 @@ module rxp_admission
   output logic                    desc_ready,
   input  logic [QUEUE_BITS-1:0]   desc_queue,
   input  logic [LENGTH_BITS-1:0]  desc_length,
+  input  logic [HASH_BITS-1:0]    desc_hash,
 
   // page posts
   input  logic                    post_valid,
@@ -36,6 +37,7 @@ module rxp_admission
   input  logic [RINGS-1:0]        ring_room,
   output logic                    reserve_valid,
   output logic [RING_BITS-1:0]    reserve_ring,
+  output logic                    admission_holding,
 
   // page-slot releases
   output logic                    release_valid,
@@ -180,6 +182,8 @@ module rxp_admission
   logic                   desc_held = 1'b0;
   logic [QUEUE_BITS-1:0]  desc_held_queue;
   logic [LENGTH_BITS-1:0] desc_held_length;
+  logic [HASH_BITS-1:0]   desc_held_hash;
+  logic [HASH_BITS-1:0]   hash_started;
   logic                   post_held = 1'b0;
   logic [QUEUE_BITS-1:0]  post_held_queue;
   logic [PFN_BITS-1:0]    post_held_pfn;
@@ -509,10 +513,14 @@ module rxp_admission
   always_ff @(posedge clk) begin
     if (cmd_start == CMD_DESC) post_turn <= 1'b1;
     else if (cmd_start == CMD_POST) post_turn <= 1'b0;
+
+    // keep the hash beside the one command in the pipeline
+    if (cmd_start == CMD_DESC) hash_started <= desc_held_hash;
     if (desc_valid && desc_ready) begin
       desc_held        <= 1'b1;
       desc_held_queue  <= desc_queue;
       desc_held_length <= desc_length;
+      desc_held_hash   <= desc_hash;
     end else if (cmd_start == CMD_DESC) begin
       desc_held <= 1'b0;
     end
@@ -766,6 +774,7 @@ module rxp_admission
       pkt_op.next_line_addr <= accept && slot_ev.next_valid ? next_line : '0;
       pkt_op.completion     <= accept ? completion_entry(slot_ev.position, length_eval, queue_eval,
                                                          1'(PORT), split) : '0;
+      pkt_op.hash           <= accept ? hash_started : '0;
       pkt_op.ring           <= config_ev.ring;
       pkt_op.timer_sel      <= config_ev.timer_sel;
     end
@@ -779,6 +788,7 @@ module rxp_admission
       flush_op.lines_to_end   <= lines_to_end;
       flush_op.next_line_addr <= slot_ev.next_valid ? next_line : '0;
       flush_op.completion     <= '0;
+      flush_op.hash           <= '0;
       flush_op.ring           <= config_ev.ring;
       flush_op.timer_sel      <= config_ev.timer_sel;
     end
@@ -803,6 +813,17 @@ module rxp_admission
   // reset copy moves in the same cycle as this one, takes it only outside the reset.
   assign reserve_valid = reserve_pulse;
   assign reserve_ring  = reserve_target;
+
+  // Flag a room bit about to be read, being read, read and not yet used, or reserved. The
+  // completion writer holds a ring-timer padding and its size switch while the flag is set,
+  // because a packet that saw room before either of them still takes its slot. The flag is a
+  // flop and looks one stage ahead, so it covers the room read of the cycle in which it is used.
+  logic holding = 1'b0;
+
+  always_ff @(posedge clk)
+    holding <= cmd_data == CMD_DESC || cmd_calc == CMD_DESC || (cmd_eval == CMD_DESC && room) || reserve_pulse;
+
+  assign admission_holding = holding;
 
   // port bus read data
   logic        read_answer = 1'b0;

@@ -21,6 +21,7 @@ package rxp_pkg;
   // ingress link words
   localparam logic [31:0] INGRESS_IDLE  = 32'h4B1E_D287;
   localparam logic [31:0] INGRESS_START = 32'hFB5D_A2C3;
+  localparam logic [31:0] INGRESS_START_HASH = 32'h2CE6_915A;   // three-word header with a flow hash
 
   // per-lane training pattern, nibble k of a period in bits 4k+3:4k, slot 0 is bit 0
   localparam logic [15:0] TRAIN_PATTERN = 16'h00FF;
@@ -65,6 +66,9 @@ package rxp_pkg;
     return {id, byte_count, line_addr, kind};
   endfunction
 
+  // flow hash with its valid bit, as kept from the ingress header to the completion
+  localparam int HASH_BITS = 33;
+
   // completion entry
   function automatic logic [63:0] completion_entry(input logic [15:0] page_offset,
                                                    input logic [LENGTH_BITS-1:0] length,
@@ -72,6 +76,11 @@ package rxp_pkg;
                                                    input logic port,
                                                    input logic split);
     return {1'b1, 21'd0, split, port, queue, length, page_offset};
+  endfunction
+
+  // second word of a 16-byte completion entry
+  function automatic logic [63:0] completion_hash_word(input logic [HASH_BITS-1:0] hash);
+    return {31'd0, hash};
   endfunction
 
   // packer operation from admission
@@ -90,6 +99,7 @@ package rxp_pkg;
     logic [10:0]               lines_to_end;  // lines from line_addr to the page end, inclusive
     logic [LINE_ADDR_BITS-1:0] next_line_addr;// first line of the next page
     logic [63:0]               completion;
+    logic [HASH_BITS-1:0]      hash;          // bit 32 valid, bits 31:0 flow hash
     logic [RING_BITS-1:0]      ring;
     logic [1:0]                timer_sel;
   } packer_op_t;
@@ -97,6 +107,7 @@ package rxp_pkg;
   // completion event from the packer
   typedef struct packed {
     logic [63:0]               entry;
+    logic [HASH_BITS-1:0]      hash;
     logic [RING_BITS-1:0]      ring;
     logic [LINE_SEQ_BITS-1:0]  line_seq;      // port line count that must be accepted first
   } completion_event_t;
@@ -111,6 +122,7 @@ package rxp_pkg;
   localparam logic [3:0] TABLE_RING_HEAD     = 4'h6;
   localparam logic [3:0] TABLE_RING_TAIL     = 4'h7;
   localparam logic [3:0] TABLE_PORT_STATS    = 4'h8;
+  localparam logic [3:0] TABLE_SIZE_SWITCH   = 4'h9;
 
   // global settings index in TABLE_GLOBAL
   localparam logic [15:0] GLOBAL_PAGE_SIZE   = 16'd0;
@@ -119,6 +131,7 @@ package rxp_pkg;
   localparam logic [15:0] GLOBAL_IRQ_COUNT   = 16'd6;
   localparam logic [15:0] GLOBAL_IRQ_TIME    = 16'd7;
   localparam logic [15:0] GLOBAL_LEAD        = 16'd8;
+  localparam logic [15:0] GLOBAL_CPL_SIZE    = 16'd9;   // applied without the idle check
 
   // CRC-32, reflected 0xEDB88320, init and final xor all ones, one byte
   function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] data);

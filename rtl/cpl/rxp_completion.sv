@@ -21,6 +21,7 @@ module rxp_completion
   output logic [RINGS-1:0]        ring_room,
   input  logic                    reserve_valid,
   input  logic [RING_BITS-1:0]    reserve_ring,
+  input  logic                    admission_holding,
 
   // completion line frames
   output logic                    cl_valid,
@@ -42,13 +43,17 @@ module rxp_completion
   output logic [63:0]             pr_rdata,
   output logic [8*32-1:0]         stats
 );
-  localparam int WAIT_DEPTH = 512;
-  localparam int SEQ_BITS   = 23;
-  localparam int ENTRY_BITS = 42;
-  localparam int RESERVES   = 4;
-  localparam int WRITES     = 4;
-  localparam int WRITTEN    = 16;
-  localparam int SCAN_GUARD = 8;
+  localparam int WAIT_DEPTH    = 512;
+  localparam int SEQ_BITS      = 23;
+  localparam int ENTRY_BITS    = 42;
+  localparam int RESERVES      = 4;
+  localparam int WRITES        = 4;
+  localparam int WRITTEN       = 32;
+  localparam int WRITTEN_LIMIT = 31;
+  localparam int SCAN_GUARD    = 8;
+  localparam int BUFFERS       = 144;
+  localparam int BUFFER_BITS   = 8;
+  localparam int LIST_DEPTH    = 256;
 
   typedef enum logic [3:0] {
     CMD_NONE,
@@ -67,9 +72,8 @@ module rxp_completion
 
   // ring record, three rows of 72 bits (producer, base, interrupt)
   typedef struct packed {
-    logic [2:0]  spare;
     logic [3:0]  size_log2;
-    logic [12:0] tail_line;
+    logic [15:0] tail;
     logic [2:0]  open;
     logic        pending;
     logic [15:0] deadline;
@@ -105,10 +109,29 @@ module rxp_completion
     return !value[17] && (value[16:5] != 12'd0 || value[4:0] >= bound);
   endfunction
 
+  // closed line, waiting for the line reader
+  typedef struct packed {
+    logic [BUFFER_BITS-1:0] buffer;
+    logic [RING_BITS-1:0]   ring;
+    logic [13:0]            start;       // tail at the line's first entry, in fours
+    logic [3:0]             size_log2;   // 0 returns the buffer unsent
+    logic [2:0]             last;        // entries less one
+  } closed_t;
+
+  // event store entry
+  typedef struct packed {
+    logic [SEQ_BITS-1:0]   seq;
+    logic [HASH_BITS-1:0]  hash;
+    logic [RING_BITS-1:0]  ring;
+    logic [ENTRY_BITS-1:0] entry;
+  } waiting_t;
+
   // global settings, timers below 2^15 ticks so that deadlines compare by sign
   logic [15:0] ring_timer = '0;
   logic [15:0] irq_count  = 16'd1;
   logic [15:0] irq_time   = '0;
+  logic        irq_time_zero = 1'b1;
+  logic        wide       = 1'b0;
 
   function automatic logic [15:0] clamp_ticks(input logic [63:0] value);
     return (value > 64'h7FFF) ? 16'h7FFF : value[15:0];
@@ -120,8 +143,15 @@ module rxp_completion
     if (pb_global && pb_addr[15:0] == GLOBAL_RING_TIMER) ring_timer <= clamp_ticks(pb_wdata);
     if (pb_global && pb_addr[15:0] == GLOBAL_IRQ_COUNT)
       irq_count <= (pb_wdata == 64'd0) ? 16'd1 : clamp_ticks(pb_wdata);
-    if (pb_global && pb_addr[15:0] == GLOBAL_IRQ_TIME)   irq_time   <= clamp_ticks(pb_wdata);
+    if (pb_global && pb_addr[15:0] == GLOBAL_IRQ_TIME) begin
+      irq_time      <= clamp_ticks(pb_wdata);
+      irq_time_zero <= pb_wdata == 64'd0;
+    end
   end
+
+  // entries in a line, eight 8-byte or four 16-byte
+  wire [3:0] line_size = wide ? 4'd4 : 4'd8;
+  wire [2:0] last_open = wide ? 3'd3 : 3'd7;
 
   // timer tick of 15 cycles
   logic [3:0]  tick_count = '0;
@@ -139,13 +169,19 @@ module rxp_completion
   end
 
   // memories, kept through a packer-domain reset
-  logic [71:0]           ring_mem [3*RINGS];
-  logic [ENTRY_BITS-1:0] line_mem [RINGS*8];
-  logic [71:0]           wait_mem [WAIT_DEPTH];
+  logic [71:0]            ring_mem [3*RINGS];
+  waiting_t               wait_mem [WAIT_DEPTH];
+  logic [ENTRY_BITS-1:0]  pool [BUFFERS*8];
+  logic [BUFFER_BITS-1:0] ring_buffer [RINGS];
+  logic [BUFFER_BITS-1:0] free_mem [LIST_DEPTH];
+  closed_t                closed_mem [LIST_DEPTH];
 
   initial begin
     for (int i = 0; i < 3*RINGS; i++) ring_mem[i] = '0;
-    for (int i = 0; i < RINGS*8; i++) line_mem[i] = '0;
+    for (int i = 0; i < BUFFERS*8; i++) pool[i] = '0;
+    for (int i = 0; i < RINGS; i++) ring_buffer[i] = '0;
+    for (int i = 0; i < LIST_DEPTH; i++) free_mem[i] = (i < BUFFERS) ? BUFFER_BITS'(i) : '0;
+    for (int i = 0; i < LIST_DEPTH; i++) closed_mem[i] = '0;
   end
 
   // completion events wait here for their data lines
@@ -154,13 +190,15 @@ module rxp_completion
   logic [8:0]  wait_rd_plus = 9'd1;
   logic [9:0]  wait_count = '0;
   logic        wait_out_valid = 1'b0;
-  logic [71:0] wait_out;
+  waiting_t    wait_out;
   logic        wait_pop;
 
   assign cpl_ready = !rst && wait_count < 10'(WAIT_DEPTH);
 
-  wire        wait_push = cpl_valid && cpl_ready;
-  wire [71:0] wait_data = {cpl_event.line_seq[SEQ_BITS-1:0], cpl_event.ring, cpl_event.entry[ENTRY_BITS-1:0]};
+  wire      wait_push = cpl_valid && cpl_ready;
+  waiting_t wait_data;
+  assign wait_data = {cpl_event.line_seq[SEQ_BITS-1:0], cpl_event.hash, cpl_event.ring,
+                      cpl_event.entry[ENTRY_BITS-1:0]};
   // select the next read address instead of adding, to keep the pop off a carry chain
   wire [8:0]  wait_rd_next = wait_pop ? wait_rd_plus : wait_rd;
 
@@ -179,14 +217,14 @@ module rxp_completion
   end
 
   // Copy the head out of the EBR, and trust it and its release check only after two quiet cycles.
-  logic [71:0] head = '0;
-  logic        head_copied = 1'b0;
-  logic        head_released = 1'b0;
-  logic        head_stable = 1'b0;
+  waiting_t head = '0;
+  logic     head_copied = 1'b0;
+  logic     head_released = 1'b0;
+  logic     head_stable = 1'b0;
 
-  wire [ENTRY_BITS-1:0] head_entry = head[ENTRY_BITS-1:0];
-  wire [RING_BITS-1:0]  head_ring  = head[ENTRY_BITS +: RING_BITS];
-  wire [SEQ_BITS-1:0]   head_seq   = head[71 -: SEQ_BITS];
+  wire [ENTRY_BITS-1:0] head_entry = head.entry;
+  wire [RING_BITS-1:0]  head_ring  = head.ring;
+  wire [SEQ_BITS-1:0]   head_seq   = head.seq;
 
   // compare the low 23 bits only, an event never waits 2^22 lines behind the accepted count
   wire unused_accepted_high = ^lines_accepted[31:SEQ_BITS];
@@ -219,6 +257,7 @@ module rxp_completion
   wire pb_mine = pb_valid && !rst && pb_addr[19:16] >= TABLE_RING_BASE && pb_addr[19:16] <= TABLE_RING_TAIL;
   wire pb_write_mine = pb_mine && pb_write && pb_addr[19:16] != TABLE_RING_TAIL;
   wire pb_read_mine  = pb_mine && !pb_write;
+  wire pb_switch     = pb_valid && !rst && pb_write && pb_addr[19:16] == TABLE_SIZE_SWITCH;
 
   logic                 read_pending = 1'b0;
   logic [1:0]           read_table;
@@ -226,30 +265,32 @@ module rxp_completion
   logic                 read_overrun = 1'b0;
 
   // follow-up work
-  logic                 close_pending = 1'b0;
-  logic [RING_BITS-1:0] close_ring;
-  logic [11:0]          close_index;
-  logic [3:0]           close_count;
-  logic [15:0]          close_tail;
   logic                 recheck_pending = 1'b0;
   logic [RING_BITS-1:0] recheck_ring;
   logic                 clear_pending = 1'b0;
   logic [RING_BITS-1:0] clear_ring;
 
-  typedef enum logic [1:0] { READER_IDLE, READER_FETCH, READER_SEND } reader_e;
-  reader_e reader = READER_IDLE;
+  // line reader, two line slots so that one is fetched while the other is sent
+  logic                   line_wanted = 1'b0;
+  logic                   line_busy = 1'b0;
+  logic                   line_slot;
+  logic [RING_BITS-1:0]   line_ring;
+  logic [12:0]            line_index;
 
-  // lines sent and waiting for acceptance
+  // lines sent and waiting for acceptance, with the oldest in registers
   logic [RING_BITS-1:0] written_ring [WRITTEN];
   logic [15:0]          written_tail [WRITTEN];
   logic [3:0]           written_entries [WRITTEN];
-  logic [3:0]           written_rd = '0;
-  logic [3:0]           written_wr = '0;
-  logic [4:0]           written_count = '0;
+  logic [4:0]           written_rd = '0;
+  logic [4:0]           written_wr = '0;
+  logic [5:0]           written_count = '0;
   logic [31:0]          written_seq = '0;
   logic                 written_accepted = 1'b0;
   logic                 written_stable = 1'b0;
   logic                 written_pop;
+  logic [RING_BITS-1:0] written_head_ring = '0;
+  logic [15:0]          written_head_tail = '0;
+  logic [3:0]           written_head_entries = '0;
 
   always_ff @(posedge clk) begin
     logic [31:0] gap;
@@ -264,10 +305,6 @@ module rxp_completion
   command_e             cmd_r = CMD_NONE, cmd_d = CMD_NONE, cmd_a = CMD_NONE, cmd_e = CMD_NONE;
   logic [RING_BITS-1:0] ring_r, ring_d, ring_a, ring_e;
   logic [41:0]          arg_r, arg_d, arg_a, arg_e;
-
-  function automatic logic closer(input command_e cmd);
-    return cmd == CMD_PLACE || cmd == CMD_SCAN_RING;
-  endfunction
 
   function automatic logic firer(input command_e cmd);
     return cmd == CMD_ACCEPT || cmd == CMD_SCAN_IRQ;
@@ -288,20 +325,18 @@ module rxp_completion
   endfunction
 
   // command classes in the pipeline, registered from the stage inputs
-  logic closing_in_flight = 1'b0;
-  logic firing_in_flight  = 1'b0;
-  logic place_in_flight   = 1'b0;
-  logic line_in_flight    = 1'b0;
-  logic read_in_flight    = 1'b0;
-  wire can_close = !close_pending && reader != READER_FETCH && !closing_in_flight;
-  wire can_fire  = !irq_held && !firing_in_flight;
+  logic firing_in_flight = 1'b0;
+  logic place_in_flight  = 1'b0;
+  logic read_in_flight   = 1'b0;
+  logic size_in_flight   = 1'b0;
+  wire  can_fire = !irq_held && !firing_in_flight;
 
   logic [RING_BITS:0] scan_next = '0;
   logic [3:0]         scan_wait = '0;
   wire scan_due   = scan_wait >= 4'(SCAN_GUARD);
   wire scan_ring  = !scan_next[0];
   wire [RING_BITS-1:0] scan_target = scan_next[RING_BITS:1];
-  wire scan_ok    = scan_ring ? can_close && !hazard(CMD_SCAN_RING, scan_target)
+  wire scan_ok    = scan_ring ? !hazard(CMD_SCAN_RING, scan_target)
                               : can_fire && !hazard(CMD_SCAN_IRQ, scan_target);
 
   // registered heads of the two small queues, loaded with the entry that will be at the head
@@ -320,20 +355,28 @@ module rxp_completion
     endcase
   end
 
+  // free line buffers
+  logic [7:0]             free_rd = '0;
+  logic [7:0]             free_wr = 8'(BUFFERS);
+  logic [7:0]             free_count = 8'(BUFFERS);
+  logic [BUFFER_BITS-1:0] free_out = '0;
+  logic                   free_out_valid = 1'b1;
+  logic [BUFFER_BITS-1:0] free_head = '0;
+  logic                   free_valid = 1'b1;
+
   // sources that could start, from flops only
   wire reserve_go = reserve_count != 0 && !hazard(CMD_RESERVE, reserve_head);
   wire read_go    = read_pending && !read_in_flight;
   wire clear_go   = clear_pending && !hazard(CMD_CLEAR_IRQ, clear_ring) && !firing_in_flight;
-  wire line_go    = close_pending && reader == READER_IDLE && !line_in_flight &&
-                    written_count < 5'(WRITTEN - 1) && !hazard(CMD_LINE, close_ring);
-  wire recheck_go = recheck_pending && can_close && !hazard(CMD_SCAN_RING, recheck_ring);
+  wire line_go    = line_wanted && !hazard(CMD_LINE, line_ring);
+  wire recheck_go = recheck_pending && !hazard(CMD_SCAN_RING, recheck_ring);
   wire write_go   = write_count != 0 && !hazard(write_cmd, write_head_ring) &&
                     !(write_cmd == CMD_HEAD && recheck_pending) &&
                     !(write_cmd == CMD_SIZE && clear_pending);
-  wire place_go   = head_stable && head_released && can_close && !place_in_flight &&
+  wire place_go   = head_stable && head_released && free_valid && !place_in_flight &&
                     !hazard(CMD_PLACE, head_ring);
   wire accept_go  = written_count != 0 && written_stable && written_accepted && can_fire &&
-                    !hazard(CMD_ACCEPT, written_ring[written_rd]);
+                    !hazard(CMD_ACCEPT, written_head_ring);
 
   localparam int SOURCES = 10;
   localparam int SRC_READ     = 0;
@@ -359,8 +402,8 @@ module rxp_completion
   logic [SOURCES-1:0] ready;
   logic [SOURCES-1:0] choice;
 
-  // Spare-slot scans wait while a released completion does, because a ring scan holds the
-  // single closer slot for six cycles. The scans that fall due keep the sweep going.
+  // Spare-slot scans wait while a released completion does, so that the scan does not take
+  // the start slot that the placement could use.
   wire scan_spare = scan_ok && !(wait_count != 0 && head_released);
 
   assign ready = {scan_spare, accept_go, place_go, write_go, scan_due && scan_ok, recheck_go,
@@ -404,7 +447,7 @@ module rxp_completion
       end
       start[SRC_LINE]: begin
         cmd_start  = CMD_LINE;
-        ring_start = close_ring;
+        ring_start = line_ring;
       end
       start[SRC_RECHECK]: begin
         cmd_start  = CMD_SCAN_RING;
@@ -423,8 +466,8 @@ module rxp_completion
       end
       start[SRC_ACCEPT]: begin
         cmd_start  = CMD_ACCEPT;
-        ring_start = written_ring[written_rd];
-        arg_start  = 42'({written_entries[written_rd], written_tail[written_rd]});
+        ring_start = written_head_ring;
+        arg_start  = 42'({written_head_entries, written_head_tail});
       end
       default: ;
     endcase
@@ -433,23 +476,21 @@ module rxp_completion
   wire take_reserve = start[SRC_RESERVE];
   wire take_read    = start[SRC_READ];
   wire take_clear   = start[SRC_CLEAR];
+  wire take_line    = start[SRC_LINE];
   wire take_recheck = start[SRC_RECHECK];
   wire take_scan    = start[SRC_SCAN_DUE] || start[SRC_SCAN];
   wire take_write   = start[SRC_WRITE];
   wire take_accept  = start[SRC_ACCEPT];
 
-  wire start_scan    = take_scan;
-
   always_ff @(posedge clk) begin
     if (!rst) begin
-      closing_in_flight <= (closer(cmd_start) || closer(cmd_r) || closer(cmd_d) || closer(cmd_a));
-      firing_in_flight  <= (firer(cmd_start) || firer(cmd_r) || firer(cmd_d) || firer(cmd_a));
-      place_in_flight   <= (cmd_start == CMD_PLACE || cmd_r == CMD_PLACE || cmd_d == CMD_PLACE ||
-                                    cmd_a == CMD_PLACE);
-      line_in_flight    <= (cmd_start == CMD_LINE || cmd_r == CMD_LINE || cmd_d == CMD_LINE ||
-                                    cmd_a == CMD_LINE);
-      read_in_flight    <= (cmd_start == CMD_READ || cmd_r == CMD_READ || cmd_d == CMD_READ ||
-                                    cmd_a == CMD_READ);
+      firing_in_flight <= (firer(cmd_start) || firer(cmd_r) || firer(cmd_d) || firer(cmd_a));
+      place_in_flight  <= (cmd_start == CMD_PLACE || cmd_r == CMD_PLACE || cmd_d == CMD_PLACE ||
+                           cmd_a == CMD_PLACE);
+      read_in_flight   <= (cmd_start == CMD_READ || cmd_r == CMD_READ || cmd_d == CMD_READ ||
+                           cmd_a == CMD_READ);
+      size_in_flight   <= (cmd_start == CMD_SIZE || cmd_r == CMD_SIZE || cmd_d == CMD_SIZE ||
+                           cmd_a == CMD_SIZE || cmd_e == CMD_SIZE);
     end
   end
   wire reserve_pop   = take_reserve;
@@ -460,7 +501,7 @@ module rxp_completion
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_wait <= '0;
-    end else if (start_scan) begin
+    end else if (take_scan) begin
       scan_next <= scan_next + 1'b1;
       scan_wait <= '0;
     end else if (!scan_due) begin
@@ -597,8 +638,9 @@ module rxp_completion
   assign producer_a = producer_t'(row_a);
   assign irq_a      = irq_state_t'(row_a);
 
-  wire [16:0] entries_a  = ring_entries(producer_a.size_log2);
-  wire [15:0] tail_open  = {producer_a.tail_line, producer_a.open};
+  wire [15:0] entries_a  = 16'(ring_entries(producer_a.size_log2));
+  // the tail is a whole number of lines, so its low two bits are zero
+  wire [15:0] tail_open  = {producer_a.tail[15:3], producer_a.tail[2] | producer_a.open[2], producer_a.open[1:0]};
   wire [15:0] used_head  = tail_open - arg_a[15:0];
 
   // Work the head checks against the power-of-two ring size with masks, so that each result
@@ -612,20 +654,29 @@ module rxp_completion
   wire [15:0] tail_carry = {(tail_open[14:0] & producer_a.free[14:0]) | (tail_open[14:0] & size_neg[14:0])
                             | (producer_a.free[14:0] & size_neg[14:0]), 1'b0};
   wire [3:0]  size_write = (arg_a[3:0] != 4'd0 && arg_a[3:0] < 4'd3) ? 4'd3 : arg_a[3:0];
-  wire [11:0] line_span  = 12'((entries_a >> 3) - 17'd1);
 
   wire signed [17:0] avail_plain_a = $signed({2'b00, producer_a.free}) - $signed({2'b00, producer_a.reserved});
   wire signed [17:0] avail_less_a  = $signed({2'b00, producer_a.free}) + $signed(~{2'b00, producer_a.reserved});
   wire               expired_a     = (now - producer_a.deadline) < 16'h8000;
   wire               reserved_zero = producer_a.reserved == 16'd0;
   wire               placed_a      = cmd_a == CMD_PLACE && producer_a.size_log2 != 4'd0 && producer_a.free != 16'd0;
-  wire               full_a        = placed_a && producer_a.open == 3'd7;
-  wire               arm_a         = cmd_a == CMD_SCAN_RING && producer_a.open != 3'd0 && !producer_a.pending &&
-                                     ring_timer != 16'd0 && expired_a;
-  wire               pending_a     = (producer_a.pending || arm_a) && !full_a &&
+  wire               full_a        = placed_a && producer_a.open == last_open;
+  wire               arm_ready_a   = cmd_a == CMD_SCAN_RING && producer_a.open != 3'd0 && !producer_a.pending &&
+                                     ring_timer != 16'd0;
+  wire               arm_a         = arm_ready_a && expired_a;
+  wire               pending_kept_a = producer_a.pending && !full_a &&
                                      (cmd_a == CMD_PLACE || cmd_a == CMD_SCAN_RING || cmd_a == CMD_RESERVE);
+  wire               pending_a     = pending_kept_a || arm_a;
   wire [2:0]         open_a        = placed_a ? producer_a.open + 1'b1 : producer_a.open;
-  wire [3:0]         empty_a       = 4'd8 - 4'(open_a);
+
+  // Check that the free slots less the reservations cover the empty slots of the line for both
+  // outcomes of the placement, and select last.
+  wire [3:0] empty_open_a   = line_size - 4'(producer_a.open);
+  wire [3:0] empty_placed_a = empty_open_a - 4'd1;
+  wire       fit_open_a     = at_least(avail_plain_a, 5'(empty_open_a));
+  wire       fit_placed_a   = at_least(avail_plain_a, 5'(empty_placed_a));
+  wire       fit_less_a     = at_least(avail_less_a, 5'(empty_placed_a));
+  wire       pad_fit_a      = !placed_a ? fit_open_a : reserved_zero ? fit_less_a : fit_placed_a;
 
   logic signed [17:0] avail_a;
   always_comb begin
@@ -673,34 +724,44 @@ module rxp_completion
 
   wire later_in = reserve_valid && reserve_ring == ring_a;
 
-  // form the bound for each outcome of the placement, then select with it
-  wire [4:0] bound_idle_a   = 5'(held_count) + 5'd1;
-  wire [4:0] bound_placed_a = 5'd8 - 5'(producer_a.open) + 5'(held_count);
-  wire [4:0] bound_open_a   = 5'd9 - 5'(producer_a.open) + 5'(held_count);
-  wire [4:0] bound_held_a   = !pending_a ? bound_idle_a : placed_a ? bound_placed_a : bound_open_a;
-  wire [4:0] bound_a        = later_in ? bound_held_a + 5'd1 : bound_held_a;
+  // Form the bound for each outcome of the placement, the timer check and a reservation arriving
+  // now, then select with them, so that the deadline subtraction and the arrival come last.
+  logic [4:0] bound_late_a [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      logic [4:0] pending, idle, kept, armed;
+      pending = placed_a ? 5'(line_size) + 5'(k) - 5'(producer_a.open) + 5'(held_count)
+                         : 5'(line_size) + 5'(k + 1) - 5'(producer_a.open) + 5'(held_count);
+      idle    = 5'(held_count) + 5'(k + 1);
+      kept    = pending_kept_a ? pending : idle;
+      armed   = (pending_kept_a || arm_ready_a) ? pending : idle;
+      bound_late_a[k] = expired_a ? armed : kept;
+    end
+  end
+
+  wire [4:0] bound_a = later_in ? bound_late_a[1] : bound_late_a[0];
 
   producer_t  producer_e;
   irq_state_t irq_e;
   logic [LINE_ADDR_BITS-1:0] base_e;
   logic signed [17:0] avail_e;
-  logic [3:0]  empty_e;
   logic [4:0]  bound_e;
   logic [7:0]  ring_high_e;
   logic [15:0] ring_low_e;
-  logic        placed_e, full_e, pending_e, arm_e, pop_e;
+  logic        placed_e, full_e, pending_e, arm_e, pop_e, room_cmd_e, pad_fit_e, discard_e, allocate_e;
   logic [2:0]  open_e;
-  logic [15:0] free_less, free_pad, free_head, reserved_more, reserved_less;
+  logic [15:0] free_less, free_pad, free_head_write, reserved_more, reserved_less;
   logic        head_bad;
-  logic [12:0] tail_next;
+  logic [15:0] tail_next;
   logic [15:0] deadline_new, irq_deadline_new, head_value;
   logic        pending_scan, count_accept, count_scan;
   logic [15:0] unannounced_accept;
   logic        irq_expired, was_clear;
-  logic [11:0] line_index;
   logic [3:0]  size_new;
   logic [15:0] size_entries_new;
   logic [LINE_ADDR_BITS-1:0] line_addr;
+  logic [BUFFER_BITS-1:0]    buffer_e;
 
   always_ff @(posedge clk) begin
     if (!rst) begin
@@ -712,29 +773,32 @@ module rxp_completion
       base_e <= row_a[LINE_ADDR_BITS-1:0];
       producer_e <= producer_a;
       irq_e      <= irq_a;
+      buffer_e   <= ring_buffer[ring_a];
 
       avail_e   <= avail_a;
-      empty_e   <= empty_a;
       bound_e   <= bound_a;
       placed_e  <= placed_a;
+      discard_e <= cmd_a == CMD_PLACE && producer_a.size_log2 == 4'd0;
+      allocate_e <= placed_a && producer_a.open == 3'd0;
       pop_e     <= cmd_a == CMD_PLACE && (placed_a || producer_a.size_log2 == 4'd0);
+      room_cmd_e <= cmd_a == CMD_RESERVE || cmd_a == CMD_PLACE || cmd_a == CMD_SCAN_RING || cmd_a == CMD_SIZE;
+      pad_fit_e  <= (cmd_a == CMD_PLACE || cmd_a == CMD_SCAN_RING) && pending_a && open_a != 3'd0 && pad_fit_a;
       full_e    <= full_a;
       pending_e <= pending_a;
       arm_e     <= arm_a;
       open_e    <= open_a;
 
       free_less     <= producer_a.free - 1'b1;
-      free_pad      <= producer_a.free + 16'(producer_a.open) - 16'd8;
+      free_pad      <= producer_a.free + 16'(producer_a.open) - 16'(line_size);
       reserved_more <= producer_a.reserved + 1'b1;
       reserved_less <= reserved_zero ? 16'd0 : producer_a.reserved - 1'b1;
-      tail_next     <= producer_a.tail_line + 1'b1;
+      tail_next     <= producer_a.tail + 16'(line_size);
       deadline_new  <= now + ring_timer;
-      free_head     <= (used_head == 16'd0) ? 16'(entries_a) : (head_gap & size_low);
+      free_head_write <= (used_head == 16'd0) ? entries_a : (head_gap & size_low);
       head_bad      <= (producer_a.size_log2 == 4'd0) ? used_head != 16'd0
                      : (({1'b0, used_head} & size_above) != 17'd0
                         || ((used_head & size_bit) != 16'd0 && (used_head & size_low) != 16'd0));
       head_value    <= tail_sum + tail_carry;
-      line_index    <= producer_a.tail_line[11:0] & line_span;
       size_new         <= size_write;
       size_entries_new <= 16'(ring_entries(size_write));
 
@@ -746,7 +810,7 @@ module rxp_completion
       irq_expired        <= (now - irq_a.irq_deadline) < 16'h8000;
       irq_deadline_new   <= now + irq_time;
 
-      line_addr <= row_a[LINE_ADDR_BITS-1:0] + LINE_ADDR_BITS'(close_index);
+      line_addr <= row_a[LINE_ADDR_BITS-1:0] + LINE_ADDR_BITS'(line_index);
     end
   end
 
@@ -757,37 +821,32 @@ module rxp_completion
     if (rst) live_cmd = CMD_NONE;
     else     live_cmd = cmd_e;
 
-  wire pad_e = (live_cmd == CMD_PLACE || live_cmd == CMD_SCAN_RING) && pending_e && open_e != 3'd0 &&
-               at_least(avail_e, 5'(empty_e));
+  // a packet that saw room before the padding still takes its slot, so the padding waits for it
+  wire pad_e = pad_fit_e && !rst && !admission_holding;
+
+  wire placed    = placed_e && !rst;
+  wire discarded = discard_e && !rst;
 
   producer_t producer_new;
-  logic      producer_we, room_we, placed, discarded, close_line, padded, expiry_held;
+  logic      producer_we, close_line, expiry_held;
   logic [3:0] line_count;
 
   always_comb begin
     producer_new = producer_e;
     producer_we  = 1'b0;
-    room_we      = 1'b0;
-    placed       = 1'b0;
-    discarded    = 1'b0;
     close_line   = 1'b0;
-    padded       = 1'b0;
     expiry_held  = 1'b0;
-    line_count   = 4'd8;
+    line_count   = line_size;
 
     case (live_cmd)
       CMD_RESERVE: begin
         producer_we = 1'b1;
-        room_we     = 1'b1;
         producer_new.reserved = reserved_more;
       end
 
       CMD_PLACE: begin
         producer_we = 1'b1;
-        room_we     = 1'b1;
-        discarded   = producer_e.size_log2 == 4'd0;
         if (placed_e) begin
-          placed = 1'b1;
           producer_new.open     = open_e;
           producer_new.free     = free_less;
           producer_new.reserved = reserved_less;
@@ -797,18 +856,16 @@ module rxp_completion
 
       CMD_SCAN_RING: begin
         producer_we = 1'b1;
-        room_we     = 1'b1;
         producer_new.pending = producer_e.pending || arm_e;
       end
 
       CMD_HEAD: begin
         producer_we = !head_bad;
-        producer_new.free = free_head;
+        producer_new.free = free_head_write;
       end
 
       CMD_SIZE: begin
         producer_we = 1'b1;
-        room_we     = 1'b1;
         producer_new = '0;
         producer_new.size_log2 = size_new;
         producer_new.free      = size_entries_new;
@@ -819,11 +876,10 @@ module rxp_completion
 
     if (pending_e && open_e == 3'd0) producer_new.pending = 1'b0;
 
-    if (full_e && live_cmd == CMD_PLACE) begin
+    if (full_e && !rst) begin
       close_line = 1'b1;
     end else if (pad_e) begin
       close_line = 1'b1;
-      padded     = 1'b1;
       line_count = 4'(open_e);
       producer_new.free = free_pad;
     end else begin
@@ -831,13 +887,14 @@ module rxp_completion
     end
 
     if (close_line) begin
-      producer_new.tail_line = tail_next;
-      producer_new.open      = 3'd0;
-      producer_new.pending   = 1'b0;
+      producer_new.tail    = tail_next;
+      producer_new.open    = 3'd0;
+      producer_new.pending = 1'b0;
     end
   end
 
   // a reservation arriving now is one more to leave room for
+  wire room_we    = room_cmd_e && !rst;
   wire arriving   = reserve_push && reserve_ring == ring_e;
   wire enabled_e  = cmd_e == CMD_SIZE ? size_new != 4'd0 : producer_e.size_log2 != 4'd0;
   wire room_at0   = at_least(avail_e, bound_e);
@@ -863,7 +920,7 @@ module rxp_completion
       count_hit = count_accept;
       if (was_clear) begin
         irq_new.irq_deadline = irq_deadline_new;
-        time_hit = irq_time == 16'd0;
+        time_hit = irq_time_zero;
       end
     end
     irq_fire = (live_cmd == CMD_ACCEPT || live_cmd == CMD_SCAN_IRQ) && waiting && (count_hit || time_hit);
@@ -871,7 +928,6 @@ module rxp_completion
   end
 
   // write back
-
   always_comb begin
     row_we    = 1'b0;
     row_waddr = {ROW_PRODUCER, ring_e};
@@ -897,13 +953,108 @@ module rxp_completion
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (row_we) ring_mem[row_waddr] <= row_wdata;
-    if (placed) line_mem[{ring_e, producer_e.open}] <= arg_e;
-  end
 
   // a placement pops its event whether it lands or is discarded, decided a stage early
   assign wait_pop = pop_e && !rst;
+
+  // The first completion of an empty line takes the buffer at the head of the free list.
+  wire                   allocate   = allocate_e && !rst;
+  wire [BUFFER_BITS-1:0] buffer_use = allocate ? free_head : buffer_e;
+  wire [2:0]             slot_use   = wide ? {producer_e.open[1:0], 1'b0} : producer_e.open;
+
+  always_ff @(posedge clk)
+    if (allocate) ring_buffer[ring_e] <= free_head;
+
+  // Write the entry in the cycle after the placement and a 16-byte entry's hash in the cycle
+  // after that. The next placement is at least five cycles later, so the two never meet.
+  logic                   pool_we = 1'b0;
+  logic [10:0]            pool_waddr;
+  logic [ENTRY_BITS-1:0]  pool_wdata;
+  logic                   hash_due = 1'b0;
+  logic [HASH_BITS-1:0]   hash_data;
+
+  always_ff @(posedge clk) begin
+    if (placed) begin
+      pool_we    <= 1'b1;
+      pool_waddr <= {buffer_use, slot_use};
+      pool_wdata <= arg_e;
+      hash_due   <= wide;
+      hash_data  <= head.hash;
+    end else begin
+      pool_we    <= hash_due;
+      pool_waddr <= pool_waddr | 11'd1;
+      pool_wdata <= ENTRY_BITS'(hash_data);
+      hash_due   <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (pool_we) pool[pool_waddr] <= pool_wdata;
+
+  // A closed line joins the queue of closed lines in the command that closes it. A size write
+  // over an open line queues the buffer with size 0, so the reader returns it unsent.
+  logic    closed_push = 1'b0;
+  closed_t closed_data;
+
+  always_ff @(posedge clk) begin
+    closed_push <= close_line || (live_cmd == CMD_SIZE && producer_e.open != 3'd0);
+    closed_data.buffer    <= close_line ? buffer_use : buffer_e;
+    closed_data.ring      <= ring_e;
+    closed_data.start     <= producer_e.tail[15:2];
+    closed_data.size_log2 <= close_line ? producer_e.size_log2 : 4'd0;
+    closed_data.last      <= 3'(line_count - 4'd1);
+  end
+
+  logic [7:0] closed_rd = '0;
+  logic [7:0] closed_wr = '0;
+  logic [7:0] closed_count = '0;
+  closed_t    closed_out;
+  logic       closed_out_valid = 1'b0;
+  closed_t    closed_head;
+  logic       closed_valid = 1'b0;
+  logic       closed_pop;
+
+  wire [7:0] closed_rd_next = closed_pop ? closed_rd + 1'b1 : closed_rd;
+
+  always_ff @(posedge clk) begin
+    if (closed_push) closed_mem[closed_wr] <= closed_data;
+    closed_out <= closed_mem[closed_rd_next];
+  end
+
+  always_ff @(posedge clk) begin
+    if (closed_push) closed_wr <= closed_wr + 1'b1;
+    closed_rd    <= closed_rd_next;
+    closed_count <= closed_count + 8'(closed_push) - 8'(closed_pop);
+    closed_out_valid <= closed_count != 8'(closed_pop);
+  end
+
+  // copy the head out of the EBR before the reader works with it
+  always_ff @(posedge clk) begin
+    closed_head  <= closed_out;
+    closed_valid <= closed_out_valid && !closed_pop;
+  end
+
+  // free list, refilled by the reader, with its head copied out of the EBR
+  logic                   free_push = 1'b0;
+  logic [BUFFER_BITS-1:0] free_push_buffer;
+
+  wire [7:0] free_rd_next = allocate ? free_rd + 1'b1 : free_rd;
+
+  always_ff @(posedge clk) begin
+    if (free_push) free_mem[free_wr] <= free_push_buffer;
+    free_out <= free_mem[free_rd_next];
+  end
+
+  always_ff @(posedge clk) begin
+    if (free_push) free_wr <= free_wr + 1'b1;
+    free_rd    <= free_rd_next;
+    free_count <= free_count + 8'(free_push) - 8'(allocate);
+    free_out_valid <= free_count != 8'(allocate);
+    free_head      <= free_out;
+    free_valid     <= free_out_valid && !allocate;
+  end
 
   // ring room, exact after one reservation in flight and conservative after more
   logic [RINGS-1:0] room = '0;
@@ -923,93 +1074,179 @@ module rxp_completion
 
   assign ring_room = room;
 
-  // closed line, waiting for its base address
-  always_ff @(posedge clk) begin
-    if (close_line) begin
-      close_pending <= 1'b1;
-      close_ring    <= ring_e;
-      close_index   <= line_index;
-      close_count   <= line_count;
-      close_tail    <= {tail_next, 3'd0};
-    end else if (live_cmd == CMD_LINE) begin
-      close_pending <= 1'b0;
-    end
-  end
+  // line reader, takes closed lines in order and copies each one's eight slots into a line slot
+  logic [1:0]                slot_full = '0;
+  logic [1:0]                slot_addressed = '0;
+  logic [BUFFER_BITS-1:0]    slot_buffer [2];
+  logic [RING_BITS-1:0]      slot_ring [2];
+  logic [15:0]               slot_tail [2];
+  logic [3:0]                slot_count [2];
+  logic [LINE_ADDR_BITS-1:0] slot_addr [2];
+  logic [ENTRY_BITS-1:0]     line_buffer [16];
 
-  // line reader, copies the ring's eight entries and then sends the frame
-  logic [LINE_ADDR_BITS-1:0] send_addr;
-  logic [RING_BITS-1:0]      send_ring;
-  logic [3:0]                send_count;
-  logic [15:0]               send_tail;
+  logic                      fetching = 1'b0;
+  logic                      fetch_ptr = 1'b0;
+  logic [BUFFER_BITS-1:0]    fetch_buffer;
   logic [3:0]                fetch_index;
   logic                      fetch_valid = 1'b0;
-  logic [2:0]                fetch_slot;
+  logic [3:0]                fetch_at;
   logic [ENTRY_BITS-1:0]     fetch_data;
-  logic [ENTRY_BITS-1:0]     line_buffer [8];
+  logic                      copy_valid = 1'b0;
+  logic [3:0]                copy_at;
+  logic [ENTRY_BITS-1:0]     copy_data;
+
+  logic                      sending = 1'b0;
+  logic                      send_ptr = 1'b0;
+  logic                      line_sent = 1'b0;
   logic [3:0]                send_index;
-
-  wire line_start = live_cmd == CMD_LINE;
-
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      fetch_data  <= line_mem[{send_ring, fetch_index[2:0]}];
-      fetch_slot  <= fetch_index[2:0];
-      fetch_valid <= reader == READER_FETCH && !fetch_index[3];
-      if (fetch_valid) line_buffer[fetch_slot] <= fetch_data;
-    end
-  end
 
   wire send_fire = cl_valid && cl_ready;
   wire send_done = send_fire && send_index == 4'd8;
+  logic                      send_room = 1'b1;
+
+  wire reader_take = !fetching && !slot_full[fetch_ptr] && !line_busy && closed_valid && !rst;
+  wire take_unsent = reader_take && closed_head.size_log2 == 4'd0;
+  wire take_sent   = reader_take && closed_head.size_log2 != 4'd0;
+  assign closed_pop = reader_take;
+
+  // line index in the ring, counted in fours of entries and then halved for 8-byte entries
+  wire [15:0] closed_tail  = {closed_head.start, 2'b00};
+  wire [3:0]  closed_shift = closed_head.size_log2 - 4'd2;
+  wire [12:0] closed_mask  = 13'((14'd1 << closed_shift) - 14'd1);
+  wire [12:0] closed_fours = closed_head.start[12:0] & closed_mask;
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      case (reader)
-        READER_IDLE:
-          if (line_start) begin
-            reader      <= READER_FETCH;
-            fetch_index <= '0;
-            send_addr   <= line_addr;
-            send_ring   <= close_ring;
-            send_count  <= close_count;
-            send_tail   <= close_tail;
-          end
-        READER_FETCH: begin
-          if (!fetch_index[3]) fetch_index <= fetch_index + 1'b1;
-          if (fetch_index[3] && !fetch_valid) begin
-            reader     <= READER_SEND;
-            send_index <= '0;
-          end
-        end
-        default: begin
-          if (send_fire) send_index <= send_index + 1'b1;
-          if (send_done) reader <= READER_IDLE;
-        end
-      endcase
+      fetch_data  <= pool[{fetch_buffer, fetch_index[2:0]}];
+      fetch_at    <= {fetch_ptr, fetch_index[2:0]};
+      fetch_valid <= fetching && !fetch_index[3];
+      copy_data   <= fetch_data;
+      copy_at     <= fetch_at;
+      copy_valid  <= fetch_valid;
+      if (copy_valid) line_buffer[copy_at] <= copy_data;
     end
   end
 
-  wire [ENTRY_BITS-1:0] send_entry = line_buffer[send_index[2:0] - 3'd1];
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (take_sent) begin
+        fetching     <= 1'b1;
+        fetch_index  <= '0;
+        fetch_buffer <= closed_head.buffer;
+        slot_buffer[fetch_ptr]    <= closed_head.buffer;
+        slot_ring[fetch_ptr]      <= closed_head.ring;
+        slot_tail[fetch_ptr]      <= closed_tail + 16'(line_size);
+        slot_count[fetch_ptr]     <= 4'(closed_head.last) + 4'd1;
+        slot_addressed[fetch_ptr] <= 1'b0;
+        line_wanted  <= 1'b1;
+        line_busy    <= 1'b1;
+        line_slot    <= fetch_ptr;
+        line_ring    <= closed_head.ring;
+        line_index   <= wide ? closed_fours : {1'b0, closed_fours[12:1]};
+      end else if (fetching) begin
+        if (!fetch_index[3]) fetch_index <= fetch_index + 1'b1;
+        if (fetch_index[3] && !fetch_valid && !copy_valid) begin
+          fetching <= 1'b0;
+          slot_full[fetch_ptr] <= 1'b1;
+          fetch_ptr <= !fetch_ptr;
+        end
+      end
+      if (take_line) line_wanted <= 1'b0;
+      if (live_cmd == CMD_LINE) begin
+        line_busy <= 1'b0;
+        slot_addressed[line_slot] <= 1'b1;
+        slot_addr[line_slot]      <= line_addr;
+      end
+      if (send_done) slot_full[send_ptr] <= 1'b0;
+    end
+  end
 
-  assign cl_valid = reader == READER_SEND && !rst;
+  // Judge the limit of lines waiting for acceptance from registers, counting the line being sent
+  // and the one whose record is still on its way to the queue.
+  always_ff @(posedge clk)
+    send_room <= written_count + 6'(line_sent) + 6'(sending) < 6'(WRITTEN_LIMIT);
+
+  // frame sender, from the line slots in turn
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (!sending && slot_full[send_ptr] && slot_addressed[send_ptr] && send_room) begin
+        sending    <= 1'b1;
+        send_index <= '0;
+      end else if (send_fire) begin
+        send_index <= send_index + 1'b1;
+      end
+      if (send_done) begin
+        sending  <= 1'b0;
+        send_ptr <= !send_ptr;
+      end
+    end
+  end
+
+  // word j of a line is slot j - 1, and with 16-byte entries the odd slots hold the hashes
+  wire [2:0]            send_slot   = send_index[2:0] - 3'd1;
+  wire [ENTRY_BITS-1:0] send_entry  = line_buffer[{send_ptr, send_slot}];
+  wire [2:0]            send_number = wide ? {1'b0, send_slot[2:1]} : send_slot;
+  wire                  send_hash   = wide && send_slot[0];
+
+  assign cl_valid = sending && !rst;
   assign cl_last  = send_index == 4'd8;
-  assign cl_word  = (send_index == 4'd0) ?
-                      line_header(FRAME_CPL, send_addr, 7'd64, {3'd0, 1'(PORT), send_ring}) :
-                    (send_index <= send_count) ? {1'b1, 21'd0, send_entry} : 64'd0;
+  always_comb begin
+    if (send_index == 4'd0)
+      cl_word = line_header(FRAME_CPL, slot_addr[send_ptr], 7'd64, {3'd0, 1'(PORT), slot_ring[send_ptr]});
+    else if (4'(send_number) >= slot_count[send_ptr])
+      cl_word = 64'd0;
+    else if (send_hash)
+      cl_word = completion_hash_word(send_entry[HASH_BITS-1:0]);
+    else
+      cl_word = {1'b1, 21'd0, send_entry};
+  end
+
+  // Return the buffer and record the sent line a cycle after the last word, to keep the
+  // egress ready off these counters.
+  logic                 sent_full;
+  logic [RING_BITS-1:0] sent_ring;
+  logic [15:0]          sent_tail;
+  logic [3:0]           sent_count;
+
+  always_ff @(posedge clk) begin
+    line_sent <= send_done;
+    if (send_done) begin
+      sent_full  <= slot_count[send_ptr] == line_size;
+      sent_ring  <= slot_ring[send_ptr];
+      sent_tail  <= slot_tail[send_ptr];
+      sent_count <= slot_count[send_ptr];
+    end
+    free_push        <= send_done || take_unsent;
+    free_push_buffer <= take_unsent ? closed_head.buffer : slot_buffer[send_ptr];
+  end
 
   // lines sent and waiting for acceptance
+  wire [4:0] written_after = written_rd + 5'd1;
+
   always_ff @(posedge clk) begin
-    if (send_done) begin
-      written_ring[written_wr] <= send_ring;
-      written_tail[written_wr] <= send_tail;
-      written_entries[written_wr] <= send_count;
+    if (line_sent) begin
+      written_ring[written_wr]    <= sent_ring;
+      written_tail[written_wr]    <= sent_tail;
+      written_entries[written_wr] <= sent_count;
     end
-    if (send_done)   written_wr <= written_wr + 1'b1;
+    if (line_sent)   written_wr <= written_wr + 1'b1;
     if (written_pop) begin
-      written_rd  <= written_rd + 1'b1;
+      written_rd  <= written_after;
       written_seq <= written_seq + 1'b1;
     end
-    written_count <= written_count + 5'(send_done) - 5'(written_pop);
+    written_count <= written_count + 6'(line_sent) - 6'(written_pop);
+  end
+
+  always_ff @(posedge clk) begin
+    if (written_pop && written_count != 6'd1) begin
+      written_head_ring    <= written_ring[written_after];
+      written_head_tail    <= written_tail[written_after];
+      written_head_entries <= written_entries[written_after];
+    end else if (written_pop || written_count == 6'd0) begin
+      written_head_ring    <= sent_ring;
+      written_head_tail    <= sent_tail;
+      written_head_entries <= sent_count;
+    end
   end
 
   // interrupts
@@ -1027,19 +1264,58 @@ module rxp_completion
   assign irq_valid = irq_held && !rst;
   assign irq_word  = irq_frame;
 
-  // port bus read data
+  // state that the size switch checks
+  logic [7:0]  enabled_rings = '0;
+  logic [15:0] unplaced = '0;
+
+  always_ff @(posedge clk) begin
+    if (live_cmd == CMD_SIZE)
+      enabled_rings <= enabled_rings + 8'(size_new != 4'd0) - 8'(producer_e.size_log2 != 4'd0);
+    if (reserve_push && !(placed || discarded))
+      unplaced <= unplaced + 1'b1;
+    else if (!reserve_push && (placed || discarded) && unplaced != 16'd0)
+      unplaced <= unplaced - 1'b1;
+  end
+
+  // The switch is judged after every table write taken before it has run, so that the
+  // ring enables it sees are the ones already acknowledged.
+  logic switch_pending = 1'b0;
+  logic switch_wide = 1'b0;
+
+  wire switch_judge = switch_pending && !rst && write_count == 3'd0 && !size_in_flight;
+  wire port_idle    = enabled_rings == 8'd0 && room == '0 && !admission_holding && reserve_count == 3'd0 &&
+                      unplaced == 16'd0 && wait_count == 10'd0 && free_count == 8'(BUFFERS) &&
+                      closed_count == 8'd0 && !fetching && slot_full == '0 && !line_busy &&
+                      written_count == 6'd0;
+
+  always_ff @(posedge clk) begin
+    if (pb_switch) begin
+      switch_pending <= 1'b1;
+      switch_wide    <= pb_wdata[0];
+    end else if (switch_judge) begin
+      switch_pending <= 1'b0;
+    end
+    if (pb_global && pb_addr[15:0] == GLOBAL_CPL_SIZE) wide <= pb_wdata[0];
+    else if (switch_judge && port_idle)               wide <= switch_wide;
+  end
+
+  // port bus answers, read data or the switch verdict (1 refused)
   logic        read_answer = 1'b0;
   logic [63:0] read_data = '0;
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      read_answer <= live_cmd == CMD_READ;
-      case (arg_e[1:0])
-        2'd0:    read_data <= {22'd0, base_e};
-        2'd1:    read_data <= {60'd0, producer_e.size_log2};
-        2'd2:    read_data <= {48'd0, head_value};
-        default: read_data <= {48'd0, producer_e.tail_line, 3'd0};
-      endcase
+      read_answer <= live_cmd == CMD_READ || switch_judge;
+      if (switch_judge) begin
+        read_data <= {63'd0, !port_idle};
+      end else begin
+        case (arg_e[1:0])
+          2'd0:    read_data <= {22'd0, base_e};
+          2'd1:    read_data <= {60'd0, producer_e.size_log2};
+          2'd2:    read_data <= {48'd0, head_value};
+          default: read_data <= {48'd0, producer_e.tail};
+        endcase
+      end
     end
   end
 
@@ -1055,8 +1331,8 @@ module rxp_completion
                           discarded,
                           expiry_held,
                           irq_fire,
-                          close_line && padded,
-                          close_line && !padded,
+                          line_sent && !sent_full,
+                          line_sent && sent_full,
                           written_pop,
                           placed};
 

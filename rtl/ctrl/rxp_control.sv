@@ -3,7 +3,7 @@
 module rxp_control
   import rxp_pkg::*;
 #(
-  parameter logic [15:0] RELEASE = 16'h0100,   // image release, major in 15:8, minor in 7:0
+  parameter logic [15:0] RELEASE = 16'h0101,   // image release, major in 15:8, minor in 7:0
   parameter logic [7:0] IMAGE_ID = 8'h00        // 0 golden, 1 update
 ) (
   input  logic                    clk_ctl,
@@ -56,7 +56,7 @@ module rxp_control
   input  logic [3:0]              flash_io_i,
   output logic                    reconfigure_n
 );
-  localparam logic [31:0] MAP_VERSION = 32'd1;
+  localparam logic [31:0] MAP_VERSION = 32'd2;
 
   // validator limits in 160 ns ticks
   localparam int MIN_PAGE_LOG2     = 12;
@@ -68,7 +68,8 @@ module rxp_control
   localparam int SETTLE_CYCLES     = 10560;   // 1,320 ticks after a set that lowers a threshold
   localparam int MAX_TIMEOUT_TICKS = (1 << STAMP_BITS) - 1;
   localparam int MAX_RING_TIMER    = 32767;
-  localparam int RING_FLOOR_STEP   = 58;      // 25 x ring timer >= 58 x active rings
+  localparam int FLOOR_STEP_8      = 11;      // 4 x ring timer >= 11 x active rings, 8-byte entries
+  localparam int FLOOR_STEP_16     = 15;      // 2 x ring timer >= 15 x active rings, 16-byte entries
   localparam int MAX_IRQ_COUNT     = 32767;
   localparam int MAX_IRQ_TIME      = 32767;
 
@@ -97,6 +98,7 @@ module rxp_control
   localparam logic [3:0] ERROR_RING_TIMER_RANGE = 4'd8;
   localparam logic [3:0] ERROR_IRQ_RANGE        = 4'd9;
   localparam logic [3:0] ERROR_RING_SIZE_RANGE  = 4'd10;
+  localparam logic [3:0] ERROR_CPL_SIZE_BUSY    = 4'd11;
 
   // register addresses
   localparam logic [15:0] ADDR_VERSION          = 16'h0000;
@@ -106,9 +108,11 @@ module rxp_control
   localparam logic [15:0] ADDR_RELEASE          = 16'h0010;
   localparam logic [15:0] ADDR_STAGED           = 16'h0100;
   localparam logic [15:0] ADDR_COMMIT           = 16'h0124;
+  localparam logic [15:0] ADDR_CPL_SIZE         = 16'h0128;
   localparam logic [15:0] ADDR_ACTIVE           = 16'h0180;
   localparam logic [15:0] ADDR_ACTIVE_RINGS     = 16'h01A4;
   localparam logic [15:0] ADDR_RING_FLOOR       = 16'h01A8;
+  localparam logic [15:0] ADDR_ACTIVE_CPL_SIZE  = 16'h01AC;
   localparam logic [15:0] ADDR_QUEUE_SELECT     = 16'h0200;
   localparam logic [15:0] ADDR_QUEUE_CONFIG     = 16'h0204;
   localparam logic [15:0] ADDR_QUEUE_ACCEPTED   = 16'h0208;
@@ -133,11 +137,11 @@ module rxp_control
   localparam logic [15:0] ADDR_FLASH_CONFIG     = 16'h0820;
   localparam logic [15:0] ADDR_REBOOT           = 16'h0824;
 
-  localparam int SETTINGS = 9;                // table 0 entries 0..8
+  localparam int SETTINGS = 10;               // table 0 entries 0..9
   localparam int SETTING_BITS = 17;           // larger values are held as 131,071
   localparam logic [SETTINGS*SETTING_BITS-1:0] SETTING_RESET =
-    {17'd1260, 17'd512, 17'd8, 17'd512, 17'd1278, 17'd1278, 17'd1278, 17'd1278, 17'd14};
-  localparam int S_PAGE = 0, S_RING_TIMER = 5, S_IRQ_COUNT = 6, S_IRQ_TIME = 7, S_LEAD = 8;
+    {17'd0, 17'd1260, 17'd512, 17'd8, 17'd704, 17'd1278, 17'd1278, 17'd1278, 17'd1278, 17'd14};
+  localparam int S_PAGE = 0, S_RING_TIMER = 5, S_IRQ_COUNT = 6, S_IRQ_TIME = 7, S_LEAD = 8, S_CPL_SIZE = 9;
 
   // resets and level crossings
   logic       pll_locked_sync;
@@ -237,6 +241,10 @@ module rxp_control
   logic        ring_update = 1'b0;
   logic [9:0]  answer_wait = '0;
 
+  // size switch of a commit, port 0 first
+  typedef enum logic [1:0] {SWITCH_NONE, SWITCH_FIRST, SWITCH_SECOND} switch_step_e;
+  switch_step_e switch_step = SWITCH_NONE;
+
   // Sequence bit of the last access sent and of the last answer seen on each port. A control
   // reset leaves them alone, because an access that it cuts off can still be answered after it.
   logic [1:0]  sent_sequence = '0;
@@ -272,30 +280,22 @@ module rxp_control
   logic [8:0]   active_rings = '0;
   logic [15:0]  ring_floor = 16'd1;
   logic         ring_floor_room = 1'b1;
-  logic [14:0]  floor_product;
-  logic [14:0]  next_floor_product;
-  logic [27:0]  floor_estimate;
-  logic [15:0]  floor_quotient;
+  logic         staged_wide;
+  logic         active_wide;
+
+  assign staged_wide = staged[S_CPL_SIZE][0];
+  assign active_wide = active[S_CPL_SIZE][0];
 
   // register the floor, because no request reads it within four cycles of a change
-  assign floor_product      = 15'(active_rings) * 15'(RING_FLOOR_STEP);
-  assign next_floor_product = floor_product + 15'(RING_FLOOR_STEP);
-
-  // divide by 25 through the reciprocal 1311/32768, then correct the one-off rounding;
-  // the product is registered first, the floor follows a cycle later
-  logic [14:0] floor_product_q = '0;
-  logic        no_rings_q = 1'b1;
-
-  assign floor_estimate = 28'(floor_product_q) * 28'd1311;
-  assign floor_quotient = 16'(floor_estimate >> 15);
-
   always_ff @(posedge clk_ctl) begin
-    floor_product_q <= floor_product;
-    no_rings_q      <= active_rings == '0;
-    ring_floor      <= no_rings_q ? 16'd1
-                     : (20'(floor_quotient) * 20'd25 < 20'(floor_product_q)) ? floor_quotient + 16'd1
-                     : floor_quotient;
-    ring_floor_room <= 22'(active[S_RING_TIMER]) * 22'd25 >= 22'(next_floor_product);
+    if (active_rings == '0)
+      ring_floor <= 16'd1;
+    else if (staged_wide)
+      ring_floor <= 16'((16'(active_rings) * 16'(FLOOR_STEP_16) + 16'd1) >> 1);
+    else
+      ring_floor <= 16'((16'(active_rings) * 16'(FLOOR_STEP_8) + 16'd3) >> 2);
+    ring_floor_room <= active_wide ? 19'(active[S_RING_TIMER]) * 19'd2 >= 19'(active_rings + 9'd1) * 19'(FLOOR_STEP_16)
+                                   : 19'(active[S_RING_TIMER]) * 19'd4 >= 19'(active_rings + 9'd1) * 19'(FLOOR_STEP_8);
   end
 
   // read the bit of the selected ring every cycle
@@ -306,9 +306,9 @@ module rxp_control
   end
 
   // check the staged set, one flag per error code
-  logic [10:1] failing;
-  logic [10:1] failing_q = '0;
-  logic [10:1] failing_now;
+  logic [11:1] failing;
+  logic [11:1] failing_q = '0;
+  logic [11:1] failing_now;
   logic [3:0]  commit_error;
   logic        lowers;
   logic        lowers_q = 1'b0;
@@ -379,6 +379,7 @@ module rxp_control
     failing[ERROR_RING_TIMER_RANGE] = staged[S_RING_TIMER] > 17'(MAX_RING_TIMER);
     failing[ERROR_IRQ_RANGE]        = staged[S_IRQ_COUNT] == '0 || staged[S_IRQ_COUNT] > 17'(MAX_IRQ_COUNT)
                                       || staged[S_IRQ_TIME] == '0 || staged[S_IRQ_TIME] > 17'(MAX_IRQ_TIME);
+    failing[ERROR_CPL_SIZE_BUSY]    = staged[S_CPL_SIZE] > 17'd1;
   end
 
   // register the flags, because a commit executes at least three cycles after the last write
@@ -401,7 +402,7 @@ module rxp_control
     if (short_lead_q && settle != '0)
       failing_now[ERROR_LEAD_SHORT] = 1'b1;
     commit_error = ERROR_NONE;
-    for (int code = 10; code >= 1; code--)
+    for (int code = 11; code >= 1; code--)
       if (failing_now[code]) commit_error = 4'(code);
   end
 
@@ -448,7 +449,7 @@ module rxp_control
 `endif
 
   // request handling, one request at a time
-  typedef enum logic [2:0] {R_IDLE, R_EXECUTE, R_PORT, R_ANSWER, R_BUFFER, R_RESPOND} request_state_e;
+  typedef enum logic [2:0] {R_IDLE, R_EXECUTE, R_PORT, R_ANSWER, R_BUFFER, R_SETTLE, R_RESPOND} request_state_e;
 
   request_state_e r_state = R_IDLE;
   logic [3:0]  rsp_status = '0;
@@ -458,6 +459,13 @@ module rxp_control
   assign rsp_valid = r_state == R_RESPOND && !rst;
   assign rsp_word  = {rq_write ? 32'd0 : rsp_data, rq_addr, rsp_status, rq_tag,
                       rq_write ? FRAME_WRITE_ACK : FRAME_READ_DATA};
+
+  // staged settings, CPL_SIZE after the commit register
+  logic        setting_access;
+  logic [3:0]  setting_index;
+
+  assign setting_access = (rq_addr >= ADDR_STAGED && rq_addr < ADDR_COMMIT) || rq_addr == ADDR_CPL_SIZE;
+  assign setting_index  = (rq_addr == ADDR_CPL_SIZE) ? 4'(S_CPL_SIZE) : rq_addr[5:2];
 
   // decode the plain registers
   logic        plain_found;
@@ -475,11 +483,13 @@ module rxp_control
     port_writable  = 1'b0;
     port_table     = TABLE_QUEUE_CONFIG;
 
-    if (rq_addr >= ADDR_STAGED && rq_addr < ADDR_COMMIT) begin
+    if (setting_access) begin
       plain_writable = 1'b1;
-      plain_value    = 32'(staged[rq_addr[5:2]]);
+      plain_value    = 32'(staged[setting_index]);
     end else if (rq_addr >= ADDR_ACTIVE && rq_addr < ADDR_ACTIVE_RINGS)
       plain_value = 32'(active[rq_addr[5:2]]);
+    else if (rq_addr == ADDR_ACTIVE_CPL_SIZE)
+      plain_value = 32'(active[S_CPL_SIZE]);
     else if (rq_addr[15:7] == 9'h008)
       plain_value = snapshot[rq_addr[6:5]][32*rq_addr[4:2] +: 32];
     else if (rq_addr >= ADDR_LINK_LOSSES && rq_addr < ADDR_LINK_LOSSES + 16'd12)
@@ -700,6 +710,7 @@ module rxp_control
       flash_quad   <= 1'b1;
       push_pending <= 1'b1;
       push_index   <= '0;
+      switch_step  <= SWITCH_NONE;
       reboot_armed <= 1'b0;
       reboot_count <= '0;
     end else begin
@@ -760,8 +771,8 @@ module rxp_control
             rsp_data <= plain_value;
           else if (!plain_writable)
             rsp_status <= STATUS_READ_ONLY;
-          else if (rq_addr >= ADDR_STAGED && rq_addr < ADDR_COMMIT)
-            staged[rq_addr[5:2]] <= setting_in;
+          else if (setting_access)
+            staged[setting_index] <= setting_in;
           else begin
             case (rq_addr)
               ADDR_SCRATCH:          scratch <= rq_data;
@@ -774,7 +785,17 @@ module rxp_control
               ADDR_FLASH_CONFIG:     flash_quad <= rq_data[0];
 
               ADDR_COMMIT:
-                if (commit_error == ERROR_NONE) begin
+                if (commit_error == ERROR_NONE && staged_wide != active_wide) begin
+                  // ask port 0 to switch first, the set follows once both have
+                  switch_step  <= SWITCH_FIRST;
+                  pb_port      <= 1'b0;
+                  pb_is_write  <= 1'b1;
+                  pb_address   <= {TABLE_SIZE_SWITCH, 16'd0};
+                  pb_data      <= 64'(staged_wide);
+                  answer_field <= 2'd0;
+                  ring_update  <= 1'b0;
+                  r_state      <= R_PORT;
+                end else if (commit_error == ERROR_NONE) begin
                   for (int i = 0; i < SETTINGS; i++) active[i] <= staged[i];
                   last_error      <= ERROR_NONE;
                   commits_applied <= commits_applied + 1'b1;
@@ -827,6 +848,11 @@ module rxp_control
           if (packer_in_reset) begin
             rsp_status <= STATUS_PORT_RESET;
             r_state    <= R_RESPOND;
+            if (switch_step != SWITCH_NONE) begin
+              switch_step  <= SWITCH_NONE;
+              push_pending <= 1'b1;
+              push_index   <= '0;
+            end
           end else if (port_fire) begin
             if (ring_update && ring_enabled_q != (pb_data[3:0] != '0)) begin
               ring_write       <= 1'b1;
@@ -842,6 +868,11 @@ module rxp_control
               answered_sequence[pb_port] <= sent_sequence[pb_port];
               rsp_status <= STATUS_TIMEOUT;
               r_state    <= R_RESPOND;
+              if (switch_step != SWITCH_NONE) begin
+                switch_step  <= SWITCH_NONE;
+                push_pending <= 1'b1;
+                push_index   <= '0;
+              end
             end
           end
         end
@@ -854,12 +885,48 @@ module rxp_control
           if (answer_valid[pb_port] && answer_sequence[pb_port] == sent_sequence[pb_port]) begin
             rsp_data <= answer_value(answer_field, answer_data[pb_port]);
             r_state  <= R_RESPOND;
+
+            // A size switch goes on to port 1, and a refusal by port 1 puts port 0 back by
+            // sending the set in force again, whose size entry is applied without a check.
+            if (switch_step == SWITCH_FIRST && !answer_data[pb_port][0]) begin
+              switch_step <= SWITCH_SECOND;
+              pb_port     <= 1'b1;
+              rsp_data    <= '0;
+              r_state     <= R_PORT;
+            end else if (switch_step == SWITCH_SECOND && !answer_data[pb_port][0]) begin
+              switch_step <= SWITCH_NONE;
+              rsp_data    <= '0;
+              for (int i = 0; i < SETTINGS; i++) active[i] <= staged[i];
+              last_error      <= ERROR_NONE;
+              commits_applied <= commits_applied + 1'b1;
+              push_pending    <= 1'b1;
+              push_index      <= '0;
+            end else if (switch_step != SWITCH_NONE) begin
+              switch_step     <= SWITCH_NONE;
+              rsp_data        <= '0;
+              rsp_status      <= STATUS_REFUSED;
+              last_error      <= ERROR_CPL_SIZE_BUSY;
+              commits_refused <= commits_refused + 1'b1;
+              push_pending    <= 1'b1;
+              push_index      <= '0;
+              r_state         <= R_SETTLE;
+            end
           end else if (answer_wait == 10'(ANSWER_TIMEOUT - 1)) begin
             answered_sequence[pb_port] <= sent_sequence[pb_port];
             rsp_status <= STATUS_TIMEOUT;
             r_state    <= R_RESPOND;
+            if (switch_step != SWITCH_NONE) begin
+              switch_step  <= SWITCH_NONE;
+              push_pending <= 1'b1;
+              push_index   <= '0;
+            end
           end
         end
+
+        // answer a refused switch only once the set in force, with the old size, is on its way
+        R_SETTLE:
+          if (!push_pending || packer_in_reset)
+            r_state <= R_RESPOND;
 
         R_RESPOND:
           if (rsp_ready)

@@ -10,6 +10,7 @@ module rxp_ingress_fifo
   input  logic                   commit,
   input  logic [QUEUE_BITS-1:0]  commit_queue,
   input  logic [LENGTH_BITS-1:0] commit_length,
+  input  logic [HASH_BITS-1:0]   commit_hash,
   input  logic                   discard,
   output logic                   data_full,
   output logic                   desc_full,
@@ -21,13 +22,14 @@ module rxp_ingress_fifo
   input  logic                   desc_ready,
   output logic [QUEUE_BITS-1:0]  desc_queue,
   output logic [LENGTH_BITS-1:0] desc_length,
+  output logic [HASH_BITS-1:0]   desc_hash,
   output logic                   data_valid,
   input  logic                   data_ready,
   output logic [63:0]            data_word
 );
   localparam int ADDR_BITS  = $clog2(FIFO_WORDS);
   localparam int DESC_BITS  = 8;
-  localparam int DESC_WIDTH = ADDR_BITS + 1 + LENGTH_BITS + QUEUE_BITS;
+  localparam int DESC_WIDTH = ADDR_BITS + 1 + HASH_BITS + LENGTH_BITS + QUEUE_BITS;
   localparam logic [ADDR_BITS:0] PAUSE_USED = (ADDR_BITS + 1)'(FIFO_WORDS - PAUSE_FREE_WORDS);
 
   function automatic logic [ADDR_BITS:0] data_to_gray(input logic [ADDR_BITS:0] b);
@@ -121,7 +123,7 @@ module rxp_ingress_fifo
 
   always_ff @(posedge clk_link) begin
     if (write_enable) data_memory[write_pointer[ADDR_BITS-1:0]] <= write_data;
-    if (commit_enable) desc_memory[desc_write[DESC_BITS-1:0]] <= {write_pointer, commit_length, commit_queue};
+    if (commit_enable) desc_memory[desc_write[DESC_BITS-1:0]] <= {write_pointer, commit_hash, commit_length, commit_queue};
   end
 
   // rewind on discard or link reset, commit moves the committed pointer
@@ -169,6 +171,7 @@ module rxp_ingress_fifo
   end
 
   assign desc_length = desc_output[QUEUE_BITS +: LENGTH_BITS];
+  assign desc_hash   = desc_output[QUEUE_BITS + LENGTH_BITS +: HASH_BITS];
   assign desc_queue  = desc_output[QUEUE_BITS-1:0];
 
   // packer side: data words up to the end of the last fetched descriptor

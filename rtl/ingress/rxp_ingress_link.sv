@@ -25,6 +25,7 @@ module rxp_ingress_link
   input  logic                    desc_ready,
   output logic [QUEUE_BITS-1:0]   desc_queue,
   output logic [LENGTH_BITS-1:0]  desc_length,
+  output logic [HASH_BITS-1:0]    desc_hash,
   output logic                    data_valid,
   input  logic                    data_ready,
   output logic [63:0]             data_word
@@ -54,6 +55,7 @@ module rxp_ingress_link
   logic [31:0] early_word = '0;
   logic        early_idle = 1'b0;
   logic        early_start = 1'b0;
+  logic        early_hashed = 1'b0;
   logic [7:0]  early_crc = '0;
   logic        early_length_good = 1'b0;
   logic [31:0] early_term_low = '0;
@@ -69,7 +71,8 @@ module rxp_ingress_link
     early_valid       <= traffic && !rst_link;
     early_word        <= aligned_word;
     early_idle        <= aligned_word == INGRESS_IDLE;
-    early_start       <= aligned_word == INGRESS_START;
+    early_start       <= aligned_word == INGRESS_START || aligned_word == INGRESS_START_HASH;
+    early_hashed      <= aligned_word == INGRESS_START_HASH;
     early_crc         <= header_crc(aligned_word[23:0]);
     early_length_good <= aligned_word[23:10] >= LENGTH_BITS'(MIN_PACKET) &&
                          aligned_word[23:10] <= LENGTH_BITS'(MAX_PACKET);
@@ -81,6 +84,7 @@ module rxp_ingress_link
   logic [31:0] link_word = '0;
   logic        word_idle = 1'b0;
   logic        word_start = 1'b0;
+  logic        word_hashed = 1'b0;
   logic        header_good = 1'b0;
   logic [31:0] word_term = '0;
 
@@ -89,12 +93,13 @@ module rxp_ingress_link
     link_word   <= early_word;
     word_idle   <= early_idle;
     word_start  <= early_start;
+    word_hashed <= early_hashed;
     header_good <= early_crc == early_word[31:24] && early_length_good;
     word_term   <= early_term_low ^ early_term_high;
   end
 
   // framing
-  typedef enum logic [2:0] {F_IDLE, F_HEADER, F_PAYLOAD, F_CRC, F_LOST} frame_state_e;
+  typedef enum logic [2:0] {F_IDLE, F_HEADER, F_HASH, F_PAYLOAD, F_CRC, F_LOST} frame_state_e;
 
   frame_state_e           frame_state = F_IDLE;
   logic [11:0]            words_left = '0;
@@ -104,6 +109,8 @@ module rxp_ingress_link
   logic                   overflow = 1'b0;
   logic [QUEUE_BITS-1:0]  packet_queue = '0;
   logic [LENGTH_BITS-1:0] packet_length = '0;
+  logic                   packet_hashed = 1'b0;
+  logic [HASH_BITS-1:0]   packet_hash = '0;
   logic                   last_word = 1'b0;
   logic                   ending = 1'b0;
   logic                   ending_good = 1'b0;
@@ -119,7 +126,8 @@ module rxp_ingress_link
   logic        framing_error;
   logic        in_packet;
 
-  assign in_packet = frame_state == F_HEADER || frame_state == F_PAYLOAD || frame_state == F_CRC;
+  assign in_packet = frame_state == F_HEADER || frame_state == F_HASH || frame_state == F_PAYLOAD ||
+                     frame_state == F_CRC;
 
   // zero the bytes past the packet length in the last word
   always_comb begin
@@ -172,7 +180,8 @@ module rxp_ingress_link
     end else if (word_valid) begin
       case (frame_state)
         F_IDLE:    if (word_start) frame_state <= F_HEADER;
-        F_HEADER:  frame_state <= F_PAYLOAD;
+        F_HEADER:  frame_state <= packet_hashed ? F_HASH : F_PAYLOAD;
+        F_HASH:    frame_state <= F_PAYLOAD;
         F_PAYLOAD: if (last_word) frame_state <= F_CRC;
         F_CRC:     frame_state <= F_IDLE;
         default: ;
@@ -182,6 +191,14 @@ module rxp_ingress_link
 
   // load the packet fields, a framing error makes them unused
   always_ff @(posedge clk_link) begin
+    if (word_valid && frame_state == F_IDLE)
+      packet_hashed <= word_hashed;
+
+    if (word_valid && frame_state == F_HEADER)
+      packet_hash <= '0;
+    if (word_valid && frame_state == F_HASH)
+      packet_hash <= {1'b1, link_word};
+
     if (word_valid && frame_state == F_HEADER) begin
       packet_queue  <= link_word[9:0];
       packet_length <= link_word[23:10];
@@ -200,7 +217,7 @@ module rxp_ingress_link
     end
   end
 
-  // payload CRC-32, restarted by every header
+  // payload CRC-32 over the hash word and the payload, restarted by every header
   logic [31:0] crc_next;
 
   rxp_crc32_step state_step (.state(payload_crc), .term(word_term), .next(crc_next));
@@ -208,7 +225,7 @@ module rxp_ingress_link
   always_ff @(posedge clk_link) begin
     if (word_valid && frame_state == F_HEADER)
       payload_crc <= '1;
-    else if (word_valid && frame_state == F_PAYLOAD)
+    else if (word_valid && (frame_state == F_HASH || frame_state == F_PAYLOAD))
       payload_crc <= crc_next;
   end
 
@@ -217,10 +234,10 @@ module rxp_ingress_link
   rxp_ingress_fifo fifo (
     .clk_link, .rst_link,
     .write_valid, .write_data, .commit,
-    .commit_queue(packet_queue), .commit_length(packet_length), .discard,
+    .commit_queue(packet_queue), .commit_length(packet_length), .commit_hash(packet_hash), .discard,
     .data_full, .desc_full, .pause,
     .clk_pk, .rst_pk,
-    .desc_valid, .desc_ready, .desc_queue, .desc_length,
+    .desc_valid, .desc_ready, .desc_queue, .desc_length, .desc_hash,
     .data_valid, .data_ready, .data_word
   );
 

@@ -36,6 +36,9 @@ module rxp_packer
   input  logic                    cpl_ready,
   output completion_event_t       cpl_event,
 
+  // the port's pause sideband, from the ingress link clock
+  input  logic                    pause_link,
+
   output logic [8*32-1:0]         stats
 );
   localparam int SLOTS     = 2;
@@ -52,8 +55,11 @@ module rxp_packer
     logic [9:0]             page_high;
     logic [LENGTH_BITS-1:0] length;
     logic                   split;
+    logic [HASH_BITS-1:0]   hash;
     logic [RING_BITS-1:0]   ring;
   } pending_t;
+
+  localparam int TRACKER_BITS = 72;
 
   // Hsiao (72,64) columns: the 56 weight-3 values, then the rotations of 8'h1F
   function automatic logic [64*8-1:0] hsiao_columns();
@@ -135,6 +141,7 @@ module rxp_packer
   logic                      cur_tail = 1'b0;
   logic [63:0]               cur_completion = '0;
   logic [RING_BITS-1:0]      cur_ring = '0;
+  logic [HASH_BITS-1:0]      cur_hash = '0;
   logic [LINE_ADDR_BITS-1:0] cur_addr = '0;
   logic [10:0]               cur_lines_left = '0;
   logic [LINE_ADDR_BITS-1:0] cur_next_addr = '0;
@@ -193,9 +200,9 @@ module rxp_packer
   logic                      rd_flush_second = 1'b0;
   logic                      rd_forward_first = 1'b0;
   logic [575:0]              store_q;
-  logic [35:0]               tracker_q;
+  logic [TRACKER_BITS-1:0]   tracker_q;
   logic [575:0]              store_raw = '0;
-  logic [35:0]               tracker_raw = '0;
+  logic [TRACKER_BITS-1:0]   tracker_raw = '0;
 
   // emit slots
   logic [SLOTS-1:0][511:0]   emit_line = '0;
@@ -354,7 +361,7 @@ module rxp_packer
   assign read_queue = read_flush ? active_op.queue : next_op.queue;
 
   (* no_rw_check *) logic [575:0] store   [QUEUES];
-  (* no_rw_check *) logic [35:0]  tracker [QUEUES];
+  (* no_rw_check *) logic [TRACKER_BITS-1:0] tracker [QUEUES];
 
   initial
     for (int q = 0; q < QUEUES; q++) begin
@@ -363,10 +370,10 @@ module rxp_packer
     end
 
   logic [575:0] store_data;
-  logic [35:0]  tracker_data;
+  logic [TRACKER_BITS-1:0] tracker_data;
 
   assign store_data   = encode_line(wb_line);
-  assign tracker_data = {3'b000, wb_pending};
+  assign tracker_data = TRACKER_BITS'(wb_pending);
 
   // write back in the second cycle after the last word
   always_ff @(posedge clk) begin
@@ -417,7 +424,7 @@ module rxp_packer
 
     if (rd_second) begin
       base         <= decoded;
-      base_pending <= tracker_raw[32:0];
+      base_pending <= tracker_raw[$bits(pending_t)-1:0];
     end
 
     // count errors from the registered syndromes
@@ -577,7 +584,8 @@ module rxp_packer
 
   assign start_fetched = next_fetched || (fetch && fetch_on_next);
   assign fetch_step    = fetch && !fetch_on_next;
-  assign own_pending   = {1'b1, cur_completion[15:6], cur_completion[29:16], cur_completion[41], cur_ring};
+  assign own_pending   = {1'b1, cur_completion[15:6], cur_completion[29:16], cur_completion[41], cur_hash,
+                          cur_ring};
 
   always_ff @(posedge clk) begin
     // count the words still to fetch, a packet is at least eight
@@ -624,6 +632,7 @@ module rxp_packer
       cur_tail        <= next_tail;
       cur_completion  <= next_op.completion;
       cur_ring        <= next_op.ring;
+      cur_hash        <= next_op.hash;
       cur_addr        <= next_op.line_addr;
       cur_lines_left  <= next_op.lines_to_end;
       cur_next_addr   <= next_op.next_line_addr;
@@ -755,13 +764,16 @@ module rxp_packer
       push_event.entry = unpack_pending(base_pending.page_high, base_pending.length, base_pending.split,
                                         active_op.offset, active_op.queue);
       push_event.ring  = base_pending.ring;
+      push_event.hash  = base_pending.hash;
     end else if (push_pending) begin
       push_event.entry = unpack_pending(cur_pending.page_high, cur_pending.length, cur_pending.split,
                                         cur_offset, cur_queue);
       push_event.ring  = cur_pending.ring;
+      push_event.hash  = cur_pending.hash;
     end else begin
       push_event.entry = cur_completion;
       push_event.ring  = cur_ring;
+      push_event.hash  = cur_hash;
     end
   end
 
@@ -792,10 +804,19 @@ module rxp_packer
       count_flushes <= count_flushes + 1'b1;
   end
 
-  assign stats = {64'd0, count_flushes, count_drops, count_packets,
+  // time the port held pause, in packer cycles
+  logic        pause_seen;
+  logic [31:0] count_pause = '0;
+
+  rxp_sync sync_pause (.clk, .d(pause_link), .q(pause_seen));
+
+  always_ff @(posedge clk)
+    if (pause_seen) count_pause <= count_pause + 1'b1;
+
+  assign stats = {32'd0, count_pause, count_flushes, count_drops, count_packets,
                   count_frames, count_uncorrectable, count_corrected};
 
   logic unused_fields;
   assign unused_fields = ^{pkt_op.timer_sel, flush_op, next_op.timer_sel, next_op.length, active_op,
-                           tracker_raw[35:33]};
+                           tracker_raw[TRACKER_BITS-1:$bits(pending_t)]};
 endmodule

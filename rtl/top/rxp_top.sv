@@ -62,13 +62,16 @@ module rxp_top
   logic [2:0] link_ready;
 
   // ingress ports
-  logic                   clk_in [2];
+  // Keep the ingress clocks packed, because synthesis flattens an unpacked array in reverse and
+  // the timing reports would then name port 1's clock clk_in[0].
+  logic [1:0]             clk_in;
   logic                   rst_in [2];
   logic [8*32-1:0]        in_stats [2];
   logic                   desc_valid [2];
   logic                   desc_ready [2];
   logic [QUEUE_BITS-1:0]  desc_queue [2];
   logic [LENGTH_BITS-1:0] desc_length [2];
+  logic [HASH_BITS-1:0]   desc_hash [2];
   logic                   data_valid [2];
   logic                   data_ready [2];
   logic [63:0]            data_word [2];
@@ -96,23 +99,25 @@ module rxp_top
     logic link_desc_ready;
     logic [QUEUE_BITS-1:0]  link_desc_queue;
     logic [LENGTH_BITS-1:0] link_desc_length;
+    logic [HASH_BITS-1:0]   link_desc_hash;
 
     rxp_reset_copy reset_pk_link (.clk(clk_pk), .rst_in(rst_pk), .rst(rst_pk_link));
 
     // The descriptor RAM's clock-to-out leaves little of the packer cycle for the route to
     // admission in the port's own region, so the descriptors cross that distance in a slice.
-    rxp_register_slice #(.WIDTH(QUEUE_BITS + LENGTH_BITS)) desc_slice (
+    rxp_register_slice #(.WIDTH(QUEUE_BITS + LENGTH_BITS + HASH_BITS)) desc_slice (
       .clk(clk_pk), .rst(rst_pk_link),
-      .in_valid(link_desc_valid), .in_ready(link_desc_ready), .in_data({link_desc_queue, link_desc_length}),
+      .in_valid(link_desc_valid), .in_ready(link_desc_ready),
+      .in_data({link_desc_queue, link_desc_length, link_desc_hash}),
       .out_valid(desc_valid[port]), .out_ready(desc_ready[port]),
-      .out_data({desc_queue[port], desc_length[port]}));
+      .out_data({desc_queue[port], desc_length[port], desc_hash[port]}));
 
     rxp_ingress_link #(.PORT(port)) link (
       .clk_link(clk_in[port]), .rst_link(rst_in[port]), .lane_bits, .delay_load_n, .delay_move,
       .delay_direction, .delay_cflag, .link_ready(link_ready[port]), .pause(in_pause[port]),
       .lost_framing(link_lost_framing[port]), .stats(in_stats[port]),
       .clk_pk, .rst_pk(rst_pk_link), .desc_valid(link_desc_valid), .desc_ready(link_desc_ready),
-      .desc_queue(link_desc_queue), .desc_length(link_desc_length),
+      .desc_queue(link_desc_queue), .desc_length(link_desc_length), .desc_hash(link_desc_hash),
       .data_valid(data_valid[port]), .data_ready(data_ready[port]), .data_word(data_word[port]));
   end
 
@@ -240,6 +245,7 @@ module rxp_top
     logic [RINGS-1:0]      ring_room;
     logic                  reserve_valid;
     logic [RING_BITS-1:0]  reserve_ring;
+    logic                  admission_holding;
     logic                  cpl_valid;
     logic                  cpl_ready;
     completion_event_t     cpl_event;
@@ -262,12 +268,12 @@ module rxp_top
     rxp_admission #(.PORT(port)) admission (
       .clk(clk_pk), .rst(rst_admission),
       .desc_valid(desc_valid[port]), .desc_ready(desc_ready[port]),
-      .desc_queue(desc_queue[port]), .desc_length(desc_length[port]),
+      .desc_queue(desc_queue[port]), .desc_length(desc_length[port]), .desc_hash(desc_hash[port]),
       .post_valid(post_valid[port]), .post_ready(post_ready[port]),
       .post_queue(post_queue[port]), .post_pfn(post_pfn[port]),
       .pkt_op_valid, .pkt_op_ready, .pkt_op, .flush_op_valid, .flush_op_ready, .flush_op,
       .busy_valid, .busy_queue, .done_valid, .done_queue,
-      .ring_room, .reserve_valid, .reserve_ring,
+      .ring_room, .reserve_valid, .reserve_ring, .admission_holding,
       .release_valid(pctl_valid[2*port]), .release_ready(pctl_ready[2*port]),
       .release_word(pctl_word[2*port]),
       .pb_valid(bus_valid), .pb_write(bus_write), .pb_addr(bus_addr),
@@ -281,12 +287,12 @@ module rxp_top
       .data_valid(data_valid[port]), .data_ready(data_ready[port]), .data_word(data_word[port]),
       .line_valid(line_valid[port]), .line_ready(line_ready[port]),
       .line_word(line_word[port]), .line_last(line_last[port]),
-      .cpl_valid, .cpl_ready, .cpl_event, .stats(packer_stats));
+      .cpl_valid, .cpl_ready, .cpl_event, .pause_link(in_pause[port]), .stats(packer_stats));
 
     rxp_completion #(.PORT(port)) writer (
       .clk(clk_pk), .rst(rst_writer), .cpl_valid, .cpl_ready, .cpl_event,
       .lines_accepted(lines_accepted[port]), .cpl_lines_accepted(cpl_lines_accepted[port]),
-      .ring_room, .reserve_valid, .reserve_ring,
+      .ring_room, .reserve_valid, .reserve_ring, .admission_holding,
       .cl_valid(cl_valid[port]), .cl_ready(cl_ready[port]),
       .cl_word(cl_word[port]), .cl_last(cl_last[port]),
       .irq_valid(pctl_valid[2*port+1]), .irq_ready(pctl_ready[2*port+1]),
@@ -309,7 +315,8 @@ module rxp_top
       if (!rst_bus) begin
         stats_pr_valid <= bus_valid && !bus_write && bus_addr[19:16] == TABLE_PORT_STATS;
         stats_pr_rdata <= bus_addr[15:0] < 16'd24 ? {32'd0, port_stats[bus_addr[4:0]*32 +: 32]} : 64'd0;
-        write_answer   <= bus_valid && bus_write && bus_addr[19:16] != TABLE_GLOBAL;
+        write_answer   <= bus_valid && bus_write && bus_addr[19:16] != TABLE_GLOBAL &&
+                          bus_addr[19:16] != TABLE_SIZE_SWITCH;
       end
     end
 

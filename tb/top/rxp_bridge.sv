@@ -158,6 +158,12 @@ module rxp_bridge (
   int          link_packets = 0;
   int          control_packets = 0;
 
+  // duplicates dropped, and the tags of responses in the order they were taken
+  int unsigned duplicates = 0;
+  longint      duplicate_numbers [$];
+  realtime     duplicate_starts [$];
+  int          response_tags [$];
+
   // held back by the lost-final-packet fault
   logic [63:0] held_words [$];
   int          held_headers [$];
@@ -318,7 +324,12 @@ module rxp_bridge (
       if (headers.size() != 0) fail("bridge: control-only link packet carries frames");
       return;
     end
-    if (number < expected_sequence) return;
+    if (number < expected_sequence) begin
+      duplicates++;
+      duplicate_numbers.push_back(number);
+      duplicate_starts.push_back(t_start);
+      return;
+    end
     if (number > expected_sequence) begin
       count_error($sformatf("number gap, got %0d for %0d", number, expected_sequence));
       return;
@@ -403,6 +414,7 @@ module rxp_bridge (
       end
       FRAME_WRITE_ACK, FRAME_READ_DATA: begin
         int tag = frame.header[11:4];
+        response_tags.push_back(tag);
         if (!request_address.exists(tag))
           fail($sformatf("bridge: response with unknown tag %0d", tag));
         else begin

@@ -25,6 +25,7 @@ module rxp_packet_engine #(
   int  pause_delay = 16;
   int  idle_words = 1;
   bit  enabled = 1;
+  int  hash_percent = 0;             // share of packets sent with the three-word header
 
   // payload pacing, off at zero
   // A packet starts no earlier than its slot in the schedule. The schedule may lag the
@@ -77,27 +78,40 @@ module rxp_packet_engine #(
 
   function automatic void build_words(tb_packet packet);
     byte unsigned padded [$];
+    byte unsigned covered [$];
     logic [31:0]  crc;
     logic [31:0]  header;
     packet_words.delete();
-    packet_words.push_back(INGRESS_START);
+    packet_words.push_back(packet.hashed ? INGRESS_START_HASH : INGRESS_START);
     header = header_word(packet.queue, packet.length);
     if (packet.bad_header) header[31:24] = ~header[31:24];
     packet_words.push_back(header);
+
+    // the CRC-32 covers the hash word as sent by the packet engine, so a flip on the wire fails it
+    if (packet.hashed) begin
+      push_word(covered, {32'd0, packet.hash}, 4);
+      packet_words.push_back(packet.bad_hash ? packet.hash ^ 32'h0004_0000 : packet.hash);
+    end
     foreach (packet.bytes[i]) padded.push_back(packet.bytes[i]);
     while (padded.size() % 4 != 0) padded.push_back(8'd0);
     for (int i = 0; i < padded.size(); i += 4)
       packet_words.push_back({padded[i+3], padded[i+2], padded[i+1], padded[i]});
-    crc = crc32_of(padded);
+    foreach (padded[i]) covered.push_back(padded[i]);
+    crc = crc32_of(covered);
     if (packet.bad_crc) crc = ~crc;
     packet_words.push_back(crc);
   endfunction
 
   // queue a packet, returns its record
-  function automatic tb_packet send(int queue, int length, bit bad_crc = 0, bit bad_header = 0);
+  // A hashed of -1 draws the header from hash_percent, 0 and 1 choose it.
+  function automatic tb_packet send(int queue, int length, bit bad_crc = 0, bit bad_header = 0, int hashed = -1,
+                                    bit bad_hash = 0);
     tb_packet packet = new(next_packet_id++, PORT, queue, length);
     packet.bad_crc = bad_crc;
     packet.bad_header = bad_header;
+    if (hashed < 0) packet.hashed = hash_percent > 0 && $urandom_range(0, 99) < hash_percent;
+    else packet.hashed = hashed != 0;
+    packet.bad_hash = bad_hash && packet.hashed;
     pending.push_back(packet);
     return packet;
   endfunction
@@ -152,7 +166,7 @@ module rxp_packet_engine #(
         current.t_end = $realtime;
         if (current.state == PKT_LOST) begin
           packets_lost++;
-        end else if (current.bad_crc || current.bad_header) begin
+        end else if (current.bad_crc || current.bad_header || current.bad_hash) begin
           current.state = PKT_BAD_CRC;
         end else begin
           current.state = PKT_SENT;

@@ -85,6 +85,8 @@ module rxp_tb;
   `include "rxp_tb_tests_review.svh"
   `include "rxp_tb_tests_rings.svh"
   `include "rxp_tb_tests_guide.svh"
+  `include "rxp_tb_tests_replay.svh"
+  `include "rxp_tb_tests_wide.svh"
   `include "rxp_tb_tests.svh"
 `endif
 

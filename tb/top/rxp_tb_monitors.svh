@@ -6,8 +6,10 @@ for (genvar port = 0; port < 2; port++) begin : g_probe
     if (board != null) begin
       if (dut.g_port[port].pkt_op_valid && dut.g_port[port].pkt_op_ready)
         board.log_op(port, int'(dut.g_port[port].pkt_op.kind), int'(dut.g_port[port].pkt_op.queue),
-                     int'(dut.g_port[port].pkt_op.length));
+                     int'(dut.g_port[port].pkt_op.length), dut.g_port[port].pkt_op.hash, 1);
       if (dut.data_valid[port] && dut.data_ready[port]) board.log_data_word(port);
+      if (dut.g_port[port].cpl_valid && dut.g_port[port].cpl_ready)
+        board.log_event(port, dut.g_port[port].cpl_event.entry, dut.g_port[port].cpl_event.hash);
     end
   end
 end

@@ -79,6 +79,18 @@ package rxp_tb_pkg;
 
   int unsigned next_packet_id = 1;
 
+  // planted model faults that show a check can fail: a flipped hash bit, 8-byte lines at either size
+  logic [63:0] model_hash_flip = '0;
+  bit          model_narrow_lines = 0;
+
+  // flow hash that the packet engine gives a packet
+  function automatic logic [31:0] flow_hash(int unsigned id);
+    int unsigned x = id * 32'h7FEB_352D + 32'h846C_A68B;
+    x = x ^ (x >> 16);
+    x = x * 32'h297A_2D39;
+    return x ^ (x >> 15);
+  endfunction
+
   // packet sent by a packet engine
   typedef enum int {PKT_QUEUED, PKT_SENDING, PKT_SENT, PKT_LOST, PKT_BAD_CRC} packet_state_e;
 
@@ -89,6 +101,9 @@ package rxp_tb_pkg;
     int            length;
     bit            bad_crc;          // send a wrong CRC-32 on purpose
     bit            bad_header;       // send a wrong CRC-8 on purpose
+    bit            hashed;           // sent with the three-word header
+    logic [31:0]   hash;
+    bit            bad_hash;         // corrupt the hash word on the wire on purpose
     byte unsigned  bytes [];
     packet_state_e state = PKT_QUEUED;
     realtime       t_start;
@@ -108,10 +123,16 @@ package rxp_tb_pkg;
       bytes = new[length];
       foreach (bytes[i]) bytes[i] = payload_byte(id, i);
       for (int i = 0; i < 4 && i < length; i++) bytes[i] = id[8*i +: 8];
+      hash = flow_hash(id);
     endfunction
 
     function int host_queue();
       return port * QUEUES + queue;
+    endfunction
+
+    // second word of the packet's 16-byte completion entry
+    function logic [63:0] hash_word();
+      return {31'd0, hashed, hashed ? hash : 32'd0} ^ model_hash_flip;
     endfunction
   endclass
 
@@ -163,11 +184,30 @@ package rxp_tb_pkg;
     realtime     t_acked = -1;       // bridge saw the return ACK cover it
   endclass
 
+  localparam realtime NEVER = 1.0e18;
+
+  // A ring from the size write that enables it to the size write that disables it. Each write
+  // is known to act between its issue and its write ack, so an event between the two may have
+  // met the ring either way.
+  class ring_epoch;
+    int          log2;
+    logic [41:0] base;
+    bit          wide;               // 16-byte entries
+    realtime     t_begin;            // first write of the setup issued
+    realtime     t_on;               // enabling size write acknowledged
+    realtime     t_off_begin = NEVER;
+    realtime     t_off = NEVER;
+
+    function int entries_per_line();
+      return wide && !model_narrow_lines ? 4 : 8;
+    endfunction
+  endclass
+
   // settings that the reference model needs
   class tb_settings;
     int      page_log2 = 14;
     int      timeout_ticks [4] = '{1278, 1278, 1278, 1278};
-    int      ring_timer_ticks = 512;
+    int      ring_timer_ticks = 704;
     int      irq_count = 8;
     int      irq_time_ticks = 512;
     int      lead_ticks = 1260;
@@ -180,10 +220,70 @@ package rxp_tb_pkg;
     int      ring_head [2*RINGS];
     int      ring_log2_before_zero [2*RINGS];
     realtime ring_zero_time [2*RINGS];
+    ring_epoch epochs [2*RINGS][$];
+    bit      ring_may_fill [2*RINGS];   // the test fills the ring and counts its drops itself
+
+    // completion size in force, 8 bytes after configuration, and the commits that changed it
+    bit      cpl_wide = 0;
+    realtime size_time [$];
+    bit      size_wide [$];
 
     // A ring is off while its size is 0, from power-up or from the size write that set it back.
     function bit ring_off(int ring, realtime t);
       return ring_log2[ring] == 0 && (ring_log2_before_zero[ring] == 0 || t >= ring_zero_time[ring]);
+    endfunction
+
+    function void size_committed(bit wide, realtime t);
+      if (wide == cpl_wide) return;
+      cpl_wide = wide;
+      size_time.push_back(t);
+      size_wide.push_back(wide);
+    endfunction
+
+    function bit wide_at(realtime t);
+      bit wide = 0;
+      foreach (size_time[i]) if (size_time[i] <= t) wide = size_wide[i];
+      return wide;
+    endfunction
+
+    // record a ring setup or disable made through the register tasks
+    function void ring_enabled(int ring, int log2, logic [41:0] base, realtime t_begin, realtime t_on);
+      ring_epoch e = new;
+      e.log2 = log2;
+      e.base = base;
+      e.wide = cpl_wide;
+      e.t_begin = t_begin;
+      e.t_on = t_on;
+      if (epochs[ring].size() > 0 && epochs[ring][$].t_off == NEVER) begin
+        epochs[ring][$].t_off_begin = t_begin;
+        epochs[ring][$].t_off = t_on;
+      end
+      epochs[ring].push_back(e);
+    endfunction
+
+    function void ring_disabled(int ring, realtime t_begin, realtime t_off);
+      if (epochs[ring].size() == 0 || epochs[ring][$].t_off != NEVER) return;
+      epochs[ring][$].t_off_begin = t_begin;
+      epochs[ring][$].t_off = t_off;
+    endfunction
+
+    // The epochs of a ring. A test that sets ring_log2 and ring_base itself gets one epoch from them,
+    // and a ring set back to 0 through ring_log2_before_zero closes its last epoch there.
+    function void ring_epochs(int ring, ref ring_epoch list [$]);
+      list = epochs[ring];
+      if (list.size() == 0 && (ring_log2[ring] != 0 || ring_log2_before_zero[ring] != 0)) begin
+        ring_epoch e = new;
+        e.log2 = ring_log2[ring] != 0 ? ring_log2[ring] : ring_log2_before_zero[ring];
+        e.base = ring_base[ring];
+        e.wide = cpl_wide;
+        e.t_begin = 0;
+        e.t_on = 0;
+        list.push_back(e);
+      end
+      if (list.size() > 0 && list[$].t_off == NEVER && ring_log2[ring] == 0 && ring_log2_before_zero[ring] != 0) begin
+        list[$].t_off_begin = ring_zero_time[ring];
+        list[$].t_off = ring_zero_time[ring];
+      end
     endfunction
   endclass
 
@@ -223,7 +323,12 @@ package rxp_tb_pkg;
     // host bits that a test expects to differ from the packets, such as uncorrectable store errors
     logic [511:0] expected_flips [logic [41:0]];
 
-    function void log_op(int port, int kind, int queue, int length);
+    // packets whose completion event has not yet reached the writer, by host queue
+    tb_packet    awaiting_event [int][$];
+    int unsigned events_seen;
+
+    function void log_op(int port, int kind, int queue, int length, logic [32:0] hash = '0,
+                         bit check_hash = 0);
       tb_packet packet;
       if (ops_seen[port] >= committed[port].size()) begin
         fail($sformatf("port %0d: packet op %0d for queue %0d length %0d without a committed packet",
@@ -237,8 +342,33 @@ package rxp_tb_pkg;
                        port, ops_seen[port], queue, length, packet.id, packet.queue, packet.length));
       packet.t_op = $realtime;
       if (kind == OP_DROP) packet.dropped = 1;
-      else packet.admitted = 1;
+      else begin
+        packet.admitted = 1;
+        awaiting_event[packet.host_queue()].push_back(packet);
+        if (check_hash && hash != packet.hash_word()[32:0])
+          fail($sformatf("port %0d: op %0d carries hash %h, packet %0d was sent with %h", port, ops_seen[port],
+                         hash, packet.id, packet.hash_word()[32:0]));
+      end
       ops_seen[port]++;
+    endfunction
+
+    // A completion event leaves the packer for each packet op, in packet order within a queue.
+    function void log_event(int port, logic [63:0] entry, logic [32:0] hash);
+      int host_queue = port * QUEUES + int'(entry[39:30]);
+      tb_packet packet;
+      events_seen++;
+      if (!awaiting_event.exists(host_queue) || awaiting_event[host_queue].size() == 0) begin
+        fail($sformatf("port %0d: completion event %h for queue %0d, which has no packet op waiting", port, entry,
+                       host_queue));
+        return;
+      end
+      packet = awaiting_event[host_queue].pop_front();
+      if (entry[29:16] != 14'(packet.length) || entry[40] != 1'(port) || !entry[63])
+        fail($sformatf("port %0d: completion event %h, packet %0d is queue %0d length %0d", port, entry, packet.id,
+                       host_queue, packet.length));
+      if (hash != packet.hash_word()[32:0])
+        fail($sformatf("port %0d: completion event of packet %0d carries hash %h, sent with %h", port, packet.id, hash,
+                       packet.hash_word()[32:0]));
     endfunction
 
     function void log_data_word(int port);
@@ -306,7 +436,10 @@ package rxp_tb_pkg;
 
   class completion_record;
     logic [63:0] entry;
+    logic [63:0] hash_word;
     int          ring;               // port * RINGS + ring
+    int          epoch;              // index into the ring's epochs
+    bit          may_discard;        // the ring may have been disabled before the completion was released
     logic [41:0] last_line;
     int          packet_id;
   endclass
@@ -319,10 +452,37 @@ package rxp_tb_pkg;
     completion_record completions [int][$];
     int               accepted_count [int];
     int               dropped_count [int];
-    int               ring_lines [int];
+    int               ring_lines [int][int];   // ring, epoch
+    ring_epoch        ring_list [int][$];
+    int               discarded [2];
 
     function new(scoreboard sb);
       this.sb = sb;
+    endfunction
+
+    function void get_epochs(int ring, ref ring_epoch list [$]);
+      if (!ring_list.exists(ring)) begin
+        ring_epoch found [$];
+        sb.settings.ring_epochs(ring, found);
+        ring_list[ring] = found;
+      end
+      list = ring_list[ring];
+    endfunction
+
+    // the ring was on at a time whichever way its size writes fell
+    function bit ring_surely_on(int ring, realtime t);
+      ring_epoch list [$];
+      get_epochs(ring, list);
+      foreach (list[i]) if (list[i].t_on <= t && t < list[i].t_off_begin) return 1;
+      return 0;
+    endfunction
+
+    // the epoch that an admission at a time can have used, -1 if the ring was surely off
+    function int epoch_at(int ring, realtime t);
+      ring_epoch list [$];
+      get_epochs(ring, list);
+      for (int i = list.size() - 1; i >= 0; i--) if (list[i].t_begin <= t && t < list[i].t_off) return i;
+      return -1;
     endfunction
 
     function int page_bytes();
@@ -432,14 +592,31 @@ package rxp_tb_pkg;
 
       record.entry = completion_entry(16'(start), 14'(packet.length), 10'(packet.queue),
                                       1'(packet.port), split);
+      record.hash_word = packet.hash_word();
       record.ring = packet.port * RINGS + ring;
       record.packet_id = packet.id;
-      // the writer discards the completion of a ring of size 0
-      if (!sb.settings.ring_off(record.ring, packet.t_op)) completions[record.ring].push_back(record);
+      record.epoch = epoch_at(record.ring, packet.t_op);
+
+      // The writer discards the completion of a ring of size 0. A completion released within a few
+      // microseconds of the size write that disabled its ring can meet either size.
+      if (record.epoch >= 0) begin
+        ring_epoch list [$];
+        realtime t_release = sb.first_write.exists(record.last_line) ? sb.first_write[record.last_line].t_accept : NEVER;
+        get_epochs(record.ring, list);
+        record.may_discard = t_release + 5.0 * US > list[record.epoch].t_off_begin;
+        completions[record.ring].push_back(record);
+      end
     endfunction
 
     // replay each port's committed packets against the posts and observed tails
     function void predict();
+`ifndef RXP_NETLIST
+      begin_check("completion events");
+      foreach (sb.awaiting_event[host_queue])
+        if (sb.awaiting_event[host_queue].size() > 0)
+          fail($sformatf("queue %0d: %0d packet ops with no completion event, the first of packet %0d", host_queue,
+                         sb.awaiting_event[host_queue].size(), sb.awaiting_event[host_queue][0].id));
+`endif
 `ifdef RXP_NETLIST
       not_run("ingress commit order", ADMISSION_LOGGED);
 `else
@@ -484,14 +661,15 @@ package rxp_tb_pkg;
             q.dropped++;
             if (enabled && sb.settings.queue_enable_time[q.host_queue] + sb.post_lag <= packet.t_op
                 && room(q, certain) >= packet.length
-                && !sb.settings.ring_off(packet.port * RINGS + sb.settings.queue_ring[q.host_queue], packet.t_op))
+                && ring_surely_on(packet.port * RINGS + sb.settings.queue_ring[q.host_queue], packet.t_op)
+                && !sb.settings.ring_may_fill[packet.port * RINGS + sb.settings.queue_ring[q.host_queue]])
               fail($sformatf("queue %0d: packet %0d (length %0d) dropped with %0d bytes of room",
                              q.host_queue, packet.id, packet.length, room(q, certain)));
           end else begin
             q.admitted++;
             if (!enabled)
               fail($sformatf("queue %0d: packet %0d admitted on a disabled queue", q.host_queue, packet.id));
-            if (sb.settings.ring_off(packet.port * RINGS + sb.settings.queue_ring[q.host_queue], packet.t_op))
+            if (epoch_at(packet.port * RINGS + sb.settings.queue_ring[q.host_queue], packet.t_op) < 0)
               fail($sformatf("queue %0d: packet %0d admitted on ring %0d of size 0", q.host_queue, packet.id,
                              sb.settings.queue_ring[q.host_queue]));
             if (room(q, possible) < packet.length) begin
@@ -603,79 +781,126 @@ package rxp_tb_pkg;
     // compare rings word for word and the release order of completions
     function void check_completions();
       begin_check("completion rings");
+      discarded = '{0, 0};
       for (int ring = 0; ring < 2 * RINGS; ring++) begin
-        completion_record list [$];
-        int next = 0;
-        int line_index = 0;
-        int lines_in_ring;
-        int size_log2 = sb.settings.ring_log2[ring] != 0 ? sb.settings.ring_log2[ring]
-                        : sb.settings.ring_log2_before_zero[ring];
+        completion_record all [$];
+        ring_epoch list [$];
         eg_frame ring_frames [$];
-        if (completions.exists(ring)) list = completions[ring];
-        release_order(list);
+        logic [41:0] addresses [$];
+        logic [511:0] data [$];
+        int last_frame [logic [41:0]];
+        int writes [logic [41:0]];
+        if (completions.exists(ring)) all = completions[ring];
         for (int i = 0; i < sb.cpl_frames[ring / RINGS].size(); i++)
           if (int'(sb.cpl_frames[ring / RINGS][i].header[59:53]) == ring % RINGS)
             ring_frames.push_back(sb.cpl_frames[ring / RINGS][i]);
-        if (list.size() == 0 && ring_frames.size() == 0) continue;
-        if (size_log2 < 3) begin
+        if (all.size() == 0 && ring_frames.size() == 0) continue;
+        get_epochs(ring, list);
+        if (list.size() == 0) begin
           fail($sformatf("ring %0d: completions for a ring that is not enabled", ring));
           continue;
         end
-        lines_in_ring = 1 << (size_log2 - 3);
+        foreach (ring_frames[i])
+          if (ring_frames[i].t_first < list[0].t_begin)
+            fail($sformatf("ring %0d: completion line at %h sent at %.3f us, before the ring was set up", ring,
+                           ring_frames[i].header[45:4], ring_frames[i].t_first / US));
+        foreach (list[k]) check_epoch(ring, k, list, all, ring_frames, addresses, data);
 
-        foreach (ring_frames[i]) begin
-          eg_frame f = ring_frames[i];
-          logic [41:0] expected_address = sb.settings.ring_base[ring] + 42'(line_index % lines_in_ring);
-          logic [511:0] expected_data = '0;
-          bit padding = 0;
-          if (f.header[45:4] != expected_address)
-            fail($sformatf("ring %0d: completion line at %h, expected %h", ring, f.header[45:4], expected_address));
-          for (int slot = 0; slot < 8; slot++) begin
-            logic [63:0] entry = f.payload[64*slot +: 64];
-            if (entry[63] && !padding && next < list.size()) begin
-              completion_record r = list[next];
-              expected_data[64*slot +: 64] = r.entry;
-              if (entry != r.entry)
-                fail($sformatf("ring %0d entry %0d: %h, expected %h (packet %0d)",
-                               ring, 8 * line_index + slot, entry, r.entry, r.packet_id));
-              else begin
-                eg_frame data_frame = sb.first_write.exists(r.last_line) ? sb.first_write[r.last_line] : null;
-                realtime t_ack = data_frame == null ? -1 : sb.ack_time(data_frame.link_number);
-                if (data_frame == null)
-                  fail($sformatf("ring %0d: completion of packet %0d before its last line %h was written",
-                                 ring, r.packet_id, r.last_line));
-                else if (t_ack < 0 || t_ack >= f.t_first)
-                  fail($sformatf("ring %0d: completion of packet %0d sent at %.3f us, its last line acknowledged %s",
-                                 ring, r.packet_id, f.t_first / US,
-                                 t_ack < 0 ? "never" : $sformatf("at %.3f us", t_ack / US)));
-              end
-              next++;
-            end else if (entry[63]) begin
-              fail($sformatf("ring %0d slot %0d: unexpected entry %h", ring, 8 * line_index + slot, entry));
-            end else begin
-              if (entry != 64'd0) fail($sformatf("ring %0d slot %0d: padding entry %h is not zero",
-                                                 ring, 8 * line_index + slot, entry));
-              padding = 1;
-            end
-          end
-          // compare the ring line in host memory, word for word, on the last pass of a wrapping ring
-          if (line_index + lines_in_ring >= ring_frames.size()) begin
-            logic [511:0] host_line = sb.host.read(expected_address);
-            for (int w = 0; w < 8; w++)
-              if (host_line[64*w +: 64] !== expected_data[64*w +: 64])
-                fail($sformatf("ring %0d line %0d word %0d: host %h, expected %h", ring, line_index, w,
-                               host_line[64*w +: 64], expected_data[64*w +: 64]));
-            if (sb.host.writes.exists(expected_address)
-                && sb.host.writes[expected_address] != line_index / lines_in_ring + 1)
-              fail($sformatf("ring %0d line %0d written %0d times", ring, line_index,
-                             sb.host.writes[expected_address]));
-          end
-          line_index++;
+        // compare the host memory with the last line written at each ring address
+        foreach (addresses[i]) begin
+          last_frame[addresses[i]] = i;
+          writes[addresses[i]] = writes.exists(addresses[i]) ? writes[addresses[i]] + 1 : 1;
         end
-        if (next != list.size())
-          fail($sformatf("ring %0d: %0d completions expected, %0d written", ring, list.size(), next));
-        ring_lines[ring] = line_index;
+        foreach (last_frame[address]) begin
+          logic [511:0] host_line = sb.host.read(address);
+          logic [511:0] expected_data = data[last_frame[address]];
+          for (int w = 0; w < 8; w++)
+            if (host_line[64*w +: 64] !== expected_data[64*w +: 64])
+              fail($sformatf("ring %0d line %h word %0d: host %h, expected %h", ring, address, w,
+                             host_line[64*w +: 64], expected_data[64*w +: 64]));
+          if (sb.host.writes.exists(address) && sb.host.writes[address] != writes[address])
+            fail($sformatf("ring %0d line %h written %0d times, expected %0d", ring, address,
+                           sb.host.writes[address], writes[address]));
+        end
       end
+    endfunction
+
+    // one epoch of a ring: its completion lines, entry by entry in the layout of its size
+    function void check_epoch(int ring, int k, ring_epoch list [$], completion_record all [$], eg_frame ring_frames [$],
+                              ref logic [41:0] addresses [$], ref logic [511:0] data [$]);
+      ring_epoch e = list[k];
+      realtime t_end = k + 1 < list.size() ? list[k + 1].t_begin : NEVER;
+      int per_line = e.entries_per_line();
+      bit wide = per_line == 4;
+      int lines_in_ring = (1 << e.log2) / per_line;
+      int line_index = 0;
+      int next = 0;
+      int missing = 0;
+      completion_record records [$];
+      foreach (all[i]) if (all[i].epoch == k) records.push_back(all[i]);
+      release_order(records);
+      if (e.log2 < 3) begin
+        fail($sformatf("ring %0d: ring size %0d", ring, e.log2));
+        return;
+      end
+
+      foreach (ring_frames[i]) begin
+        eg_frame f = ring_frames[i];
+        logic [41:0] expected_address = e.base + 42'(line_index % lines_in_ring);
+        logic [511:0] expected_data = '0;
+        bit padding = 0;
+        if (f.t_first < e.t_begin || f.t_first >= t_end) continue;
+        if (f.header[45:4] != expected_address)
+          fail($sformatf("ring %0d: completion line at %h, expected %h", ring, f.header[45:4], expected_address));
+        for (int slot = 0; slot < per_line; slot++) begin
+          int index = per_line * line_index + slot;
+          logic [63:0] entry = wide ? f.payload[128*slot +: 64] : f.payload[64*slot +: 64];
+          logic [63:0] second = wide ? f.payload[128*slot + 64 +: 64] : 64'd0;
+          if (entry[63] && !padding && next < records.size()) begin
+            completion_record r = records[next];
+            if (wide) expected_data[128*slot +: 128] = {r.hash_word, r.entry};
+            else expected_data[64*slot +: 64] = r.entry;
+            if (entry != r.entry)
+              fail($sformatf("ring %0d entry %0d: %h, expected %h (packet %0d)", ring, index, entry, r.entry,
+                             r.packet_id));
+            else if (second != (wide ? r.hash_word : 64'd0))
+              fail($sformatf("ring %0d entry %0d: hash word %h, expected %h (packet %0d)", ring, index, second,
+                             r.hash_word, r.packet_id));
+            else begin
+              eg_frame data_frame = sb.first_write.exists(r.last_line) ? sb.first_write[r.last_line] : null;
+              realtime t_ack = data_frame == null ? -1 : sb.ack_time(data_frame.link_number);
+              if (data_frame == null)
+                fail($sformatf("ring %0d: completion of packet %0d before its last line %h was written",
+                               ring, r.packet_id, r.last_line));
+              else if (t_ack < 0 || t_ack >= f.t_first)
+                fail($sformatf("ring %0d: completion of packet %0d sent at %.3f us, its last line acknowledged %s",
+                               ring, r.packet_id, f.t_first / US,
+                               t_ack < 0 ? "never" : $sformatf("at %.3f us", t_ack / US)));
+            end
+            next++;
+          end else if (entry[63]) begin
+            fail($sformatf("ring %0d slot %0d: unexpected entry %h %h", ring, index, entry, second));
+          end else begin
+            if (entry != 64'd0 || second != 64'd0)
+              fail($sformatf("ring %0d slot %0d: padding entry %h %h is not zero", ring, index, entry, second));
+            padding = 1;
+          end
+        end
+        addresses.push_back(expected_address);
+        data.push_back(expected_data);
+        line_index++;
+      end
+
+      // a completion may be missing only where the ring was disabled around its release
+      for (int i = next; i < records.size(); i++)
+        if (records[i].may_discard) begin
+          discarded[ring / RINGS]++;
+          note($sformatf("ring %0d: completion of packet %0d released around the size write that disabled the ring, discarded",
+                         ring, records[i].packet_id));
+        end else missing++;
+      if (missing > 0)
+        fail($sformatf("ring %0d: %0d completions expected, %0d written", ring, next + missing, next));
+      ring_lines[ring][k] = line_index;
     endfunction
 
     function void check_releases();
@@ -698,7 +923,7 @@ package rxp_tb_pkg;
     // Interrupts). Its link packet may have opened before that ACK, so the time compared is
     // that of the interrupt's own header word.
     function void check_interrupts();
-      int last_index [int];
+      int last_index [int][int];
       begin_check("interrupts");
       for (int i = 0; i < sb.irq_frames.size(); i++) begin
         eg_frame irq = sb.irq_frames[i];
@@ -707,12 +932,24 @@ package rxp_tb_pkg;
         int covered = 0;
         int delivered = 0;
         int port = ring / RINGS;
+        int k = -1;
+        int per_line;
+        realtime t_end;
+        ring_epoch list [$];
+        get_epochs(ring, list);
+        foreach (list[j]) if (list[j].t_begin <= irq.t_sent) k = j;
+        if (k < 0) begin
+          fail($sformatf("ring %0d: interrupt sent at %.3f us, before the ring was set up", ring, irq.t_sent / US));
+          continue;
+        end
+        per_line = list[k].entries_per_line();
+        t_end = k + 1 < list.size() ? list[k + 1].t_begin : NEVER;
         for (int j = 0; j < sb.cpl_frames[port].size(); j++) begin
           eg_frame f = sb.cpl_frames[port][j];
           realtime t_ack = sb.ack_time(f.link_number);
-          if (int'(f.header[59:53]) != ring % RINGS) continue;
-          if (t_ack >= 0 && t_ack < irq.t_sent) covered += 8;
-          if (f.accept_index < irq.accept_index) delivered += 8;
+          if (int'(f.header[59:53]) != ring % RINGS || f.t_first < list[k].t_begin || f.t_first >= t_end) continue;
+          if (t_ack >= 0 && t_ack < irq.t_sent) covered += per_line;
+          if (f.accept_index < irq.accept_index) delivered += per_line;
         end
         if (producer > covered % 65536 && covered < 65536)
           fail($sformatf("ring %0d: interrupt sent at %.3f us with producer index %0d, only %0d entries acknowledged",
@@ -720,16 +957,23 @@ package rxp_tb_pkg;
         if (producer > delivered % 65536 && delivered < 65536)
           fail($sformatf("ring %0d: interrupt at producer index %0d accepted ahead of its lines, %0d entries accepted",
                          ring, producer, delivered));
-        if (last_index.exists(ring) && producer < last_index[ring])
+        if (producer % per_line != 0)
+          fail($sformatf("ring %0d: interrupt at producer index %0d, not a multiple of %0d", ring, producer, per_line));
+        if (last_index.exists(ring) && last_index[ring].exists(k) && producer < last_index[ring][k])
           fail($sformatf("ring %0d: interrupt producer index went back from %0d to %0d",
-                         ring, last_index[ring], producer));
-        last_index[ring] = producer;
+                         ring, last_index[ring][k], producer));
+        last_index[ring][k] = producer;
       end
-      foreach (ring_lines[ring])
-        if (sb.settings.irq_count > 0 && ring_lines[ring] > 0
-            && (!last_index.exists(ring) || last_index[ring] != (8 * ring_lines[ring]) % 65536))
-          fail($sformatf("ring %0d: last interrupt at producer index %0d, %0d entries written",
-                         ring, last_index.exists(ring) ? last_index[ring] : -1, 8 * ring_lines[ring]));
+      foreach (ring_lines[ring, k]) begin
+        ring_epoch list [$];
+        int written;
+        get_epochs(ring, list);
+        written = list[k].entries_per_line() * ring_lines[ring][k];
+        if (sb.settings.irq_count > 0 && ring_lines[ring][k] > 0
+            && (!last_index.exists(ring) || !last_index[ring].exists(k) || last_index[ring][k] != written % 65536))
+          fail($sformatf("ring %0d: last interrupt at producer index %0d, %0d entries written", ring,
+                         last_index.exists(ring) && last_index[ring].exists(k) ? last_index[ring][k] : -1, written));
+      end
     endfunction
 
     function void run();

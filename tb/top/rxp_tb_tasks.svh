@@ -11,6 +11,8 @@ localparam logic [15:0] REG_IRQ_COUNT      = 16'h0118;
 localparam logic [15:0] REG_IRQ_TIME       = 16'h011C;
 localparam logic [15:0] REG_FLUSH_LEAD     = 16'h0120;
 localparam logic [15:0] REG_COMMIT         = 16'h0124;
+localparam logic [15:0] REG_CPL_SIZE       = 16'h0128;
+localparam logic [15:0] REG_ACTIVE_CPL_SIZE = 16'h01AC;
 localparam logic [15:0] REG_QUEUE_SELECT   = 16'h0200;
 localparam logic [15:0] REG_QUEUE_CONFIG   = 16'h0204;
 localparam logic [15:0] REG_QUEUE_ACCEPTED = 16'h0208;
@@ -28,6 +30,13 @@ localparam logic [15:0] REG_LINK_LOSSES    = 16'h0480;
 
 localparam int STATUS_OK      = 0;
 localparam int STATUS_REFUSED = 3;
+
+localparam logic [31:0] MAP_VERSION = 32'd2;
+localparam int ERROR_CPL_SIZE_BUSY = 11;
+localparam int PACKER_PAUSE_COUNTER = 14;
+
+// completion size that set_globals selects, 16 bytes where a test sets it first
+bit wide_completions = 0;
 
 int  used_queues [$];
 bit  queue_used [2*QUEUES];
@@ -65,6 +74,11 @@ function automatic void randomize_board(int seed);
       engine0.skew_ps[lane] = 0.0;
       engine1.skew_ps[lane] = 0.0;
     end
+  if (planted_note("hash_model")) model_hash_flip = 64'd1;
+  if (planted_note("narrow_lines")) model_narrow_lines = 1;
+
+  // +hash_percent=N sends N % of the packets of both ports with the three-word header
+  if ($value$plusargs("hash_percent=%d", engine0.hash_percent)) engine1.hash_percent = engine0.hash_percent;
   engine0.jitter_ps = 150.0;
   engine1.jitter_ps = 150.0;
   bridge.ret_jitter_ps = 150.0;
@@ -118,8 +132,9 @@ task automatic set_globals(int page_log2, int timeout_ticks, int ring_timer_tick
                            int expected = STATUS_OK, int timeout_step = 20);
   logic [31:0] version;
   read_register(REG_VERSION, version);
-  if (version != 32'd1) fail($sformatf("register map version %0d, expected 1", version));
+  if (version != MAP_VERSION) fail($sformatf("register map version %0d, expected %0d", version, MAP_VERSION));
   write_register(REG_PAGE_SIZE, page_log2);
+  if (wide_completions || board.settings.cpl_wide) write_register(REG_CPL_SIZE, wide_completions);
   for (int i = 0; i < 4; i++) write_register(REG_FLUSH_TIMEOUT0 + 16'(4 * i), timeout_ticks + timeout_step * i);
   write_register(REG_RING_TIMER, ring_timer_ticks);
   write_register(REG_IRQ_COUNT, irq_count);
@@ -139,7 +154,51 @@ task automatic set_globals(int page_log2, int timeout_ticks, int ring_timer_tick
     board.settings.irq_count = irq_count;
     board.settings.irq_time_ticks = irq_time_ticks;
     board.settings.lead_ticks = lead_ticks;
+    board.settings.size_committed(wide_completions, $realtime);
+    if (wide_completions) expect_register(REG_ACTIVE_CPL_SIZE, 1, "16-byte completions in force");
   end
+endtask
+
+// entries of a completion line in the size in force, and the 8-byte part of entry i
+function automatic int line_entries();
+  return board.settings.cpl_wide ? 4 : 8;
+endfunction
+
+function automatic logic [63:0] line_entry(eg_frame f, int i);
+  return board.settings.cpl_wide ? f.payload[128*i +: 64] : f.payload[64*i +: 64];
+endfunction
+
+// smallest legal ring timer for a number of active rings (Registers, Global settings)
+function automatic int ring_timer_floor(int rings, bit wide);
+  if (rings == 0) return 1;
+  return wide ? (15 * rings + 1) / 2 : (11 * rings + 3) / 4;
+endfunction
+
+// Stage CPL_SIZE and commit. A commit that passes puts the size in force for the reference model.
+task automatic commit_completion_size(bit wide, output int status, output int code);
+  logic [31:0] value;
+  write_register(REG_CPL_SIZE, wide);
+  bridge.reg_write(REG_COMMIT, 32'd1, status);
+  read_register(REG_STATUS, value);
+  code = value[19:16];
+  if (status == STATUS_OK) board.settings.size_committed(wide, $realtime);
+  note($sformatf("commit of %0d-byte completions: status %0d, error code %0d", wide ? 16 : 8, status, code));
+endtask
+
+// select a completion size that must be accepted and check that it is in force
+task automatic select_completion_size(bit wide);
+  int status, code;
+  commit_completion_size(wide, status, code);
+  if (status != STATUS_OK || code != 0)
+    fail($sformatf("commit of %0d-byte completions: status %0d, error code %0d", wide ? 16 : 8, status, code));
+  expect_register(REG_ACTIVE_CPL_SIZE, wide, "completion size in force");
+  wide_completions = wide;
+endtask
+
+task automatic read_active_size(output bit wide);
+  logic [31:0] value;
+  read_register(REG_ACTIVE_CPL_SIZE, value);
+  wide = value[0];
 endtask
 
 function automatic logic [41:0] ring_address(int ring);
@@ -148,12 +207,26 @@ endfunction
 
 task automatic setup_ring(int ring, int log2_entries);
   logic [41:0] base = ring_address(ring);
+  realtime t_begin = $realtime;
   write_register(REG_RING_SELECT, ring);
   write_register(REG_RING_BASE_LOW, base[31:0]);
   write_register(REG_RING_BASE_HIGH, {22'd0, base[41:32]});
   write_register(REG_RING_SIZE, log2_entries);
   board.settings.ring_base[ring] = base;
   board.settings.ring_log2[ring] = log2_entries;
+  board.settings.ring_enabled(ring, log2_entries, base, t_begin, $realtime);
+endtask
+
+// set a ring's size back to 0, which ends its epoch in the reference model
+task automatic disable_ring(int ring);
+  realtime t_begin;
+  write_register(REG_RING_SELECT, ring);
+  t_begin = $realtime;
+  write_register(REG_RING_SIZE, 0);
+  board.settings.ring_log2_before_zero[ring] = board.settings.ring_log2[ring];
+  board.settings.ring_log2[ring] = 0;
+  board.settings.ring_zero_time[ring] = $realtime;
+  board.settings.ring_disabled(ring, t_begin, $realtime);
 endtask
 
 task automatic setup_queue(int host_queue, bit enable, int ring, int timer);
@@ -197,9 +270,10 @@ task automatic standard_setup(int queues_per_port, int timeout_ticks = 1278, int
   wait_posts_acked();
 endtask
 
-function automatic tb_packet send(int port, int queue, int length, bit bad_crc = 0, bit bad_header = 0);
-  if (port == 0) return engine0.send(queue, length, bad_crc, bad_header);
-  return engine1.send(queue, length, bad_crc, bad_header);
+function automatic tb_packet send(int port, int queue, int length, bit bad_crc = 0, bit bad_header = 0,
+                                  int hashed = -1, bit bad_hash = 0);
+  if (port == 0) return engine0.send(queue, length, bad_crc, bad_header, hashed, bad_hash);
+  return engine1.send(queue, length, bad_crc, bad_header, hashed, bad_hash);
 endfunction
 
 task automatic wait_engines_idle(realtime limit = 2000.0 * US);
@@ -287,6 +361,11 @@ endtask
 task automatic read_port_counter(int port, int index, output logic [31:0] value);
   write_register(REG_PORT_STAT_SELECT, {26'd0, 1'(port), 5'(index)});
   read_register(REG_PORT_STAT, value);
+endtask
+
+// cycles with the port's pause asserted, packer counter 6
+task automatic read_pause_counter(int port, output logic [31:0] value);
+  read_port_counter(port, PACKER_PAUSE_COUNTER, value);
 endtask
 
 // read counter k of a unit (0, 1 ingress, 2 return, 3 egress)

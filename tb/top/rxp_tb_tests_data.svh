@@ -446,10 +446,11 @@ task automatic check_reset_release(int link, realtime returned);
                    link, released / US));
 endtask
 
-// stop an ingress clock in the header, the middle of the payload, or just before the CRC word
-task automatic ingress_cut(int port, int point);
+// stop an ingress clock in the header, the middle of the payload, just before the CRC word, or
+// on the hash word of a three-word header
+task automatic ingress_cut(int port, int point, bit hashed = 0);
   localparam int LENGTH = 4321;
-  int          words = 3 + (LENGTH + 3) / 4;
+  int          words = 3 + hashed + (LENGTH + 3) / 4;
   tb_packet    target;
   realtime     detect, returned, trained;
   logic [31:0] losses_before, losses, cut_before, cut_after, status;
@@ -469,17 +470,17 @@ task automatic ingress_cut(int port, int point);
   engine0.cut_ps = gap_us * US;
   engine1.cut_ps = gap_us * US;
 
-  target = send(port, 1, LENGTH);
+  target = send(port, 1, LENGTH, 0, 0, hashed);
   if (port == 0) begin
     engine0.cut_packet_id = target.id;
-    engine0.cut_word = point == 0 ? 1 : point == 1 ? words / 2 : words - 2;
+    engine0.cut_word = point == 0 ? 1 : point == 1 ? words / 2 : point == 2 ? words - 2 : 2;
     engine0.cut_request = 1;
     trainings_before = engine0.trainings;
     while (engine0.cut_time == 0) wait_us(0.01);
     measure_link_reset(0, engine0.cut_time, detect);
   end else begin
     engine1.cut_packet_id = target.id;
-    engine1.cut_word = point == 0 ? 1 : point == 1 ? words / 2 : words - 2;
+    engine1.cut_word = point == 0 ? 1 : point == 1 ? words / 2 : point == 2 ? words - 2 : 2;
     engine1.cut_request = 1;
     trainings_before = engine1.trainings;
     while (engine1.cut_time == 0) wait_us(0.01);
@@ -525,8 +526,8 @@ task automatic ingress_cut(int port, int point);
   if (board.ops_seen[port] - ops_at_return < 30) fail($sformatf("ingress %0d: traffic did not resume", port));
   if (target.admitted || target.dropped) fail($sformatf("ingress %0d: the cut packet reached admission", port));
   foreach (board.cpl_frames[port][i])
-    for (int slot = 0; slot < 8; slot++) begin
-      logic [63:0] entry = board.cpl_frames[port][i].payload[64 * slot +: 64];
+    for (int slot = 0; slot < line_entries(); slot++) begin
+      logic [63:0] entry = line_entry(board.cpl_frames[port][i], slot);
       if (entry[63] && entry[29:16] == 14'(LENGTH) && entry[39:30] == 10'd1)
         fail($sformatf("ingress %0d: completion %h for the cut packet", port, entry));
     end

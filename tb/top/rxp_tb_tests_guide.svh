@@ -51,7 +51,7 @@ task automatic test_bringup_guide();
   guide_expect(REG_STATUS, 32'h0000_2A00, "step 2, status with every link up");
 
   // check the map version and the release (step 3)
-  guide_expect(REG_VERSION, 32'h0000_0001, "step 3, map version");
+  guide_expect(REG_VERSION, 32'h0000_0002, "step 3, map version");
   guide_expect(REG_RELEASE, IMAGE_RELEASE, "step 3, image release");
 
   // stage the global settings and commit them (step 4)
@@ -82,7 +82,7 @@ task automatic test_bringup_guide();
     board.settings.ring_log2[ring[port]] = 8;
   end
   guide_expect(REG_ACTIVE_RINGS, 32'd2, "step 5, active rings");
-  guide_expect(REG_RING_FLOOR, 32'd5, "step 5, ring timer floor");
+  guide_expect(REG_RING_FLOOR, 32'd6, "step 5, ring timer floor");
 
   // enable queue 5 of each port on its ring 0 with timeout 0 (step 6)
   for (int port = 0; port < 2; port++) begin

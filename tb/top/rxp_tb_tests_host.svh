@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------- registers
 
 localparam logic [15:0] REG_RELEASE = 16'h0010;
-localparam logic [31:0] IMAGE_RELEASE = 32'h0000_0100;
+localparam logic [31:0] IMAGE_RELEASE = 32'h0000_0101;
 
 // first flushed tail of a queue whose link packet left after a time
 function automatic eg_frame tail_after(int host_queue, realtime t);
@@ -74,7 +74,7 @@ task automatic test_reg_commit_traffic();
 
   begin_check("commit during traffic");
   bring_up();
-  expect_register(REG_VERSION, planted_note("version") ? 32'd2 : 32'd1, "map version");
+  expect_register(REG_VERSION, planted_note("version") ? 32'd1 : MAP_VERSION, "map version");
   expect_register(REG_RELEASE, IMAGE_RELEASE, "image release");
   standard_setup(4);
   board.check_flush_floor = 0;
@@ -169,6 +169,9 @@ task automatic test_reg_validator();
   bring_up();
   read_register(REG_STATUS, status);
   if (status[19:16] != 0) fail($sformatf("error code %0d after reset", status[19:16]));
+  expect_register(REG_RING_TIMER, 704, "ring timer after reset");
+  expect_register(REG_ACTIVE + 16'd20, 704, "active ring timer after reset");
+  expect_register(REG_RING_FLOOR, 1, "ring timer floor with no active ring");
   set_globals(14, 1278, 64);
   validator_active = '{14, 1278, 1298, 1318, 1338, 64, 8, 64, 1260};
   check_active(validator_active, "set in force");
@@ -182,10 +185,11 @@ task automatic test_reg_validator();
   write_register(REG_PAGE_SIZE, 14);
   commit_expect_ok("page size back to 14");
 
-  // enable eight rings, the floor is 58 x 8 / 25 rounded up
+  // enable eight rings, the floor is 11 x 8 / 4 rounded up
   for (int port = 0; port < 2; port++)
     for (int ring = 0; ring < 4; ring++) setup_ring(port * RINGS + ring, 10);
-  floor = (58 * 8 + 24) / 25;
+  floor = ring_timer_floor(8, 0);
+  if (floor != 22) fail($sformatf("ring timer floor for eight rings computed as %0d", floor));
   expect_register(REG_ACTIVE_RINGS, 8, "active rings");
   expect_register(REG_RING_FLOOR, planted_note("ring_floor") ? floor - 1 : floor, "ring timer floor");
 
@@ -242,7 +246,7 @@ task automatic test_reg_validator();
   validator_active[4] = 1338;
   validator_active[5] = 64;
   setup_ring(20, 8);
-  floor = (58 * 9 + 24) / 25;
+  floor = ring_timer_floor(9, 0);
   expect_register(REG_ACTIVE_RINGS, 9, "active rings");
   expect_register(REG_RING_FLOOR, floor, "ring timer floor for nine rings");
   refuse_commit(REG_RING_TIMER, floor - 1, 7, 64, "ring timer one below the floor of nine rings");
@@ -524,7 +528,7 @@ int          host_queue_of [int];
 int          host_consumer [int];
 int          host_head_pending [int];
 int          host_head_written [int];
-logic [63:0] host_expected [int][$];
+logic [127:0] host_expected [int][$];   // hash word, then entry
 int          host_offset [int];
 int          host_irqs = 0;
 int          host_count_irqs = 0;
@@ -548,6 +552,7 @@ function automatic void host_take_interrupt(eg_frame irq);
   int producer = int'(irq.header[27:12]);
   int size;
   int fresh;
+  int per_line = board.settings.cpl_wide ? 4 : 8;
   int valid = 0;
   int lines = 0;
   realtime first_accept = -1;
@@ -562,7 +567,7 @@ function automatic void host_take_interrupt(eg_frame irq);
   end
   size = 1 << board.settings.ring_log2[ring];
   fresh = (producer - host_consumer[ring] + 65536) % 65536;
-  if (fresh == 0 || fresh > size || producer % 8 != 0) begin
+  if (fresh == 0 || fresh > size || producer % per_line != 0) begin
     fail($sformatf("ring %0d: interrupt at producer index %0d with the host at %0d", ring, producer, host_consumer[ring]));
     return;
   end
@@ -570,25 +575,31 @@ function automatic void host_take_interrupt(eg_frame irq);
   // walk the announced lines
   index = host_consumer[ring];
   while (index != producer) begin
-    logic [41:0] address = board.settings.ring_base[ring] + 42'((index / 8) % (size / 8));
+    logic [41:0] address = board.settings.ring_base[ring] + 42'((index / per_line) % (size / per_line));
     logic [511:0] line = board.host.read(address);
     bit padding = 0;
     int line_valid = 0;
     realtime accepted = line_accept_time(port, address, irq.t_sent);
     if (accepted < 0) fail($sformatf("ring %0d: announced line %h not written before the interrupt", ring, address));
-    for (int slot = 0; slot < 8; slot++) begin
-      logic [63:0] entry = line[64*slot +: 64];
+    for (int slot = 0; slot < per_line; slot++) begin
+      logic [63:0] entry = per_line == 4 ? line[128*slot +: 64] : line[64*slot +: 64];
+      logic [63:0] second = per_line == 4 ? line[128*slot + 64 +: 64] : 64'd0;
       if (!entry[63]) begin
-        if (entry != 0) fail($sformatf("ring %0d entry %0d: padding %h is not zero", ring, index + slot, entry));
+        if (entry != 0 || second != 0)
+          fail($sformatf("ring %0d entry %0d: padding %h %h is not zero", ring, index + slot, entry, second));
         padding = 1;
       end else if (padding) begin
         fail($sformatf("ring %0d entry %0d: entry %h after padding", ring, index + slot, entry));
       end else if (host_expected[ring].size() == 0) begin
         fail($sformatf("ring %0d entry %0d: entry %h with no packet left", ring, index + slot, entry));
       end else begin
-        logic [63:0] expected = host_expected[ring].pop_front();
-        if (entry != expected)
-          fail($sformatf("ring %0d entry %0d: %h when the interrupt arrived, expected %h", ring, index + slot, entry, expected));
+        logic [127:0] expected = host_expected[ring].pop_front();
+        if (entry != expected[63:0])
+          fail($sformatf("ring %0d entry %0d: %h when the interrupt arrived, expected %h", ring, index + slot, entry,
+                         expected[63:0]));
+        if (per_line == 4 && second != expected[127:64])
+          fail($sformatf("ring %0d entry %0d: hash word %h when the interrupt arrived, expected %h", ring, index + slot,
+                         second, expected[127:64]));
         line_valid++;
       end
     end
@@ -596,7 +607,7 @@ function automatic void host_take_interrupt(eg_frame irq);
     valid += line_valid;
     if (count_reached < 0 && valid >= board.settings.irq_count) count_reached = accepted;
     lines++;
-    index = (index + 8) % 65536;
+    index = (index + per_line) % 65536;
   end
 
   // moderation: the count or the time, whichever comes first
@@ -666,9 +677,10 @@ function automatic void host_send(int ring, int length);
   int host_queue = host_queue_of[ring];
   int page = 1 << board.settings.page_log2;
   bit split = host_offset[ring] + length > page;
-  void'(send(host_queue / QUEUES, host_queue % QUEUES, length));
-  host_expected[ring].push_back(completion_entry(16'(host_offset[ring]), 14'(length), 10'(host_queue % QUEUES),
-                                                 1'(host_queue / QUEUES), split));
+  tb_packet packet = send(host_queue / QUEUES, host_queue % QUEUES, length);
+  host_expected[ring].push_back({packet.hash_word(),
+                                 completion_entry(16'(host_offset[ring]), 14'(length), 10'(host_queue % QUEUES),
+                                                  1'(host_queue / QUEUES), split)});
   host_offset[ring] = (host_offset[ring] + length) % page;
 endfunction
 

@@ -86,34 +86,30 @@ initial begin
 end
 
 // first reason why the completion writer places no event in this cycle
-// 0 head not released, 1 head settling after a pop, 2 issue slot taken, 3 line closing or
-// fetched, 4 closer in flight, 5 ring row hazard, 6 another command chosen
+// 0 head not released, 1 head settling after a pop, 2 issue slot taken, 3 no free line buffer,
+// 4 placement in flight, 5 ring row hazard, 6 another command chosen
 function automatic int rate_place_blocker(int port);
-  logic stable, released, busy, closing, reading, in_flight, place_flight, go;
+  logic stable, released, busy, free, place_flight, go;
   if (port == 0) begin
     stable = dut.g_port[0].writer.head_stable;
     released = dut.g_port[0].writer.head_released;
     busy = dut.g_port[0].writer.take != 0;
-    closing = dut.g_port[0].writer.close_pending;
-    reading = dut.g_port[0].writer.reader == 2'd1;
-    in_flight = dut.g_port[0].writer.closing_in_flight;
+    free = dut.g_port[0].writer.free_valid;
     place_flight = dut.g_port[0].writer.place_in_flight;
     go = dut.g_port[0].writer.place_go;
   end else begin
     stable = dut.g_port[1].writer.head_stable;
     released = dut.g_port[1].writer.head_released;
     busy = dut.g_port[1].writer.take != 0;
-    closing = dut.g_port[1].writer.close_pending;
-    reading = dut.g_port[1].writer.reader == 2'd1;
-    in_flight = dut.g_port[1].writer.closing_in_flight;
+    free = dut.g_port[1].writer.free_valid;
     place_flight = dut.g_port[1].writer.place_in_flight;
     go = dut.g_port[1].writer.place_go;
   end
   if (!stable) return 1;
   if (!released) return 0;
   if (busy) return 2;
-  if (closing || reading) return 3;
-  if (in_flight || place_flight) return 4;
+  if (!free) return 3;
+  if (place_flight) return 4;
   if (!go) return 5;
   return 6;
 endfunction
@@ -270,7 +266,7 @@ function automatic void rate_snapshot();
                  5'(dut.g_port[0].packer.cpl_write - dut.g_port[0].packer.cpl_read),
                  5'(dut.g_port[1].packer.cpl_write - dut.g_port[1].packer.cpl_read), dut.line_valid, dut.line_ready));
   for (int port = 0; port < 2; port++)
-    note($sformatf("rate: state: writer %0d events %0d, head stable %b released %b seq %0d, lines accepted %0d, ring lines waiting %0d, reservations %0d, close pending %b, reader %0d, completion line valid %b ready %b",
+    note($sformatf("rate: state: writer %0d events %0d, head stable %b released %b seq %0d, lines accepted %0d, ring lines waiting %0d, reservations %0d, free line buffers %0d, line reader busy %b, completion line valid %b ready %b",
                    port, port == 0 ? dut.g_port[0].writer.wait_count : dut.g_port[1].writer.wait_count,
                    port == 0 ? dut.g_port[0].writer.head_stable : dut.g_port[1].writer.head_stable,
                    port == 0 ? dut.g_port[0].writer.head_released : dut.g_port[1].writer.head_released,
@@ -278,8 +274,8 @@ function automatic void rate_snapshot();
                    dut.lines_accepted[port],
                    port == 0 ? dut.g_port[0].writer.written_count : dut.g_port[1].writer.written_count,
                    port == 0 ? dut.g_port[0].writer.reserve_count : dut.g_port[1].writer.reserve_count,
-                   port == 0 ? dut.g_port[0].writer.close_pending : dut.g_port[1].writer.close_pending,
-                   port == 0 ? dut.g_port[0].writer.reader : dut.g_port[1].writer.reader,
+                   port == 0 ? dut.g_port[0].writer.free_count : dut.g_port[1].writer.free_count,
+                   port == 0 ? dut.g_port[0].writer.line_busy : dut.g_port[1].writer.line_busy,
                    dut.cl_valid[port], dut.cl_ready[port]));
   note($sformatf("rate: state: egress line FIFOs %0d %0d frames, completion FIFO %0d, credit limit %0d sent %0d, records %0d, bridge credit %0d accepted %0d",
                  dut.egress.g_lines[0].line_fifo.frames_held, dut.egress.g_lines[1].line_fifo.frames_held,
@@ -477,7 +473,7 @@ function automatic void rate_report(longint start_counts [string]);
                     + rate_writer_takes[port][6]) * 1000.0 / window_ns,
                    percent(2 * takes, rate_pk_cycles[port]),
                    percent(rate_writer_waiting[port], rate_pk_cycles[port])));
-    note($sformatf("rate: port %0d completion writer cycles with an event and no place: head not released %.1f %%, head settling %.1f %%, issue slot taken %.1f %%, line closing %.1f %%, closer in flight %.1f %%, row hazard %.1f %%, other command %.1f %%",
+    note($sformatf("rate: port %0d completion writer cycles with an event and no place: head not released %.1f %%, head settling %.1f %%, issue slot taken %.1f %%, no free line buffer %.1f %%, placement in flight %.1f %%, row hazard %.1f %%, other command %.1f %%",
                    port, percent(rate_writer_blocked[port][0], rate_pk_cycles[port]),
                    percent(rate_writer_blocked[port][1], rate_pk_cycles[port]),
                    percent(rate_writer_blocked[port][2], rate_pk_cycles[port]),
@@ -555,7 +551,7 @@ endtask
 // its next packet, a few percent of the packets at this spread.
 task automatic rate_spread(int length);
   bring_up();
-  rate_setup(QUEUES, RINGS, 12, 4000, 594);
+  rate_setup(QUEUES, RINGS, 12, 4000, ring_timer_floor(2 * RINGS, 0));
   rate_traffic_run(rate_packets(20000), QUEUES, length, 0);
 endtask
 
@@ -580,13 +576,13 @@ endtask
 // Padded lines at the ring timer floor. On each port queue 0 on ring 0 takes most packets and
 // fills whole lines, while queues 1 to 127, one to a ring, take every sixth packet in turn. At
 // 5.86 M packets/s a port each of rings 1 to 127 then gets one completion every 130 us, later
-// than the 95 us ring timer plus a scan, so each such completion leaves in a padded line of its
-// own: about 0.98 M padded lines/s a port with 256 active rings at 594 ticks. Rings of 32,768
+// than the 112.6 us ring timer plus a scan, so each such completion leaves in a padded line of its
+// own: about 0.98 M padded lines/s a port with 256 active rings at 704 ticks. Rings of 32,768
 // entries keep ring 0 from filling, because the rate runs never write a ring head. +ring_timer=N
 // sets a longer ring timer and +trickle_every=N another share.
 task automatic rate_padded();
   int ring_timer;
-  if (!$value$plusargs("ring_timer=%d", ring_timer)) ring_timer = 594;
+  if (!$value$plusargs("ring_timer=%d", ring_timer)) ring_timer = ring_timer_floor(2 * RINGS, 0);
   if (!$value$plusargs("trickle_every=%d", rate_trickle_every)) rate_trickle_every = 6;
   note($sformatf("rate: padded lines, ring timer %0d ticks, every %0dth packet to a trickle ring", ring_timer,
                  rate_trickle_every));

@@ -22,7 +22,7 @@ task automatic test_full_scale();
   note($sformatf("page size %0d bytes, %0d queues of each port cross a page end", 1 << page_log2, split_queues));
 
   bring_up();
-  set_globals(page_log2, 1278, 594);
+  set_globals(page_log2, 1278, ring_timer_floor(2 * RINGS, wide_completions));
   t0 = $realtime;
 
   // set up all 256 rings
@@ -109,9 +109,11 @@ task automatic test_full_scale();
       if (board.committed[port][i].admitted) queues_seen[board.committed[port][i].host_queue()] = 1;
     foreach (board.cpl_frames[port][i]) begin
       eg_frame f = board.cpl_frames[port][i];
+      int per_line = wide_completions ? 4 : 8;
+      int stride = 512 / per_line;
       rings_seen[port * RINGS + int'(f.header[59:53])] = 1;
-      for (int slot = 0; slot < 8; slot++)
-        if (f.payload[64 * slot + 63] && f.payload[64 * slot + 41]) splits[port]++;
+      for (int slot = 0; slot < per_line; slot++)
+        if (f.payload[stride * slot + 63] && f.payload[stride * slot + 41]) splits[port]++;
     end
   end
   note($sformatf("%0d queues with packets placed, %0d rings with completion lines, %0d and %0d split packets",

@@ -15,6 +15,7 @@ module tb_admission;
   logic                   desc_ready;
   logic [QUEUE_BITS-1:0]  desc_queue = '0;
   logic [LENGTH_BITS-1:0] desc_length = '0;
+  logic [HASH_BITS-1:0]   desc_hash = '0;
   logic                   post_valid = 1'b0;
   logic                   post_ready;
   logic [QUEUE_BITS-1:0]  post_queue = '0;
@@ -32,6 +33,7 @@ module tb_admission;
   logic [RINGS-1:0]       ring_room = '1;
   logic                   reserve_valid;
   logic [RING_BITS-1:0]   reserve_ring;
+  logic                   admission_holding;
   logic                   release_valid;
   logic                   release_ready = 1'b1;
   logic [63:0]            release_word;
@@ -69,8 +71,17 @@ module tb_admission;
   longint               done_due [$];
   logic [QUEUE_BITS-1:0] done_for [$];
 
+  // the hash of each descriptor, which an accepted packet carries and a drop loses
+  logic [HASH_BITS-1:0] sent_hashes [$];
+
   always @(posedge clk) begin
     if (pkt_op_valid && pkt_op_ready) begin
+      if (sent_hashes.size() == 0)
+        fail("packet op with no descriptor sent");
+      else if (pkt_op.hash !== (pkt_op.kind == OP_PACKET ? sent_hashes[0] : '0))
+        fail($sformatf("queue %0d op kind %0d hash %09h, descriptor hash %09h", pkt_op.queue, pkt_op.kind,
+                       pkt_op.hash, sent_hashes[0]));
+      if (sent_hashes.size() != 0) void'(sent_hashes.pop_front());
       packets.push_back(pkt_op);
       packet_cycles.push_back(cycle);
       done_due.push_back(cycle + (pkt_op.length + 7) / 8 + 4);
@@ -142,6 +153,8 @@ module tb_admission;
   task automatic send(input int queue, input int length);
     @(negedge clk);
     desc_valid = 1'b1; desc_queue = QUEUE_BITS'(queue); desc_length = LENGTH_BITS'(length);
+    desc_hash = $urandom_range(0, 1) ? {1'b1, 32'($urandom)} : '0;
+    sent_hashes.push_back(desc_hash);
     while (!desc_ready) @(negedge clk);
     @(negedge clk);
     desc_valid = 1'b0;

@@ -21,5 +21,30 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
 echo "running tb_completion"
+status=0
 "$out/obj/tb_completion" | tee "$out/run.log"
-grep -q '^PASS tb_completion' "$out/run.log"
+grep -q '^PASS tb_completion' "$out/run.log" || status=1
+
+echo "building tb_completion_fourstate with Icarus"
+if iverilog -g2012 -o "$out/fourstate.vvp" -s tb_completion_fourstate \
+     "$root"/rtl/common/rxp_pkg.sv "$root"/rtl/cpl/rxp_completion.sv \
+     "$root"/tb/unit/cpl/tb_completion_fourstate.sv > "$out/fourstate_build.log" 2>&1; then
+  echo "running tb_completion_fourstate"
+  vvp -n "$out/fourstate.vvp" | tee "$out/fourstate.log"
+  grep -q '^PASS tb_completion_fourstate' "$out/fourstate.log" || status=1
+
+  # the same run with an unknown completion entry must fail
+  echo "running tb_completion_fourstate with a planted unknown"
+  vvp -n "$out/fourstate.vvp" +plant_unknown > "$out/fourstate_planted.log"
+  if grep -q '^FAIL tb_completion_fourstate' "$out/fourstate_planted.log"; then
+    echo "planted unknown caught"
+  else
+    echo "FAIL: the four-state check missed the planted unknown"
+    status=1
+  fi
+else
+  grep -v "sorry: constant selects" "$out/fourstate_build.log" | head -30
+  echo "FAIL: Icarus did not compile rxp_completion"
+  status=1
+fi
+exit $status

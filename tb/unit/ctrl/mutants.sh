@@ -5,6 +5,23 @@ out=${BUILD:-$root/build}/tb_ctrl_mutants
 mkdir -p "$out"
 failed=0
 
+# list the failing checks of a run without their times
+fails() {
+  sed -n 's/^\[tb\] FAIL[^:]*: //p' "$1" | sort -u
+}
+
+# Run the unchanged design first. A planted bug counts as caught only by a failing check that this
+# run does not show, so a check that fails on the design itself catches nothing.
+echo "[mutants] baseline: running"
+BUILD="$out/baseline" "$root/tb/unit/ctrl/run.sh" > "$out/baseline.log" 2>&1
+if grep -q 'build failed' "$out/baseline.log"; then
+  echo "[mutants] baseline: build failed, see $out/baseline.log"
+  exit 1
+fi
+fails "$out/baseline.log" > "$out/baseline.fails"
+echo "[mutants] baseline: $(wc -l < "$out/baseline.fails") failing checks"
+sed 's/^/[mutants]   /' "$out/baseline.fails"
+
 # plant one bug: name, file, original text, replacement
 plant() {
   name=$1 file=$2 from=$3 to=$4
@@ -12,8 +29,9 @@ plant() {
   rm -rf "$out/$name"
   mkdir -p "$copy"
   cp -r "$root/rtl/common" "$root/rtl/ctrl" "$copy/"
-  if ! grep -qF "$from" "$copy/ctrl/$file"; then
-    echo "[mutants] $name: text not found in $file"
+  count=$(grep -cF "$from" "$copy/ctrl/$file")
+  if [ "$count" -ne 1 ]; then
+    echo "[mutants] $name: text found on $count lines of $file, expected 1"
     failed=1
     return
   fi
@@ -27,11 +45,20 @@ plant() {
     return
   fi
   echo "[mutants] $name: running"
-  if BUILD="$out/$name" RTL="$copy" "$root/tb/unit/ctrl/run.sh" > "$out/$name/run.log" 2>&1; then
+  BUILD="$out/$name" RTL="$copy" "$root/tb/unit/ctrl/run.sh" > "$out/$name/run.log" 2>&1
+  if grep -q 'build failed' "$out/$name/run.log"; then
+    echo "[mutants] $name: does not build"
+    failed=1
+    return
+  fi
+  fails "$out/$name/run.log" | comm -23 - "$out/baseline.fails" > "$out/$name/new.fails"
+  if [ -s "$out/$name/new.fails" ]; then
+    echo "[mutants] $name: caught ($(wc -l < "$out/$name/new.fails") new failing checks, first: $(head -n 1 "$out/$name/new.fails"))"
+  elif ! grep -q '^\[tb\] PASS\|^\[tb\] FAILED' "$out/$name/run.log"; then
+    echo "[mutants] $name: caught (the simulation ended without a verdict)"
+  else
     echo "[mutants] $name: NOT caught"
     failed=1
-  else
-    echo "[mutants] $name: caught ($(grep -c 'FAIL' "$out/$name/run.log") failing checks)"
   fi
 }
 
@@ -51,6 +78,18 @@ plant answer_bit_ignored rxp_control.sv \
   "answer_valid[pb_port] && answer_sequence[pb_port] == sent_sequence[pb_port]" "answer_valid[pb_port]"
 plant owed_answer_sent_past rxp_control.sv "&& !answer_owed[pb_port];" ";"
 plant push_bit_advanced rxp_control.sv "pushing ? sent_sequence[p] : ~sent_sequence[p]" "~sent_sequence[p]"
+plant switch_ok_when_port1_refused rxp_control.sv \
+  "end else if (switch_step == SWITCH_SECOND && !answer_data[pb_port][0]) begin" "end else if (switch_step == SWITCH_SECOND) begin"
+plant switch_port0_refusal_ignored rxp_control.sv \
+  "if (switch_step == SWITCH_FIRST && !answer_data[pb_port][0]) begin" "if (switch_step == SWITCH_FIRST) begin"
+plant switch_asks_port0_twice rxp_control.sv "pb_port     <= 1'b1;" "pb_port     <= 1'b0;"
+plant busy_code_lost rxp_control.sv  "last_error      <= ERROR_CPL_SIZE_BUSY;" "last_error      <= ERROR_NONE;"
+plant cpl_size_range_unchecked rxp_control.sv \
+  "failing[ERROR_CPL_SIZE_BUSY]    = staged[S_CPL_SIZE] > 17'd1;" "failing[ERROR_CPL_SIZE_BUSY]    = 1'b0;"
+plant floor16_step_short rxp_control.sv "FLOOR_STEP_16     = 15;" "FLOOR_STEP_16     = 14;"
+plant floor8_rounded_down rxp_control.sv "16'd3) >> 2);" "16'd2) >> 2);"
+plant floor_follows_active rxp_control.sv "else if (staged_wide)" "else if (active_wide)"
+plant enable_floor_staged rxp_control.sv "ring_floor_room <= active_wide ?" "ring_floor_room <= staged_wide ?"
 
 if [ $failed -ne 0 ]; then
   echo "[mutants] FAILED"

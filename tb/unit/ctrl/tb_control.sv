@@ -80,13 +80,20 @@ module tb_control;
   always @(posedge clk_ctl)
     if ((flash_io_oe & model_oe) != 0) contention++;
 
+  // ring timer floor, 4 T >= 11 N with 8-byte entries and 2 T >= 15 N with 16-byte entries
+  function automatic int floor_ticks(input bit wide, input int rings);
+    if (rings == 0) return 1;
+    return wide ? (15 * rings + 1) / 2 : (11 * rings + 3) / 4;
+  endfunction
+
   // the registered validator result and ring floor must match their inputs when a request uses them
   always @(negedge clk_ctl)
     if (int'(dut.r_state) == 1 && !dut.rst) begin
       stale_checks++;
       if (dut.failing_q != dut.failing || dut.spread_q != dut.spread || dut.staged_sum_q != dut.staged_sum
-          || dut.active_sum_q != dut.active_sum || dut.ring_floor_room
-          != (22'(dut.active[5]) * 22'd25 >= 22'(dut.next_floor_product))) begin
+          || dut.active_sum_q != dut.active_sum
+          || dut.ring_floor != 16'(floor_ticks(dut.staged[9][0], int'(dut.active_rings)))
+          || dut.ring_floor_room != (int'(dut.active[5]) >= floor_ticks(dut.active[9][0], int'(dut.active_rings) + 1))) begin
         errors++;
         $display("[tb] FAIL %0t: registered validator result is stale", $time);
       end
@@ -104,16 +111,35 @@ module tb_control;
   logic [63:0] port_table [2][int unsigned];
   int          global_writes [2] = '{0, 0};
   int          global_last [2] = '{0, 0};
-  logic [63:0] global_seen [2][9];
+  int          global_entries = 0;
+  logic [63:0] global_seen [2][10];
   bit          silent_table8 = 0;
   bit          silent_writes = 0;
   int          extra_latency = 0;
   bit          hold_answers [2] = '{0, 0};
   int          answers_shown [2] = '{0, 0};
 
+  // Completion size of each port. A port refuses a size switch while it has an enabled ring or is
+  // marked busy, and a silent port switches but never answers.
+  bit          port_wide [2] = '{0, 0};
+  bit          wide_at_access [2] = '{0, 0};
+  bit          port_busy [2] = '{0, 0};
+  bit          silent_switch [2] = '{0, 0};
+  int          rings_on [2] = '{0, 0};
+  int          switch_asks [2] = '{0, 0};
+  int          switch_answers [2] = '{0, 0};
+  bit          switch_refused [2] = '{0, 0};
+  realtime     switch_asked_at [2];
+  realtime     switch_answered_at [2];
+  int          entries_at_switch_answer [2];
+  int          packer_resets = 0;
+
+  always @(posedge rst_pk) packer_resets++;
+
   for (genvar p = 0; p < 2; p++) begin : port_models
     logic [63:0] answer_queue [$];
     int          answer_due [$];
+    bit          answer_switch [$];
     int          cycle = 0;
     bit          answer_shown = 0;
 
@@ -125,30 +151,67 @@ module tb_control;
         cycle++;
         answer_shown <= 1'b0;
         if (answer_queue.size() > 0 && answer_due[0] <= cycle && !hold_answers[p]) begin
-          pr_rdata[p]  <= answer_queue.pop_front();
+          logic [63:0] answer;
+          answer = answer_queue.pop_front();
+          pr_rdata[p]  <= answer;
           void'(answer_due.pop_front());
           answer_shown <= 1'b1;
           answers_shown[p]++;
+          if (answer_switch.pop_front()) begin
+            switch_answers[p]++;
+            switch_refused[p] = answer[0];
+            switch_answered_at[p] = $realtime;
+            entries_at_switch_answer[p] = global_entries;
+          end
         end
       end
 
       if (!rst_pk && pb_valid[p]) begin
+        // the size that a table access finds at the port
+        if (pb_addr[p][19:16] != TABLE_GLOBAL && pb_addr[p][19:16] != TABLE_SIZE_SWITCH)
+          wide_at_access[p] = port_wide[p];
+
         if (pb_write[p]) begin
+          // count the enabled rings of the port
+          if (pb_addr[p][19:16] == TABLE_RING_SIZE) begin
+            bit was_on;
+            was_on = port_table[p].exists(pb_addr[p]) && port_table[p][pb_addr[p]] != 0;
+            if (was_on != (pb_wdata[p] != 0)) rings_on[p] += was_on ? -1 : 1;
+          end
           port_table[p][pb_addr[p]] = pb_wdata[p];
+
           if (pb_addr[p][19:16] == TABLE_GLOBAL) begin
             // a push that restarts begins again at entry 0
             check(pb_addr[p][15:0] == 0 || pb_addr[p][15:0] == 16'(global_last[p] + 1), "table 0 entries arrive in order");
+            check(pb_addr[p][15:0] <= GLOBAL_CPL_SIZE, "table 0 entry in range");
             global_last[p] = int'(pb_addr[p][15:0]);
             global_seen[p][pb_addr[p][3:0]] = pb_wdata[p];
-            if (pb_addr[p][15:0] == 16'd8) global_writes[p]++;
+            global_entries++;
+            if (pb_addr[p][15:0] == GLOBAL_CPL_SIZE) begin
+              port_wide[p] = pb_wdata[p][0];
+              global_writes[p]++;
+            end
+          end else if (pb_addr[p][19:16] == TABLE_SIZE_SWITCH) begin
+            bit refuse;
+            refuse = rings_on[p] != 0 || port_busy[p];
+            if (!refuse) port_wide[p] = pb_wdata[p][0];
+            switch_asks[p]++;
+            switch_asked_at[p] = $realtime;
+            if (!silent_switch[p]) begin
+              answer_queue.push_back(64'(refuse));
+              answer_due.push_back(cycle + 1 + extra_latency);
+              answer_switch.push_back(1'b1);
+            end
           end else if (!silent_writes) begin
             answer_queue.push_back(64'd0);
             answer_due.push_back(cycle + 1 + extra_latency);
+            answer_switch.push_back(1'b0);
           end
         end else if (!(silent_table8 && pb_addr[p][19:16] == TABLE_PORT_STATS)) begin
           answer_queue.push_back(port_table[p].exists(pb_addr[p]) ? port_table[p][pb_addr[p]]
                                  : 64'hDEAD_0000 + 64'(pb_addr[p]));
           answer_due.push_back(cycle + 3 + extra_latency);
+          answer_switch.push_back(1'b0);
         end
       end
     end
@@ -262,6 +325,8 @@ module tb_control;
   // one register access, checking the response frame
   logic [3:0]  last_status;
   logic [31:0] last_data;
+  bit          wide_at_response [2];
+  int          global_entries_at_response;
 
   task automatic access(input bit write, input logic [15:0] addr, input logic [31:0] data);
     logic [63:0] word;
@@ -275,6 +340,8 @@ module tb_control;
     @(negedge clk_ctl);
     req_valid = 0;
     while (!rsp_valid) @(negedge clk_ctl);
+    wide_at_response = port_wide;
+    global_entries_at_response = global_entries;
     repeat ($urandom_range(0, 2)) @(negedge clk_ctl);
     word      = rsp_word;
     rsp_ready = 1;
@@ -311,16 +378,25 @@ module tb_control;
     check(error_code(last_data) == code, $sformatf("error code %0d, expected %0d", error_code(last_data), code));
   endtask
 
-  localparam logic [31:0] DEFAULTS [9] = '{14, 1278, 1278, 1278, 1278, 512, 8, 512, 1260};
-  logic [31:0] expected_active [9];
+  // settings in table 0 order, the completion size last
+  localparam logic [31:0] DEFAULTS [10] = '{14, 1278, 1278, 1278, 1278, 704, 8, 512, 1260, 0};
+  logic [31:0] expected_active [10];
+
+  function automatic logic [15:0] staged_address(input int k);
+    return (k == 9) ? 16'h0128 : 16'h0100 + 16'(4 * k);
+  endfunction
+
+  function automatic logic [15:0] active_address(input int k);
+    return (k == 9) ? 16'h01AC : 16'h0180 + 16'(4 * k);
+  endfunction
 
   task automatic restage();
-    for (int k = 0; k < 9; k++) write_expect(16'h0100 + 16'(4 * k), expected_active[k], 0);
+    for (int k = 0; k < 10; k++) write_expect(staged_address(k), expected_active[k], 0);
   endtask
 
   task automatic check_active(input string when);
-    for (int k = 0; k < 9; k++) begin
-      access(0, 16'h0180 + 16'(4 * k), 0);
+    for (int k = 0; k < 10; k++) begin
+      access(0, active_address(k), 0);
       check(last_data == expected_active[k], $sformatf("%s: active %0d is %0d, expected %0d", when, k, last_data, expected_active[k]));
     end
   endtask
@@ -328,15 +404,190 @@ module tb_control;
   task automatic wait_push(input int before0, input int before1);
     repeat (200) @(posedge clk_ctl);
     check(global_writes[0] > before0 && global_writes[1] > before1, "both ports got the whole set");
-    for (int k = 0; k < 9; k++)
+    for (int k = 0; k < 10; k++)
       check(global_seen[0][k] == 64'(expected_active[k]) && global_seen[1][k] == 64'(expected_active[k]),
             $sformatf("table 0 entry %0d on both ports", k));
+    check(port_wide[0] == expected_active[9][0] && port_wide[1] == expected_active[9][0],
+          $sformatf("both ports use the size in force, %0d and %0d", port_wide[0], port_wide[1]));
   endtask
 
   // ring enable through the indirect registers
   task automatic ring_size(input int ring, input int size, input logic [3:0] status);
     write_expect(16'h0210, ring, 0);
     write_expect(16'h021C, size, status);
+  endtask
+
+  // ring of the n-th enable, alternating between the ports
+  function automatic int ring_of(input int order);
+    return (order % 2) * 128 + order / 2;
+  endfunction
+
+  task automatic commit_ring_timer(input int ticks, input logic [3:0] code);
+    write_expect(16'h0114, ticks, 0);
+    commit_expect(code);
+    if (code == 0) expected_active[5] = ticks;
+  endtask
+
+  task automatic expect_error(input logic [3:0] code, input string what);
+    access(0, 16'h0004, 0);
+    check(error_code(last_data) == code, $sformatf("%s: error code %0d, expected %0d", what, error_code(last_data), code));
+  endtask
+
+  // Enable rings one at a time up to 256 with the size in force, stepping across the floor at 1, 2,
+  // 255 and 256 rings, both for the enable and for the commit.
+  task automatic floor_walk(input bit wide);
+    int floor;
+    int asks [2];
+
+    $display("[tb] ring timer floor with %0d-byte entries", wide ? 16 : 8);
+    read_expect(16'h01AC, wide);
+    read_expect(16'h01A4, 0);
+    read_expect(16'h01A8, 1);
+    for (int n = 1; n <= 256; n++) begin
+      if (n == 1 || n == 2 || n == 255 || n == 256) begin
+        floor = floor_ticks(wide, n);
+        $display("[tb] %0d rings, floor %0d ticks", n, floor);
+
+        // an active ring timer one tick short refuses the ring that makes n
+        commit_ring_timer(floor - 1, 0);
+        if (n == 256) write_expect(16'h0128, !wide, 0);
+        ring_size(ring_of(n - 1), 3 + n % 13, 3);
+        expect_error(7, $sformatf("enable of ring %0d at %0d ticks", n, floor - 1));
+        read_expect(16'h01A4, n - 1);
+        if (n == 256) write_expect(16'h0128, wide, 0);
+
+        // exactly the floor takes it
+        commit_ring_timer(floor, 0);
+        if (n == 256) write_expect(16'h0128, !wide, 0);
+        ring_size(ring_of(n - 1), 3 + n % 13, 0);
+        read_expect(16'h01A4, n);
+        if (n == 256) write_expect(16'h0128, wide, 0);
+
+        // the commit meets the same floor
+        read_expect(16'h01A8, floor);
+        commit_ring_timer(floor - 1, 7);
+        commit_ring_timer(floor, 0);
+
+        // RING_TIMER_FLOOR follows the staged size
+        write_expect(16'h0128, !wide, 0);
+        read_expect(16'h01A8, floor_ticks(!wide, n));
+        write_expect(16'h0128, wide, 0);
+        read_expect(16'h01A8, floor);
+
+        // leave room for the rings up to 254
+        if (n == 2) commit_ring_timer(floor_ticks(wide, 254), 0);
+      end else begin
+        ring_size(ring_of(n - 1), 3 + n % 13, 0);
+      end
+    end
+    check(rings_on[0] == 128 && rings_on[1] == 128, "every ring of both ports enabled");
+
+    // A commit of the other size is checked against that size's floor first. Going to 16 bytes
+    // fails the floor, going to 8 bytes passes it and port 0 refuses because its rings are on.
+    asks = switch_asks;
+    write_expect(16'h0128, !wide, 0);
+    access(1, 16'h0124, 0);
+    check(last_status == 3, $sformatf("commit of the other size at 256 rings answers %0d", last_status));
+    expect_error(wide ? 11 : 7, "commit of the other size at 256 rings");
+    check(switch_asks[0] == asks[0] + (wide ? 1 : 0), "port 0 asked only when the floor passes");
+    check(switch_asks[1] == asks[1], "port 1 not asked");
+    write_expect(16'h0128, wide, 0);
+    read_expect(16'h01AC, wide);
+  endtask
+
+  // disable every ring
+  task automatic rings_off();
+    for (int r = 0; r < 256; r++) ring_size(r, 0, 0);
+    read_expect(16'h01A4, 0);
+    check(rings_on[0] == 0 && rings_on[1] == 0, "every ring disabled at both ports");
+  endtask
+
+  // either OK or PORT_RESET, where a packer reset meets the switch
+  localparam logic [3:0] STATUS_EITHER = 4'hF;
+  int switch_reset_mid = 0;
+  int switch_reset_late = 0;
+
+  // Stage a completion size and commit it. The size in force and the ports' sizes are checked after
+  // the active set has had time to reach both ports.
+  task automatic commit_size(input bit wide, input logic [3:0] status, input logic [3:0] code,
+                             input string what);
+    int          pushes [2];
+    int          asks [2];
+    int          answers [2];
+    int          entries;
+    int          resets;
+    logic [31:0] counts;
+    logic [3:0]  answer;
+    bit          old_wide;
+    bit          first_switched;
+    bit          first_at_response;
+    int          entries_at_response;
+
+    $display("[tb] size switch to %0d bytes, %s", wide ? 16 : 8, what);
+    old_wide = expected_active[9][0];
+    pushes   = global_writes;
+    asks     = switch_asks;
+    answers  = switch_answers;
+    access(0, 16'h0008, 0);
+    counts = last_data;
+
+    // change the interrupt count with the size, the whole set goes in together
+    write_expect(16'h0118, expected_active[6] ^ 1, 0);
+    write_expect(16'h0128, wide, 0);
+    read_expect(16'h0128, wide);
+    entries = global_entries;
+    resets  = packer_resets;
+    access(1, 16'h0124, 0);
+    answer = last_status;
+    first_at_response = wide_at_response[0];
+    entries_at_response = global_entries_at_response;
+    if (status == STATUS_EITHER)
+      check(answer == 0 || answer == 6, $sformatf("%s: commit status %0d, expected 0 or 6", what, answer));
+    else
+      check(answer == status, $sformatf("%s: commit status %0d, expected %0d", what, answer, status));
+    first_switched = switch_answers[0] != answers[0] && !switch_refused[0];
+    if (status == STATUS_EITHER && answer == 6 && first_switched) switch_reset_mid++;
+    if (status == STATUS_EITHER && answer == 0) switch_reset_late++;
+
+    if (answer == 0) begin
+      expected_active[6] = expected_active[6] ^ 1;
+      expected_active[9] = wide;
+      check(switch_asks[0] == asks[0] + 1 && switch_asks[1] == asks[1] + 1, {what, ": each port asked once"});
+      check(switch_asked_at[1] > switch_answered_at[0], {what, ": port 1 asked after port 0 answered"});
+      // a packer reset sends the set in force again in the middle of the switch
+      if (packer_resets == resets)
+        check(entries_at_switch_answer[1] == entries, {what, ": no setting sent before both ports switched"});
+      expect_error(0, what);
+      read_expect(16'h0008, counts + 1);
+    end else begin
+      check(switch_asks[0] <= asks[0] + 1, {what, ": port 0 asked at most once"});
+      if (answer == 3) begin
+        expect_error(code, what);
+        read_expect(16'h0008, counts + 32'h0001_0000);
+      end
+    end
+
+    // Port 1 is asked only after port 0 switched. A refusal by port 1 sends the set in force
+    // before the commit is answered, so the next access to port 0 finds the old size there.
+    if (!first_switched)
+      check(switch_asks[1] == asks[1], {what, ": port 1 not asked unless port 0 switched"});
+    if (answer == 3 && first_switched) begin
+      write_expect(16'h0200, 0, 0);
+      access(0, 16'h0204, 0);
+      check(wide_at_access[0] == old_wide, {what, ": the next access finds port 0 back on the old size"});
+    end
+
+    // every outcome but a refusal by port 0 sends the set in force again
+    read_expect(16'h01AC, expected_active[9]);
+    check_active(what);
+    if (answer != 3 || first_switched) begin
+      wait_push(pushes[0], pushes[1]);
+    end else begin
+      repeat (200) @(posedge clk_ctl);
+      check(port_wide[0] == old_wide && port_wide[1] == old_wide, {what, ": both ports keep the old size"});
+    end
+    write_expect(16'h0118, expected_active[6], 0);
+    write_expect(16'h0128, expected_active[9], 0);
   endtask
 
   // flash tasks
@@ -414,6 +665,8 @@ module tb_control;
     byte unsigned image [];
     logic [31:0] image_crc;
     int before0, before1;
+    int asks [2];
+    int answered;
     int unsigned counter_now;
 
     $display("[tb] reset");
@@ -426,21 +679,31 @@ module tb_control;
 
     // an access in the first cycle after reset
     $display("[tb] registers");
-    read_expect(16'h0000, 32'd1);
-    read_expect(16'h0010, 32'h0000_0100);
+    read_expect(16'h0000, 32'd2);
+    read_expect(16'h0010, 32'h0000_0101);
     access(0, 16'h0004, 0);
     check(last_data[7:0] == 8'h01, "image id in status");
     write_expect(16'h0000, 5, 2);
     write_expect(16'h000C, 32'hA5A5_0F0F, 0);
     read_expect(16'h000C, 32'hA5A5_0F0F);
     read_expect(16'h0006, 0, 1);
+    read_expect(16'h012C, 0, 1);
     read_expect(16'h0130, 0, 1);
+    read_expect(16'h01B0, 0, 1);
     write_expect(16'h0300, 1, 1);
     read_expect(16'h0124, 0, 0);
-    for (int k = 0; k < 9; k++) read_expect(16'h0100 + 16'(4 * k), DEFAULTS[k]);
+    for (int k = 0; k < 10; k++) read_expect(staged_address(k), DEFAULTS[k]);
+    read_expect(16'h01A4, 0);
+    read_expect(16'h01A8, 1);
+    write_expect(16'h01A8, 5, 2);
+    write_expect(16'h01AC, 1, 2);
     expected_active = DEFAULTS;
     wait_push(0, 0);
     check_active("after reset");
+    check(switch_asks[0] == 0 && switch_asks[1] == 0, "no size switch after reset");
+
+    // the reset ring timer is legal for all 256 rings with 8-byte entries
+    check(DEFAULTS[5] == floor_ticks(0, 256), "RING_TIMER reset value is the floor for 256 rings");
 
     $display("[tb] statistics");
     for (int unit = 0; unit < 4; unit++)
@@ -494,6 +757,18 @@ module tb_control;
     write_expect(16'h0118, 8, 0);
     write_expect(16'h011C, 32768, 0);
     commit_expect(9);
+    restage();
+
+    // a completion size above 1 is refused without asking the ports, and the lowest code wins
+    write_expect(16'h0128, 2, 0);
+    commit_expect(11);
+    write_expect(16'h0128, 3, 0);
+    commit_expect(11);
+    write_expect(16'h0114, 0, 0);
+    commit_expect(7);
+    check(switch_asks[0] == 0 && switch_asks[1] == 0, "no size switch for a completion size above 1");
+    restage();
+    read_expect(16'h0128, 0);
     check_active("after refused commits");
     check(global_writes[0] == before0 && global_writes[1] == before1, "refused commits send nothing");
 
@@ -514,43 +789,34 @@ module tb_control;
     before0 = global_writes[0];
     before1 = global_writes[1];
     commit_expect(0);
-    expected_active = '{15, 1400, 2000, 3000, 32767, 600, 32767, 32767, 1260};
+    expected_active = '{15, 1400, 2000, 3000, 32767, 600, 32767, 32767, 1260, 0};
     check_active("after the corrected set");
     wait_push(before0, before1);
-    read_expect(16'h0008, {16'd15, 16'd1});
+    read_expect(16'h0008, {16'd18, 16'd1});
 
-    // ring timer floor against active rings
+    $display("[tb] ring timer floor against active rings");
+    read_expect(16'h01A8, 1);
     for (int r = 0; r < 10; r++) ring_size(r * 25, 3 + r, 0);
     read_expect(16'h01A4, 10);
-    read_expect(16'h01A8, 24);
+    read_expect(16'h01A8, 28);
     ring_size(7, 2, 3);
-    access(0, 16'h0004, 0);
-    check(error_code(last_data) == 10, "ring size out of range code");
+    expect_error(10, "ring size out of range");
     ring_size(7, 16, 3);
-    write_expect(16'h0114, 23, 0);
-    commit_expect(7);
-    write_expect(16'h0114, 24, 0);
-    commit_expect(0);
-    expected_active[5] = 24;
+    commit_ring_timer(27, 7);
+    commit_ring_timer(28, 0);
     ring_size(8, 5, 3);
-    access(0, 16'h0004, 0);
-    check(error_code(last_data) == 7, "enabling a ring below the floor");
+    expect_error(7, "enabling a ring below the floor");
     read_expect(16'h01A4, 10);
     ring_size(25, 0, 0);
     read_expect(16'h01A4, 9);
     ring_size(8, 5, 0);
     read_expect(16'h01A4, 10);
     check(port_table[1][{TABLE_RING_SIZE, 16'd72}] == 64'd11, "ring 200 is port 1 ring 72");
-    write_expect(16'h0114, 594, 0);
-    commit_expect(0);
-    expected_active[5] = 594;
-    for (int r = 0; r < 256; r++) ring_size(r, 4, 0);
+    commit_ring_timer(600, 0);
+    rings_off();
+    floor_walk(0);
     read_expect(16'h01A4, 256);
-    read_expect(16'h01A8, 594);
-    write_expect(16'h0114, 593, 0);
-    commit_expect(7);
-    write_expect(16'h0114, 594, 0);
-    commit_expect(0);
+    read_expect(16'h01A8, 704);
 
     $display("[tb] flush lead against the timeouts");
     // lower three thresholds under the full lead, then a short lead must wait for them to settle
@@ -578,7 +844,7 @@ module tb_control;
     for (int k = 1; k <= 3; k++) write_expect(16'h0100 + 16'(4 * k), 1401, 0);
     write_expect(16'h0110, 1496, 0);
     commit_expect(0);
-    expected_active = '{15, 1401, 1401, 1401, 1496, 594, 32767, 32767, 748};
+    expected_active = '{15, 1401, 1401, 1401, 1496, 704, 32767, 32767, 748, 0};
 
     // no lowering while the lead is short, not even to the full lead
     write_expect(16'h0104, 1400, 0);
@@ -592,7 +858,7 @@ module tb_control;
     commit_expect(0);
     write_expect(16'h0110, 32767, 0);
     commit_expect(0);
-    expected_active = '{15, 1913, 1913, 1913, 32767, 594, 32767, 32767, 1260};
+    expected_active = '{15, 1913, 1913, 1913, 32767, 704, 32767, 32767, 1260, 0};
     check_active("after the lead steps");
 
     $display("[tb] port bus");
@@ -625,6 +891,120 @@ module tb_control;
     silent_table8 = 1;
     read_expect(16'h022C, 0, 5);
     silent_table8 = 0;
+
+    $display("[tb] completion size");
+    rings_off();
+    commit_size(1, 0, 0, "both ports idle");
+    asks = switch_asks;
+    commit_expect(0);
+    check(switch_asks == asks, "a commit that keeps the size asks no port");
+
+    // refusals by either port, for an enabled ring or for completion work
+    port_busy[0] = 1;
+    commit_size(0, 3, 11, "port 0 busy");
+    port_busy[0] = 0;
+    ring_size(3, 4, 0);
+    commit_size(0, 3, 11, "port 0 ring 3 enabled");
+    ring_size(3, 0, 0);
+    ring_size(137, 4, 0);
+    commit_size(0, 3, 11, "port 1 ring 9 enabled");
+    ring_size(137, 0, 0);
+    port_busy[1] = 1;
+    commit_size(0, 3, 11, "port 1 busy");
+    port_busy[1] = 0;
+
+    // a port that never answers, first port 0, then port 1 after port 0 switched
+    silent_switch[0] = 1;
+    commit_size(0, 5, 0, "port 0 silent");
+    silent_switch[0] = 0;
+    silent_switch[1] = 1;
+    commit_size(0, 5, 0, "port 1 silent");
+    silent_switch[1] = 0;
+    write_expect(16'h0200, 1500, 0);
+    read_expect(16'h0204, 32'h2A5);
+    write_expect(16'h0200, 3, 0);
+    read_expect(16'h0208, 32'h2345_6789);
+
+    // the packer domain already in reset
+    asks = switch_asks;
+    rst_pk <= 1;
+    repeat (10) @(posedge clk_ctl);
+    fork
+      commit_size(0, 6, 0, "packer in reset");
+      begin
+        do @(negedge clk_ctl); while (!(rsp_valid && dut.rq_addr == 16'h0124));
+        repeat (5) @(posedge clk_ctl);
+        rst_pk <= 0;
+      end
+    join
+    check(switch_asks == asks, "no port asked while the packer is in reset");
+
+    // a packer reset that holds port 0's answer past the answer limit
+    extra_latency = 40;
+    fork
+      commit_size(0, 0, 0, "packer reset while port 0 answers");
+      begin
+        int asked;
+        asked = switch_asks[0];
+        while (switch_asks[0] == asked) @(posedge clk_pk);
+        repeat (5) @(posedge clk_pk);
+        rst_pk <= 1;
+        repeat (1100) @(posedge clk_ctl);
+        rst_pk <= 0;
+      end
+    join
+    extra_latency = 0;
+
+    // a packer reset from each packer cycle after port 0 has answered
+    for (int cycles = 0; cycles < 16; cycles++)
+      fork
+        commit_size(!expected_active[9][0], STATUS_EITHER, 0,
+                    $sformatf("packer reset %0d cycles after port 0 switched", cycles));
+        begin
+          int answered;
+          answered = switch_answers[0];
+          while (switch_answers[0] == answered) @(posedge clk_pk);
+          repeat (cycles) @(posedge clk_pk);
+          rst_pk <= 1;
+          repeat (20) @(posedge clk_ctl);
+          rst_pk <= 0;
+        end
+      join
+    $display("[tb] packer reset between the ports in %0d cases, after port 1 was asked in %0d", switch_reset_mid,
+             switch_reset_late);
+    check(switch_reset_mid > 0 && switch_reset_late > 0, "the packer reset met both steps of the switch");
+
+    // A control reset between the ports drops the commit's answer, and the active set brings port 0
+    // back to the size in force.
+    $display("[tb] control reset between the ports");
+    before0 = global_writes[0];
+    before1 = global_writes[1];
+    asks = switch_asks;
+    write_expect(16'h0128, !expected_active[9][0], 0);
+    @(negedge clk_ctl);
+    req_tag   = req_tag + 1;
+    req_valid = 1;
+    req_write = 1;
+    req_addr  = 16'h0124;
+    while (!req_ready) @(negedge clk_ctl);
+    @(negedge clk_ctl);
+    req_valid = 0;
+    answered = switch_answers[0];
+    for (int waited = 0; switch_answers[0] == answered && waited < 2000; waited++) @(posedge clk_pk);
+    @(negedge clk_ctl);
+    rst_ctl = 1;
+    repeat (4) @(negedge clk_ctl);
+    rst_ctl = 0;
+    check(port_wide[0] != expected_active[9][0] && switch_asks[1] == asks[1], "port 0 switched alone before the reset");
+    wait_push(before0, before1);
+    check_active("after a control reset between the ports");
+    write_expect(16'h0128, expected_active[9], 0);
+
+    // the 16-byte floor, then back to 8 bytes with every ring off
+    if (expected_active[9] == 0) commit_size(1, 0, 0, "for the 16-byte floor");
+    floor_walk(1);
+    rings_off();
+    commit_size(0, 0, 0, "with every ring off");
 
     $display("[tb] packer reset");
     rst_pk <= 1;

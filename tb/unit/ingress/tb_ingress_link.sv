@@ -31,6 +31,7 @@ module tb_ingress_link;
   logic                   desc_ready = 1'b0;
   logic [QUEUE_BITS-1:0]  desc_queue;
   logic [LENGTH_BITS-1:0] desc_length;
+  logic [HASH_BITS-1:0]   desc_hash;
   logic                   data_valid;
   logic                   data_ready = 1'b0;
   logic [63:0]            data_word;
@@ -45,7 +46,7 @@ module tb_ingress_link;
     .delay_load_n, .delay_move, .delay_direction, .delay_cflag,
     .link_ready, .pause, .lost_framing, .stats,
     .clk_pk, .rst_pk,
-    .desc_valid, .desc_ready, .desc_queue, .desc_length,
+    .desc_valid, .desc_ready, .desc_queue, .desc_length, .desc_hash,
     .data_valid, .data_ready, .data_word
   );
 
@@ -71,10 +72,15 @@ module tb_ingress_link;
   class Packet;
     int          queue;
     int          length;
+    bit          hashed;
+    logic [31:0] hash;
     bit          expect_commit;
     byte         data[];
     logic [31:0] words[$];
   endclass
+
+  // share of packets sent with the three-word header
+  int hash_percent = 50;
 
   function automatic logic [31:0] header_word(input int queue, input int length);
     logic [23:0] fields;
@@ -85,9 +91,11 @@ module tb_ingress_link;
     return {crc, fields};
   endfunction
 
-  // build the link words of a packet from its payload bytes
+  // Build the link words of a packet from its payload bytes. A hashed packet has the three-word
+  // header, and its CRC-32 covers the hash word unless the sender leaves it out.
   function automatic Packet frame_packet(input int queue, input byte data[], input bit expect_commit,
-                                         input byte pad = 8'd0);
+                                         input byte pad = 8'd0, input bit hashed = 1'b0,
+                                         input logic [31:0] hash = '0, input bit crc_skips_hash = 1'b0);
     Packet       p;
     logic [31:0] crc;
     int          payload_words;
@@ -95,11 +103,18 @@ module tb_ingress_link;
     p.queue  = queue;
     p.length = data.size();
     p.data   = data;
+    p.hashed = hashed;
+    p.hash   = hashed ? hash : '0;
     p.expect_commit = expect_commit;
     payload_words = (p.length + 3) / 4;
-    p.words.push_back(INGRESS_START);
+    p.words.push_back(hashed ? INGRESS_START_HASH : INGRESS_START);
     p.words.push_back(header_word(queue, p.length));
     crc = 32'hFFFF_FFFF;
+    if (hashed) begin
+      p.words.push_back(hash);
+      if (!crc_skips_hash)
+        for (int b = 0; b < 4; b++) crc = crc32_byte(crc, hash[8*b +: 8]);
+    end
     for (int w = 0; w < payload_words; w++) begin
       logic [31:0] value;
       for (int b = 0; b < 4; b++) begin
@@ -114,6 +129,20 @@ module tb_ingress_link;
   endfunction
 
   function automatic Packet random_packet(input int queue, input int length);
+    byte data[];
+    data = new[length];
+    foreach (data[i]) data[i] = byte'($urandom);
+    return frame_packet(queue, data, 1'b1, 8'd0, $urandom_range(99) < hash_percent, $urandom);
+  endfunction
+
+  function automatic Packet hashed_packet(input int queue, input int length, input logic [31:0] hash);
+    byte data[];
+    data = new[length];
+    foreach (data[i]) data[i] = byte'($urandom);
+    return frame_packet(queue, data, 1'b1, 8'd0, 1'b1, hash);
+  endfunction
+
+  function automatic Packet plain_packet(input int queue, input int length);
     byte data[];
     data = new[length];
     foreach (data[i]) data[i] = byte'($urandom);
@@ -172,6 +201,7 @@ module tb_ingress_link;
   int    pk_word = 0;
   bit    pk_in_packet = 1'b0;
   int    received = 0;
+  int    received_hashed = 0;
   int    pk_transfers = 0;
   int    pk_transfers_in_link_reset = 0;
 
@@ -193,6 +223,10 @@ module tb_ingress_link;
         check(desc_queue == QUEUE_BITS'(pk_current.queue) && desc_length == LENGTH_BITS'(pk_current.length),
               $sformatf("descriptor queue %0d length %0d, expected %0d %0d",
                         desc_queue, desc_length, pk_current.queue, pk_current.length));
+        check(desc_hash == {pk_current.hashed, pk_current.hash},
+              $sformatf("descriptor of queue %0d hash %h, expected %h", desc_queue, desc_hash,
+                        {pk_current.hashed, pk_current.hash}));
+        if (pk_current.hashed) received_hashed++;
         pk_in_packet = 1'b1;
         pk_word      = 0;
       end
@@ -319,9 +353,16 @@ module tb_ingress_link;
     int overflow_before;
     int aborted_before;
     int committed_before;
+    int hashed_before;
+    int n;
     Packet p;
     byte inner[];
     byte outer[];
+    logic [31:0] hash_values[6] = '{32'h0, 32'hFFFF_FFFF, INGRESS_IDLE, INGRESS_START, INGRESS_START_HASH,
+                                    32'h8000_0001};
+    logic [31:0] stray_values[4] = '{32'h1234_5678, INGRESS_START_HASH ^ 32'h0000_0001,
+                                     INGRESS_START ^ 32'h8000_0000, INGRESS_IDLE ^ 32'h0001_0000};
+    string header_states[2] = '{"F_HEADER", "F_HASH"};
 
     for (int i = 0; i < 16; i++) write_history[i] = -1;
     set_lanes(0, 0);
@@ -362,14 +403,59 @@ module tb_ingress_link;
     send(random_packet(3, 65));
     wait_drained("bad CRC-32");
 
-    // padding bytes that are not zero are cleared in the FIFO
+    // padding bytes that are not zero are cleared in the FIFO, with either header
     $display("%0t padding not zero", $time);
     p = random_packet(8, 65);
     send(frame_packet(8, p.data, 1'b1, 8'hA5));
+    send(frame_packet(8, p.data, 1'b1, 8'h5A, 1'b1, 32'h0BAD_F00D));
     wait_drained("padding");
     check(stat(1) == crc_before + 1, "CRC-32 error not counted");
-    check(stat(0) == committed_before + 3, "committed count after a CRC-32 error");
+    check(stat(0) == committed_before + 4, "committed count after a CRC-32 error");
     check(!lost_framing, "CRC-32 error lost framing");
+
+    // three-word and two-word headers back to back, with hash words that look like link codes
+    $display("%0t three-word and two-word headers mixed", $time);
+    committed_before = stat(0);
+    hashed_before = received_hashed;
+    foreach (hash_values[i]) begin
+      send(hashed_packet(100 + i, 64 + i, hash_values[i]));
+      send(plain_packet(200 + i, 64 + 3 * i));
+    end
+    for (int i = 0; i < 12; i++) begin
+      send(hashed_packet(300 + i, 64, $urandom));
+      send(hashed_packet(400 + i, 64, $urandom));
+      send(plain_packet(500 + i, 64));
+    end
+    wait_drained("mixed headers");
+    check(stat(0) == committed_before + 2 * $size(hash_values) + 36, "mixed headers not all committed");
+    check(received_hashed == hashed_before + $size(hash_values) + 24, "hashed packets not all received");
+    check(stat(1) == crc_before + 1 && !lost_framing, "mixed headers counted as errors");
+
+    // the CRC-32 covers the hash word, so a damaged hash drops that packet only
+    $display("%0t damaged hash word", $time);
+    committed_before = stat(0);
+    send(hashed_packet(50, 64, 32'h1357_9BDF));
+    p = hashed_packet(51, 64, 32'h1234_5678);
+    p.words[2] = p.words[2] ^ 32'h0001_0000;
+    p.expect_commit = 1'b0;
+    send(p);
+    send(hashed_packet(52, 64, 32'h1234_5678));
+    send(plain_packet(53, 64));
+    wait_drained("damaged hash word");
+    check(stat(1) == crc_before + 2, "damaged hash word not counted as a CRC-32 error");
+    check(stat(0) == committed_before + 3, "committed count after a damaged hash word");
+    check(!lost_framing, "damaged hash word lost framing");
+
+    // a sender whose CRC-32 leaves the hash word out
+    $display("%0t CRC-32 without the hash word", $time);
+    p = hashed_packet(54, 100, 32'h2468_ACE0);
+    p = frame_packet(54, p.data, 1'b0, 8'd0, 1'b1, 32'h2468_ACE0, 1'b1);
+    send(p);
+    send(hashed_packet(55, 100, 32'h2468_ACE0));
+    wait_drained("CRC-32 without the hash word");
+    check(stat(1) == crc_before + 3, "CRC-32 taken without the hash word");
+    check(stat(0) == committed_before + 4, "committed count after a CRC-32 without the hash word");
+    check(!lost_framing, "CRC-32 without the hash word lost framing");
 
     // bad header CRC-8 loses framing and holds it
     $display("%0t bad header CRC-8", $time);
@@ -405,16 +491,22 @@ module tb_ingress_link;
       wait_ready("after bad length");
     end
 
-    // a stray word where idle or start is expected loses framing
-    $display("%0t stray word between packets", $time);
-    p = random_packet(7, 64);
-    p.words.push_back(32'h1234_5678);
-    send(p);
-    wait_drained("stray word");
-    cycles(100);
-    check(lost_framing, "stray word between packets accepted");
-    link_reset(30);
-    wait_ready("after stray word");
+    // a stray word where idle or start is expected loses framing, also one bit from a code
+    foreach (stray_values[i]) begin
+      $display("%0t stray word %h between packets", $time, stray_values[i]);
+      lost_before = stat(2);
+      committed_before = stat(0);
+      p = (i % 2) ? hashed_packet(7, 64, INGRESS_START_HASH) : plain_packet(7, 64);
+      p.words.push_back(stray_values[i]);
+      send(p);
+      wait_drained("stray word");
+      cycles(100);
+      check(lost_framing, $sformatf("stray word %h between packets accepted", stray_values[i]));
+      check(stat(2) == lost_before + 1, "stray word not counted as lost framing");
+      check(stat(0) == committed_before + 1, "packet before the stray word not committed");
+      link_reset(30);
+      wait_ready("after stray word");
+    end
 
     // a payload that embeds idle, start, a valid header and its own CRC
     $display("%0t embedded packet, good outer header", $time);
@@ -525,6 +617,32 @@ module tb_ingress_link;
     send_mix(4);
     wait_drained("after link reset");
 
+    // link reset with the framer holding the start code, then the header word, of a three-word header
+    foreach (header_states[i]) begin
+      $display("%0t link reset in a three-word header, framer in %s", $time, header_states[i]);
+      aborted_before = stat(7);
+      committed_before = stat(0);
+      send(plain_packet(60, 64));
+      p = hashed_packet(61, 256, 32'hCAFE_0000 + i);
+      p.expect_commit = 1'b0;
+      send(p);
+      n = 0;
+      do begin
+        @(negedge clk_link);
+        n++;
+      end while (!(tx_current == p && dut.frame_state.name() == header_states[i]) && n < 20000);
+      check(n < 20000, {"framer never in ", header_states[i]});
+      rst_link = 1'b1;
+      cycles(4);
+      @(posedge clk_link) rst_link <= 1'b0;
+      check(stat(7) == aborted_before + 1, "packet cut in its header not counted");
+      check(stat(0) == committed_before + 1, "packet cut in its header committed");
+      wait_ready("after a reset in a three-word header");
+      send_mix(4);
+      wait_drained("after a reset in a three-word header");
+      check(stat(0) == committed_before + 5, "packets after a reset in a three-word header");
+    end
+
     // packer reset blocks transfers, the first cycle after it transfers
     $display("%0t packer reset", $time);
     pk_stall = 1'b1;
@@ -543,8 +661,9 @@ module tb_ingress_link;
 
     $display("%0t stats committed %0d crc %0d lost %0d trained %0d words %0d overflow %0d bytes %0d aborted %0d",
              $time, stat(0), stat(1), stat(2), stat(3), stat(4), stat(5), stat(6), stat(7));
+    check(received_hashed > 100 && received - received_hashed > 100, "both headers received throughout");
     if (errors == 0) begin
-      $display("PASS tb_ingress_link, %0d packets received", received);
+      $display("PASS tb_ingress_link, %0d packets received, %0d with a hash", received, received_hashed);
       $finish;
     end else begin
       $display("FAIL tb_ingress_link, %0d errors", errors);

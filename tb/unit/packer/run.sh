@@ -14,7 +14,7 @@ echo "building tb_packer from $rtl"
 mkdir -p "$build"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
   --top-module tb_packer -Mdir "$build" -o tb_packer \
-  "$root/rtl/common/rxp_pkg.sv" "$rtl"/*.sv "$here/tb_packer.sv" > "$build/build.log" 2>&1 || {
+  "$root/rtl/common/rxp_pkg.sv" "$root/rtl/common/rxp_sync.sv" "$rtl"/*.sv "$here/tb_packer.sv" > "$build/build.log" 2>&1 || {
   cat "$build/build.log"; echo "FAIL: build"; exit 1; }
 
 status=0

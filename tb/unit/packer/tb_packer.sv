@@ -44,6 +44,7 @@ module tb_packer;
   logic                    cpl_ready = 1'b0;
   completion_event_t       cpl_event;
   logic [8*32-1:0]         stats;
+  logic                    pause_link = 1'b0;
 
   // an eager flush is offered combinationally while its queue is not busy
   assign flush_op_valid = flush_valid_reg || (eager_armed && !(busy_valid && busy_queue == eager_op.queue));
@@ -57,7 +58,7 @@ module tb_packer;
     .data_valid, .data_ready, .data_word,
     .line_valid, .line_ready, .line_word, .line_last,
     .cpl_valid, .cpl_ready, .cpl_event,
-    .stats
+    .pause_link, .stats
   );
 
   // reference model
@@ -73,6 +74,7 @@ module tb_packer;
 
   typedef struct {
     logic [63:0] entry;
+    logic [HASH_BITS-1:0] hash;
     logic [6:0]  ring;
     longint      last_line;
   } expected_cpl_t;
@@ -155,6 +157,7 @@ module tb_packer;
     op.next_line_addr = LINE_ADDR_BITS'(s.next_base);
     op.ring           = RING_BITS'($urandom_range(0, 127));
     op.timer_sel      = 2'($urandom_range(0, 3));
+    op.hash           = $urandom_range(0, 1) ? {1'b1, 32'($urandom)} : '0;
     op.completion     = completion_entry(16'((s.line - s.page_base) * 64 + s.offset), LENGTH_BITS'(length),
                                          QUEUE_BITS'(queue), 1'(PORT), total > room);
 
@@ -186,7 +189,7 @@ module tb_packer;
       return op;
 
     last_line = total <= room ? s.line + (total - 1) / 64 : s.next_base + (total - room - 1) / 64;
-    expect_cpl[queue].push_back('{entry: op.completion, ring: op.ring, last_line: last_line});
+    expect_cpl[queue].push_back('{entry: op.completion, hash: op.hash, ring: op.ring, last_line: last_line});
 
     // advance the queue
     if (total < room) begin
@@ -369,9 +372,9 @@ module tb_packer;
       end else begin
         expected_cpl_t e;
         e = expect_cpl[queue].pop_front();
-        if (cpl_event.entry !== e.entry || cpl_event.ring !== e.ring)
-          fail($sformatf("completion queue %0d entry %016h ring %0d, expected %016h ring %0d",
-                         queue, cpl_event.entry, cpl_event.ring, e.entry, e.ring));
+        if (cpl_event.entry !== e.entry || cpl_event.ring !== e.ring || cpl_event.hash !== e.hash)
+          fail($sformatf("completion queue %0d entry %016h hash %09h ring %0d, expected %016h hash %09h ring %0d",
+                         queue, cpl_event.entry, cpl_event.hash, cpl_event.ring, e.entry, e.hash, e.ring));
         seq_checks.push_back('{line_seq: cpl_event.line_seq, last_line: e.last_line});
       end
     end
