@@ -476,3 +476,36 @@ placement picture runs/placement.png is seed 1 of this run.
 | 15 | 105.6 / 101.2 / 107.0 / 100.8 | all |
 | 16 | 92.0 / 89.2 / 95.1 / 101.5 | 3, 4 |
 | 17 | 102.9 / 102.6 / 98.5 / 101.3 | all |
+
+## Run 18: flow hash, 16-byte completions and the line-buffer pool
+
+Run 18 (`make pnr` in a clean clone, commit b092327) placed the design with the flow hash carried
+from the ingress to the completion, the descriptor FIFO widened by 33 bits, the tracker's pending
+completion widened to 72 bits, and the completion writer rebuilt around a pool of 144 line buffers
+a port. It took 28 minutes for synthesis and four seeds, beside other work on the machine.
+
+| Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| target | 150 | 150 | 150 | 150 | 93.75 | 50 | 25 | | |
+| 1 (committed) | 172.1 | 187.8 | 191.2 | 196.3 | 106.6 | 73.2 | 182.6 | 0 | met |
+| 2 | 180.8 | 174.5 | 194.0 | 160.1 | 99.6 | 71.0 | 202.4 | 0 | met |
+| 3 | 162.0 | 183.6 | 199.3 | 195.0 | 101.1 | 76.0 | 188.8 | 0 | met |
+| 4 | 175.8 | 189.5 | 183.3 | 184.4 | 104.6 | 71.6 | 181.8 | 0 | met |
+
+```
+pnr: seed 1 and seeds [2, 3, 4] meet every clock
+check_crossings: PASS, 81 crossing groups within their bounds (5.0 ns, or one destination period for a single-bit level), each ingress clock named for its port
+Info:               DP16KD:     156/    208    75%
+Info:           TRELLIS_FF:   32492/  83640    38%
+Info:         TRELLIS_COMB:   48599/  83640    58%
+```
+
+Every seed meets every clock. The packer's worst seed (seed 2, 99.6 MHz) is 6.3 % above 93.75,
+against 4.3 % for release 1.0 (97.8 MHz). Seeds 1 and 2 end in the completion writer, from its
+select and data stages (`cmd_r`, `cmd_a`) through the row-hazard checks into the command choice
+(`take`), and seeds 3 and 4 in admission's cancel queue, the same two paths as in release 1.0.
+The two new crossing groups are the pause synchronizers of the packers. The block RAMs rose from
+142 to 156: the writer's pool, event store, closed-line queue and free list take 11 a port against
+7, the tracker 4 a port against 2, and the descriptor FIFO 2 a port against 1. The placement
+picture runs/placement.png is seed 1 of this run. The netlist tests and the bitstream were not run
+on this netlist.
