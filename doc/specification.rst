@@ -460,9 +460,10 @@ The ring timer starts when the first completion joins an empty open line, and
 a ring timer of 0 disables it. The writer scans the 128 rings for expired
 timers, which takes 512 cycles (5.5 µs) when idle and about 49 µs under heavy
 port-bus traffic. On an expiry it pads the line with zero entries and closes
-it if *F* − *R* ≥ *L* − *k* and admission holds no packet that has read a room
-bit and not yet reserved its slot. Otherwise the expiry stays pending, because
-a padded line would take slots that the reserved completions need. The writer
+it if *F* − *R* ≥ *L* − *k*, admission holds no packet that has read a room
+bit and not yet reserved its slot, and no reservation for the ring waits in
+the writer's own queue. Otherwise the expiry stays pending, because a padded
+line would take slots that the reserved completions need. The writer
 checks a pending expiry again when a completion joins the line, after every
 write of the ring head, and at each scan, until the line is closed, full or
 padded. Either event can make the check pass, because a joining completion
@@ -495,6 +496,10 @@ interrupt time has passed since the first of them was accepted. An interrupt
 carries the tail of the ring's last accepted line. Padding entries are not
 counted. The writer uses at most 32,767 for the count and at most 32,767 ticks
 for the interrupt time and the ring timer, and a count of 0 acts as 1.
+
+The writer holds one interrupt frame at a time for the egress. A ring whose
+interrupt falls due while the frame is taken keeps it in its record, and the
+ring's next scan raises it, at most one scan (512 cycles when idle) later.
 
 The writer raises an interrupt only after the accepted count from the egress
 covers the last line that it announces, and that count moves only when the

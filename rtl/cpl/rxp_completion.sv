@@ -178,6 +178,7 @@ module rxp_completion
 
   initial begin
     for (int i = 0; i < 3*RINGS; i++) ring_mem[i] = '0;
+    for (int i = 0; i < WAIT_DEPTH; i++) wait_mem[i] = '0;
     for (int i = 0; i < BUFFERS*8; i++) pool[i] = '0;
     for (int i = 0; i < RINGS; i++) ring_buffer[i] = '0;
     for (int i = 0; i < LIST_DEPTH; i++) free_mem[i] = (i < BUFFERS) ? BUFFER_BITS'(i) : '0;
@@ -190,7 +191,7 @@ module rxp_completion
   logic [8:0]  wait_rd_plus = 9'd1;
   logic [9:0]  wait_count = '0;
   logic        wait_out_valid = 1'b0;
-  waiting_t    wait_out;
+  waiting_t    wait_out = '0;
   logic        wait_pop;
 
   assign cpl_ready = !rst && wait_count < 10'(WAIT_DEPTH);
@@ -254,28 +255,37 @@ module rxp_completion
   logic [2:0]            write_count = '0;
   logic                  write_lost = 1'b0;
 
+  initial begin
+    for (int i = 0; i < RESERVES; i++) reserve_fifo[i] = '0;
+    for (int i = 0; i < WRITES; i++) begin
+      write_table[i] = '0;
+      write_ring[i]  = '0;
+      write_data[i]  = '0;
+    end
+  end
+
   wire pb_mine = pb_valid && !rst && pb_addr[19:16] >= TABLE_RING_BASE && pb_addr[19:16] <= TABLE_RING_TAIL;
   wire pb_write_mine = pb_mine && pb_write && pb_addr[19:16] != TABLE_RING_TAIL;
   wire pb_read_mine  = pb_mine && !pb_write;
   wire pb_switch     = pb_valid && !rst && pb_write && pb_addr[19:16] == TABLE_SIZE_SWITCH;
 
   logic                 read_pending = 1'b0;
-  logic [1:0]           read_table;
-  logic [RING_BITS-1:0] read_ring;
+  logic [1:0]           read_table = '0;
+  logic [RING_BITS-1:0] read_ring = '0;
   logic                 read_overrun = 1'b0;
 
   // follow-up work
   logic                 recheck_pending = 1'b0;
-  logic [RING_BITS-1:0] recheck_ring;
+  logic [RING_BITS-1:0] recheck_ring = '0;
   logic                 clear_pending = 1'b0;
-  logic [RING_BITS-1:0] clear_ring;
+  logic [RING_BITS-1:0] clear_ring = '0;
 
   // line reader, two line slots so that one is fetched while the other is sent
   logic                   line_wanted = 1'b0;
   logic                   line_busy = 1'b0;
-  logic                   line_slot;
-  logic [RING_BITS-1:0]   line_ring;
-  logic [12:0]            line_index;
+  logic                   line_slot = 1'b0;
+  logic [RING_BITS-1:0]   line_ring = '0;
+  logic [12:0]            line_index = '0;
 
   // lines sent and waiting for acceptance, with the oldest in registers
   logic [RING_BITS-1:0] written_ring [WRITTEN];
@@ -292,6 +302,13 @@ module rxp_completion
   logic [15:0]          written_head_tail = '0;
   logic [3:0]           written_head_entries = '0;
 
+  initial
+    for (int i = 0; i < WRITTEN; i++) begin
+      written_ring[i]    = '0;
+      written_tail[i]    = '0;
+      written_entries[i] = '0;
+    end
+
   always_ff @(posedge clk) begin
     logic [31:0] gap;
     gap = cpl_lines_accepted - written_seq;
@@ -303,12 +320,8 @@ module rxp_completion
 
   // pipeline of select, read, data, arithmetic and evaluate stages
   command_e             cmd_r = CMD_NONE, cmd_d = CMD_NONE, cmd_a = CMD_NONE, cmd_e = CMD_NONE;
-  logic [RING_BITS-1:0] ring_r, ring_d, ring_a, ring_e;
-  logic [41:0]          arg_r, arg_d, arg_a, arg_e;
-
-  function automatic logic firer(input command_e cmd);
-    return cmd == CMD_ACCEPT || cmd == CMD_SCAN_IRQ;
-  endfunction
+  logic [RING_BITS-1:0] ring_r = '0, ring_d = '0, ring_a = '0, ring_e = '0;
+  logic [41:0]          arg_r = '0, arg_d = '0, arg_a = '0, arg_e = '0;
 
   // a command must not read a row that an older command has yet to write
   function automatic logic hazard_row(input logic [1:0] row, input logic [RING_BITS-1:0] ring);
@@ -325,19 +338,18 @@ module rxp_completion
   endfunction
 
   // command classes in the pipeline, registered from the stage inputs
-  logic firing_in_flight = 1'b0;
+  logic accept_in_flight = 1'b0;
   logic place_in_flight  = 1'b0;
   logic read_in_flight   = 1'b0;
   logic size_in_flight   = 1'b0;
-  wire  can_fire = !irq_held && !firing_in_flight;
+  wire  can_fire = !irq_held && !accept_in_flight;
 
   logic [RING_BITS:0] scan_next = '0;
   logic [3:0]         scan_wait = '0;
   wire scan_due   = scan_wait >= 4'(SCAN_GUARD);
   wire scan_ring  = !scan_next[0];
   wire [RING_BITS-1:0] scan_target = scan_next[RING_BITS:1];
-  wire scan_ok    = scan_ring ? !hazard(CMD_SCAN_RING, scan_target)
-                              : can_fire && !hazard(CMD_SCAN_IRQ, scan_target);
+  wire scan_ok    = !hazard_row(scan_ring ? ROW_PRODUCER : ROW_IRQ, scan_target);
 
   // registered heads of the two small queues, loaded with the entry that will be at the head
   logic [RING_BITS-1:0] reserve_head = '0;
@@ -367,7 +379,7 @@ module rxp_completion
   // sources that could start, from flops only
   wire reserve_go = reserve_count != 0 && !hazard(CMD_RESERVE, reserve_head);
   wire read_go    = read_pending && !read_in_flight;
-  wire clear_go   = clear_pending && !hazard(CMD_CLEAR_IRQ, clear_ring) && !firing_in_flight;
+  wire clear_go   = clear_pending && !hazard(CMD_CLEAR_IRQ, clear_ring) && !accept_in_flight;
   wire line_go    = line_wanted && !hazard(CMD_LINE, line_ring);
   wire recheck_go = recheck_pending && !hazard(CMD_SCAN_RING, recheck_ring);
   wire write_go   = write_count != 0 && !hazard(write_cmd, write_head_ring) &&
@@ -484,7 +496,8 @@ module rxp_completion
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      firing_in_flight <= (firer(cmd_start) || firer(cmd_r) || firer(cmd_d) || firer(cmd_a));
+      accept_in_flight <= (cmd_start == CMD_ACCEPT || cmd_r == CMD_ACCEPT || cmd_d == CMD_ACCEPT ||
+                           cmd_a == CMD_ACCEPT);
       place_in_flight  <= (cmd_start == CMD_PLACE || cmd_r == CMD_PLACE || cmd_d == CMD_PLACE ||
                            cmd_a == CMD_PLACE);
       read_in_flight   <= (cmd_start == CMD_READ || cmd_r == CMD_READ || cmd_d == CMD_READ ||
@@ -539,7 +552,7 @@ module rxp_completion
   end
 
   always_ff @(posedge clk) begin
-    reserve_lost <= 1'b0;
+    if (!rst) reserve_lost <= 1'b0;
     if (reserve_taken) reserve_fifo[reserve_wr] <= reserve_ring;
     if (reserve_push && reserve_count == 3'(RESERVES)) begin
       reserve_lost <= 1'b1;
@@ -557,20 +570,19 @@ module rxp_completion
   wire write_room = write_count != 3'(WRITES);
 
   always_ff @(posedge clk) begin
-    write_lost <= 1'b0;
     if (pb_write_mine && write_room) begin
       write_table[write_wr] <= pb_addr[17:16];
       write_ring[write_wr]  <= pb_addr[RING_BITS-1:0];
       write_data[write_wr]  <= pb_wdata[41:0];
     end
-    write_lost <= pb_write_mine && !write_room;
+    if (!rst) write_lost <= pb_write_mine && !write_room;
     if (pb_write_mine && write_room) write_wr <= write_wr + 1'b1;
     if (write_pop) write_rd <= write_rd + 1'b1;
     write_count <= write_count + 3'(pb_write_mine && write_room) - 3'(write_pop);
   end
 
   always_ff @(posedge clk) begin
-    read_overrun <= 1'b0;
+    if (!rst) read_overrun <= 1'b0;
     if (pb_read_mine) begin
       read_overrun <= read_pending && !take_read;
       read_pending <= 1'b1;
@@ -601,9 +613,9 @@ module rxp_completion
   logic        row_we;
   logic [8:0]  row_waddr;
   logic [71:0] row_wdata;
-  logic [71:0] row_data;
+  logic [71:0] row_data = '0;
   logic        row_bypass = 1'b0;
-  logic [71:0] row_bypass_data;
+  logic [71:0] row_bypass_data = '0;
   wire  [8:0]  row_raddr = {(cmd_r == CMD_READ && arg_r[1:0] == 2'd0) ? ROW_BASE : row_of(cmd_r), ring_r};
 
   always_ff @(posedge clk) begin
@@ -621,7 +633,7 @@ module rxp_completion
   end
 
   // data stage
-  logic [71:0] row_a;
+  logic [71:0] row_a = '0;
 
   always_ff @(posedge clk) begin
     if (!rst) begin
@@ -668,15 +680,6 @@ module rxp_completion
                                      (cmd_a == CMD_PLACE || cmd_a == CMD_SCAN_RING || cmd_a == CMD_RESERVE);
   wire               pending_a     = pending_kept_a || arm_a;
   wire [2:0]         open_a        = placed_a ? producer_a.open + 1'b1 : producer_a.open;
-
-  // Check that the free slots less the reservations cover the empty slots of the line for both
-  // outcomes of the placement, and select last.
-  wire [3:0] empty_open_a   = line_size - 4'(producer_a.open);
-  wire [3:0] empty_placed_a = empty_open_a - 4'd1;
-  wire       fit_open_a     = at_least(avail_plain_a, 5'(empty_open_a));
-  wire       fit_placed_a   = at_least(avail_plain_a, 5'(empty_placed_a));
-  wire       fit_less_a     = at_least(avail_less_a, 5'(empty_placed_a));
-  wire       pad_fit_a      = !placed_a ? fit_open_a : reserved_zero ? fit_less_a : fit_placed_a;
 
   logic signed [17:0] avail_a;
   always_comb begin
@@ -742,26 +745,40 @@ module rxp_completion
 
   wire [4:0] bound_a = later_in ? bound_late_a[1] : bound_late_a[0];
 
-  producer_t  producer_e;
-  irq_state_t irq_e;
-  logic [LINE_ADDR_BITS-1:0] base_e;
-  logic signed [17:0] avail_e;
-  logic [4:0]  bound_e;
-  logic [7:0]  ring_high_e;
-  logic [15:0] ring_low_e;
-  logic        placed_e, full_e, pending_e, arm_e, pop_e, room_cmd_e, pad_fit_e, discard_e, allocate_e;
-  logic [2:0]  open_e;
-  logic [15:0] free_less, free_pad, free_head_write, reserved_more, reserved_less;
-  logic        head_bad;
-  logic [15:0] tail_next;
-  logic [15:0] deadline_new, irq_deadline_new, head_value;
-  logic        pending_scan, count_accept, count_scan;
-  logic [15:0] unannounced_accept;
-  logic        irq_expired, was_clear;
-  logic [3:0]  size_new;
-  logic [15:0] size_entries_new;
-  logic [LINE_ADDR_BITS-1:0] line_addr;
-  logic [BUFFER_BITS-1:0]    buffer_e;
+  // Check that the free slots less the reservations cover the empty slots of the line for both
+  // outcomes of the placement, and select last. A reservation of the ring that is still queued
+  // or arriving is not in the record yet, so the padding waits for it as it does for admission.
+  wire [3:0] empty_open_a   = line_size - 4'(producer_a.open);
+  wire [3:0] empty_placed_a = empty_open_a - 4'd1;
+  wire       fit_open_a     = at_least(avail_plain_a, 5'(empty_open_a));
+  wire       fit_placed_a   = at_least(avail_plain_a, 5'(empty_placed_a));
+  wire       fit_less_a     = at_least(avail_less_a, 5'(empty_placed_a));
+  wire       pad_fit_a      = !placed_a ? fit_open_a : reserved_zero ? fit_less_a : fit_placed_a;
+  wire       pad_free_a     = held_count == 3'd0 && !later_in;
+
+  producer_t  producer_e = '0;
+  irq_state_t irq_e = '0;
+  logic [LINE_ADDR_BITS-1:0] base_e = '0;
+  logic signed [17:0] avail_e = '0;
+  logic [4:0]  bound_e = '0;
+  logic [7:0]  ring_high_e = '0;
+  logic [15:0] ring_low_e = '0;
+  logic        placed_e = 1'b0, full_e = 1'b0, pending_e = 1'b0, arm_e = 1'b0, pop_e = 1'b0;
+  logic        room_cmd_e = 1'b0, pad_fit_e = 1'b0, discard_e = 1'b0, allocate_e = 1'b0;
+  logic [2:0]  open_e = '0;
+  logic [15:0] free_less = '0, free_pad = '0, free_head_write = '0;
+  logic [15:0] reserved_more = '0, reserved_less = '0;
+  logic        head_bad = 1'b0;
+  logic [15:0] tail_next = '0;
+  logic [15:0] deadline_new = '0, irq_deadline_new = '0, head_value = '0;
+  logic        pending_scan = 1'b0, count_accept = 1'b0, count_scan = 1'b0;
+  logic [15:0] unannounced_accept = '0;
+  logic        irq_expired = 1'b0, was_clear = 1'b0;
+  logic        accept_e = 1'b0, scan_irq_e = 1'b0;
+  logic [3:0]  size_new = '0;
+  logic [15:0] size_entries_new = '0;
+  logic [LINE_ADDR_BITS-1:0] line_addr = '0;
+  logic [BUFFER_BITS-1:0]    buffer_e = '0;
 
   always_ff @(posedge clk) begin
     if (!rst) begin
@@ -782,7 +799,8 @@ module rxp_completion
       allocate_e <= placed_a && producer_a.open == 3'd0;
       pop_e     <= cmd_a == CMD_PLACE && (placed_a || producer_a.size_log2 == 4'd0);
       room_cmd_e <= cmd_a == CMD_RESERVE || cmd_a == CMD_PLACE || cmd_a == CMD_SCAN_RING || cmd_a == CMD_SIZE;
-      pad_fit_e  <= (cmd_a == CMD_PLACE || cmd_a == CMD_SCAN_RING) && pending_a && open_a != 3'd0 && pad_fit_a;
+      pad_fit_e  <= (cmd_a == CMD_PLACE || cmd_a == CMD_SCAN_RING) && pending_a && open_a != 3'd0 && pad_fit_a &&
+                    pad_free_a;
       full_e    <= full_a;
       pending_e <= pending_a;
       arm_e     <= arm_a;
@@ -802,6 +820,8 @@ module rxp_completion
       size_new         <= size_write;
       size_entries_new <= 16'(ring_entries(size_write));
 
+      accept_e           <= cmd_a == CMD_ACCEPT;
+      scan_irq_e         <= cmd_a == CMD_SCAN_IRQ;
       unannounced_accept <= irq_a.unannounced + 16'(arg_a[19:16]);
       pending_scan       <= irq_a.unannounced != 16'd0;
       count_accept       <= irq_a.unannounced + 16'(arg_a[19:16]) >= irq_count;
@@ -822,7 +842,8 @@ module rxp_completion
     else     live_cmd = cmd_e;
 
   // a packet that saw room before the padding still takes its slot, so the padding waits for it
-  wire pad_e = pad_fit_e && !rst && !admission_holding;
+  wire arriving = reserve_push && reserve_ring == ring_e;
+  wire pad_e    = pad_fit_e && !arriving && !rst && !admission_holding;
 
   wire placed    = placed_e && !rst;
   wire discarded = discard_e && !rst;
@@ -895,7 +916,6 @@ module rxp_completion
 
   // a reservation arriving now is one more to leave room for
   wire room_we    = room_cmd_e && !rst;
-  wire arriving   = reserve_push && reserve_ring == ring_e;
   wire enabled_e  = cmd_e == CMD_SIZE ? size_new != 4'd0 : producer_e.size_log2 != 4'd0;
   wire room_at0   = at_least(avail_e, bound_e);
   wire room_at1   = at_least(avail_e, bound_e + 5'd1);
@@ -903,27 +923,21 @@ module rxp_completion
   wire room_value       = enabled_e && (arriving ? room_at1 : room_at0);
   wire room_spare_value = enabled_e && (arriving ? room_at2 : room_at1);
 
-  // evaluate stage, interrupt row
+  // Evaluate the interrupt row. Scans do not wait for the interrupt frame, so a firer that
+  // meets a held frame leaves the count in the row for the next scan of its ring.
   irq_state_t irq_new;
   logic       irq_fire;
 
   always_comb begin
-    logic waiting, count_hit, time_hit;
-    irq_new   = irq_e;
-    waiting   = pending_scan;
-    count_hit = count_scan;
-    time_hit  = irq_expired;
-    if (live_cmd == CMD_ACCEPT) begin
+    irq_new = irq_e;
+    if (accept_e) begin
       irq_new.accepted_tail = arg_e[15:0];
       irq_new.unannounced   = unannounced_accept;
-      waiting   = 1'b1;
-      count_hit = count_accept;
-      if (was_clear) begin
-        irq_new.irq_deadline = irq_deadline_new;
-        time_hit = irq_time_zero;
-      end
+      if (was_clear) irq_new.irq_deadline = irq_deadline_new;
     end
-    irq_fire = (live_cmd == CMD_ACCEPT || live_cmd == CMD_SCAN_IRQ) && waiting && (count_hit || time_hit);
+    irq_fire = !rst && !irq_held &&
+               (accept_e ? count_accept || (was_clear ? irq_time_zero : irq_expired)
+                         : scan_irq_e && pending_scan && (count_scan || irq_expired));
     if (irq_fire) irq_new.unannounced = 16'd0;
   end
 
@@ -970,10 +984,10 @@ module rxp_completion
   // Write the entry in the cycle after the placement and a 16-byte entry's hash in the cycle
   // after that. The next placement is at least five cycles later, so the two never meet.
   logic                   pool_we = 1'b0;
-  logic [10:0]            pool_waddr;
-  logic [ENTRY_BITS-1:0]  pool_wdata;
+  logic [10:0]            pool_waddr = '0;
+  logic [ENTRY_BITS-1:0]  pool_wdata = '0;
   logic                   hash_due = 1'b0;
-  logic [HASH_BITS-1:0]   hash_data;
+  logic [HASH_BITS-1:0]   hash_data = '0;
 
   always_ff @(posedge clk) begin
     if (placed) begin
@@ -996,7 +1010,7 @@ module rxp_completion
   // A closed line joins the queue of closed lines in the command that closes it. A size write
   // over an open line queues the buffer with size 0, so the reader returns it unsent.
   logic    closed_push = 1'b0;
-  closed_t closed_data;
+  closed_t closed_data = '0;
 
   always_ff @(posedge clk) begin
     closed_push <= close_line || (live_cmd == CMD_SIZE && producer_e.open != 3'd0);
@@ -1010,9 +1024,9 @@ module rxp_completion
   logic [7:0] closed_rd = '0;
   logic [7:0] closed_wr = '0;
   logic [7:0] closed_count = '0;
-  closed_t    closed_out;
+  closed_t    closed_out = '0;
   logic       closed_out_valid = 1'b0;
-  closed_t    closed_head;
+  closed_t    closed_head = '0;
   logic       closed_valid = 1'b0;
   logic       closed_pop;
 
@@ -1038,19 +1052,21 @@ module rxp_completion
 
   // free list, refilled by the reader, with its head copied out of the EBR
   logic                   free_push = 1'b0;
-  logic [BUFFER_BITS-1:0] free_push_buffer;
+  logic [BUFFER_BITS-1:0] free_push_buffer = '0;
 
   wire [7:0] free_rd_next = allocate ? free_rd + 1'b1 : free_rd;
 
+  wire free_return = free_push && !rst;
+
   always_ff @(posedge clk) begin
-    if (free_push) free_mem[free_wr] <= free_push_buffer;
+    if (free_return) free_mem[free_wr] <= free_push_buffer;
     free_out <= free_mem[free_rd_next];
   end
 
   always_ff @(posedge clk) begin
-    if (free_push) free_wr <= free_wr + 1'b1;
+    if (free_return) free_wr <= free_wr + 1'b1;
     free_rd    <= free_rd_next;
-    free_count <= free_count + 8'(free_push) - 8'(allocate);
+    free_count <= free_count + 8'(free_return) - 8'(allocate);
     free_out_valid <= free_count != 8'(allocate);
     free_head      <= free_out;
     free_valid     <= free_out_valid && !allocate;
@@ -1084,21 +1100,32 @@ module rxp_completion
   logic [LINE_ADDR_BITS-1:0] slot_addr [2];
   logic [ENTRY_BITS-1:0]     line_buffer [16];
 
+  initial begin
+    for (int i = 0; i < 2; i++) begin
+      slot_buffer[i] = '0;
+      slot_ring[i]   = '0;
+      slot_tail[i]   = '0;
+      slot_count[i]  = '0;
+      slot_addr[i]   = '0;
+    end
+    for (int i = 0; i < 16; i++) line_buffer[i] = '0;
+  end
+
   logic                      fetching = 1'b0;
   logic                      fetch_ptr = 1'b0;
-  logic [BUFFER_BITS-1:0]    fetch_buffer;
-  logic [3:0]                fetch_index;
+  logic [BUFFER_BITS-1:0]    fetch_buffer = '0;
+  logic [3:0]                fetch_index = '0;
   logic                      fetch_valid = 1'b0;
-  logic [3:0]                fetch_at;
-  logic [ENTRY_BITS-1:0]     fetch_data;
+  logic [3:0]                fetch_at = '0;
+  logic [ENTRY_BITS-1:0]     fetch_data = '0;
   logic                      copy_valid = 1'b0;
-  logic [3:0]                copy_at;
-  logic [ENTRY_BITS-1:0]     copy_data;
+  logic [3:0]                copy_at = '0;
+  logic [ENTRY_BITS-1:0]     copy_data = '0;
 
   logic                      sending = 1'b0;
   logic                      send_ptr = 1'b0;
   logic                      line_sent = 1'b0;
-  logic [3:0]                send_index;
+  logic [3:0]                send_index = '0;
 
   wire send_fire = cl_valid && cl_ready;
   wire send_done = send_fire && send_index == 4'd8;
@@ -1202,39 +1229,43 @@ module rxp_completion
   end
 
   // Return the buffer and record the sent line a cycle after the last word, to keep the
-  // egress ready off these counters.
-  logic                 sent_full;
-  logic [RING_BITS-1:0] sent_ring;
-  logic [15:0]          sent_tail;
-  logic [3:0]           sent_count;
+  // egress ready off these counters. Both steps hold through a reset that begins in that
+  // cycle and take effect after it, so no counter moves while the reset lasts.
+  logic                 sent_full = 1'b0;
+  logic [RING_BITS-1:0] sent_ring = '0;
+  logic [15:0]          sent_tail = '0;
+  logic [3:0]           sent_count = '0;
 
   always_ff @(posedge clk) begin
-    line_sent <= send_done;
+    if (!rst) begin
+      line_sent        <= send_done;
+      free_push        <= send_done || take_unsent;
+      free_push_buffer <= take_unsent ? closed_head.buffer : slot_buffer[send_ptr];
+    end
     if (send_done) begin
       sent_full  <= slot_count[send_ptr] == line_size;
       sent_ring  <= slot_ring[send_ptr];
       sent_tail  <= slot_tail[send_ptr];
       sent_count <= slot_count[send_ptr];
     end
-    free_push        <= send_done || take_unsent;
-    free_push_buffer <= take_unsent ? closed_head.buffer : slot_buffer[send_ptr];
   end
 
   // lines sent and waiting for acceptance
   wire [4:0] written_after = written_rd + 5'd1;
+  wire       written_push  = line_sent && !rst;
 
   always_ff @(posedge clk) begin
-    if (line_sent) begin
+    if (written_push) begin
       written_ring[written_wr]    <= sent_ring;
       written_tail[written_wr]    <= sent_tail;
       written_entries[written_wr] <= sent_count;
     end
-    if (line_sent)   written_wr <= written_wr + 1'b1;
+    if (written_push) written_wr <= written_wr + 1'b1;
     if (written_pop) begin
       written_rd  <= written_after;
       written_seq <= written_seq + 1'b1;
     end
-    written_count <= written_count + 6'(line_sent) - 6'(written_pop);
+    written_count <= written_count + 6'(written_push) - 6'(written_pop);
   end
 
   always_ff @(posedge clk) begin
@@ -1338,7 +1369,7 @@ module rxp_completion
 
   always_ff @(posedge clk)
     for (int i = 0; i < 8; i++)
-      if (stat_step[i]) stat[i] <= stat[i] + 1'b1;
+      if (stat_step[i] && !rst) stat[i] <= stat[i] + 1'b1;
 
   always_comb
     for (int i = 0; i < 8; i++) stats[32*i +: 32] = stat[i];

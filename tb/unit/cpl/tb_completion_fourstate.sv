@@ -58,8 +58,10 @@ module tb_completion_fourstate;
   always @(negedge clk)
     if (sampling) begin
       samples++;
-      if ($isunknown({cpl_ready, ring_room, cl_valid, irq_valid, pr_valid, stats}) ||
-          (cl_valid && $isunknown({cl_last, cl_word})) || (irq_valid && $isunknown(irq_word)) ||
+      // one test an output, because Icarus 13 reports a wide concatenation of known bits as unknown
+      if ($isunknown(cpl_ready) || $isunknown(ring_room) || $isunknown(cl_valid) || $isunknown(irq_valid) ||
+          $isunknown(pr_valid) || $isunknown(stats) ||
+          (cl_valid && ($isunknown(cl_last) || $isunknown(cl_word))) || (irq_valid && $isunknown(irq_word)) ||
           (pr_valid && $isunknown(pr_rdata))) begin
         unknown++;
         if (unknown <= 10)
