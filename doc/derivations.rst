@@ -576,39 +576,49 @@ Resources
 The device has 83,640 LUTs and 208 EBRs. The unit table in *Requirements*
 estimates 49,500 LUTs (59.2 %) and 144 EBRs (69.2 %). These estimates are
 tracked, neither padded nor cut. The table adds what the design review found
-and what each unit used when it was synthesized alone (LUT cells are
-TRELLIS_COMB sites after packing, for both instances of a unit).
+and what each unit used when it was placed alone with `make ooc` (LUT cells
+are TRELLIS_COMB sites after packing, for both instances of a unit). The
+ingress, admission, packer, completion writer and control figures come from
+the flow-hash design (commit 64ae306 and, for the writer, its last change),
+and the egress figure from release 1.0, whose egress is unchanged.
 
 ================================ ===== ======== ========= ======== ======== ==========
 Unit                             Count LUTs,    LUT       EBRs,    EBRs,    EBRs, unit
-                                       estimate cells,    estimate after    synthesis
+                                       estimate cells,    estimate after    alone
                                                 unit               review
-                                                synthesis
+                                                alone
 ================================ ===== ======== ========= ======== ======== ==========
-Ingress link                     2     8,000    not run   20       20       not run
-Queue admission, page rings,     2     9,000    7,978     20       22       24
+Ingress link                     2     8,000    6,172     20       20       20
+Queue admission, page rings,     2     9,000    7,122     20       22       24
 splits and flush timers
-Packer engine                    2     15,000   13,002    68       68 to 72 68
-Completion writer                2     5,000    7,012     16       16       14
+Packer engine                    2     15,000   13,428    68       68 to 72 72
+Completion writer                2     5,000    8,864     16       16       22
 Egress arbiter and transmitter   1     6,500    4,854     12       16       16
-Return-link receiver             1     2,000    not run   2        2        not run
-Registers, statistics, flash     1     4,000    4,560     6        6        2
-Total                                  49,500             144      150 to
+Return-link receiver             1     2,000    not run   2        2        0
+Registers, statistics, flash     1     4,000    5,124     6        6        2
+Total                                  49,500             144      150 to   156
                                                                    154
 ================================ ===== ======== ========= ======== ======== ==========
 
 Admission and the page rings and flush timers share one module per port, so
 their rows are added together. Its 12 EBRs per port are the page slots (5),
 the queue config (1), the accepted and dropped counters (4) and the timer
-stamps (2). The packer's 34 per engine are the partial-line store (32,
-1,024 × 576 bits) and the tracker (2). The egress has the replay buffer (10)
-and three frame FIFOs (2 each). By design the ingress uses 9 EBRs per port
-(packet FIFO 8, descriptor FIFO 1) and the return link none, because its
-FIFOs are 16 entries of distributed RAM. Adding these to the synthesized
-units gives 142 EBRs (68 %). The completion writer (7,012 against 5,000) and
-the control unit (4,560 against 4,000) are over their LUT estimates, and the
-other synthesized units are under theirs. Each packer engine needs 34 EBRs,
-which fit in one pair of the four EBR rows beside its crossbar.
+stamps (2). The packer's 36 per engine are the partial-line store (32,
+1,024 × 576 bits) and the tracker (4, 1,024 × 72 bits with the hash). The
+completion writer's 11 per port are the line-buffer pool (4), the event store
+(3), the ring records (2), the closed-line queue (1) and the free list (1). The
+egress has the replay buffer (10) and three frame FIFOs (2 each). The ingress
+uses 10 EBRs per port (packet FIFO 8, descriptor FIFO 2) and the return link
+none, because its FIFOs are 16 entries of distributed RAM. The whole design
+places in 156 EBRs (75 %) and 48,599 LUT cells (58 %) in place-and-route run
+18 (runs/full_pnr.md). The completion writer (8,864 against 5,000, 22 EBRs
+against 16) and the control unit (5,124 against 4,000) are over their
+estimates, and the packer engine is over its EBRs by the 4 of the hash. Each
+port's region of the floorplan holds two of the EBR rows. In seed 1 of run 18
+port 0 placed its packer's 36 EBRs, 7 of its writer's and 6 of admission's
+on row 22 and the rest on row 46, which it shares with the egress and ingress
+0, and port 1 placed its packer and 3 writer EBRs on row 82 and admission and
+8 writer EBRs on row 70.
 
 Configuration time
 ------------------

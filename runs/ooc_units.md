@@ -69,3 +69,31 @@ MHz), the egress's `clk_ctl` (227 to 228 MHz) and the control unit's five other 
 125 MHz target on seed 3) and the control unit (13 % above 67 MHz on seed 1). The ingress and
 control figures are the same as in the runs of commits b8fec60 and b45a2c2, because nextpnr gives
 the same result for the same netlist and seed.
+
+## The units that the flow hash changed
+
+The ingress link, admission, the packer and the control unit were placed alone on commit df5e44f,
+whose RTL of these units is that of b092327, and the rebuilt completion writer on the tree of
+commit 64ae306 before it was committed (the same file). Each ran `make ooc UNIT=...`, three seeds
+side by side, a third above its clocks.
+
+| Unit | Clock (target) | Seed 1 | Seed 2 | Seed 3 | LUT cells | EBRs |
+|---|---|---|---|---|---|---|
+| ingress | clk_link (200) | 209.3 | 225.0 | 212.2 | 3,086 | 10 |
+| ingress | clk_pk (125) | 197.0 | 189.7 | 197.2 | | |
+| admission | clk (125) | 134.1 | 137.4 | 133.5 | 3,561 | 12 |
+| packer | clk (125) | 133.1 | 140.7 | 144.6 | 6,714 | 36 |
+| completion | clk (125) | 142.9 | 140.3 | 139.7 | 4,432 | 11 |
+| control | clk_ctl (67) | 76.3 | 74.3 | 78.6 | 5,124 | 2 |
+
+```
+ooc: every seed meets every clock
+| 1 | clk_pk | `fifo.desc_memory.0.1.DOB5` | `fifo.data_limit_TRELLIS_FF_Q_2.M` | 0 | 4.26 | 0.81 |
+| 2 | clk | `cancel_queue_TRELLIS_FF_Q_5.Q` | `request_first[1]_TRELLIS_FF_Q_7.DI` | 8 | 1.84 | 5.44 |
+```
+
+Every unit meets its clocks on all three seeds. The writer's worst paths are the pool's block RAM
+output into the reader's copy register and the command choice after its pipeline stages. The
+descriptor FIFO of the ingress now takes 2 EBRs, and its read path is the RAM's own output
+delay. The control unit's other clocks (statistics crossings) meet at 213 MHz or more. The
+return link and the egress are unchanged and were not run again.
