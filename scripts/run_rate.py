@@ -22,6 +22,9 @@ PORT_FIGURES = {
     "line stalled": r"rate: port {p} packer .* stalled by egress %s %%" % NUMBER,
     "pause window": r"rate: port {p} pause %s %% of the window" % NUMBER,
     "pause us": r"rate: port {p} pause .*, [0-9.-]+ %% of the run \(%s us\)" % NUMBER,
+    "pause window us": r"rate: port {p} pause [0-9.-]+ %% of the window \(%s us\)" % NUMBER,
+    "pause counter us": r"rate: port {p} pause counter %s us" % NUMBER,
+    "line closes": r"rate: port {p} line closes %s a us" % NUMBER,
     "drops admission": r"rate: port {p} drops admission %s" % NUMBER,
     "drops packer": r"rate: port {p} drops .* packer %s" % NUMBER,
     "drops ingress": r"rate: port {p} drops .* ingress room %s" % NUMBER,
@@ -99,6 +102,11 @@ def parse(log):
             figures[(key, None)] = float(found[-1])
         else:
             problems.append("%s cannot be read" % key)
+    # a port that paused in the window must show it in its own pause counter
+    for port in (0, 1):
+        if figures.get(("pause window us", port), 0.0) > 0.0 and figures.get(("pause counter us", port)) == 0.0:
+            problems.append("port %d paused %.1f us and its pause counter did not move"
+                            % (port, figures[("pause window us", port)]))
     failed_checks = re.findall(r"check (.+?)\s+FAILED", text)
     closing = re.findall(r"^(\d+) passed, (\d+) failed$", text, re.MULTILINE)
     if not closing:
@@ -110,9 +118,10 @@ def parse(log):
 
 
 def table(results):
-    lines = ["| Run | Port | Offered Gb/s | Delivered Gb/s | Egress load % | Line busy % | Pause us | Drops |"
-             " Interrupts a us | Packet FIFO words | Line FIFO frames | Events | Replay words | Verdict |",
-             "|---|---|---|---|---|---|---|---|---|---|---|---|---|---|"]
+    lines = ["| Run | Port | Offered Gb/s | Delivered Gb/s | Egress load % | Line busy % | Pause us |"
+             " Pause us, window | Pause counter us, window | Drops | Interrupts a us | Line closes a us |"
+             " Packet FIFO words | Line FIFO frames | Events | Replay words | Verdict |",
+             "|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|"]
     for name, figures, verdict in results:
         for port in (0, 1):
             def value(key, scope=port, form="%.0f"):
@@ -120,11 +129,12 @@ def table(results):
             drop_keys = [(key, port) for key in ("drops admission", "drops packer", "drops ingress", "drops engine")]
             drops = "%d" % sum(figures[key] for key in drop_keys) if all(key in figures for key in drop_keys) \
                 else "unread"
-            lines.append("| %s | %d | %s | %s | %s | %s | %s | %s | %s | %s | %s | %s | %s | %s |" % (
+            lines.append("| %s | %d | %s | %s | %s | %s | %s | %s | %s | %s | %s | %s | %s | %s | %s | %s | %s |" % (
                 name, port, value("offered", form="%.4f"), value("delivered", form="%.4f"),
                 value("egress load", None, "%.1f"), value("line busy", form="%.1f"), value("pause us", form="%.1f"),
-                drops, value("interrupts", None, "%.3f"), value("packet FIFO"), value("line FIFO"), value("completion events"),
-                value("replay buffer", None), verdict))
+                value("pause window us", form="%.1f"), value("pause counter us", form="%.1f"),
+                drops, value("interrupts", None, "%.3f"), value("line closes", form="%.3f"), value("packet FIFO"),
+                value("line FIFO"), value("completion events"), value("replay buffer", None), verdict))
     return "\n".join(lines)
 
 

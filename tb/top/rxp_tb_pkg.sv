@@ -79,9 +79,11 @@ package rxp_tb_pkg;
 
   int unsigned next_packet_id = 1;
 
-  // planted model faults that show a check can fail: a flipped hash bit, 8-byte lines at either size
+  // planted model faults that show a check can fail: a flipped hash bit, 8-byte lines at either size,
+  // no completion allowed to be discarded by a ring disabled around its release
   logic [63:0] model_hash_flip = '0;
   bit          model_narrow_lines = 0;
+  bit          model_keep_discards = 0;
 
   // flow hash that the packet engine gives a packet
   function automatic logic [31:0] flow_hash(int unsigned id);
@@ -603,7 +605,7 @@ package rxp_tb_pkg;
         ring_epoch list [$];
         realtime t_release = sb.first_write.exists(record.last_line) ? sb.first_write[record.last_line].t_accept : NEVER;
         get_epochs(record.ring, list);
-        record.may_discard = t_release + 5.0 * US > list[record.epoch].t_off_begin;
+        record.may_discard = t_release + 5.0 * US > list[record.epoch].t_off_begin && !model_keep_discards;
         completions[record.ring].push_back(record);
       end
     endfunction

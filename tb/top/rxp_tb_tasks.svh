@@ -76,6 +76,7 @@ function automatic void randomize_board(int seed);
     end
   if (planted_note("hash_model")) model_hash_flip = 64'd1;
   if (planted_note("narrow_lines")) model_narrow_lines = 1;
+  if (planted_note("keep_discards")) model_keep_discards = 1;
 
   // +hash_percent=N sends N % of the packets of both ports with the three-word header
   if ($value$plusargs("hash_percent=%d", engine0.hash_percent)) engine1.hash_percent = engine0.hash_percent;

@@ -1,11 +1,25 @@
 // Full-rate runs
 
 localparam real RATE_REQUIRED_GBPS = 3.0;
-localparam real RATE_DERIVED_LOAD  = 80.2;
 localparam int  RATE_FIFO_WORDS    = FIFO_WORDS;
 localparam int  RATE_LINE_FRAMES   = 512 / 9;
 localparam int  RATE_REPLAY_WORDS  = 2560;
 localparam int  RATE_EVENTS        = 512;
+
+// Egress load at 64 bytes with full completion lines, derived for lines and trailers alone and as
+// the baseline of the ring timer floor, which adds interrupts and the measured excess
+function automatic real rate_derived_load();
+  return wide_completions ? 89.1 : 80.2;
+endfunction
+
+function automatic real rate_baseline_load();
+  return wide_completions ? 94.2 : 84.2;
+endfunction
+
+// Time from a ring timer expiry to its padded line under full load, two sweeps of the ring scan
+// (13 us each). The scan finds the expiry, and a scan that meets admission holding a packet
+// leaves the padding to the next sweep.
+localparam real RATE_EXPIRY_US = 28.0;
 
 // measurement state
 bit      rate_window = 0;
@@ -35,6 +49,8 @@ localparam real RATE_LONG_DRAIN_US = 15.0;  // 9,216 bytes leave the FIFO in 12.
 longint rate_pause_cycles [2];
 longint rate_pause_cycles_all [2];
 longint rate_pause_unexplained [2];
+int     rate_pause_rises [2];
+bit     rate_pause_level [2];
 realtime rate_long_seen [2] = '{-1.0e12, -1.0e12};
 longint rate_link_cycles_all [2];
 int     rate_max_fifo_words [2];
@@ -65,6 +81,8 @@ initial
     rate_pause_cycles[port] = 0;
     rate_pause_cycles_all[port] = 0;
     rate_pause_unexplained[port] = 0;
+    rate_pause_rises[port] = 0;
+    rate_pause_level[port] = 0;
     rate_link_cycles_all[port] = 0;
     rate_max_fifo_words[port] = -1;
     rate_max_descriptors[port] = -1;
@@ -150,6 +168,8 @@ for (genvar port = 0; port < 2; port++) begin : g_rate
     if (rate_window) begin
       rate_link_cycles[port]++;
       if (dut.in_pause[port]) rate_pause_cycles[port]++;
+      if (dut.in_pause[port] && !rate_pause_level[port]) rate_pause_rises[port]++;
+      rate_pause_level[port] = dut.in_pause[port];
     end
     if (rate_traffic) begin
       tb_packet sending;
@@ -229,19 +249,24 @@ endfunction
 // keep a port's packet engine supplied, a length of 0 draws from the mix
 int rate_feeders_done = 0;
 
-// A trickle of 0 spreads the packets as round_robin says. A trickle of N sends every Nth packet to
-// the next of queues 1 to queues - 1 in turn and the rest to queue 0.
-int rate_trickle_every = 0;
+// A trickle of 0 spreads a port's packets as round_robin says. A trickle of N sends one packet in N
+// to the next of queues 1 to queues - 1 in turn and the rest to queue 0. N need not be whole, and
+// a whole N sends every Nth packet.
+real    rate_trickle_every [2] = '{0.0, 0.0};
+int     rate_trickle_rings [2] = '{0, 0};
+longint rate_trickle_sent [2] = '{0, 0};
 
 task automatic rate_feed(int port, int packets, int queues, int length, bit round_robin);
-  int trickle = 0;
+  int  trickle = 0;
+  real every = rate_trickle_every[port];
   for (int i = 0; i < packets; i++) begin
     int queue = round_robin ? i % queues : $urandom_range(0, queues - 1);
-    if (rate_trickle_every > 0) begin
+    if (every > 0.0) begin
       queue = 0;
-      if (i % rate_trickle_every == rate_trickle_every - 1) begin
+      if ($floor((i + 1) / every) > $floor(i / every)) begin
         queue = 1 + trickle % (queues - 1);
         trickle++;
+        if (rate_window) rate_trickle_sent[port]++;
       end
     end
     while (pending_count(port) >= 64) wait_us(0.5);
@@ -301,30 +326,68 @@ task automatic rate_watch();
   end
 endtask
 
-// configure rings, queues and pages for a run
-task automatic rate_setup(int queues_per_port, int rings_per_port, int ring_log2, int timeout_ticks,
-                          int ring_timer_ticks);
+// Select the completion size, 16 bytes with +wide. Every packet of a 16-byte run carries a flow
+// hash unless +hash_percent sets another share.
+task automatic rate_completion_size();
+  int given;
+  wide_completions = $test$plusargs("wide");
+  if (wide_completions && !$value$plusargs("hash_percent=%d", given)) begin
+    engine0.hash_percent = 100;
+    engine1.hash_percent = 100;
+  end
+  note($sformatf("rate: %0d-byte completions, %0d %% of packets with a flow hash", wide_completions ? 16 : 8,
+                 engine0.hash_percent));
+endtask
+
+// Enable a ring like setup_ring, but space the bases by the ring's own lines where a ring of
+// 16-byte entries is longer than the 4,096 lines that ring_address leaves it.
+task automatic rate_setup_ring(int ring, int log2_entries);
+  int          lines = (1 << log2_entries) / (wide_completions ? 4 : 8);
+  logic [41:0] base = ring_address(0) + 42'(ring) * 42'(lines > 4096 ? lines : 4096);
+  realtime     t_begin = $realtime;
+  write_register(REG_RING_SELECT, ring);
+  write_register(REG_RING_BASE_LOW, base[31:0]);
+  write_register(REG_RING_BASE_HIGH, {22'd0, base[41:32]});
+  write_register(REG_RING_SIZE, log2_entries);
+  board.settings.ring_base[ring] = base;
+  board.settings.ring_log2[ring] = log2_entries;
+  board.settings.ring_enabled(ring, log2_entries, base, t_begin, $realtime);
+endtask
+
+// configure rings, queues and pages for a run, with the queue and ring counts of each port
+task automatic rate_setup(int queues [2], int rings [2], int ring_log2, int timeout_ticks, int ring_timer_ticks);
   int irq_count;
   int irq_time;
+  int floor = ring_timer_floor(rings[0] + rings[1], wide_completions);
 
   // interrupt moderation: a count of 256 and 4,000 ticks unless +irq_count and +irq_time set others
   if (!$value$plusargs("irq_count=%d", irq_count)) irq_count = 256;
   if (!$value$plusargs("irq_time=%d", irq_time)) irq_time = 4000;
   note($sformatf("rate: interrupt count %0d, interrupt time %0d ticks", irq_count, irq_time));
+  note($sformatf("rate: ring timer %0d ticks (%.1f us), floor %0d ticks for %0d active rings with %0d-byte entries",
+                 ring_timer_ticks, ring_timer_ticks * TICK_PS / US, floor, rings[0] + rings[1],
+                 wide_completions ? 16 : 8));
+  if (ring_timer_ticks < floor) fail($sformatf("rate: ring timer %0d ticks below the floor of %0d", ring_timer_ticks,
+                                               floor));
   set_globals(14, timeout_ticks, ring_timer_ticks, irq_count, irq_time);
   for (int port = 0; port < 2; port++)
-    for (int ring = 0; ring < rings_per_port; ring++) setup_ring(port * RINGS + ring, ring_log2);
+    for (int ring = 0; ring < rings[port]; ring++) rate_setup_ring(port * RINGS + ring, ring_log2);
   for (int port = 0; port < 2; port++)
-    for (int q = 0; q < queues_per_port; q++) begin
-      setup_queue(port * QUEUES + q, 1, q % rings_per_port, 0);
+    for (int q = 0; q < queues[port]; q++) begin
+      setup_queue(port * QUEUES + q, 1, q % rings[port], 0);
       post_pages(port * QUEUES + q, 2);
     end
   wait_posts_acked(3000.0 * US);
-  note($sformatf("rate: %0d queues and %0d rings a port set up", queues_per_port, rings_per_port));
+  note($sformatf("rate: %0d and %0d queues, %0d and %0d rings on ports 0 and 1 set up", queues[0], queues[1],
+                 rings[0], rings[1]));
 endtask
 
+// counters at the opening and the closing of the window
+longint rate_open_counts [string];
+longint rate_close_counts [string];
+
 // run the traffic, measure over the middle 80 % of the packets, then drain
-task automatic rate_traffic_run(int packets, int queues, int length, bit round_robin);
+task automatic rate_traffic_run(int packets, int queues [2], int length, bit round_robin);
   real     gbps;
   longint  start_counts [string];
   int      progress_step = packets / 20;
@@ -340,8 +403,8 @@ task automatic rate_traffic_run(int packets, int queues, int length, bit round_r
   rate_take_counts(start_counts);
   rate_traffic = 1;
   fork
-    rate_feed(0, packets, queues, length, round_robin);
-    rate_feed(1, packets, queues, length, round_robin);
+    rate_feed(0, packets, queues[0], length, round_robin);
+    rate_feed(1, packets, queues[1], length, round_robin);
     rate_watch();
   join_none
 
@@ -350,6 +413,7 @@ task automatic rate_traffic_run(int packets, int queues, int length, bit round_r
   while (packets_sent(0) < packets / 10 || packets_sent(1) < packets / 10) wait_us(1.0);
   rate_window_start = $realtime;
   rate_window = 1;
+  rate_take_counts(rate_open_counts);
   note("rate: measurement window opened");
   while (packets_sent(0) < packets * 9 / 10 || packets_sent(1) < packets * 9 / 10) begin
     wait_us(1.0);
@@ -362,11 +426,23 @@ task automatic rate_traffic_run(int packets, int queues, int length, bit round_r
   end
   rate_window = 0;
   rate_window_end = $realtime;
+  rate_take_counts(rate_close_counts);
   note($sformatf("rate: measurement window closed after %.1f us", (rate_window_end - rate_window_start) / US));
 
   while (rate_feeders_done < 2) wait_us(1.0);
   drain(60000.0 * US);
   rate_traffic = 0;
+
+  // read each pause counter through its register once the traffic has stopped
+  for (int port = 0; port < 2; port++) begin
+    logic [31:0] value;
+    read_pause_counter(port, value);
+    if (longint'(value) != rate_counter("packer", port, 6))
+      fail($sformatf("rate: port %0d pause counter register %0d, packer counter %0d", port, value,
+                     rate_counter("packer", port, 6)));
+    else
+      note($sformatf("rate: port %0d pause counter register %0d cycles after the run", port, value));
+  end
   rate_report(start_counts);
 endtask
 
@@ -379,6 +455,8 @@ function automatic void rate_take_counts(ref longint counts [string]);
     counts[$sformatf("dropped%0d", port)]  = rate_counter("admission", port, 1);
     counts[$sformatf("drops%0d", port)]    = rate_counter("packer", port, 4);
     counts[$sformatf("tails%0d", port)]    = rate_counter("packer", port, 5);
+    counts[$sformatf("pause%0d", port)]    = rate_counter("packer", port, 6);
+    counts[$sformatf("full%0d", port)]     = rate_counter("writer", port, 2);
     counts[$sformatf("padded%0d", port)]   = rate_counter("writer", port, 3);
     counts[$sformatf("held%0d", port)]     = rate_counter("writer", port, 5);
     counts[$sformatf("admitfail%0d", port)] = rate_counter("admission", port, 7);
@@ -457,6 +535,47 @@ function automatic void rate_report(longint start_counts [string]);
                    rate_pause_cycles[port] * 6.667e-3,
                    percent(rate_pause_cycles_all[port], rate_link_cycles_all[port]),
                    rate_pause_cycles_all[port] * 6.667e-3));
+    begin
+      longint pause_counted = rate_close_counts[$sformatf("pause%0d", port)] - rate_open_counts[$sformatf("pause%0d", port)];
+      real    counter_us;
+      real    probe_us = rate_pause_cycles[port] * 6.667e-3;
+      real    slack_us = 0.002 * probe_us + (3 * rate_pause_rises[port] + 6) * PACKER_CYCLE_PS / US;
+
+      if (planted_note("pause_count")) pause_counted = 0;
+      counter_us = pause_counted * PACKER_CYCLE_PS / US;
+
+      // Hold the counter to the pause probe within three packer cycles a pause and at each end of
+      // the window, and 0.2 % for the clock offsets, because the probe counts link cycles of
+      // nominal length.
+      note($sformatf("rate: port %0d pause counter %.1f us (%0d packer cycles), testbench %.1f us in %0d pauses",
+                     port, counter_us, pause_counted, probe_us, rate_pause_rises[port]));
+      if (rate_pause_cycles[port] != 0 && pause_counted == 0)
+        fail($sformatf("rate: port %0d paused %.1f us and its pause counter did not move", port, probe_us));
+      if (counter_us > probe_us + slack_us || counter_us < probe_us - slack_us)
+        fail($sformatf("rate: port %0d pause counter %.1f us against %.1f us seen by the testbench", port,
+                       counter_us, probe_us));
+    end
+    begin
+      longint full = rate_close_counts[$sformatf("full%0d", port)] - rate_open_counts[$sformatf("full%0d", port)];
+      longint padded = rate_close_counts[$sformatf("padded%0d", port)]
+                     - rate_open_counts[$sformatf("padded%0d", port)];
+
+      note($sformatf("rate: port %0d line closes %.3f a us, full %.3f padded %.3f", port,
+                     (full + padded) * 1000.0 / window_ns, full * 1000.0 / window_ns, padded * 1000.0 / window_ns));
+      if (rate_trickle_every[port] > 0.0) begin
+        int  rings = rate_trickle_rings[port];
+        real trickle_rate = rate_trickle_sent[port] * 1000.0 / window_ns;
+        real padded_rate = padded * 1000.0 / window_ns;
+
+        // each trickle completion must leave in a padded line of its own, or the load is not built
+        note($sformatf("rate: port %0d trickle completions %.3f a us on %0d rings, padded lines %.3f a us, a padded line every %.1f us a ring against a ring timer of %.1f us",
+                       port, trickle_rate, rings, padded_rate, padded_rate > 0.0 ? rings / padded_rate : -1.0,
+                       board.settings.ring_timer_ticks * TICK_PS / US));
+        if (padded_rate < 0.95 * trickle_rate)
+          fail($sformatf("rate: port %0d padded %.3f lines a us for %.3f trickle completions a us", port, padded_rate,
+                         trickle_rate));
+      end
+    end
     note($sformatf("rate: port %0d drops admission %0d packer %0d ingress room %0d crc %0d cut %0d engine %0d",
                    port, dropped, drop_ops, room, crc, cut, lost));
     note($sformatf("rate: port %0d accepted %0d packets, flushed tails %0d, padded ring lines %0d, held expiries %0d",
@@ -488,8 +607,9 @@ function automatic void rate_report(longint start_counts [string]);
     lost_total += dropped + drop_ops + room + crc + cut + lost;
     if (failures != 0) fail($sformatf("rate: port %0d internal check failures %0d", port, failures));
   end
-  note($sformatf("rate: egress load %.1f %% (derived %.1f %% at 64 bytes with full completion lines), trailers %.1f %%, replayed %.1f %%, held for credit %.1f %%",
-                 percent(rate_eg_busy, rate_eg_cycles), RATE_DERIVED_LOAD, percent(rate_eg_trailers, rate_eg_cycles),
+  note($sformatf("rate: egress load %.1f %% (derived %.1f %% at 64 bytes with full completion lines, baseline %.1f %%), trailers %.1f %%, replayed %.1f %%, held for credit %.1f %%",
+                 percent(rate_eg_busy, rate_eg_cycles), rate_derived_load(), rate_baseline_load(),
+                 percent(rate_eg_trailers, rate_eg_cycles),
                  percent(rate_eg_replayed, rate_eg_cycles), percent(rate_eg_credit_held, rate_eg_cycles)));
   note($sformatf("rate: egress frames a us: lines 0 %.2f, lines 1 %.2f, completion lines %.2f, control %.2f",
                  rate_eg_frames[0] * 1000.0 / window_ns, rate_eg_frames[1] * 1000.0 / window_ns,
@@ -541,25 +661,32 @@ endfunction
 
 // same-queue bursts, one queue and one ring a port
 task automatic rate_burst(int length);
+  rate_completion_size();
   bring_up();
-  rate_setup(1, 1, 15, 1278, 64);
-  rate_traffic_run(rate_packets(20000), 1, length, 1);
+  rate_setup('{1, 1}, '{1, 1}, 15, 1278, 64);
+  rate_traffic_run(rate_packets(20000), '{1, 1}, length, 1);
 endtask
 
 // every queue of both ports drawn at random, 256 rings at the smallest legal ring timer
 // The timeout of 4,000 ticks flushes a tail only where its queue waits about 440 us for
 // its next packet, a few percent of the packets at this spread.
 task automatic rate_spread(int length);
+  rate_completion_size();
   bring_up();
-  rate_setup(QUEUES, RINGS, 12, 4000, ring_timer_floor(2 * RINGS, 0));
-  rate_traffic_run(rate_packets(20000), QUEUES, length, 0);
+  rate_setup('{QUEUES, QUEUES}, '{RINGS, RINGS}, 12, 4000, ring_timer_floor(2 * RINGS, wide_completions));
+  rate_traffic_run(rate_packets(20000), '{QUEUES, QUEUES}, length, 0);
 endtask
 
-// mixed sizes over 32 queues a port, which crosses a page end every 37 packets or so
+// Mixed sizes over 32 queues a port, which crosses a page end every 37 packets or so. The ring
+// timer of 64 ticks is raised to the floor for 16 rings where that is higher (120 ticks with
+// 16-byte entries).
 task automatic rate_mix();
+  int floor;
+  rate_completion_size();
+  floor = ring_timer_floor(16, wide_completions);
   bring_up();
-  rate_setup(32, 8, 15, 3000, 64);
-  rate_traffic_run(rate_packets(20000), 32, 0, 0);
+  rate_setup('{32, 32}, '{8, 8}, 15, 3000, floor > 64 ? floor : 64);
+  rate_traffic_run(rate_packets(20000), '{32, 32}, 0, 0);
 endtask
 
 // 65-byte packets in turn over all queues of a port at the smallest timeout
@@ -568,27 +695,53 @@ endtask
 // ports back with nothing dropped.
 task automatic rate_partial();
   rate_expect_pause = 1;
+  rate_completion_size();
   bring_up();
-  rate_setup(QUEUES, 4, 15, 1278, 64);
-  rate_traffic_run(rate_packets(20000), QUEUES, 65, 1);
+  rate_setup('{QUEUES, QUEUES}, '{4, 4}, 15, 1278, 64);
+  rate_traffic_run(rate_packets(20000), '{QUEUES, QUEUES}, 65, 1);
 endtask
 
 // Padded lines at the ring timer floor. On each port queue 0 on ring 0 takes most packets and
-// fills whole lines, while queues 1 to 127, one to a ring, take every sixth packet in turn. At
-// 5.86 M packets/s a port each of rings 1 to 127 then gets one completion every 130 us, later
-// than the 112.6 us ring timer plus a scan, so each such completion leaves in a padded line of its
-// own: about 0.98 M padded lines/s a port with 256 active rings at 704 ticks. Rings of 32,768
-// entries keep ring 0 from filling, because the rate runs never write a ring head. +ring_timer=N
-// sets a longer ring timer and +trickle_every=N another share.
+// fills whole lines, while queues 1 to 127, one to a ring, take a share of the packets in turn.
+// A trickle ring pads one line a period only if its next completion comes after the writer has
+// padded the expired line, so the share spaces each trickle ring's completions by the ring timer
+// and RATE_EXPIRY_US together. At 704 ticks (112.6 us) and 5.86 M packets/s a port that is one
+// packet in 6.5 for 127 rings. With +one_port, port 0 carries
+// rings 0 to 127 at the floor for 129 active rings (355 ticks, 56.8 us, one packet in 3.9), and
+// port 1 sends every packet to its ring 0. Rings of 32,768 entries keep ring 0 from filling,
+// because the rate runs never write a ring head. +ring_timer=N sets a longer ring timer and
+// +trickle_every=N another share.
 task automatic rate_padded();
-  int ring_timer;
-  if (!$value$plusargs("ring_timer=%d", ring_timer)) ring_timer = ring_timer_floor(2 * RINGS, 0);
-  if (!$value$plusargs("trickle_every=%d", rate_trickle_every)) rate_trickle_every = 6;
-  note($sformatf("rate: padded lines, ring timer %0d ticks, every %0dth packet to a trickle ring", ring_timer,
-                 rate_trickle_every));
+  bit  one_port = $test$plusargs("one_port");
+  int  rings [2];
+  int  ring_timer;
+  real gbps;
+  real every;
+  real per_us;
+
+  rate_completion_size();
+  rings[0] = RINGS;
+  rings[1] = one_port ? 1 : RINGS;
+  if (!$value$plusargs("ring_timer=%d", ring_timer))
+    ring_timer = ring_timer_floor(rings[0] + rings[1], wide_completions);
+  if (!$value$plusargs("rate_gbps=%f", gbps)) gbps = RATE_REQUIRED_GBPS;
+  per_us = gbps * 1000.0 / (8 * 64);
+
+  // space each trickle ring's completions by the ring timer and the time to pad an expired line
+  if (!$value$plusargs("trickle_every=%f", every))
+    every = (ring_timer * TICK_PS / US + RATE_EXPIRY_US) * per_us / (RINGS - 1);
+  for (int port = 0; port < 2; port++)
+    if (rings[port] > 1) begin
+      rate_trickle_every[port] = every;
+      rate_trickle_rings[port] = rings[port] - 1;
+    end
+  note($sformatf("rate: padded lines on %s, ring timer %0d ticks (%.1f us), one packet in %.2f to a trickle ring, a completion every %.1f us on each of %0d trickle rings a port",
+                 one_port ? "port 0" : "both ports", ring_timer, ring_timer * TICK_PS / US, every,
+                 every * (RINGS - 1) / per_us, RINGS - 1));
+
   bring_up();
-  rate_setup(RINGS, RINGS, 15, 4000, ring_timer);
-  rate_traffic_run(rate_packets(20000), RINGS, 64, 0);
+  rate_setup(rings, rings, 15, 4000, ring_timer);
+  rate_traffic_run(rate_packets(20000), rings, 64, 0);
 endtask
 
 // test table

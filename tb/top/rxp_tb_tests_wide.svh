@@ -30,8 +30,14 @@ task automatic read_ring_tail(int ring, output int tail);
   tail = value[15:0];
 endtask
 
-// Wait as a driver must before a size switch, until the egress and the tails of the rings have
-// stopped moving. The traffic before it must leave no partial line.
+// lines, completion lines and interrupts that the bridge has accepted, register responses aside
+function automatic int port_frames();
+  return board.line_frames[0].size() + board.line_frames[1].size() + board.cpl_frames[0].size()
+         + board.cpl_frames[1].size() + board.irq_frames.size();
+endfunction
+
+// Wait as a driver must before a size switch, until the port frames and the tails of the rings
+// have stopped moving. The traffic before it must leave no partial line.
 task automatic wait_rings_idle(int rings [$], realtime settle = 30.0 * US, realtime limit = 1000.0 * US);
   realtime t0 = $realtime;
   realtime last_change = $realtime;
@@ -39,7 +45,7 @@ task automatic wait_rings_idle(int rings [$], realtime settle = 30.0 * US, realt
   int last_tail [int];
   wait_engines_idle();
   while ($realtime - t0 < limit) begin
-    bit moved = board.frames_accepted != last_frames || board.ops_seen[0] != board.committed[0].size()
+    bit moved = port_frames() != last_frames || board.ops_seen[0] != board.committed[0].size()
                 || board.ops_seen[1] != board.committed[1].size();
     foreach (rings[i]) begin
       int tail;
@@ -48,7 +54,7 @@ task automatic wait_rings_idle(int rings [$], realtime settle = 30.0 * US, realt
       last_tail[rings[i]] = tail;
     end
     if (moved) begin
-      last_frames = board.frames_accepted;
+      last_frames = port_frames();
       last_change = $realtime;
     end else if ($realtime - last_change > settle) return;
     wait_us(2.0);
@@ -137,7 +143,7 @@ task automatic test_hash_corrupt(bit wide);
   for (int i = 0; i < 40; i++)
     for (int port = 0; port < 2; port++) begin
       bit corrupt = i == 10 + 5 * port || i == 31;
-      tb_packet packet = send(port, i % 2, $urandom_range(64, 600), 0, 0, 1, corrupt);
+      tb_packet packet = send(port, i % 2, $urandom_range(64, 600), 0, 0, 1, corrupt && !planted("hash_intact"));
       if (corrupt) bad.push_back(packet);
       sent[port]++;
     end
@@ -146,6 +152,7 @@ task automatic test_hash_corrupt(bit wide);
   drain();
 
   begin_check("corrupted hash words");
+  if (planted_note("hash_intact")) note("the marked packets were sent with their hash words intact");
   for (int port = 0; port < 2; port++) begin
     read_unit_counter(port, 1, errors_after[port]);
     read_unit_counter(port, 0, committed_after[port]);
@@ -261,8 +268,55 @@ endtask
 // One packet for the ring disabled last, sent at a swept time around that disable and the size
 // commit after it. Its completion waits for its flushed tail, which falls due 740 ticks after it
 // (timeout less lead), so an admitted packet must make the commit fail, and a dropped one must let
-// it pass.
-localparam int RACE_ROUNDS = 16;
+// it pass. Eight rounds span the whole window in steps of 0.6 us, and sixteen more step by 50 ns
+// (about seven link words) across the time at which the port takes the disable. The last sixteen
+// send the disable and the commit together, so the switch reaches the port a few cycles after
+// the disable, while the probe's descriptor may still hold a room bit.
+localparam int RACE_ROUNDS = 40;
+
+function automatic real race_offset_us(int round);
+  if (round < 8) return -1.0 + 0.6 * round;
+  if (round < 24) return 0.3 + 0.05 * (round - 8);
+  return 0.9 + 0.05 * (round - 24);
+endfunction
+
+// send a register write without waiting for its response
+function automatic int issue_write(logic [15:0] address, logic [31:0] data);
+  int tag = bridge.next_tag;
+  bridge.next_tag = (tag + 1) % 256;
+  bridge.request_address[tag] = address;
+  bridge.enqueue(MSG_REG_WRITE, {data, 8'd0, 8'(tag), address});
+  return tag;
+endfunction
+
+// the disable of a ring and a size commit issued together, answered in order
+task automatic disable_and_commit(int ring, bit wide, output int status, output int code,
+                                  output realtime t_disabled);
+  int tag_disable, tag_commit;
+  realtime t_begin;
+  logic [31:0] value;
+  write_register(REG_RING_SELECT, ring);
+  write_register(REG_CPL_SIZE, wide);
+  t_begin = $realtime;
+  tag_disable = issue_write(REG_RING_SIZE, 0);
+  tag_commit = issue_write(REG_COMMIT, 1);
+  while (bridge.request_address.exists(tag_disable) && $realtime - t_begin < 400.0 * US) wait_us(0.01);
+  t_disabled = $realtime;
+  while (bridge.request_address.exists(tag_commit) && $realtime - t_begin < 400.0 * US) wait_us(0.01);
+  if (bridge.request_address.exists(tag_commit)) fail("no answer to a pipelined disable and commit");
+  if (bridge.response_status[tag_disable] != STATUS_OK)
+    fail($sformatf("pipelined disable of ring %0d: status %0d", ring, bridge.response_status[tag_disable]));
+  board.settings.ring_log2_before_zero[ring] = board.settings.ring_log2[ring];
+  board.settings.ring_log2[ring] = 0;
+  board.settings.ring_zero_time[ring] = t_disabled;
+  board.settings.ring_disabled(ring, t_begin, t_disabled);
+  status = bridge.response_status[tag_commit];
+  read_register(REG_STATUS, value);
+  code = value[19:16];
+  if (status == STATUS_OK) board.settings.size_committed(wide, $realtime);
+  note($sformatf("pipelined disable and commit of %0d-byte completions: status %0d, error code %0d", wide ? 16 : 8,
+                 status, code));
+endtask
 
 task automatic test_size_switch_race();
   int counts [string];
@@ -280,7 +334,7 @@ task automatic test_size_switch_race();
 
   for (int round = 0; round < RACE_ROUNDS; round++) begin
     bit          to_wide = !board.settings.cpl_wide;
-    real         offset_us = -1.0 + 0.3 * round;
+    real         offset_us = race_offset_us(round);
     realtime     t_start, t_disabled, t_answer;
     int          status, code, retries;
     logic [31:0] discarded_before, discarded_after;
@@ -303,9 +357,11 @@ task automatic test_size_switch_race();
     fork
       begin
         if (offset_us < 0.0) wait_us(-offset_us);
-        disable_ring(RINGS);
-        t_disabled = $realtime;
-        commit_completion_size(to_wide, status, code);
+        if (round < 24) begin
+          disable_ring(RINGS);
+          t_disabled = $realtime;
+          commit_completion_size(to_wide, status, code);
+        end else disable_and_commit(RINGS, to_wide, status, code, t_disabled);
         t_answer = $realtime;
       end
       begin
@@ -347,8 +403,8 @@ task automatic test_size_switch_race();
     if (discarded_after - discarded_before != (probe.admitted ? 1 : 0))
       fail($sformatf("round %0d: %0d completions discarded, packet %0d was %s", round, discarded_after - discarded_before,
                      probe.id, probe.admitted ? "admitted" : "dropped"));
-    note($sformatf("race round %0d, to %0d bytes: probe sent %.2f us from the disable, at admission %.2f us; disable acknowledged %.2f us, commit answered %.2f us: %s%s",
-                   round, to_wide ? 16 : 8, offset_us, (probe.t_op - t_start) / US - (offset_us < 0.0 ? -offset_us : 0.0),
+    note($sformatf("race round %0d, to %0d bytes%s: probe sent %.2f us from the disable, at admission %.2f us; disable acknowledged %.2f us, commit answered %.2f us: %s%s",
+                   round, to_wide ? 16 : 8, round < 24 ? "" : ", pipelined", offset_us, (probe.t_op - t_start) / US - (offset_us < 0.0 ? -offset_us : 0.0),
                    (t_disabled - t_start) / US - (offset_us < 0.0 ? -offset_us : 0.0),
                    (t_answer - t_start) / US - (offset_us < 0.0 ? -offset_us : 0.0), outcome,
                    retries > 0 ? $sformatf(", switched after %0d retries", retries) : ""));
@@ -514,7 +570,7 @@ task automatic test_padded_lines(bit wide);
                      per_line));
   end
   for (int port = 0; port < 2; port++) begin
-    int lines = 0;
+    int lines = planted_note("padded_count") ? 1 : 0;
     for (int ring = 0; ring < 4; ring++) lines += expected_lines[port * RINGS + ring];
     read_port_counter(port, WRITER_PADDED, padded_after[port]);
     expect_count(padded_after[port] - padded_before[port], lines, $sformatf("port %0d padded ring lines", port));
@@ -523,7 +579,7 @@ endtask
 
 // a full ring drops its own queue's packets until the host moves the head, other rings continue
 task automatic test_full_ring(bit wide);
-  int size = 8;
+  int size = planted_note("ring_room") ? 7 : 8;
   tb_packet full_ring_packets [$];
   tb_packet other_ring_packets [$];
   logic [31:0] dropped_before [2], dropped_after [2];
@@ -633,6 +689,7 @@ task automatic pause_run(string what, bit expect_pause);
   for (int port = 0; port < 2; port++) begin
     longint counted = count_after[port] - count_before[port];
     longint slack = 2 * pause_rises_seen[port] + 2;
+    if (planted("pause_count")) counted += slack + 1;
     note($sformatf("port %0d, %s: pause counter %0d cycles (%.2f us), testbench %0d cycles in %0d pauses", port, what,
                    counted, counted * PACKER_CYCLE_PS / US, pause_cycles_seen[port], pause_rises_seen[port]));
     if (counted < pause_cycles_seen[port] - slack || counted > pause_cycles_seen[port] + slack)
@@ -668,17 +725,22 @@ endtask
 `RXP_TEST("hash_mixed_16_model_lines", test_hash_mixed(1))
 `RXP_TEST("hash_corrupt_8", test_hash_corrupt(0))
 `RXP_TEST("hash_corrupt_16", test_hash_corrupt(1))
+`RXP_TEST("hash_corrupt_16_intact", test_hash_corrupt(1))
 `RXP_TEST("size_switch", test_size_switch())
 `RXP_TEST("size_switch_race", test_size_switch_race())
+`RXP_TEST("size_switch_race_kept", test_size_switch_race())
 `RXP_TEST("size_switch_large", test_size_switch_large())
 `RXP_TEST("ring_wrap_8", test_ring_wrap(0))
 `RXP_TEST("ring_wrap_16", test_ring_wrap(1))
 `RXP_TEST("padded_lines_8", test_padded_lines(0))
 `RXP_TEST("padded_lines_16", test_padded_lines(1))
+`RXP_TEST("padded_lines_16_count", test_padded_lines(1))
 `RXP_TEST("full_ring_8", test_full_ring(0))
 `RXP_TEST("full_ring_16", test_full_ring(1))
+`RXP_TEST("full_ring_16_room", test_full_ring(1))
 `RXP_TEST("pause_counter_8", test_pause_counter(0))
 `RXP_TEST("pause_counter_16", test_pause_counter(1))
+`RXP_TEST("pause_counter_16_count", test_pause_counter(1))
 `RXP_WIDE_TEST("irq_by_count_16", interrupt_moderation(16, 300, 10, 40, 20.0))
 `RXP_WIDE_TEST("irq_by_time_16", interrupt_moderation(1000, 100, 10, 20, 30.0))
 `RXP_WIDE_TEST("full_scale_16k_16", test_full_scale())
