@@ -419,6 +419,38 @@ Tests are named as follows.
        nothing.
      - rate runs ``rate_padded`` and ``rate_padded_irq_min``, listed in
        tests/known_failures.list (runs/interrupt_load.md)
+   * - V-15
+     - The bridge's ACK of 16 write acks, each a link packet of one control
+       frame, is taken 3 to 7 cycles into a timer replay. The replay still
+       resends all 16, the last 38 cycles (263 ns at the bridge) after the
+       ACK, because one-frame packets replay every 2 cycles and the
+       acknowledgement walk frees one every 4.
+     - low
+     - Not fixed. The bridge drops each resend as a duplicate without a
+       NAK, so the host sees every answer once and in order. The
+       specification's Egress section bounds the case instead of promising
+       that every covered packet is removed, and the README lists it as a
+       known issue.
+     - ``top: replay_window_nak``, ``replay_window_timer`` and the planted
+       fault ``replay_window_copies``, which must fail
+       (runs/replay_window.md)
+   * - V-16
+     - ``rate_padded`` at 704 ticks on the line-buffer writer: 28 % of the
+       ring-timer expiries were held at least once, because the padding
+       waited while admission held any packet of the port, about one
+       cycle in four at 5.86 M packets/s. A held expiry waits for the next
+       scan, so 7 % of the trickle completions joined a line that had
+       already expired, and the run built 93 % of its padded lines
+       (0.840 a µs for 0.903 trickle completions a µs).
+     - medium
+     - Admission shows the rings of the packets that hold a padding, and
+       the writer holds only the padding of those rings. The size switch
+       still waits for any held packet. The rate runs space a trickle
+       ring's completions by the ring timer and one sweep of the ring
+       scan under full load, so that each leaves in a padded line of its
+       own.
+     - the load check of ``rate_padded`` and its variants (runs/rate_wide.md),
+       the hold steps of the ``cpl`` and ``admit`` unit testbenches
    * - CR-1
      - In 8-byte mode at a ring timer near the release 1.0 floor, with one
        heavy ring a port and 254 rings each getting one completion just
@@ -435,7 +467,7 @@ Tests are named as follows.
        selected size, and RING_TIMER resets to 704.
      - rate runs ``rate_padded`` and ``rate_padded_irq_min`` at 704 ticks,
        ``rate_padded_wide`` and ``rate_padded_wide_irq_min`` at 1,920
-       ticks (pending)
+       ticks (runs/rate_wide.md)
    * - CR-2
      - The floor divides the ring timer among the rings of both ports. With
        128 active rings on port 0 and one on port 1, port 0 pads 2.67 M
@@ -445,9 +477,11 @@ Tests are named as follows.
      - The writer's target is the worst single-port close rate that the
        validator admits in either size, 3.0 M/s with 8-byte entries, and
        it is built for 3.3 M/s while placing 5.86 M completions/s.
-     - rate runs ``rate_padded_one_port`` and ``rate_padded_wide_one_port``
-       with every active ring on port 0 (pending), ``cpl: placement
-       rate`` (pending)
+     - rate runs ``rate_padded_one_port`` (355 ticks for 129 rings) and
+       ``rate_padded_one_port_wide`` (968 ticks) with every active ring
+       on port 0, each also at the smallest interrupt settings
+       (runs/rate_wide.md); the placement-rate step of the ``cpl`` unit
+       testbench, one completion every 16 cycles in both sizes
    * - CR-3
      - Moving a 512-bit line in the cycle that it closes would read 15
        EBRs in parallel a port, and the resource plan counted only the
@@ -456,8 +490,9 @@ Tests are named as follows.
      - Open lines come from a pool of 144 line buffers a port with a free
        list, a close passes a buffer index to the closed-line queue, and
        the device total is recounted (see *Derivations, Resources*).
-     - ``make ooc UNIT=completion`` at 125 MHz on three seeds, the
-       four-seed place and route of the release (pending)
+     - ``make ooc UNIT=completion`` at 125 MHz on three seeds
+       (runs/ooc_units.md), the four-seed place and route of run 18
+       (runs/full_pnr.md)
    * - CR-4
      - The commit that disables the last ring crosses to the packer domain
        in 60 to 100 ns. A packet admitted in that window reserves a slot,
@@ -471,7 +506,9 @@ Tests are named as follows.
        line or closed line is left. The plan's single check is answered by
        two port accesses, port 0 first, and a refusal by port 1 sends the
        set in force again, which switches port 0 back.
-     - ``top: wide_switch_window`` (pending)
+     - ``top: size_switch_race``, one packet a round swept across the
+       last disable and the size commit, and its planted fault
+       ``size_switch_race_kept``, which must fail
    * - CR-5
      - The release 1.0 limit of 1.46 M closes/s equals 93.75 MHz / 64
        exactly, so a 64-cycle sweep rather than the closer slot may set it.
@@ -489,8 +526,9 @@ Tests are named as follows.
      - low
      - The packet's CRC-32 covers the hash word, and the two start codes
        differ in 20 bits and each from the idle code in at least 19.
-     - ``ingress`` unit testbench hash steps, ``top: wide_hash_corrupt``
-       (pending)
+     - ``ingress`` unit testbench hash steps, ``top: hash_corrupt_8``
+       and ``hash_corrupt_16``, and the planted fault
+       ``hash_corrupt_16_intact``, which must fail
    * - CR-7
      - A ring's size in entries covers twice the bytes with 16-byte
        entries, so a ring set up for one size is wrong after a switch.
@@ -499,8 +537,7 @@ Tests are named as follows.
        ring's producer and interrupt state, so the rings are set up again
        after the switch and their enables are checked against the floor
        of the new size.
-     - ``top: wide_switch_largest`` with rings of 2\ :sup:`15` entries
-       (pending)
+     - ``top: size_switch_large`` with rings of 2\ :sup:`15` entries
    * - CR-8
      - A fallback to an older golden image brings back map version 1,
        where 16-byte entries do not exist, and a driver that assumes them
@@ -519,4 +556,5 @@ Tests are named as follows.
      - Every 16-byte rate run names a ring timer legal in 16-byte mode.
        The descriptor FIFO is recounted (*Derivations, Descriptor FIFO*),
        and the guide states that a switch stops both ports' completions.
-     - tests/rate.list (pending)
+     - tests/rate.list, every 16-byte run at 1,920 ticks or above
+       (runs/rate_wide.md)

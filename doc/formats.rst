@@ -305,6 +305,12 @@ flush op        admission,       packer   ``packer_op_t``, kind flush
 line frames     packer, egress   packer   frames of 9 words, with ``last``
 completion      packer,          packer   ``completion_event_t``
 event           completion
+ring room       completion,      packer   a room bit a ring, and back a
+                admission                 reservation (``reserve_ring``), the
+                                          rings of up to four packets that
+                                          hold a padding (``hold_ring``) and
+                                          one bit for any held packet, which
+                                          holds the size switch
 completion      completion,      packer   frames of 9 words, with ``last``
 lines           egress
 control frames  admission and    packer,  one-word control frames

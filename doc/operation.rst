@@ -367,6 +367,29 @@ bring-up again and then read STATUS bits 7:0. If they read 0 after you booted
 an update, the update image did not configure and the device has fallen back
 to the golden image.
 
+A board built with release 1.0 keeps its release 1.0 golden image, because
+the flash registers write only the update region. Install release 1.1 as the
+update image, reboot, and read STATUS bits 7:0, VERSION and RELEASE:
+
+=============== ======= ========== ============================================
+STATUS bits 7:0 VERSION RELEASE    What runs and what it means for the driver
+=============== ======= ========== ============================================
+1               2       0x00000101 release 1.1: both completion sizes, the
+                                   pause counter, RING_TIMER resets to 704
+0               1       0x00000100 the release 1.0 golden image after a
+                                   fallback: 8-byte entries only, CPL_SIZE
+                                   answers ADDRESS, port counter 14 reads 0,
+                                   RING_TIMER resets to 512
+=============== ======= ========== ============================================
+
+A driver that runs on both sets up its rings for the size that VERSION
+allows. The 8-byte floor of release 1.1 (4 × timer ≥ 11 × rings) lies above
+the release 1.0 floor of 2.32 ticks a ring, so a ring timer chosen for 1.1
+with 8-byte entries is also legal in the 1.0 image. Under release 1.0 the
+completion writer can still fall behind at a ring timer near its floor when
+many rings pad lines (release 1.0 known issue 1), so keep the ring timer at
+the 1.1 floor or above.
+
 Worked bring-up sequence
 ------------------------
 

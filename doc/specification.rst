@@ -460,9 +460,11 @@ The ring timer starts when the first completion joins an empty open line, and
 a ring timer of 0 disables it. The writer scans the 128 rings for expired
 timers, which takes 512 cycles (5.5 µs) when idle and about 49 µs under heavy
 port-bus traffic. On an expiry it pads the line with zero entries and closes
-it if *F* − *R* ≥ *L* − *k*, admission holds no packet that has read a room
-bit and not yet reserved its slot, and no reservation for the ring waits in
-the writer's own queue. Otherwise the expiry stays pending, because a padded
+it if *F* − *R* ≥ *L* − *k*, admission holds no packet of that ring that
+has read its room bit and not yet reserved its slot, and no reservation for
+the ring waits in the writer's own queue. Admission shows the rings of the
+packets in its calc and evaluate stages and of its reservations in this cycle
+and the one before, so a packet of another ring never holds the padding. Otherwise the expiry stays pending, because a padded
 line would take slots that the reserved completions need. The writer
 checks a pending expiry again when a completion joins the line, after every
 write of the ring head, and at each scan, until the line is closed, full or

@@ -21,6 +21,8 @@ RESET_NOT_RUN = NETLIST_NOT_RUN | {"no transfer inside a reset window"}
 RUNS = [
     ("smoke", [], set(), NETLIST_NOT_RUN),
     ("smoke_corrupt_host", ["+corrupt_host"], {"host data lines"}, NETLIST_NOT_RUN),
+    ("smoke_16", [], set(), NETLIST_NOT_RUN),
+    ("smoke_16_model_hash", ["+plant=hash_model"], {"completion rings"}, NETLIST_NOT_RUN),
     ("reset_ingress0", [], set(), RESET_NOT_RUN),
     ("reset_ingress1", [], set(), RESET_NOT_RUN),
     ("reset_return", [], set(), RESET_NOT_RUN),

@@ -13,6 +13,11 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
+# the pins of a release stay those of release 1.0 (commit 8d0915e): its LPF pin, I/O standard and
+# bank lines and its pin table, compared with the released tree
+PIN_BASE = "8d0915e"
+PIN_LINES = re.compile(r"^\s*(LOCATE|IOBUF|SYSCONFIG|BANK)\b")
+
 # stages after CI, side by side; a stage in FOLLOWS starts when the stage that it names ends,
 # to keep the machine's load down
 PARALLEL = [
@@ -35,6 +40,24 @@ EXCERPTS = {
 
 def git(*arguments):
     return subprocess.run(["git"] + list(arguments), cwd=ROOT, capture_output=True, text=True).stdout.strip()
+
+
+def pin_diff():
+    """Differences of the pin lines and the pin table from the release that set the pins."""
+    if subprocess.run(["git", "cat-file", "-e", PIN_BASE + "^{commit}"], cwd=ROOT).returncode != 0:
+        return None, ["commit %s of the pin release is not in this clone" % PIN_BASE]
+    found = []
+    for path, keep in (("constraints/rxp_top.lpf", PIN_LINES.match), ("doc/board_pins.rst", lambda line: True)):
+        old = [line for line in git("show", "%s:%s" % (PIN_BASE, path)).splitlines() if keep(line)]
+        new_path = os.path.join(ROOT, path)
+        new = [line for line in open(new_path).read().splitlines() if keep(line)] if os.path.isfile(new_path) else []
+        if not old or not new:
+            return None, ["%s has no pin lines at %s or in the tree" % (path, PIN_BASE)]
+        found += ["%s: - %s" % (path, line) for line in old if line not in new]
+        found += ["%s: + %s" % (path, line) for line in new if line not in old]
+        if len(old) != len(new):
+            found.append("%s: %d pin lines at %s, %d now" % (path, len(old), PIN_BASE, len(new)))
+    return found, []
 
 
 def tool_versions():
@@ -106,6 +129,12 @@ def main():
             for name, code, seconds, log in future.result():
                 results[name] = (code, seconds, log)
 
+    # the pins against the release that set them
+    pins, pin_problems = pin_diff()
+    problems += pin_problems
+    if pins:
+        problems.append("%d pin lines differ from %s" % (len(pins), PIN_BASE))
+
     # bitstream identity
     identity = []
     for name in ("golden.bit", "update.bit", "rxp_flash.bin"):
@@ -125,6 +154,12 @@ def main():
              "| Started | %s |" % started.strftime("%Y-%m-%d %H:%M UTC"),
              "| Finished | %s |" % finished.strftime("%Y-%m-%d %H:%M UTC"),
              "| Images | %s |" % "<br>".join(identity), ""]
+    lines += ["Pin lines of constraints/rxp_top.lpf (LOCATE, IOBUF, SYSCONFIG, BANK) and doc/board_pins.rst "
+              "against commit %s (release 1.0):" % PIN_BASE, ""]
+    if pins is None:
+        lines += ["not compared: %s" % "; ".join(pin_problems), ""]
+    else:
+        lines += ["```"] + (pins or ["(no difference)"]) + ["```", ""]
     lines += ["Tools:", ""] + ["- %s" % version for version in tool_versions()] + [""]
     lines += ["| Stage | Result | Minutes |", "|---|---|---|"]
     order = ["ci"] + [stage for stage, _ in PARALLEL] + [stage for followers in FOLLOWS.values()

@@ -38,6 +38,8 @@ module rxp_admission
   output logic                    reserve_valid,
   output logic [RING_BITS-1:0]    reserve_ring,
   output logic                    admission_holding,
+  output logic [3:0]              hold_valid,
+  output logic [3:0][RING_BITS-1:0] hold_ring,
 
   // page-slot releases
   output logic                    release_valid,
@@ -824,6 +826,20 @@ module rxp_admission
     holding <= cmd_data == CMD_DESC || cmd_calc == CMD_DESC || (cmd_eval == CMD_DESC && room) || reserve_pulse;
 
   assign admission_holding = holding;
+
+  // The same packets a ring at a time, for the ring-timer padding. In each cycle they are the
+  // packets in the calc and evaluate stages and the reservations of this cycle and the one before,
+  // which are the stages that the flag above covers one cycle later.
+  logic                 reserve_pulse_last = 1'b0;
+  logic [RING_BITS-1:0] reserve_target_last = '0;
+
+  always_ff @(posedge clk) begin
+    reserve_pulse_last  <= reserve_pulse;
+    reserve_target_last <= reserve_target;
+  end
+
+  assign hold_valid = {reserve_pulse_last, reserve_pulse, cmd_eval == CMD_DESC, cmd_calc == CMD_DESC};
+  assign hold_ring  = {reserve_target_last, reserve_target, config_ev.ring, config_calc.ring};
 
   // port bus read data
   logic        read_answer = 1'b0;

@@ -22,6 +22,8 @@ module rxp_completion
   input  logic                    reserve_valid,
   input  logic [RING_BITS-1:0]    reserve_ring,
   input  logic                    admission_holding,
+  input  logic [3:0]              hold_valid,
+  input  logic [3:0][RING_BITS-1:0] hold_ring,
 
   // completion line frames
   output logic                    cl_valid,
@@ -841,9 +843,18 @@ module rxp_completion
     if (rst) live_cmd = CMD_NONE;
     else     live_cmd = cmd_e;
 
-  // a packet that saw room before the padding still takes its slot, so the padding waits for it
+  // a packet of the ring that saw room before the padding still takes its slot, so the padding
+  // waits for it
+  logic hold_hit;
+
+  always_comb begin
+    hold_hit = 1'b0;
+    for (int i = 0; i < 4; i++)
+      if (hold_valid[i] && hold_ring[i] == ring_e) hold_hit = 1'b1;
+  end
+
   wire arriving = reserve_push && reserve_ring == ring_e;
-  wire pad_e    = pad_fit_e && !arriving && !rst && !admission_holding;
+  wire pad_e    = pad_fit_e && !arriving && !rst && !hold_hit;
 
   wire placed    = placed_e && !rst;
   wire discarded = discard_e && !rst;

@@ -246,6 +246,8 @@ module rxp_top
     logic                  reserve_valid;
     logic [RING_BITS-1:0]  reserve_ring;
     logic                  admission_holding;
+    logic [3:0]            hold_valid;
+    logic [3:0][RING_BITS-1:0] hold_ring;
     logic                  cpl_valid;
     logic                  cpl_ready;
     completion_event_t     cpl_event;
@@ -273,7 +275,7 @@ module rxp_top
       .post_queue(post_queue[port]), .post_pfn(post_pfn[port]),
       .pkt_op_valid, .pkt_op_ready, .pkt_op, .flush_op_valid, .flush_op_ready, .flush_op,
       .busy_valid, .busy_queue, .done_valid, .done_queue,
-      .ring_room, .reserve_valid, .reserve_ring, .admission_holding,
+      .ring_room, .reserve_valid, .reserve_ring, .admission_holding, .hold_valid, .hold_ring,
       .release_valid(pctl_valid[2*port]), .release_ready(pctl_ready[2*port]),
       .release_word(pctl_word[2*port]),
       .pb_valid(bus_valid), .pb_write(bus_write), .pb_addr(bus_addr),
@@ -292,7 +294,7 @@ module rxp_top
     rxp_completion #(.PORT(port)) writer (
       .clk(clk_pk), .rst(rst_writer), .cpl_valid, .cpl_ready, .cpl_event,
       .lines_accepted(lines_accepted[port]), .cpl_lines_accepted(cpl_lines_accepted[port]),
-      .ring_room, .reserve_valid, .reserve_ring, .admission_holding,
+      .ring_room, .reserve_valid, .reserve_ring, .admission_holding, .hold_valid, .hold_ring,
       .cl_valid(cl_valid[port]), .cl_ready(cl_ready[port]),
       .cl_word(cl_word[port]), .cl_last(cl_last[port]),
       .irq_valid(pctl_valid[2*port+1]), .irq_ready(pctl_ready[2*port+1]),

@@ -293,9 +293,22 @@ task automatic test_ingress_errors();
   if (engine1.trainings == 0) fail("ingress 1 did not retrain after a bad header");
 endtask
 
+// send hashed and plain packets of 64 to 1,500 bytes on both ports with 16-byte completions
+task automatic test_smoke_16();
+  wide_completions = 1;
+  bring_up();
+  standard_setup(4);
+  for (int i = 0; i < 48; i++) void'(send(i % 2, (i / 2) % 4, 64 + (i * 149) % 1437, 0, 0, (i / 2) % 2));
+  note("sent 48 packets, 24 of them with a flow hash, for 16-byte completions");
+  drain();
+  expect_register(REG_ACTIVE_CPL_SIZE, 1, "16-byte completions in force after the run");
+endtask
+
 // test table
 `RXP_TEST("smoke", test_smoke())
 `RXP_TEST("smoke_corrupt_host", test_smoke())
+`RXP_TEST("smoke_16", test_smoke_16())
+`RXP_TEST("smoke_16_model_hash", test_smoke_16())
 `RXP_TEST("min_burst", test_min_burst())
 `RXP_TEST("size_65", test_size_65())
 `RXP_TEST("many_queues", test_many_queues())

@@ -16,10 +16,11 @@ function automatic real rate_baseline_load();
   return wide_completions ? 94.2 : 84.2;
 endfunction
 
-// Time from a ring timer expiry to its padded line under full load, two sweeps of the ring scan
-// (13 us each). The scan finds the expiry, and a scan that meets admission holding a packet
-// leaves the padding to the next sweep.
-localparam real RATE_EXPIRY_US = 28.0;
+// Time from a ring timer expiry to its padded line under full load, one sweep of the writer's scan
+// with some margin. A sweep takes 256 scans, ring and interrupt rows in turn, at about 19.5 a us
+// beside 5.86 M placements a second, so 13.1 to 13.4 us. Only a packet of the same ring holds the
+// padding, and a trickle ring has none in flight then.
+localparam real RATE_EXPIRY_US = 15.0;
 
 // measurement state
 bit      rate_window = 0;
@@ -706,8 +707,8 @@ endtask
 // A trickle ring pads one line a period only if its next completion comes after the writer has
 // padded the expired line, so the share spaces each trickle ring's completions by the ring timer
 // and RATE_EXPIRY_US together. At 704 ticks (112.6 us) and 5.86 M packets/s a port that is one
-// packet in 6.5 for 127 rings. With +one_port, port 0 carries
-// rings 0 to 127 at the floor for 129 active rings (355 ticks, 56.8 us, one packet in 3.9), and
+// packet in 5.9 for 127 rings. With +one_port, port 0 carries
+// rings 0 to 127 at the floor for 129 active rings (355 ticks, 56.8 us, one packet in 3.3), and
 // port 1 sends every packet to its ring 0. Rings of 32,768 entries keep ring 0 from filling,
 // because the rate runs never write a ring head. +ring_timer=N sets a longer ring timer and
 // +trickle_every=N another share.

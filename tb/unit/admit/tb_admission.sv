@@ -34,6 +34,8 @@ module tb_admission;
   logic                   reserve_valid;
   logic [RING_BITS-1:0]   reserve_ring;
   logic                   admission_holding;
+  logic [3:0]             hold_valid;
+  logic [3:0][RING_BITS-1:0] hold_ring;
   logic                   release_valid;
   logic                   release_ready = 1'b1;
   logic [63:0]            release_word;
@@ -108,6 +110,15 @@ module tb_admission;
   end
 
   // port bus access
+  task automatic clear_records();
+    packets.delete();
+    packet_cycles.delete();
+    flushes.delete();
+    flush_cycles.delete();
+    releases.delete();
+    reserves.delete();
+  endtask
+
   task automatic table_write(input logic [3:0] table_id, input int index, input logic [63:0] data);
     @(negedge clk);
     pb_valid = 1'b1; pb_write = 1'b1; pb_addr = {table_id, 16'(index)}; pb_wdata = data;
@@ -138,8 +149,11 @@ module tb_admission;
       fail($sformatf("table %0d queue %0d reads %0d, expected %0d", table_id, queue, value, expected));
   endtask
 
+  int queue_ring [1024];
+
   task automatic queue_config(input int queue, input bit enable, input int ring, input int timer_sel);
     table_write(TABLE_QUEUE_CONFIG, queue, 64'({2'(timer_sel), 7'(ring), enable}));
+    queue_ring[queue] = ring;
   endtask
 
   task automatic post(input int queue, input logic [PFN_BITS-1:0] pfn);
@@ -446,12 +460,132 @@ module tb_admission;
     end
   end
 
+  // Watch the hold entries at the ports. A descriptor is in flight from its handshake to the
+  // cycle after the packer takes its op, and each reservation pairs in order with the packet op
+  // of an accepted descriptor.
+  typedef struct {
+    int     queue;
+    int     ring;
+    bit     taken;
+    longint taken_at;
+  } held_desc_t;
+
+  bit         hold_watch = 1'b0;
+  int         room_lag = 2;
+  held_desc_t hold_flight [$];
+  int         hold_accepted [$];
+  longint     hold_reserve_at [$];
+  int         hold_reserve_ring [$];
+  logic [3:0] hold_seen_valid [longint];
+  logic [3:0][RING_BITS-1:0] hold_seen_ring [longint];
+  int         holds_checked = 0, hold_drops = 0, hold_quiet_cycles = 0, hold_quiet_posts = 0;
+  int         hold_quiet_flushes = 0, hold_busy_cycles = 0;
+  longint     last_handshake = -1, last_reservation = -1, holding_first = -1, holding_last = -1;
+
+  function automatic void check_hold_window(input int ring, input longint reserved_at);
+    for (longint t = reserved_at - room_lag; t <= reserved_at + 1; t++) begin
+      bit named = 1'b0;
+      if (!hold_seen_valid.exists(t)) begin
+        fail($sformatf("no hold entry sample %0d cycles from the reservation at cycle %0d", t - reserved_at,
+                       reserved_at));
+        continue;
+      end
+      for (int i = 0; i < 4; i++)
+        if (hold_seen_valid[t][i] && hold_seen_ring[t][i] == RING_BITS'(ring)) named = 1'b1;
+      if (!named)
+        fail($sformatf("ring %0d of the packet reserved at cycle %0d in no valid hold entry %0d cycles from it (%b %h)",
+                       ring, reserved_at, t - reserved_at, hold_seen_valid[t], hold_seen_ring[t]));
+    end
+    holds_checked++;
+  endfunction
+
+  always @(posedge clk) begin
+    if (desc_valid && desc_ready) last_handshake = cycle;
+    if (reserve_valid && !rst) last_reservation = cycle;
+    if (admission_holding) begin
+      if (holding_first < 0) holding_first = cycle;
+      holding_last = cycle;
+    end
+
+    if (hold_watch && !rst) begin
+      // retire descriptors whose op was taken before the last cycle, then add the new one
+      while (hold_flight.size() != 0 && hold_flight[0].taken && hold_flight[0].taken_at + 1 < cycle)
+        void'(hold_flight.pop_front());
+      if (desc_valid && desc_ready) hold_flight.push_back('{int'(desc_queue), queue_ring[desc_queue], 1'b0, 0});
+
+      // check every valid entry against the rings in flight
+      for (int i = 0; i < 4; i++)
+        if (hold_valid[i]) begin
+          bit known;
+          known = 1'b0;
+          foreach (hold_flight[k])
+            if (RING_BITS'(hold_flight[k].ring) == hold_ring[i]) known = 1'b1;
+          if (hold_flight.size() == 0)
+            fail($sformatf("hold entry %0d names ring %0d with no descriptor in flight", i, hold_ring[i]));
+          else if (!known)
+            fail($sformatf("hold entry %0d names ring %0d, which no descriptor in flight uses", i, hold_ring[i]));
+        end
+      if (hold_flight.size() == 0) begin
+        hold_quiet_cycles++;
+        if (post_valid && post_ready) hold_quiet_posts++;
+        if (flush_op_valid && flush_op_ready) hold_quiet_flushes++;
+      end else begin
+        hold_busy_cycles++;
+      end
+      hold_seen_valid[cycle] = hold_valid;
+      hold_seen_ring[cycle]  = hold_ring;
+      if (hold_seen_valid.exists(cycle - 512)) begin
+        hold_seen_valid.delete(cycle - 512);
+        hold_seen_ring.delete(cycle - 512);
+      end
+
+      // pair each op with the oldest descriptor still waiting for one
+      if (pkt_op_valid && pkt_op_ready) begin
+        int k;
+        k = 0;
+        while (k < hold_flight.size() && hold_flight[k].taken) k++;
+        if (k == hold_flight.size()) begin
+          fail($sformatf("op for queue %0d with no descriptor in flight", pkt_op.queue));
+        end else begin
+          if (hold_flight[k].queue != int'(pkt_op.queue))
+            fail($sformatf("op for queue %0d, oldest descriptor in flight is for queue %0d", pkt_op.queue,
+                           hold_flight[k].queue));
+          hold_flight[k].taken    = 1'b1;
+          hold_flight[k].taken_at = cycle;
+          if (pkt_op.kind == OP_PACKET) hold_accepted.push_back(hold_flight[k].ring);
+          else hold_drops++;
+        end
+      end
+      if (reserve_valid) begin
+        hold_reserve_at.push_back(cycle);
+        hold_reserve_ring.push_back(int'(reserve_ring));
+      end
+
+      // check a reservation once the cycle after it has been sampled
+      while (hold_accepted.size() != 0 && hold_reserve_at.size() != 0 && hold_reserve_at[0] < cycle) begin
+        int     ring, reserved_ring;
+        longint reserved_at;
+        ring          = hold_accepted.pop_front();
+        reserved_ring = hold_reserve_ring.pop_front();
+        reserved_at   = hold_reserve_at.pop_front();
+        if (reserved_ring != ring)
+          fail($sformatf("reservation on ring %0d for a packet of ring %0d", reserved_ring, ring));
+        check_hold_window(ring, reserved_at);
+      end
+    end
+  end
+
   logic [63:0] value;
   packer_op_t op;
   longint at;
   int stale_before;
   int rows_before, rows_due, stale, tails, streamed;
   int second_at [STEP_QUEUES];
+  int hold_queues [8];
+  int hold_rings [8];
+  int admitted;
+  logic [PFN_BITS-1:0] hold_pfn;
+  bit hold_traffic_done = 1'b0;
 
   initial begin
     $display("tb_admission: reset");
@@ -739,12 +873,7 @@ module tb_admission;
       model_pfn[queue][1]   = 36'h20001 + 36'(2 * i);
     end
     idle(20);
-    packets.delete();
-    packet_cycles.delete();
-    flushes.delete();
-    flush_cycles.delete();
-    releases.delete();
-    reserves.delete();
+    clear_records();
     rows_before  = int'(stats[223:192]);
     stale_before = int'(stats[191:160]);
     least_margin = 1 << 30;
@@ -810,12 +939,106 @@ module tb_admission;
       foreach (releases[i])
         if (releases[i] != model_releases[i])
           fail($sformatf("release %h, expected %h", releases[i], model_releases[i]));
-    packets.delete();
-    packet_cycles.delete();
-    flushes.delete();
-    flush_cycles.delete();
-    releases.delete();
-    reserves.delete();
+    clear_records();
+
+    $display("test: hold entries name the ring of each packet from its room read to the cycle after its reservation");
+    hold_queues = '{5, 6, 7, 8, 9, 13, 14, 15};
+    hold_rings  = '{40, 41, 42, 43, 40, 44, 45, 46};
+    foreach (hold_queues[i]) begin
+      queue_config(hold_queues[i], hold_queues[i] != 14, hold_rings[i], hold_queues[i] == 7 ? 0 : 1);
+      if (hold_queues[i] != 15) begin
+        post(hold_queues[i], 36'h30000 + 36'(16 * i));
+        post(hold_queues[i], 36'h30001 + 36'(16 * i));
+      end
+    end
+    hold_pfn = 36'h31000;
+
+    // Sweep a single cycle of room over a lone descriptor. Only the cycle of the room read admits
+    // it, which fixes the start of the window that each reservation is checked over.
+    ring_room[40] = 1'b0;
+    admitted = 0;
+    for (int offset = 0; offset < 10; offset++) begin
+      longint handshake_before, reservation_before, room_at;
+      handshake_before   = last_handshake;
+      reservation_before = last_reservation;
+      holding_first      = -1;
+      fork
+        send(5, 64);
+        begin
+          while (last_handshake == handshake_before) @(negedge clk);
+          idle(offset);
+          room_at = cycle;
+          ring_room[40] = 1'b1;
+          @(negedge clk);
+          ring_room[40] = 1'b0;
+        end
+      join
+      next_packet(op, at);
+      idle(6);
+      if (op.kind == OP_PACKET) begin
+        admitted++;
+        if (last_reservation == reservation_before) begin
+          fail("packet op without a reservation");
+        end else begin
+          room_lag = int'(last_reservation - room_at);
+          $display("  room read %0d cycles after the handshake and %0d before reserve_valid, admission_holding %0d to %0d",
+                   room_at - last_handshake, room_lag, holding_first - last_reservation,
+                   holding_last - last_reservation);
+        end
+      end
+    end
+    ring_room[40] = 1'b1;
+    if (admitted != 1) fail($sformatf("%0d of 10 single cycles of room admitted the packet, expected 1", admitted));
+    if (room_lag < 1 || room_lag > 2)
+      fail($sformatf("room read %0d cycles before reserve_valid, the next command would read it before the third cycle after",
+                     room_lag));
+    idle(20);
+
+    // run random traffic under watch
+    hold_watch = 1'b1;
+    fork
+      begin
+        for (int n = 0; n < 400; n++) begin
+          int pick, length;
+          pick   = $urandom_range(0, 7);
+          length = hold_queues[pick] == 7 ? $urandom_range(64, 300) : 64 * $urandom_range(1, 3);
+          idle($urandom_range(0, 3));
+          send(hold_queues[pick], length);
+        end
+        hold_traffic_done = 1'b1;
+      end
+      while (!hold_traffic_done) begin
+        idle($urandom_range(20, 80));
+        post(hold_queues[$urandom_range(0, 5)], hold_pfn);
+        hold_pfn++;
+      end
+      while (!hold_traffic_done) begin
+        @(negedge clk);
+        foreach (hold_rings[i]) ring_room[hold_rings[i]] = $urandom_range(0, 5) != 0;
+        pkt_op_ready   = $urandom_range(0, 3) != 0;
+        flush_op_ready = $urandom_range(0, 3) != 0;
+      end
+    join
+    ring_room      = '1;
+    pkt_op_ready   = 1'b1;
+    flush_op_ready = 1'b1;
+
+    // post and flush with nothing in flight
+    for (int waited = 0; waited < 200 && hold_flight.size() != 0; waited++) idle(1);
+    post(7, hold_pfn);
+    post(8, hold_pfn + 1);
+    idle(THRESHOLD_TICKS * TICK_CYCLES + 2 * SWEEP);
+    hold_watch = 1'b0;
+    if (hold_flight.size() != 0) fail($sformatf("%0d descriptors still in flight", hold_flight.size()));
+    if (hold_accepted.size() != 0 || hold_reserve_at.size() != 0)
+      fail($sformatf("%0d accepted packets and %0d reservations left unpaired", hold_accepted.size(),
+                     hold_reserve_at.size()));
+    $display("  %0d reservations checked over %0d cycles each, %0d drops", holds_checked, room_lag + 2, hold_drops);
+    $display("  %0d cycles with descriptors in flight, %0d without, with %0d posts and %0d flushes",
+             hold_busy_cycles, hold_quiet_cycles, hold_quiet_posts, hold_quiet_flushes);
+    if (holds_checked < 100 || hold_drops < 20 || hold_quiet_posts < 2)
+      fail("too little traffic for the hold entry check");
+    clear_records();
 
     idle(20);
     if (packets.size() != 0) fail($sformatf("%0d unexpected packet ops", packets.size()));

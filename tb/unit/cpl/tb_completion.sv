@@ -42,6 +42,8 @@ module tb_completion;
   logic [63:0]           pr_rdata;
   logic [8*32-1:0]       stats;
   logic                  admission_holding = 1'b0;
+  logic [3:0]            hold_valid = '0;
+  logic [3:0][RING_BITS-1:0] hold_ring = '0;
 
   rxp_completion #(.PORT(PORT)) dut (
     .clk(clk), .rst(rst),
@@ -52,7 +54,7 @@ module tb_completion;
     .irq_valid(irq_valid), .irq_ready(irq_ready), .irq_word(irq_word),
     .pb_valid(pb_valid), .pb_write(pb_write), .pb_addr(pb_addr), .pb_wdata(pb_wdata),
     .pr_valid(pr_valid), .pr_rdata(pr_rdata), .stats(stats),
-    .admission_holding(admission_holding));
+    .admission_holding(admission_holding), .hold_valid(hold_valid), .hold_ring(hold_ring));
 
   int     errors = 0;
   longint cycle = 0;
@@ -1031,6 +1033,70 @@ module tb_completion;
     check_stats("after reservations");
   endtask
 
+  // Keep admission_holding high in the second half of each round. It holds only the size switch,
+  // so it must not hold the padding.
+  task automatic test_hold_entries();
+    int entries = line_entries();
+    int timer = 20;
+    int ring = 14;
+    int other = 15;
+    longint lines, first, cleared, held;
+    $display("tb_completion: %s padding held by a hold entry of its own ring only", size_name);
+    global_write(GLOBAL_RING_TIMER, timer);
+    global_write(GLOBAL_IRQ_COUNT, 1);
+    global_write(GLOBAL_IRQ_TIME, 60);
+    ring_setup(ring, 5);
+    ring_setup(other, 5);
+    accept_lag = 10;
+
+    for (int position = 0; position < 4; position++) begin
+      // hold the expired line with one entry naming the ring
+      held = stat(5);
+      hold_ring[position] = RING_BITS'(ring);
+      hold_valid[position] = 1'b1;
+      for (int i = 0; i < entries - 1; i++) reserve(ring);
+      lines = model_sent.size();
+      for (int i = 0; i < entries - 1; i++) send(ring);
+      expect_no_frame(lines, (timer + 1) * TICK_CYCLES + 2 * SCAN_CYCLES + 100,
+                      $sformatf("hold entry %0d names ring %0d", position, ring));
+      if (stat(5) == int'(held)) fail($sformatf("expiry held by hold entry %0d not counted", position));
+
+      // clear the entry, the next scan pads the line
+      hold_valid[position] = 1'b0;
+      cleared = cycle;
+      wait_frames(lines + 1, TICK_CYCLES + SCAN_CYCLES + 100);
+      if (model_sent.size() > lines)
+        $display("tb_completion:   hold entry %0d: line padded %0d cycles after the entry cleared", position,
+                 sent_line(int'(lines)).done - cleared);
+      settle();
+      host_consume(ring);
+
+      // pad beside an entry on another ring and invalid entries on this one
+      held = stat(5);
+      for (int i = 0; i < 4; i++) hold_ring[i] = RING_BITS'(i == position ? other : ring);
+      hold_valid = 4'b0001 << position;
+      admission_holding = 1'b1;
+      for (int i = 0; i < entries - 1; i++) reserve(ring);
+      lines = model_sent.size();
+      first = cycle;
+      for (int i = 0; i < entries - 1; i++) send(ring);
+      wait_frames(lines + 1, (timer + 1) * TICK_CYCLES + SCAN_CYCLES + 100);
+      if (model_sent.size() > lines)
+        $display("tb_completion:   hold entry %0d on ring %0d: ring %0d padded %0d cycles after its first completion",
+                 position, other, ring, sent_line(int'(lines)).done - first);
+      if (stat(5) != int'(held)) fail($sformatf("expiry counted as held with hold entry %0d on ring %0d", position, other));
+      hold_valid = '0;
+      hold_ring = '0;
+      admission_holding = 1'b0;
+      settle();
+      host_consume(ring);
+    end
+    drain();
+    ring_size_write(ring, 0);
+    ring_size_write(other, 0);
+    check_stats("after hold entries");
+  endtask
+
   task automatic test_interrupts();
     int entries = line_entries();
     longint lines, accepted_at, at;
@@ -1769,6 +1835,7 @@ module tb_completion;
     test_release();
     test_padded_lines();
     test_reservations();
+    test_hold_entries();
     test_interrupts();
     test_discards();
     test_ring_table();

@@ -21,6 +21,8 @@ module tb_completion_fourstate;
   logic                  reserve_valid = 1'b0;
   logic [RING_BITS-1:0]  reserve_ring = RING_BITS'(RING);
   logic                  admission_holding = 1'b0;
+  logic [3:0]            hold_valid = '0;
+  logic [3:0][RING_BITS-1:0] hold_ring = '0;
   logic                  cl_valid;
   logic                  cl_ready = 1'b1;
   logic [63:0]           cl_word;
@@ -45,7 +47,7 @@ module tb_completion_fourstate;
     .irq_valid(irq_valid), .irq_ready(irq_ready), .irq_word(irq_word),
     .pb_valid(pb_valid), .pb_write(pb_write), .pb_addr(pb_addr), .pb_wdata(pb_wdata),
     .pr_valid(pr_valid), .pr_rdata(pr_rdata), .stats(stats),
-    .admission_holding(admission_holding));
+    .admission_holding(admission_holding), .hold_valid(hold_valid), .hold_ring(hold_ring));
 
   int samples = 0;
   int unknown = 0;
