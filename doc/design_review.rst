@@ -413,12 +413,14 @@ Tests are named as follows.
        reader has copied the line's entries, and no completion is placed
        meanwhile.
      - medium
-     - Not fixed. The specification and the register map state the bound,
-       and the README lists it as a known issue. A deeper queue of lines
-       awaiting acceptance (31 instead of 15) was tried and changed
-       nothing.
-     - rate runs ``rate_padded`` and ``rate_padded_irq_min``, listed in
-       tests/known_failures.list (runs/interrupt_load.md)
+     - Release 1.0 stated the bound and left it open, after a deeper
+       queue of lines awaiting acceptance (31 instead of 15) changed
+       nothing. The completion writer is now built around a pool of line
+       buffers, so a close no longer stops placement (CR-3), and the
+       floors are derived again (CR-1).
+     - rate runs ``rate_padded`` and ``rate_padded_irq_min`` at 704 ticks
+       and their 16-byte and one-port variants (runs/rate_wide.md); the
+       release 1.0 record is runs/interrupt_load.md
    * - V-15
      - The bridge's ACK of 16 write acks, each a link packet of one control
        frame, is taken 3 to 7 cycles into a timer replay. The replay still

@@ -397,7 +397,7 @@ clocks with 13 % or more, the egress with 20 % or more. The head check left the 
 now ends in admission on every seed, 9.35 to 9.92 ns and 11 LUTs with 2.38 ns of logic: the held
 or arriving descriptor's queue through the request-row compares into `desc_flush` (seeds 1 and 3),
 and a request mask through the head bit and the candidate load into the request queue's live and
-write flags (seeds 2 and 4). The placement picture runs/placement.png is seed 1 of this run.
+write flags (seeds 2 and 4). The placement picture of that time was seed 1 of this run.
 
 | Run | Packer, seeds 1 / 2 / 3 / 4 (MHz) | Seeds meeting every clock |
 |---|---|---|
@@ -469,7 +469,7 @@ Every seed meets every clock again, the packer with 5.1 to 9.8 % (98.5 to 102.9 
 path has left the list. Three seeds now end in the registered cancel of a consumed tail, through
 the request-row compare of every entry into the next mask and its summaries (9.75 to 10.15 ns,
 11 or 12 LUTs), and seed 1 ends in the completion writer's ring-row arithmetic (9.72 ns). The
-placement picture runs/placement.png is seed 1 of this run.
+placement picture of that time was seed 1 of this run.
 
 | Run | Packer, seeds 1 / 2 / 3 / 4 (MHz) | Seeds meeting every clock |
 |---|---|---|
@@ -507,5 +507,74 @@ select and data stages (`cmd_r`, `cmd_a`) through the row-hazard checks into the
 The two new crossing groups are the pause synchronizers of the packers. The block RAMs rose from
 142 to 156: the writer's pool, event store, closed-line queue and free list take 11 a port against
 7, the tracker 4 a port against 2, and the descriptor FIFO 2 a port against 1. The placement
-picture runs/placement.png is seed 1 of this run. The netlist tests and the bitstream were not run
-on this netlist.
+picture of this run was replaced by that of run 19. The netlist tests and the bitstream were not
+run on this netlist.
+
+## Run 19: padding held by the ring's own packets, below the packer margin
+
+Run 19 (`make pnr` in a clean clone of commit 819e05e with the RTL of commit e9d3126) placed the
+writer that holds a ring-timer padding only while admission has a packet of that ring between its
+room read and the cycle after its reservation. Admission gave four (valid, ring) entries, and the
+writer compared all four with the padded ring in the cycle of the padding.
+
+| Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| target | 150 | 150 | 150 | 150 | 93.75 | 50 | 25 | | |
+| 1 (committed) | 183.7 | 195.2 | 203.1 | 185.7 | 97.4 | 77.0 | 178.7 | 0 | met |
+| 2 | 181.2 | 199.0 | 191.1 | 203.1 | 95.4 | 75.2 | 170.0 | 0 | met |
+| 3 | 182.6 | 188.8 | 188.9 | 186.6 | 96.7 | 75.8 | 174.7 | 0 | met |
+| 4 | 188.8 | 186.4 | 180.0 | 186.2 | 95.0 | 73.4 | 184.7 | 0 | met |
+
+```
+pnr: seed 1 and seeds [2, 3, 4] meet every clock
+check_crossings: PASS, 81 crossing groups within their bounds (5.0 ns, or one destination period for a single-bit level), each ingress clock named for its port
+Info:               DP16KD:     156/    208    75%
+Info:           TRELLIS_FF:   32524/  83640    38%
+Info:         TRELLIS_COMB:   48802/  83640    58%
+```
+
+The placement picture runs/placement.png is seed 1 of this run. Every clock is met, but the
+packer's worst seed (seed 4, 95.0 MHz) is only 1.3 % above 93.75,
+against 4 % that the design keeps. On seeds 2 and 4 the worst path is the new one. It runs from
+admission's calc-stage ring (`config_calc`) over the port to the writer, through six LUTs of the
+four chained ring compares into the padding decision, and on to the enable of the writer's
+held-expiry counter: 8 LUT levels, 10.53 ns, 7.3 ns of it wire.
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_port[1].admission.config_calc_TRELLIS_FF_Q_2.Q
+Info:    routing  1.35  1.74 Net g_port[1].hold_ring[2] (77,78) -> (94,78)
+Info:    routing  1.59  7.51 Net g_port[1].writer.pad_fit_e_LUT4_B_Z[1] (103,85) -> (110,66)
+Info:    routing  1.48  10.53 Net g_port[1].writer.arm_e_LUT4_C_Z_LUT4_C_Z (96,65) -> (67,65)
+```
+
+Run 19 is the place and route of the landed RTL (commit e9d3126). Two changes were then tried
+for the margin, each on four seeds in the same clone, and neither was kept.
+
+## Runs 20 and 21: the ring compares a cycle ahead, not kept
+
+Run 20 kept the held cycles of run 19 and moved three of the compares a cycle ahead. Admission
+gave three entries (calc stage, evaluate stage, this cycle's reservation), the writer compared all
+three with the command's ring at its data stage and registered the result, and in the cycle of
+the padding it compared only the calc stage. Run 21 also took the compare of an arriving
+reservation out of the padding decision, since that reservation has been seen a cycle ahead as an
+evaluate-stage packet.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst packer path |
+|---|---|---|---|---|---|
+| 19 (e9d3126) | 97.4 | 95.4 | 96.7 | 95.0 | calc-stage ring through four compares into the padding (seeds 2, 4) |
+| 20 | 90.4 missed | 92.1 missed | 97.2 | 100.6 | packer parked op into admission's command start (seed 1), arriving reservation into the padding (seeds 2, 3) |
+| 21 | 101.3 | 92.0 missed | 99.2 | 103.8 | the writer's source choice from `cmd_d` through the ready terms into `take` (seed 2) |
+
+```
+run 20: pnr: committed seed 1 fails its timing check: ['packer: 90.41 MHz achieved against 93.76 MHz']
+run 21: Info:    routing  0.47 10.58 Net g_port[0].writer.take_TRELLIS_FF_Q_LSR (90,14) -> (90,12)
+```
+
+The ring compares left the worst paths in both runs, but other packer-domain paths of release 1.0
+took their place, and each run missed 93.75 MHz on a seed. The seed-to-seed spread of one netlist
+is 9 to 12 %, larger than anything that these changes move. Run 21's change also holds a
+padding against an arriving reservation only through admission's entries, and the writer's unit
+testbench, which raises `reserve_valid` with no entry in front of it, then lost completions. The
+landed RTL stays that of run 19, and the margin stays a known issue. The paths that limit it are
+the writer's source choice (`take`), the packer's parked op into admission's command start, and
+admission's cancel and flush queues, the same three as in release 1.0.

@@ -136,3 +136,27 @@ reset is shown by `reset_egress` and not by the board reset test.
 - `reset_port_bus` and `reset_port_bus_traffic` are not compiled for the netlist, because they
   time the reset against the port-bus stages inside the control block and the ports.
 - Only seed 1 was run, and the cells have no delays, as in the smoke test.
+
+## The 16-byte smoke test on the netlist
+
+`make netlist` now also runs `smoke_16`, in which both ports send 48 packets of 64 to 1,500 bytes
+with 16-byte completions and every second packet with a flow hash, and `smoke_16_model_hash`, the
+same run with one bit of the reference model's hash flipped, which must fail in the completion
+ring check. A clean clone of commit e9d3126 ran `make netlist` (synthesis, netlist written in 4 s,
+testbench built in 466 s, three runs side by side):
+
+| Test | Checks passed | Failed | Not run | Verdict |
+|---|---|---|---|---|
+| smoke | 7 | 0 | 2 | pass |
+| smoke_corrupt_host | 6 | host data lines | 2 | fails as expected |
+| smoke_16 | 7 | 0 | 2 | pass |
+| smoke_16_model_hash | 6 | completion rings | 2 | fails as expected |
+| the seven reset tests | 7 each | 0 | 3 to 5 | pass |
+| ingress0_clock_loss | 7 | 0 | 2 | pass |
+
+```
+netlist_smoke: PASS
+```
+
+The checks not run are those listed above, with the same reasons. `smoke_16` reads
+ACTIVE_CPL_SIZE at the end and requires 16-byte completions in force.

@@ -97,3 +97,25 @@ output into the reader's copy register and the command choice after its pipeline
 descriptor FIFO of the ingress now takes 2 EBRs, and its read path is the RAM's own output
 delay. The control unit's other clocks (statistics crossings) meet at 213 MHz or more. The
 return link and the egress are unchanged and were not run again.
+
+## Admission and the writer with the per-ring padding hold
+
+Admission and the completion writer were placed alone again (`make ooc UNIT=admission` and
+`make ooc UNIT=completion`, three seeds each) on the RTL of commit e9d3126, in which admission
+gives the rings of the packets that hold a padding and the writer compares them.
+
+| Unit | Clock (target) | Seed 1 | Seed 2 | Seed 3 | LUT cells | EBRs |
+|---|---|---|---|---|---|---|
+| admission | clk (125) | 129.2 | 130.9 | 130.8 | 3,549 | 12 |
+| completion | clk (125) | 130.7 | 134.6 | 136.8 | 4,474 | 11 |
+
+```
+ooc: every seed meets every clock
+| 1 | clk | `bound_e_TRELLIS_FF_Q.Q` | `room_spare_TRELLIS_FF_Q_65.M` | 7 | 2.12 | 5.53 |
+| 1 | clk | `desc_held_queue_TRELLIS_FF_Q_6.Q` | `desc_flush_TRELLIS_FF_Q.DI` | 9 | 2.02 | 5.73 |
+```
+
+Both meet 125 MHz on every seed, with less to spare than on b092327 (admission 133.5 to 137.4,
+the writer 139.7 to 142.9). Alone, the ring compares do not show in the worst paths, because the
+hold entries are ports of the unit with no delay in front of them. In the whole device they do
+(runs/full_pnr.md, run 19).
