@@ -180,7 +180,7 @@ module rxp_ingress_link
     end else if (word_valid) begin
       case (frame_state)
         F_IDLE:    if (word_start) frame_state <= F_HEADER;
-        F_HEADER:  frame_state <= packet_hashed ? F_HASH : F_PAYLOAD;
+        F_HEADER:  frame_state <= frame_state_e'(packet_hashed ? F_HASH : F_PAYLOAD);
         F_HASH:    frame_state <= F_PAYLOAD;
         F_PAYLOAD: if (last_word) frame_state <= F_CRC;
         F_CRC:     frame_state <= F_IDLE;
