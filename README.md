@@ -5,9 +5,10 @@ SystemVerilog, the constraints and floorplan for the LFE5U-85F-8 in the 381-ball
 top-level testbench with its reference model, the Murphi protocol models and the documents.
 
 Two 600 Mb/s LVDS ports from the packet engine (8 lanes each) deliver packets of 64 to 9,216 bytes
-tagged with a queue. The packer places each packet back to back in the host pages posted for its
-queue (1,024 queues per port), and writes 64-byte lines and 8-byte completions to the PCIe bridge
-over one 16-lane LVDS link with replay. A 2-lane return link brings page posts, credits,
+tagged with a queue and, if the engine sends one, a flow hash. The packer places each packet back
+to back in the host pages posted for its queue (1,024 queues per port), and writes 64-byte lines
+and 8-byte completions, or 16-byte completions with the hash, to the PCIe bridge over one 16-lane
+LVDS link with replay. A 2-lane return link brings page posts, credits,
 acknowledgements and register access. A quad-SPI flash holds a golden and an update image.
 
 ## Documents
@@ -30,19 +31,19 @@ acknowledgements and register access. A quad-SPI flash holds a golden and an upd
 
 The tools are those of this machine: Yosys with read_slang, nextpnr-ecp5 and ecppack with the
 Trellis database, Verilator, Icarus Verilog and rumur (Debian package `rumur`, which `make model`
-needs and CI does not install). Times are from release run 2
-(runs/release.md), where the stages after CI shared the machine's 15 cores.
+needs and CI does not install). Times are from release run 2 of release 1.0 (runs/release.md),
+where the stages after CI shared the machine's 15 cores, unless the row names another run.
 
 | Command | What it does | Time |
 |---|---|---|
-| `bash .ci/run` | the CI test command: installs packages, then `make -j4 ci` | 7.0 min from a fresh clone of commit f45bcb4 with an empty HOME, 9.3 min for `make -j4 ci` in the release run |
+| `bash .ci/run` | the CI test command: installs packages, then `make -j4 ci` | 10.6 min on commit d0d419c, from a clean clone with an empty HOME |
 | `make ci` | lint, document check, unit testbenches, the CI list of top-level tests, four-state Icarus run, synthesis, packing, pin check, planted bugs, flash-image check | |
 | `make test` | the CI list of top-level tests (`scripts/run_tests.py --list ci`) | |
 | `make pnr` | place and route on four seeds side by side, timing and crossing checks, placement picture | |
 | `make flash` | golden and update bitstreams of seed 1 and the manufacturing flash image, with its check | |
 | `make full` | `make pnr`, `make flash`, and every top-level test with line coverage | 42 min |
-| `make netlist` | the smoke tests, seven domain resets and a clock loss on the synthesized netlist | 16 min |
-| `make rate` | the full-rate runs of tests/rate.list, six side by side | 67 min, 16 runs |
+| `make netlist` | the smoke tests in both completion sizes, seven domain resets and a clock loss on the synthesized netlist | 16 min |
+| `make rate` | the full-rate runs of tests/rate.list in both completion sizes, six side by side | 35 runs: 89 min at twelve side by side, the build included (runs/rate_wide.md) |
 | `make seeds` | the full list on simulation seeds 2 and 3 | 33 min |
 | `make ooc UNIT=packer` | one unit alone on three seeds a third above its clocks (units: ingress, return, packer, admission, completion, egress, control) | |
 | `make ooc-all` | every unit alone, one table | 4 min |
@@ -60,59 +61,52 @@ full --tests a,b` runs chosen tests, and each test's log is in its build folder.
 
 ## Status
 
-Every figure below comes from release run 2 on commit 8d0915e, started from a clean clone with an
-empty build folder (runs/release.md), unless a row names another run. Everything is built at full
-size: 1,024 queues per port, the whole 1,024 x 64-byte partial-line store per port, and all four
-links with their real I/O cells (35 IOLOGIC with IDDRX2F, ODDRX2F and DELAYF, four ECLKSYNCB, all
-four CLKDIVF, both ECLKBRIDGECS, two PLLs).
+The design now carries the flow hash and 16-byte completions beside the 8-byte ones, with the
+rebuilt completion writer. Release 1.1 has not been released: no bitstream or flash image of this
+design has been built, and the release run has not been made. The figures below name the run and
+the commit they come from. Commit d0d419c differs from e9d3126 only in a cast of the ingress
+frame state that Icarus needs; its synthesized netlist is byte for byte that of e9d3126, so the
+figures of e9d3126 hold for it. Release 1.0 (commit 8d0915e) keeps the figures of runs/release.md.
 
 ### Met
 
 | Target | Figure | Where |
 |---|---|---|
-| Every clock met, hold too, on the committed seed and the three others | all four seeds meet every clock with no hold violation. Packer 97.8 to 102.8 MHz against 93.75 (seed 1: 100.5), ingress 166.5 to 191.5 and egress 177.0 to 193.9 against 150, return 159.0 to 193.1, control 67.3 to 76.6 against 50 | runs/release.md, `make pnr` |
-| Every clock crossing synchronized and bounded in routed delay | 79 crossing groups of seed 1 within their bounds (5 ns, or one destination period for a single-bit level) | scripts/check_crossings.py, doc/crossings.rst |
-| Resources | 45,865 logic cells (54 %), 30,453 flip-flops (36 %), 142 of 208 EBR (68 %), 52 I/O, 2 of 4 PLLs | runs/release.md |
-| The bitstream packs, and the manufacturing flash image builds and parses | golden.bit 1,352,147 bytes, update.bit 1,352,143 bytes, quad SPI at 38.8 MHz, USERCODE 0x8D0915E7, golden at 0x800000 with the jump command at 0xFFFF00; `scripts/check_flash.py` passes the image and fails each of its 11 bad cases. A second clean clone gave the same SHA-256 for all three files | runs/release.md, runs/boot_flash.md, `make flash`, `make flashcheck` |
-| Every port has a pin and an I/O standard, banks as planned, pin table current | 52 pins in 7 banks, LVDS on every link pin, 17 right-side A/B pairs for the egress; doc/board_pins.rst matches a table regenerated from the LPF and the Trellis database | `make pins` |
-| Each unit alone a third above its clock | all seven units meet every clock on three seeds: ingress 218.2 to 228.1 MHz at 200, return 220.6 to 235.4 at 200, packer 141.7 to 148.9 at 125, admission 128.3 to 136.2 at 125, completion writer 131.3 to 132.2 at 125, egress 211.7 to 215.6 at 200, control 75.7 to 81.0 at 67 | runs/ooc_units.md, `make ooc-all` |
-| 3 Gb/s per port at minimum size into 2,048 queues, no drop | 3.000 Gb/s a port delivered at 64 bytes as bursts and over 2,048 queues and 256 rings, 2.979 at 65 bytes (0.7 % held in growing tails), 3.000 in the 64 to 9,216-byte mix, no drop, host memory and rings word for word; the same at the smallest legal interrupt count and time, at a count of 32, with the engines 300 ppm fast and the oscillator 300 ppm slow, and on a second simulation seed; partial-line interleaving pauses at 2.0 Gb/s with nothing dropped. Not met for one load at the ring timer floor (known issue 1) | runs/interrupt_load.md, runs/release.md, `make rate` |
-| Every top-level test passes | all 89 lines of tests/full.list behave as listed: 76 tests pass and 13 planted-fault lines fail as they must; the same on simulation seeds 2 and 3 | `make full`, `make seeds`, runs/simulation_seeds.md |
-| Line coverage of the RTL by the testbench (90 %) | 96.2 % of RTL lines (3,395 of 3,530) over the full list. The two files at 0 % hold only functions evaluated at elaboration | `make full`, scripts/coverage.py |
-| Smoke test and resets on the synthesized netlist | `smoke`, the seven domain resets and a clock loss mid-packet pass, and `smoke_corrupt_host` fails in the host data check. Each check that the netlist cannot make is reported as not run with its reason | runs/netlist_resets.md, `make netlist` |
+| Every clock met, hold too, on four seeds | place-and-route run 19 on the RTL of commit e9d3126: all four seeds meet every clock with no hold violation. Packer 95.0 to 97.4 MHz against 93.75, ingress 181.2 to 199.0 and egress 185.7 to 203.1 against 150, return 180.0 to 203.1, control 73.4 to 77.0 against 50. The packer's margin on its worst seed is 1.3 % (known issue 2) | runs/full_pnr.md |
+| Every clock crossing synchronized and bounded in routed delay | 81 crossing groups of seed 1 within their bounds (5 ns, or one destination period for a single-bit level), each ingress clock named for its own port | run 19, scripts/check_crossings.py, doc/crossings.rst |
+| Resources | 48,802 logic cells (58 %), 32,524 flip-flops (38 %), 156 of 208 EBR (75 %) in run 19, against 45,865, 30,453 and 142 in release 1.0 | runs/full_pnr.md, doc/derivations.rst |
+| Every port has a pin and an I/O standard, the pins of release 1.0 | the LPF and doc/board_pins.rst are those of commit 8d0915e; `make pins` passes | `make pins`, scripts/release.py |
+| Each unit alone above its clock | every unit meets its clocks alone on three seeds: ingress 209.3 to 225.0 MHz at 200, admission 129.2 to 130.9 and the completion writer 130.7 to 136.8 at 125 (RTL of e9d3126), the packer 133.1 to 144.6 at 125 and control 74.3 to 78.6 at 67 (RTL of b092327); return and egress are unchanged from release 1.0 | runs/ooc_units.md |
+| 3 Gb/s per port at minimum size into 2,048 queues, no drop, in both completion sizes | all 35 runs of tests/rate.list pass on commit e9d3126: 2.9998 to 3.0011 Gb/s a port delivered at 64 bytes with 8-byte and with 16-byte completions, as bursts and over 2,048 queues and 256 rings, at the smallest legal interrupt count and time, at a count of 32 and on a second seed, and with padded lines at each size's ring timer floor, over both ports and with every active ring on one port; 2.979 at 65 bytes (0.7 % held in growing tails); the mix 3.000; nothing dropped; host memory and rings word for word. Partial-line pause delivers 2.01 and 1.90 Gb/s with nothing dropped, and the pause counters agree with the testbench within 1 % | runs/rate_wide.md, `make rate` |
+| Every top-level test passes | all 134 lines of tests/full.list behave as listed on the RTL of e9d3126: 112 tests pass, 16-byte tests among them, and 22 planted-fault lines fail as they must | `make full`, tests/full.list |
+| Line coverage of the RTL by the testbench (90 %) | 96.2 % of RTL lines (3,679 of 3,825) over the full list on the RTL of e9d3126 | scripts/coverage.py |
+| Smoke test and resets on the synthesized netlist | on commit e9d3126 `smoke` and `smoke_16` (16-byte completions with hashes), the seven domain resets and a clock loss mid-packet pass, and `smoke_corrupt_host` and `smoke_16_model_hash` fail in the host data and completion ring checks as they must. Each check that the netlist cannot make is reported as not run with its reason | runs/netlist_resets.md, `make netlist` |
 | Four-state Icarus run: no unknown output after reset | 1,000 samples from 60 to 100 µs, none unknown; a forced unknown is caught | `make fourstate` (in CI) |
-| CI from a clean checkout | `make -j4 ci` passed in 9.3 min in the release run: lint, documents, seven unit testbenches, 38 top-level tests, four-state run, synthesis, packing, pins, 4 of 4 planted bugs caught, flash-image check | `bash .ci/run` |
-| Image identity | RELEASE reads 0x00000100 (1.0) beside VERSION 1, and USERCODE holds the first eight hex digits of the commit | doc/registers.rst, `top: reg_commit_traffic`, `top: bringup_guide`, runs/boot_flash.md |
+| CI from a clean checkout | passed on commit d0d419c in 633 s from a clean clone with an empty HOME: lint, document check, unit testbenches, all 51 tests of the CI list, four-state Icarus run, synthesis, packing, pin check, planted bugs and flash-image check | `bash .ci/run` |
+| Image identity | VERSION reads 2 and RELEASE 0x00000101 (1.1); USERCODE holds the first eight hex digits of the commit | doc/registers.rst, `top: reg_commit_traffic`, `top: bringup_guide` |
 | Bring-up sequence of the user guide | the worked sequence of doc/operation.rst is the sequence that `bringup_guide` runs | runs/bringup_guide.md |
-| Each domain reset alone in mid-traffic, an access in the first cycle after it | ingress 0, ingress 1, return, egress, packer, control, sequencer, PLL lock loss, port-bus access at 80 reset offsets, a control reset over a port-bus read, a packer reset over the timer scanner's read | runs/domain_resets.md, runs/port_bus_reset.md, runs/reset_cutoff_tests.md |
-| Murphi models of the link protocol and the packer pipeline | every model run passes, and every planted bug and finding is found again, on commit f45bcb4, whose models are those of the release commit (`make model` is not part of the release run) | runs/model.md, doc/models.rst |
-| Flush timeout | 671 ticks (107.4 µs) with four equal timeouts, 1,278 ticks when they spread over 607 ticks or more (derived and tested on an earlier commit; the tests pass in the release's full list) | runs/flush_lead.md |
+| Each domain reset alone in mid-traffic, an access in the first cycle after it | with 8-byte and with 16-byte completions: ingress 0, ingress 1, return, egress, packer, control, sequencer, PLL lock loss, port-bus access at 80 reset offsets, a control reset over a port-bus read | runs/domain_resets.md, runs/port_bus_reset.md, tests/full.list |
+| Murphi models of the link protocol and the packer pipeline | every model run passed on commit f45bcb4. The models leave out the completion writer, so its rebuild does not change them (doc/models.rst). rumur is not installed on this machine and `make model` was not run for this change | runs/model.md |
 
 ### Known issues
 
 Missed targets, failing tests, weaknesses and parts not yet built, each with its reason.
 
-1. **3 Gb/s with padded lines at the ring timer floor.** The floor (594 ticks for 256 rings)
-   keeps the egress link in bounds, not the completion writer. When most rings get about one
-   completion per ring timer period beside one heavily loaded ring, the writer falls behind at
-   1.46 line closes a µs a port, and the ports are paused about 6 % of the time (2.82 Gb/s
-   delivered at 64 bytes, nothing dropped) at any interrupt setting. `rate_padded` and
-   `rate_padded_irq_min` fail and are listed in tests/known_failures.list. The bound of 7.8 ticks a
-   ring (2,000 ticks for 256 rings) is stated in the specification, the register map and the
-   guide, and `rate_padded_bound` passes there, but the validator does not enforce it and no
-   counter shows the pause (runs/interrupt_load.md). A deeper queue of lines awaiting acceptance
-   changed nothing. The fix is a writer that goes on placing on other rings while a closed line is
-   read out, which has not been built.
-2. **Packer margin.** The packer domain reaches 97.8 to 102.8 MHz against 93.75, 4.3 % above it
-   on its worst seed (seed 2). On seeds 1, 2 and 4 the worst path runs from the completion
-   writer's pipeline stages through its row-hazard checks into the command choice (`take`), and on
-   seed 3 from admission's cancel queue into its request queue, 27 to 31 cells, most of it wire.
-   The figures move by about 5 % from seed to seed and from one small change to the next, so a
-   change anywhere in the packer domain needs a four-seed run (runs/full_pnr.md, runs/release.md).
-3. **Unit budgets.** Against the requirements' unit table, the egress uses 16 block RAMs against
-   12, and admission, which also keeps the page posts and flush timers, 12 against 4 + 6 a port.
-   The LUT4 counts of the units alone are inside their budgets (runs/ooc_units.md), and the device
-   totals fit (142 of 208 EBR).
+1. **Release 1.1 not built or released.** No bitstream, flash image or release run exists for
+   the 16-byte design. The netlist tests, `make seeds` (simulation seeds 2 and 3) and
+   `make ooc-all` have not been run on the final commit, and the floorplan's EBR rows have not
+   been rechecked against the writer's pool beyond the placements of runs 18 and 19.
+2. **Packer margin.** Run 19 reaches 95.0 to 97.4 MHz against 93.75, 1.3 % above it on its worst
+   seed, against 4.3 % in release 1.0 and a 4 % aim. On seeds 2 and 4 the worst path runs from
+   admission's calc-stage ring through the writer's four ring compares into its padding decision,
+   on seeds 1 and 3 through the packer and admission paths of release 1.0. Moving three of the
+   compares a cycle ahead (run 20) missed 93.75 MHz on seeds 1 and 2 (90.4 MHz on a packer to
+   admission path of release 1.0), so the figures move by about 5 % from one small change to the
+   next; run 21, which also took an arriving reservation's compare out of the padding, missed on seed 2 in the writer's source choice (runs/full_pnr.md).
+3. **Unit budgets.** Against the requirements' unit table the completion writer uses 11 EBRs a
+   port (22) against 16 for the unit, and 4,432 LUT cells alone; the egress 16 EBRs against 12;
+   admission, which also keeps the page posts and flush timers, 12 against 4 + 6 a port. The
+   device totals fit (156 of 208 EBRs, 58 % of the logic cells).
 4. **Dual boot on a board.** The flash layout, jump command and bitstream settings follow the
    family's dual-boot note (only its introduction could be read) and the Trellis bitstream
    library. The *ECP5 and ECP5-5G sysCONFIG Usage Guide* was not found, so the preamble search
@@ -134,20 +128,22 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
    handshakes inside a reset window and the first-cycle accesses cannot run and are reported as
    not run. `reset_port_bus` and `reset_port_bus_traffic` are not compiled for the netlist, the
    cells have no delays, and only seed 1 is run (runs/netlist_resets.md).
-10. **Seeds of the rate runs.** Every rate run uses seed 1 except `rate_burst_64_seed2` and
-    `rate_spread_64_seed2`. Loss detection measured up to 0.277 µs against the derived 0.28 µs
-    bound (runs/data_tests.md).
-11. **Replay of short packets.** The acknowledgement walk frees one link packet every 3 to 4
-    cycles and a short packet replays in 2, so a packet can still be resent just after an ACK that
-    covers it, and the bridge drops the copy as a duplicate. On simulation seed 12 an ACK that
-    covered four packets was taken 15 cycles into a replay, and the third of them still started
-    74 ns later. No directed test puts several packets in that window (runs/replay_pointer.md,
-    runs/simulation_seeds.md).
-12. **16-byte completions.** Not built. The rate recheck is in the specification's section on
-    16-byte completions, which raises the ring timer floor to 201 µs for 256 rings. The writer's
-    bound of known issue 1 has not been worked out for them.
-13. **RING_TIMER reset value.** RING_TIMER resets to 512 ticks, which covers only 220 active
-    rings, so enabling more is refused with code 7 until RING_TIMER is raised and committed.
+10. **Seeds of the rate runs.** Every rate run uses seed 1 except the four `_seed2` runs. Loss
+    detection measured up to 0.277 µs against the derived 0.28 µs bound (runs/data_tests.md).
+11. **Replay of short packets.** An ACK taken 3 or more cycles into a timer replay removes none of
+    the one-frame link packets it covers, because they replay every 2 cycles and the
+    acknowledgement walk frees one every 4. All 16 covered write acks were resent, the last 38
+    cycles (263 ns at the bridge) after the ACK, and the bridge dropped each copy as a duplicate
+    (runs/replay_window.md, review row V-15).
+12. **Writer close rate at the top level.** The writer is built for 3.3 M line closes a second a
+    port, and the floors admit up to 3.0 M with 8-byte entries. The rate runs reach 2.28 M a second with 8-byte entries and 2.02 M with 16-byte entries on
+    one port, because a trickle ring's completions must be spaced by the ring timer and one scan
+    sweep (13 µs) to pad a line each. The writer's unit testbench places one completion every 16
+    cycles, but it has no directed case of a reservation arriving in the cycle in which a line is
+    padded.
+13. **Room bit after a reservation.** The room bit that the writer gives admission is exact from
+    the third cycle after `reserve_valid` and may read 0 for two cycles before it. Admission reads
+    it no sooner, so this costs nothing today, but a faster admission would drop packets.
 14. **A port answer later than the answer limit.** An answer that comes more than 1,024 control
     cycles after its access, once given up, can still be taken by the next access if it leaves the
     port after that access has reached it. The port answers every command, so this needs a port
@@ -174,16 +170,41 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
     bench's main initial block across two C++ functions when three accesses were added. The bench
     builds with the present accesses, and the fault can come back as the block grows
     (runs/bringup_guide.md).
+22. **Completion size through table 0.** Port table 0 entry 9 sets the completion size without a
+    check. Only the control block writes it, after the checked switch of table 9, so a port-bus
+    write of entry 9 from elsewhere would switch a port with rings enabled.
+
+### Release notes, 1.1 (not yet released)
+
+Release 1.1 will read RELEASE 0x00000101 and VERSION 2. Against release 1.0 the design on this
+commit adds and changes the following.
+
+- A flow hash. The packet engine may send a three-word ingress header with its own start code, and
+  the packet's CRC-32 covers the hash word. A packet whose hash word is corrupted is discarded and
+  counted as a CRC-32 error.
+- 16-byte completions, selected with CPL_SIZE and a commit, carrying the hash and a hash-valid
+  bit. Each port checks the switch against its own state, and a refused switch answers error
+  code 11 and leaves the size in force. ACTIVE_CPL_SIZE shows the size in force.
+- Ring timer floors of 4 × timer ≥ 11 × rings with 8-byte entries and 2 × timer ≥ 15 × rings
+  with 16-byte entries (704 and 1,920 ticks for 256 rings), against 594 in release 1.0.
+  RING_TIMER resets to 704, legal for all 256 rings.
+- A pause counter per port (port counter 14).
+- A completion writer rebuilt around a pool of 144 line buffers a port, so that a line close no
+  longer stops placement. The 1.46 M closes/s limit of release 1.0 (its known issue 1) is gone,
+  and a ring's padding waits only for packets of that ring.
+- The same pins, I/O standards and banks as release 1.0.
+
+It does not hold a released bitstream, the 4 % packer margin, or the unit budgets of the
+writer, the egress and admission (known issues 1 to 3).
 
 ### Release notes, 1.0
 
-Release 1.0 (RELEASE reads 0x00000100, VERSION 1) holds the whole receive packer at full size:
-both ingress ports with training, deskew and clock-loss recovery, 1,024 queues a port with four
-flush timeouts, page rings and page-end splits, the packet FIFOs with pause, admission, the packer
-with the whole partial-line store, the completion writer with 128 rings a port and interrupt
-moderation, the egress link with replay and credits, the return link, the register block with its
-validator, quad-SPI flash update with golden fallback, and the image identity (RELEASE register,
-commit in USERCODE).
-
-It does not hold 16-byte completions (a flow hash), which the specification plans. The writer's
-bound on padded lines (known issue 1) is stated but not enforced.
+Release 1.0 (RELEASE reads 0x00000100, VERSION 1, commit 8d0915e) holds the whole receive packer
+at full size: both ingress ports with training, deskew and clock-loss recovery, 1,024 queues a
+port with four flush timeouts, page rings and page-end splits, the packet FIFOs with pause,
+admission, the packer with the whole partial-line store, the completion writer with 128 rings a
+port and interrupt moderation, the egress link with replay and credits, the return link, the
+register block with its validator, quad-SPI flash update with golden fallback, and the image
+identity (RELEASE register, commit in USERCODE). It does not hold 16-byte completions or the flow
+hash, and its writer falls behind at 1.46 M line closes a second a port when many rings pad lines
+near its floor of 594 ticks.
