@@ -40,6 +40,25 @@ model packer_rtl: 	2581850 states, 8890402 rules fired in 95s. wall 95 s
 model packer_rtl_3q: 	8214178 states, 29073482 rules fired in 62s. wall 62 s
 ```
 
+## Rerun for the 16-byte change
+
+`make model` and then `make -C model planted findings` ran on commit 4565e87, whose model/ folder
+is the same as at commit 24be536 and at release 1.0, after `apt-get install rumur` (rumur
+2025.02.02 from Debian's packages). The models end at the release of each completion and leave
+out the completion writer, its line-buffer pool and free list among them (the models chapter,
+*Packer model*, "What it leaves out"), so they were not changed for the 16-byte change. Every
+model passed with the same state counts as before, and the three planted bugs and fourteen
+findings were each found again (17 of 17 "the error is found").
+`make model` took 4 min 38 s and the planted bugs and findings 2 min 43 s, beside two
+place-and-route runs.
+
+```
+model link: 	2062716 states, 13016254 rules fired in 50s. wall 50 s
+model packer: 	2144325 states, 5577235 rules fired in 17s. wall 17 s
+model packer_rtl: 	2581850 states, 8890402 rules fired in 111s. wall 111 s
+model packer_rtl_3q: 	8214178 states, 29073482 rules fired in 69s. wall 69 s
+```
+
 ## Bridge duplicate rule
 
 The bridge now drops a link packet whose sequence number is one of the 2,048
