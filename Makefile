@@ -65,8 +65,10 @@ model:
 	$(MAKE) -C model model
 
 # full-rate runs in Verilator, outside CI
+RATE_JOBS := 10
+
 rate:
-	python3 scripts/run_rate.py --build $(BUILD)/rate
+	python3 scripts/run_rate.py --build $(BUILD)/rate --jobs $(RATE_JOBS)
 
 # place and route on every seed side by side
 pnr: synth

@@ -97,12 +97,13 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
    `make ooc-all` have not been run on the final commit, and the floorplan's EBR rows have not
    been rechecked against the writer's pool beyond the placements of runs 18 and 19.
 2. **Packer margin.** Run 19 reaches 95.0 to 97.4 MHz against 93.75, 1.3 % above it on its worst
-   seed, against 4.3 % in release 1.0 and a 4 % aim. On seeds 2 and 4 the worst path runs from
-   admission's calc-stage ring through the writer's four ring compares into its padding decision,
-   on seeds 1 and 3 through the packer and admission paths of release 1.0. Moving three of the
-   compares a cycle ahead (run 20) missed 93.75 MHz on seeds 1 and 2 (90.4 MHz on a packer to
-   admission path of release 1.0), so the figures move by about 5 % from one small change to the
-   next; run 21, which also took an arriving reservation's compare out of the padding, missed on seed 2 in the writer's source choice (runs/full_pnr.md).
+   seed, against 4.3 % in release 1.0 and a 4 % aim. Five changes were placed on four seeds
+   (runs 20 to 24). Each took the path it aimed at out of the worst list, and runs 22 to 24 raised
+   the mean of the seeds from 96.1 to as much as 100.4 MHz, but another path of the same depth
+   then set the worst seed (93.9 to 96.9 MHz), and run 23 also missed the egress clock on two
+   seeds. The release keeps the RTL of run 19. The paths left are cross-unit routes of 2.4 to
+   3.4 ns between cells of one port placed far apart, and admission's request-mask logic
+   (runs/full_pnr.md).
 3. **Unit budgets.** Against the requirements' unit table the completion writer uses 11 EBRs a
    port (22) against 16 for the unit, and 4,432 LUT cells alone; the egress 16 EBRs against 12;
    admission, which also keeps the page posts and flush timers, 12 against 4 + 6 a port. The

@@ -578,3 +578,53 @@ testbench, which raises `reserve_valid` with no entry in front of it, then lost 
 landed RTL stays that of run 19, and the margin stays a known issue. The paths that limit it are
 the writer's source choice (`take`), the packer's parked op into admission's command start, and
 admission's cancel and flush queues, the same three as in release 1.0.
+
+## Runs 22 to 24: the worst path of each seed of run 19, not kept
+
+Run 19 was placed again on commit d0d419c, whose netlist is byte for byte that of e9d3126, and
+gave the same figures (packer 97.40, 95.39, 96.71 and 94.96 MHz). Each seed ends in a different
+path:
+
+| Seed | Worst packer path of run 19 | Delay |
+|---|---|---|
+| 1 | the packer's flush ready into admission's command start and on to the enable of `hash_started` | 10.27 ns |
+| 2, 4 | admission's calc-stage ring through the writer's four chained hold compares into the padding and the held-expiry counter's enable | 10.48, 10.53 ns |
+| 3 | admission's candidate queue through the flush-waiting lookup into `desc_flush`, 10 LUT levels | 10.34 ns |
+
+Three changes were placed, each on four seeds in a clone of its own.
+
+- Run 22 fixed the three paths. `hash_started` loads whenever the held descriptor may start, before
+  the flush ready settles (a descriptor starts only with the pipeline empty). The flush-waiting
+  lookup is one hit a source ORed in a tree. The writer compares the hold entries of the
+  evaluate stage and of both reservations a cycle ahead and registers the result, because each
+  was an entry a cycle before; a top-level testbench check of that ran on every test and failed on
+  its planted fault. A first try also registered the statistic steps, and the writer's unit
+  testbench failed it, because a step taken just before a reset then counted during the reset.
+- Run 23 added a kept compare for an arriving reservation and statistics that show the counter
+  plus its registered step, which reads exactly as before.
+- Run 24 was run 23 with the arriving reservation left out of the padding, since the
+  evaluate-stage entry already covers it a cycle ahead. The writer's unit testbench raises
+  `reserve_valid` with no entry, so this form needs that testbench changed first.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Other clocks | Worst packer path |
+|---|---|---|---|---|---|---|
+| 19 (e9d3126) | 97.4 | 95.4 | 96.7 | 95.0 | met | as above |
+| 22 | 99.2 | 94.5 | 98.5 | 103.4 | met | an arriving reservation's compare, 5 LUTs after a 2.4 ns route from admission, into the padding (seeds 1 to 3) |
+| 23 | 103.4 | 96.9 | 97.0 | 100.2 | egress 142.5 and 148.3 against 150 on seeds 3 and 4 | admission's request masks, 14 LUT levels (seed 2), an arriving reservation after a 3.4 ns route (seed 3) |
+| 24 | 93.9 | 103.7 | 100.4 | 103.5 | met | admission's reset copy, placed 55 tiles from the logic it resets, through the op offer into the packer's intake (seed 1) |
+
+```
+run 23 seed 3: Info:    routing  2.27  2.66 Net rst_eg_egress (103,48) -> (117,21)
+run 23 seed 3: Info:    routing  1.99  4.84 Net egress.tx.abort_next (117,21) -> (119,49)
+run 24 seed 1: Info:    routing  2.88  3.28 Net g_port[0].rst_admission (89,35) -> (34,33)
+```
+
+Every change took its own path out of the worst list and raised the mean of the four seeds (96.1
+in run 19, 98.9, 99.4 and 100.4 MHz), but another path of the same depth then set the worst seed,
+and in run 23 the unchanged egress missed its clock on two seeds. Run 22's top-level tests passed
+in full (134 of 134 lines as listed). None of the three raised the worst seed above run 19's 95.0 MHz
+with every clock met, so the release keeps the RTL of run 19. With runs 20 and 21 this makes five
+attempts, and the 4 % margin stays a known issue. The paths left are cross-unit routes of 2.4 to
+3.4 ns between cells of one port placed up to 55 tiles apart in a port region of 114 by 48 tiles,
+and admission's request-mask logic; a floorplan that keeps each port's packer, admission and
+writer closer has not been tried.
