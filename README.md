@@ -31,25 +31,26 @@ acknowledgements and register access. A quad-SPI flash holds a golden and an upd
 
 The tools are those of this machine: Yosys with read_slang, nextpnr-ecp5 and ecppack with the
 Trellis database, Verilator, Icarus Verilog and rumur (Debian package `rumur`, which `make model`
-needs and CI does not install). Times are from release run 2 of release 1.0 (runs/release.md),
-where the stages after CI shared the machine's 15 cores, unless the row names another run.
+needs and CI does not install). Times are from release run 3, the run of release 1.1
+(runs/release.md), where the stages after CI shared the machine's 15 cores, unless the row names
+another run.
 
 | Command | What it does | Time |
 |---|---|---|
-| `bash .ci/run` | the CI test command: installs packages, then `make -j4 ci` | 10.6 min on commit d0d419c, from a clean clone with an empty HOME |
+| `bash .ci/run` | the CI test command: installs packages, then `make -j4 ci` | 10 min (the CI stage of release run 3) |
 | `make ci` | lint, document check, unit testbenches, the CI list of top-level tests, four-state Icarus run, synthesis, packing, pin check, planted bugs, flash-image check | |
 | `make test` | the CI list of top-level tests (`scripts/run_tests.py --list ci`) | |
 | `make pnr` | place and route on four seeds side by side, timing and crossing checks, placement picture | |
 | `make flash` | golden and update bitstreams of seed 1 and the manufacturing flash image, with its check | |
-| `make full` | `make pnr`, `make flash`, and every top-level test with line coverage | 42 min |
-| `make netlist` | the smoke tests in both completion sizes, seven domain resets and a clock loss on the synthesized netlist | 16 min |
-| `make rate` | the full-rate runs of tests/rate.list in both completion sizes, six side by side | 35 runs: 89 min at twelve side by side, the build included (runs/rate_wide.md) |
-| `make seeds` | the full list on simulation seeds 2 and 3 | 33 min |
+| `make full` | `make pnr`, `make flash`, and every top-level test with line coverage | 52 min |
+| `make netlist` | the smoke tests in both completion sizes, seven domain resets and a clock loss on the synthesized netlist | 15 min |
+| `make rate` | the full-rate runs of tests/rate.list in both completion sizes, ten side by side | 96 min, the build included |
+| `make seeds` | the full list on simulation seeds 2 and 3 | 51 min |
 | `make ooc UNIT=packer` | one unit alone on three seeds a third above its clocks (units: ingress, return, packer, admission, completion, egress, control) | |
-| `make ooc-all` | every unit alone, one table | 4 min |
+| `make ooc-all` | every unit alone, one table | 3 min |
 | `make pins` | the pin and bank check, and the committed pin table against a fresh one | |
-| `make model` | the Murphi models (outside CI) | |
-| `make release` | every stage above from a clean checkout with an empty build folder, one record in build/release/record.md | 76 min |
+| `make model` | the Murphi models (outside CI) | 5 min (runs/model.md) |
+| `make release` | every stage above from a clean checkout with an empty build folder, one record in build/release/record.md | 106 min |
 
 To rebuild the released bitstream, clone the repository, check out the release commit, and run
 `make flash` with an empty build folder. build/flash/golden.bit, update.bit and rxp_flash.bin must
@@ -61,124 +62,127 @@ full --tests a,b` runs chosen tests, and each test's log is in its build folder.
 
 ## Status
 
-The design now carries the flow hash and 16-byte completions beside the 8-byte ones, with the
-rebuilt completion writer. Release 1.1 has not been released: no bitstream or flash image of this
-design has been built, and the release run has not been made. The figures below name the run and
-the commit they come from. Commit d0d419c differs from e9d3126 only in a cast of the ingress
-frame state that Icarus needs; its synthesized netlist is byte for byte that of e9d3126, so the
-figures of e9d3126 hold for it. Release 1.0 (commit 8d0915e) keeps the figures of runs/release.md.
+Release 1.1 was released from commit 3a1f348 by release run 3 (runs/release.md), which passed
+every stage from a clean clone with an empty build folder. It carries the flow hash and 16-byte
+completions beside the 8-byte ones, with the rebuilt completion writer, on the pins of release 1.0.
+Its RTL is that of commit e9d3126 with one cast that Icarus needs, and its synthesized netlist is
+byte for byte that of e9d3126, so figures of e9d3126 hold for it. Every figure below names the
+run and the commit it comes from. Commits after 3a1f348 change only documents and run records.
+
+| Image | Bytes | SHA-256 |
+|---|---|---|
+| golden.bit | 1,437,058 | 2b456f0b530da3333fdbf3bbba674a5f87fbaeca5b274742b78297b68d998554 |
+| update.bit | 1,437,051 | a9897dc2f035321007d815b404ef2a844d15fc929a0e499927471503d6a88a26 |
+| rxp_flash.bin | 16,777,216 | df39d152f71cd0db56268c7d6fc2bb9dbc98982e126d0034eed81eede547d82b |
 
 ### Met
 
 | Target | Figure | Where |
 |---|---|---|
-| Every clock met, hold too, on four seeds | place-and-route run 19 on the RTL of commit e9d3126: all four seeds meet every clock with no hold violation. Packer 95.0 to 97.4 MHz against 93.75, ingress 181.2 to 199.0 and egress 185.7 to 203.1 against 150, return 180.0 to 203.1, control 73.4 to 77.0 against 50. The packer's margin on its worst seed is 1.3 % (known issue 2) | runs/full_pnr.md |
-| Every clock crossing synchronized and bounded in routed delay | 81 crossing groups of seed 1 within their bounds (5 ns, or one destination period for a single-bit level), each ingress clock named for its own port | run 19, scripts/check_crossings.py, doc/crossings.rst |
-| Resources | 48,802 logic cells (58 %), 32,524 flip-flops (38 %), 156 of 208 EBR (75 %) in run 19, against 45,865, 30,453 and 142 in release 1.0 | runs/full_pnr.md, doc/derivations.rst |
-| Every port has a pin and an I/O standard, the pins of release 1.0 | the LPF and doc/board_pins.rst are those of commit 8d0915e; `make pins` passes | `make pins`, scripts/release.py |
-| Each unit alone above its clock | every unit meets its clocks alone on three seeds: ingress 209.3 to 225.0 MHz at 200, admission 129.2 to 130.9 and the completion writer 130.7 to 136.8 at 125 (RTL of e9d3126), the packer 133.1 to 144.6 at 125 and control 74.3 to 78.6 at 67 (RTL of b092327); return and egress are unchanged from release 1.0 | runs/ooc_units.md |
-| 3 Gb/s per port at minimum size into 2,048 queues, no drop, in both completion sizes | all 35 runs of tests/rate.list pass on commit e9d3126: 2.9998 to 3.0011 Gb/s a port delivered at 64 bytes with 8-byte and with 16-byte completions, as bursts and over 2,048 queues and 256 rings, at the smallest legal interrupt count and time, at a count of 32 and on a second seed, and with padded lines at each size's ring timer floor, over both ports and with every active ring on one port; 2.979 at 65 bytes (0.7 % held in growing tails); the mix 3.000; nothing dropped; host memory and rings word for word. Partial-line pause delivers 2.01 and 1.90 Gb/s with nothing dropped, and the pause counters agree with the testbench within 1 % | runs/rate_wide.md, `make rate` |
-| Every top-level test passes | all 134 lines of tests/full.list behave as listed on the RTL of e9d3126: 112 tests pass, 16-byte tests among them, and 22 planted-fault lines fail as they must | `make full`, tests/full.list |
-| Line coverage of the RTL by the testbench (90 %) | 96.2 % of RTL lines (3,679 of 3,825) over the full list on the RTL of e9d3126 | scripts/coverage.py |
-| Smoke test and resets on the synthesized netlist | on commit e9d3126 `smoke` and `smoke_16` (16-byte completions with hashes), the seven domain resets and a clock loss mid-packet pass, and `smoke_corrupt_host` and `smoke_16_model_hash` fail in the host data and completion ring checks as they must. Each check that the netlist cannot make is reported as not run with its reason | runs/netlist_resets.md, `make netlist` |
-| Four-state Icarus run: no unknown output after reset | 1,000 samples from 60 to 100 µs, none unknown; a forced unknown is caught | `make fourstate` (in CI) |
-| CI from a clean checkout | passed on commit d0d419c in 633 s from a clean clone with an empty HOME: lint, document check, unit testbenches, all 51 tests of the CI list, four-state Icarus run, synthesis, packing, pin check, planted bugs and flash-image check | `bash .ci/run` |
+| Every clock met, hold too, on four seeds | release run 3 on commit 3a1f348: all four seeds meet every clock with no hold violation. Packer 95.0 to 97.4 MHz against 93.75, ingress 181.2 to 199.0 and egress 185.7 to 203.1 against 150, return 180.0 to 203.1, control 73.4 to 77.0 against 50. The packer's margin on its worst seed is 1.3 % (known issue 1) | runs/release.md, runs/full_pnr.md |
+| Every clock crossing synchronized and bounded in routed delay | 81 crossing groups of seed 1 within their bounds (5 ns, or one destination period for a single-bit level), each ingress clock named for its own port, in release run 3 | scripts/check_crossings.py, doc/crossings.rst |
+| Resources | 48,802 logic cells (58 %), 32,524 flip-flops (38 %), 156 of 208 EBR (75 %) in release run 3, against 45,865, 30,453 and 142 in release 1.0 | runs/release.md, doc/derivations.rst |
+| Every port has a pin and an I/O standard, the pins of release 1.0 | the LPF pin lines and doc/board_pins.rst show no difference from commit 8d0915e in release run 3, and `make pins` passes | `make pins`, scripts/release.py |
+| Each unit alone above its clock | `make ooc-all` in release run 3: every unit meets its clocks alone on three seeds, ingress 209.3 to 225.0 MHz and return 220.6 to 235.4 at 200, egress 211.7 to 215.6 at 200, packer 133.1 to 144.6, admission 129.2 to 130.9 and the completion writer 130.7 to 136.8 at 125, control 74.3 to 78.6 at 67 | runs/release.md, runs/ooc_units.md |
+| 3 Gb/s per port at minimum size into 2,048 queues, no drop, in both completion sizes | all 35 runs of tests/rate.list pass in release run 3: 2.9998 to 3.0011 Gb/s a port delivered at 64 bytes with 8-byte and with 16-byte completions, as bursts and over 2,048 queues and 256 rings, at the smallest legal interrupt count and time, at a count of 32 and on a second seed, and with padded lines at each size's ring timer floor, over both ports and with every active ring on one port (2.28 M line closes a second with 8-byte and 2.02 M with 16-byte entries); 2.979 at 65 bytes; the mix 3.000; nothing dropped; host memory and rings word for word. Partial-line pause delivers 2.01 and 1.90 Gb/s with nothing dropped, and the pause counters agree with the testbench within 1 % | runs/release.md, runs/rate_wide.md, `make rate` |
+| Every top-level test passes | all 134 lines of tests/full.list behave as listed in release run 3: 112 tests pass, 16-byte tests among them, and 22 planted-fault lines fail as they must. The same on simulation seeds 2 and 3 (`make seeds`) | `make full`, `make seeds`, tests/full.list |
+| Line coverage of the RTL by the testbench (90 %) | 96.2 % of RTL lines (3,679 of 3,825) over the full list in release run 3 | scripts/coverage.py |
+| Smoke test and resets on the synthesized netlist | in release run 3 `smoke` and `smoke_16` (16-byte completions with hashes), the seven domain resets and a clock loss mid-packet pass, and `smoke_corrupt_host` and `smoke_16_model_hash` fail in the host data and completion ring checks as they must. Each check that the netlist cannot make is reported as not run with its reason | runs/release.md, runs/netlist_resets.md, `make netlist` |
+| Four-state Icarus run: no unknown output after reset | 1,000 samples from 60 to 100 µs, none unknown, and a forced unknown is caught, in the CI stage of release run 3 | `make fourstate` (in CI) |
+| CI from a clean checkout | `make -j4 ci` passed in 617 s as the first stage of release run 3 on commit 3a1f348: lint, document check, unit testbenches, all 51 tests of the CI list, four-state Icarus run, synthesis, packing, pin check, planted bugs and flash-image check | `bash .ci/run` |
 | Image identity | VERSION reads 2 and RELEASE 0x00000101 (1.1); USERCODE holds the first eight hex digits of the commit | doc/registers.rst, `top: reg_commit_traffic`, `top: bringup_guide` |
 | Bring-up sequence of the user guide | the worked sequence of doc/operation.rst is the sequence that `bringup_guide` runs | runs/bringup_guide.md |
 | Each domain reset alone in mid-traffic, an access in the first cycle after it | with 8-byte and with 16-byte completions: ingress 0, ingress 1, return, egress, packer, control, sequencer, PLL lock loss, port-bus access at 80 reset offsets, a control reset over a port-bus read | runs/domain_resets.md, runs/port_bus_reset.md, tests/full.list |
-| Murphi models of the link protocol and the packer pipeline | every model run passed on commit f45bcb4. The models leave out the completion writer, so its rebuild does not change them (doc/models.rst). rumur is not installed on this machine and `make model` was not run for this change | runs/model.md |
+| Murphi models of the link protocol and the packer pipeline | every model passed on commit 4565e87 with its earlier state counts, and all 17 planted bugs and findings were found again. The models leave out the completion writer, so its rebuild does not change them (doc/models.rst) | runs/model.md |
 
 ### Known issues
 
 Missed targets, failing tests, weaknesses and parts not yet built, each with its reason.
 
-1. **Release 1.1 not built or released.** No bitstream, flash image or release run exists for
-   the 16-byte design. The netlist tests, `make seeds` (simulation seeds 2 and 3) and
-   `make ooc-all` have not been run on the final commit, and the floorplan's EBR rows have not
-   been rechecked against the writer's pool beyond the placements of runs 18 and 19.
-2. **Packer margin.** Run 19 reaches 95.0 to 97.4 MHz against 93.75, 1.3 % above it on its worst
-   seed, against 4.3 % in release 1.0 and a 4 % aim. Five changes were placed on four seeds
+1. **Packer margin.** Release run 3 (the netlist of run 19) reaches 95.0 to 97.4 MHz against
+   93.75, 1.3 % above it on its worst seed, against 4.3 % in release 1.0 and a 4 % aim. Five changes were placed on four seeds
    (runs 20 to 24). Each took the path it aimed at out of the worst list, and runs 22 to 24 raised
    the mean of the seeds from 96.1 to as much as 100.4 MHz, but another path of the same depth
    then set the worst seed (93.9 to 96.9 MHz), and run 23 also missed the egress clock on two
    seeds. The release keeps the RTL of run 19. The paths left are cross-unit routes of 2.4 to
-   3.4 ns between cells of one port placed far apart, and admission's request-mask logic
+   3.4 ns between cells of one port placed far apart, and admission's request-mask logic. A
+   floorplan that keeps each port's packer, admission and writer closer has not been tried
    (runs/full_pnr.md).
-3. **Unit budgets.** Against the requirements' unit table the completion writer uses 11 EBRs a
+2. **Unit budgets.** Against the requirements' unit table the completion writer uses 11 EBRs a
    port (22) against 16 for the unit, and 4,432 LUT cells alone; the egress 16 EBRs against 12;
    admission, which also keeps the page posts and flush timers, 12 against 4 + 6 a port. The
    device totals fit (156 of 208 EBRs, 58 % of the logic cells).
-4. **Dual boot on a board.** The flash layout, jump command and bitstream settings follow the
+3. **Dual boot on a board.** The flash layout, jump command and bitstream settings follow the
    family's dual-boot note (only its introduction could be read) and the Trellis bitstream
    library. The *ECP5 and ECP5-5G sysCONFIG Usage Guide* was not found, so the preamble search
    limit, the clock at which a load starts and the oscillator tolerance are assumed. The real
    fallback on a corrupt image, the reload and the flash part's timing at 38.8 MHz can only be
    seen on a board. A later update image with other flash code could still clear the golden
    image's lock, because WP# serves as a quad data line (runs/boot_flash.md).
-5. **Receive eye.** The 688 ps IDDRX2F window comes from the vendor's high-speed I/O note. The
+4. **Receive eye.** The 688 ps IDDRX2F window comes from the vendor's high-speed I/O note. The
    DELAYF step of 25 ps and the 300 ps of lane jitter are assumed, and the budget holds for any step
    from 19 to 67 ps (runs/receive_eye.md).
-6. **Board figures.** The pins, bank supplies, straps and the board figures (lane skew, jitter,
+5. **Board figures.** The pins, bank supplies, straps and the board figures (lane skew, jitter,
    clock offset, pause sampling delay, bridge round trip) in doc/board.rst are the design's
    assumptions and have not been confirmed by a board.
-7. **PDPW16KD read bits.** The netlist model follows Yosys's memory mapping, so how nextpnr places
+6. **PDPW16KD read bits.** The netlist model follows Yosys's memory mapping, so how nextpnr places
    the read bits of the egress PDPW16KD is unchecked against silicon.
-8. **Hold slack.** nextpnr reports hold violations but no hold slack figure, so "no hold
+7. **Hold slack.** nextpnr reports hold violations but no hold slack figure, so "no hold
    violation" is the only hold result.
-9. **Netlist checks not run.** On the netlist the admission and commit-order checks, the port
+8. **Netlist checks not run.** On the netlist the admission and commit-order checks, the port
    handshakes inside a reset window and the first-cycle accesses cannot run and are reported as
    not run. `reset_port_bus` and `reset_port_bus_traffic` are not compiled for the netlist, the
    cells have no delays, and only seed 1 is run (runs/netlist_resets.md).
-10. **Seeds of the rate runs.** Every rate run uses seed 1 except the four `_seed2` runs. Loss
+9. **Seeds of the rate runs.** Every rate run uses seed 1 except the four `_seed2` runs. Loss
     detection measured up to 0.277 µs against the derived 0.28 µs bound (runs/data_tests.md).
-11. **Replay of short packets.** An ACK taken 3 or more cycles into a timer replay removes none of
+10. **Replay of short packets.** An ACK taken 3 or more cycles into a timer replay removes none of
     the one-frame link packets it covers, because they replay every 2 cycles and the
     acknowledgement walk frees one every 4. All 16 covered write acks were resent, the last 38
     cycles (263 ns at the bridge) after the ACK, and the bridge dropped each copy as a duplicate
     (runs/replay_window.md, review row V-15).
-12. **Writer close rate at the top level.** The writer is built for 3.3 M line closes a second a
+11. **Writer close rate at the top level.** The writer is built for 3.3 M line closes a second a
     port, and the floors admit up to 3.0 M with 8-byte entries. The rate runs reach 2.28 M a second with 8-byte entries and 2.02 M with 16-byte entries on
     one port, because a trickle ring's completions must be spaced by the ring timer and one scan
     sweep (13 µs) to pad a line each. The writer's unit testbench places one completion every 16
     cycles, but it has no directed case of a reservation arriving in the cycle in which a line is
     padded.
-13. **Room bit after a reservation.** The room bit that the writer gives admission is exact from
+12. **Room bit after a reservation.** The room bit that the writer gives admission is exact from
     the third cycle after `reserve_valid` and may read 0 for two cycles before it. Admission reads
     it no sooner, so this costs nothing today, but a faster admission would drop packets.
-14. **A port answer later than the answer limit.** An answer that comes more than 1,024 control
+13. **A port answer later than the answer limit.** An answer that comes more than 1,024 control
     cycles after its access, once given up, can still be taken by the next access if it leaves the
     port after that access has reached it. The port answers every command, so this needs a port
     that breaks its own answer rule (runs/control_reset_answers.md).
-15. **The sequence bit at the top level.** The top-level test of a control reset over a port-bus
+14. **The sequence bit at the top level.** The top-level test of a control reset over a port-bus
     read also passes without the sequence bit, because the control block sends the active set
     before the next access and the old answer always arrives first. Only the control unit
     testbench, with a slower port model, shows the bit at work (runs/reset_cutoff_tests.md).
-16. **Case S-4 at the top level.** The top level can place only one whole 9,216-byte packet ahead
+15. **Case S-4 at the top level.** The top level can place only one whole 9,216-byte packet ahead
     of a waiting packet, not the three that the flush lead charges, so the test builds that case.
-17. **Zero-length waits in testbench processes.** Nothing checks that a testbench delay cannot
+16. **Zero-length waits in testbench processes.** Nothing checks that a testbench delay cannot
     round to #0, which made the coverage build differ before it was fixed (runs/simulation_race.md).
-18. **Flush lead and unused timeouts.** The short lead counts the spread of all four timeout
+17. **Flush lead and unused timeouts.** The short lead counts the spread of all four timeout
     registers, because the control block does not know which ones queues use. Set an unused one
     equal to a used one.
-19. **Out-of-context block RAM placement.** The egress alone converges in the static placer only
+18. **Out-of-context block RAM placement.** The egress alone converges in the static placer only
     because flow/ooc_rams.py places its 16 block RAMs on one row first. Without it the placer's
     RAM overlap stays at 25 % on about half of the seeds (runs/ooc_units.md).
-20. **Rings of size 0.** A ring of size 0 never shows room, so admission drops every packet of
+19. **Rings of size 0.** A ring of size 0 never shows room, so admission drops every packet of
     its queues and the writer's discard of a completion for such a ring cannot be reached at the
     top level. The discard itself is covered by the writer's unit testbench only
     (runs/ring_size_zero.md).
-21. **A Verilator fault in the control unit testbench.** Verilator 5.046 split a fork of the
+20. **A Verilator fault in the control unit testbench.** Verilator 5.046 split a fork of the
     bench's main initial block across two C++ functions when three accesses were added. The bench
     builds with the present accesses, and the fault can come back as the block grows
     (runs/bringup_guide.md).
-22. **Completion size through table 0.** Port table 0 entry 9 sets the completion size without a
+21. **Completion size through table 0.** Port table 0 entry 9 sets the completion size without a
     check. Only the control block writes it, after the checked switch of table 9, so a port-bus
     write of entry 9 from elsewhere would switch a port with rings enabled.
 
-### Release notes, 1.1 (not yet released)
+### Release notes, 1.1
 
-Release 1.1 will read RELEASE 0x00000101 and VERSION 2. Against release 1.0 the design on this
-commit adds and changes the following.
+Release 1.1 (RELEASE reads 0x00000101, VERSION 2, commit 3a1f348, USERCODE 3A1F3488) was built by
+release run 3 (runs/release.md). Against release 1.0 it adds and changes the following.
 
 - A flow hash. The packet engine may send a three-word ingress header with its own start code, and
   the packet's CRC-32 covers the hash word. A packet whose hash word is corrupted is discarded and
@@ -195,8 +199,9 @@ commit adds and changes the following.
   and a ring's padding waits only for packets of that ring.
 - The same pins, I/O standards and banks as release 1.0.
 
-It does not hold a released bitstream, the 4 % packer margin, or the unit budgets of the
-writer, the egress and admission (known issues 1 to 3).
+It does not hold the 4 % packer margin, or the unit budgets of the writer, the egress and
+admission (known issues 1 and 2). A board whose golden image is release 1.0 keeps it, and after a
+fallback the host reads VERSION 1 and gets 8-byte completions (doc/operation.rst).
 
 ### Release notes, 1.0
 
