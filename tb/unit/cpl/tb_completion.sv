@@ -1097,6 +1097,96 @@ module tb_completion;
     check_stats("after hold entries");
   endtask
 
+  // Raise a reservation for target at the negedge of the cycle in which the writer could pad the
+  // expired line of ring, so that reserve_valid is sampled at the edge that would close the line.
+  task automatic reserve_at_padding(input int ring, input int target, input int limit, output longint at);
+    int waited = 0;
+    @(negedge clk);
+    while (!(dut.pad_fit_e && int'(dut.ring_e) == ring) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("ring %0d never ready to pad within %0d cycles", ring, limit));
+    recent_reserves.push_back(cycle);
+    if (recent_reserves.size() > OPS_IN_FLIGHT) void'(recent_reserves.pop_front());
+    at = cycle;
+    reserve_valid = 1'b1;
+    reserve_ring = RING_BITS'(target);
+    @(posedge clk);
+    last_reserve_at = cycle;
+    @(negedge clk);
+    reserve_valid = 1'b0;
+  endtask
+
+  // The ring has one free line, so the padding needs every free slot and a padded line would take
+  // the slot of a completion reserved in the same cycle.
+  task automatic test_reserve_at_padding();
+    int entries = line_entries();
+    int timer = 20;
+    int ring = 16;
+    int other = 17;
+    longint lines, at, held;
+    $display("tb_completion: %s reservation in the cycle that would pad a line", size_name);
+    global_write(GLOBAL_RING_TIMER, timer);
+    global_write(GLOBAL_IRQ_COUNT, 1);
+    global_write(GLOBAL_IRQ_TIME, 60);
+    ring_setup(ring, model_cpl16 ? 3 : 4);
+    ring_setup(other, 5);
+    accept_lag = 10;
+
+    for (int same = 1; same >= 0; same--) begin
+      int target = same ? ring : other;
+      sent_t line;
+
+      // leave one full line unconsumed and open the next with two slots short
+      host_consume(ring);
+      lines = model_sent.size();
+      reserve_and_send(ring, entries);
+      wait_frames(lines + 1, 2000);
+      for (int i = 0; i < entries - 2; i++) reserve(ring);
+      lines = model_sent.size();
+      for (int i = 0; i < entries - 2; i++) send(ring);
+      settle();
+
+      // reserve for the target in the padding cycle
+      held = stat(5);
+      reserve_at_padding(ring, target, (timer + 1) * TICK_CYCLES + 2 * SCAN_CYCLES, at);
+      if (same) begin
+        expect_no_frame(lines, SCAN_CYCLES + 100, $sformatf("reservation for ring %0d in its padding cycle", ring));
+        if (stat(5) == int'(held)) fail("expiry held by a reservation in its cycle not counted");
+        send(ring);
+        wait_frames(lines + 1, 2000);
+      end else begin
+        wait_frames(lines + 1, 100);
+        if (stat(5) != int'(held)) fail($sformatf("expiry counted as held with a reservation for ring %0d", other));
+        send(other);
+      end
+
+      // padded with the reserved completion only when it was for this ring
+      if (model_sent.size() > lines) begin
+        line = sent_line(int'(lines));
+        if (line.ring != ring || line.real_entries != entries - 2 + same)
+          fail($sformatf("ring %0d line with %0d completions after a reservation for ring %0d, expected %0d", line.ring,
+                         line.real_entries, target, entries - 2 + same));
+        else
+          $display("tb_completion:   reservation for ring %0d: line of ring %0d sent %0d cycles later with %0d completions",
+                   target, ring, line.done - at, line.real_entries);
+      end
+      settle();
+    end
+
+    // close the other ring's line and free both rings
+    reserve_and_send(other, entries - 1);
+    settle();
+    wait_lines_out(2000);
+    host_consume(ring);
+    host_consume(other);
+    drain();
+    ring_size_write(ring, 0);
+    ring_size_write(other, 0);
+    check_stats("after reservations in the padding cycle");
+  endtask
+
   task automatic test_interrupts();
     int entries = line_entries();
     longint lines, accepted_at, at;
@@ -1829,6 +1919,16 @@ module tb_completion;
     check_stats("after reset edges");
   endtask
 
+  // Run this step in its own process while the sequence waits. Verilator splits the long sequence
+  // into functions and has cut a fork apart at the split, which does not compile.
+  event padding_start, padding_done;
+
+  initial forever begin
+    @(padding_start);
+    test_reserve_at_padding();
+    -> padding_done;
+  end
+
   task automatic size_suite();
     size_name = model_cpl16 ? "16-byte" : "8-byte";
     test_full_lines();
@@ -1836,6 +1936,8 @@ module tb_completion;
     test_padded_lines();
     test_reservations();
     test_hold_entries();
+    -> padding_start;
+    @(padding_done);
     test_interrupts();
     test_discards();
     test_ring_table();

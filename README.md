@@ -144,8 +144,10 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
     port, and the floors admit up to 3.0 M with 8-byte entries. The rate runs reach 2.28 M a second with 8-byte entries and 2.02 M with 16-byte entries on
     one port, because a trickle ring's completions must be spaced by the ring timer and one scan
     sweep (13 µs) to pad a line each. The writer's unit testbench places one completion every 16
-    cycles, but it has no directed case of a reservation arriving in the cycle in which a line is
-    padded.
+    cycles. Its step `test_reserve_at_padding` raises a reservation in the very cycle in which
+    a line would be padded, for the same ring (the padding waits) and for another (it goes
+    ahead), in both sizes. The step passes on the released RTL and fails when the padding leaves
+    the arriving reservation out (runs/writer_reserve_at_padding.md).
 12. **Room bit after a reservation.** The room bit that the writer gives admission is exact from
     the third cycle after `reserve_valid` and may read 0 for two cycles before it. Admission reads
     it no sooner, so this costs nothing today, but a faster admission would drop packets.
@@ -171,10 +173,11 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
     its queues and the writer's discard of a completion for such a ring cannot be reached at the
     top level. The discard itself is covered by the writer's unit testbench only
     (runs/ring_size_zero.md).
-20. **A Verilator fault in the control unit testbench.** Verilator 5.046 split a fork of the
+20. **A Verilator fault in the unit testbenches.** Verilator 5.046 split a fork of the
     bench's main initial block across two C++ functions when three accesses were added. The bench
     builds with the present accesses, and the fault can come back as the block grows
-    (runs/bringup_guide.md).
+    (runs/bringup_guide.md). The writer's unit testbench met the same fault when
+    `test_reserve_at_padding` was added, and runs that step in a process of its own.
 21. **Completion size through table 0.** Port table 0 entry 9 sets the completion size without a
     check. Only the control block writes it, after the checked switch of table 9, so a port-bus
     write of entry 9 from elsewhere would switch a port with rings enabled.
