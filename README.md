@@ -37,7 +37,7 @@ another run.
 
 | Command | What it does | Time |
 |---|---|---|
-| `bash .ci/run` | the CI test command: installs packages, then `make -j4 ci` | 10 min (the CI stage of release run 3) |
+| `bash .ci/run` | the CI test command: installs packages, then `make -j4 ci` | 9.3 min on commit 902fb71, from a clean clone with an empty HOME |
 | `make ci` | lint, document check, unit testbenches, the CI list of top-level tests, four-state Icarus run, synthesis, packing, pin check, planted bugs, flash-image check | |
 | `make test` | the CI list of top-level tests (`scripts/run_tests.py --list ci`) | |
 | `make pnr` | place and route on four seeds side by side, timing and crossing checks, placement picture | |
@@ -89,7 +89,7 @@ run and the commit it comes from. Commits after 3a1f348 change only documents an
 | Line coverage of the RTL by the testbench (90 %) | 96.2 % of RTL lines (3,679 of 3,825) over the full list in release run 3 | scripts/coverage.py |
 | Smoke test and resets on the synthesized netlist | in release run 3 `smoke` and `smoke_16` (16-byte completions with hashes), the seven domain resets and a clock loss mid-packet pass, and `smoke_corrupt_host` and `smoke_16_model_hash` fail in the host data and completion ring checks as they must. Each check that the netlist cannot make is reported as not run with its reason | runs/release.md, runs/netlist_resets.md, `make netlist` |
 | Four-state Icarus run: no unknown output after reset | 1,000 samples from 60 to 100 µs, none unknown, and a forced unknown is caught, in the CI stage of release run 3 | `make fourstate` (in CI) |
-| CI from a clean checkout | `make -j4 ci` passed in 617 s as the first stage of release run 3 on commit 3a1f348: lint, document check, unit testbenches, all 51 tests of the CI list, four-state Icarus run, synthesis, packing, pin check, planted bugs and flash-image check | `bash .ci/run` |
+| CI from a clean checkout | `make -j4 ci` passed in 617 s as the first stage of release run 3 on commit 3a1f348: lint, document check, unit testbenches, all 51 tests of the CI list, four-state Icarus run, synthesis, packing, pin check, planted bugs and flash-image check. `bash .ci/run` from a clean clone with an empty HOME passed on commit ee8341a in 602 s and on commit 902fb71, which adds a writer testbench step, in 556 s | `bash .ci/run` |
 | Image identity | VERSION reads 2 and RELEASE 0x00000101 (1.1); USERCODE holds the first eight hex digits of the commit | doc/registers.rst, `top: reg_commit_traffic`, `top: bringup_guide` |
 | Bring-up sequence of the user guide | the worked sequence of doc/operation.rst is the sequence that `bringup_guide` runs | runs/bringup_guide.md |
 | Each domain reset alone in mid-traffic, an access in the first cycle after it | with 8-byte and with 16-byte completions: ingress 0, ingress 1, return, egress, packer, control, sequencer, PLL lock loss, port-bus access at 80 reset offsets, a control reset over a port-bus read | runs/domain_resets.md, runs/port_bus_reset.md, tests/full.list |
