@@ -12,11 +12,28 @@ mechanisms, and none passes any other way.
   its Gray counts move by one per whole frame.
 * A held-value handshake (``rxp_cdc_value``) carries a value that can jump,
   such as a cumulative count, which the source holds still until the
-  destination has taken it.
+  destination has taken it. The lane records cross the same way, but the link
+  holds the record itself, so ``rxp_record_copy`` has only the destination
+  half and sends its acknowledgement back to the link.
 
 Packet commits cross as descriptors and cumulative counts as held values,
 because a Gray-coded value that jumps can be sampled mid-change. Cumulative
 counts may be seen up to their lag late, and never out of order.
+
+A link writes its lane records only when a training attempt ends, and only
+once the copy of the last record has been acknowledged. The records (the
+widest run, edges and slip of each lane) stay unchanged until the next
+attempt's descent, which waits for that acknowledgement as well, so the
+control domain always takes a record that is standing still. The
+acknowledgement returns through a two-flop synchronizer in the link domain.
+An attempt ends at least 10 µs after the one before it, except that a pattern
+that breaks after link-ready rewrites the result of the same attempt, which
+then waits for the acknowledgement of the first copy. A record therefore
+reaches the lane registers at most 9 control and 5 link cycles (0.22 µs)
+after its attempt ends, and 5 control cycles and 1 link cycle after it when no
+copy is under way. The forwarded-clock counters of
+the clock readouts use the synchronized toggle of
+``control.guards[i].guard.sync_toggle`` and need no crossing of their own.
 
 Crossings
 ---------
@@ -71,6 +88,12 @@ Instance                                       From         To           Mechani
 ``control.cross_in0``, ``cross_in1``,          ingress 0,   control      held value of the unit's eight statistics  256    187 ns
 ``cross_ret``, ``cross_eg``                    1, return,                counters
                                                egress
+``control.record_in0``, ``record_in1``,        link *i*     control      held value of the link's lane records      243,   187 ns
+``record_ret``                                                           (result, attempts, and per lane the        243,
+                                                                         widest run, edges, slip and fault), with   69
+                                                                         its request toggle (``to_dst``)
+``g_ingress[p].link.align.sync_acknowledge``,  control      link *i*     acknowledgement toggle of the lane record  1      20 ns
+``ret_link.align.sync_acknowledge``                                      copy
 ``control.sync_pk_reset``                      packer       control      packer domain reset level                  1      60 ns
 ``control.sync_held``                          packer       control      page held by a queue of each port          2      60 ns
 ``control.sync_lock``                          oscillator   control      both PLLs locked                           1      60 ns

@@ -364,8 +364,65 @@ within 17.07 µs. One replay therefore delays the host write by at most
 2 + 4 + 17.07 = 23.1 µs. A NAK starts the replay after one round trip, which
 is sooner.
 
-Ring timer floor
-----------------
+Padded-line budget
+------------------
+
+Padded lines cost egress words only when the traffic would otherwise fill
+whole completion lines, so the budget starts from the highest load that full
+lines of 64-byte traffic put on the link, with one interrupt per completion
+line. The spread over 2,048 queues and 256 rings is that traffic, because a
+ring's line fills slowly there and pads at a short ring timer. It was measured
+on release 1.1 at interrupt count 1 and time 1, in each size
+(runs/padded_budget.md), beside the burst of the same settings. With 16-byte
+entries the spread filled whole lines at release 1.1's floor of 1,920 ticks.
+With 8-byte entries it padded at the floor of 704 ticks and carried 87.0 %,
+with 1.94 M completion lines a second where full lines need 1.465 M. The
+0.475 M extra lines a second at 10.25 words each are 3.25 points, which leaves
+83.8 % for full lines. The burst is then the higher load in both sizes.
+
+=========================================== ================= =================
+Egress load, interrupt count 1 and time 1   8-byte entries    16-byte entries
+=========================================== ================= =================
+Burst, one queue a port (release 1.1)       84.2 %            92.9 %
+Spread over 2,048 queues, full lines        83.8 %            92.8 %
+Highest full-line load *F*                  84.2 %            92.9 %
+Reserve for flushed tails and register      2.0 %             2.0 %
+responses
+Left for padded lines                       13.8 %            5.1 %
+In words a second                           20.70 M           7.65 M
+=========================================== ================= =================
+
+The reserve of 3.0 M words/s carries 0.32 M flushed tails a second (9.375
+words each with the trailer share) or 2.7 M register responses. A padded line is
+counted as a whole extra line of 9 words and 1/8 trailer word, with its own
+interrupt frame of 1 word and 1/8 trailer word, so 10.25 words, although it
+holds at least one completion that a full line would otherwise carry. The
+budget is then 20.70 M / 10.25 = 2.020 M padded lines a second with 8-byte
+entries and 7.65 M / 10.25 = 0.746 M with 16-byte entries. The bucket gains
+1,412 / 65,536 and 521 / 65,536 of a token a packer cycle, which is 2.020 M
+and 0.745 M a second, just below.
+
+With the bucket spent, *N* rings that expire together are padded one token
+each in turn, so the last waits *N* / *B*, 126.7 µs for 256 rings with 8-byte
+entries and 343.5 µs with 16-byte entries, plus the search and the pick
+(under 1 µs). This is close to release 1.1's floors for 256 rings (112.6 µs
+and 307.2 µs), which every ring paid, while a lone ring now pads at its own
+timer.
+
+The depth of 8 tokens lets 8 rings that expire together pad at once. Their
+lines take 8 of the 16 buffers that the pool keeps beyond the 128 open lines
+and 72 of the completion-line FIFO's 512 words, and the completion lines yield
+to the data lines at the arbiter, so they delay no data line and no port is
+paused. At full load the 8 lines leave within the share above in
+8 × 10.25 / 7.65 M = 10.7 µs with 16-byte entries.
+
+Ring timer floor of version 2
+-----------------------------
+
+RING_TIMER_FLOOR keeps the value that release 1.1 enforced, so that a driver of
+map version 2 that sizes its rings for that padding rate keeps working. It is
+no longer checked. It was derived as follows.
+
 
 Both floors start from one baseline, the egress load measured with full
 completion lines, and add the padded lines that the floor admits. In the 8-byte
@@ -419,22 +476,22 @@ limit of the release 1.0 writer gone, a load near that floor would need about
 Completion writer line closes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Once the floor holds the egress, the writer must close lines as fast as the
-floor lets them arrive on one port. The floor counts the active rings of both
-ports, so all of them can sit on one port. Padded lines then reach at most one
-per ring timer period per ring, or 1 / (2.75 × 160 ns) = 2.27 M/s with 8-byte
-entries and 1 / (7.5 × 160 ns) = 0.83 M/s with 16-byte entries. The full lines
-of a port at 3 Gb/s add 5.86 M / 8 = 0.73 M/s and 5.86 M / 4 = 1.47 M/s.
+The writer must close lines as fast as the padded-line budget lets them
+arrive on one port. The bucket serves both ports, so every active ring can sit
+on one port and take the whole budget. The full lines of a port at 3 Gb/s add
+5.86 M / 8 = 0.73 M/s and 5.86 M / 4 = 1.47 M/s.
 
 ================================== ================= =================
 Line closes a second, one port     8-byte entries    16-byte entries
 ================================== ================= =================
 Full lines                         0.73 M            1.47 M
-Padded lines at the floor          2.27 M            0.83 M
-Worst close rate                   3.00 M            2.30 M
+Padded lines, the whole budget     2.02 M            0.75 M
+Worst close rate                   2.75 M            2.21 M
 ================================== ================= =================
 
-The writer's target is therefore 3.0 M closes a second a port while it places
+Release 1.1's floors allowed 2.27 M and 0.83 M padded lines a second, a worst
+close rate of 3.00 M. The writer's target stays at 3.0 M closes a second a
+port while it places
 5.86 M completions a second, and it is built for 3.3 M. A close costs one
 command of the writer's pipeline, because it passes a buffer index to the
 closed-line queue and the line is read out while placement goes on. In the
@@ -451,6 +508,36 @@ closed lines can wait, which is 5.3 µs of closes at 3.0 M a second. The
 completion lines yield to every other stream of the egress, so they can wait
 that long only when the link itself is full, and the writer then holds its
 events and the packer pauses the port, as the floor intends.
+
+Interrupts due together
+-----------------------
+
+An interrupt that falls due by time is flagged within 523 ns (see *Receive
+packer specification, Ring reservation and the ring timer*). The writer then
+starts its interrupt command only while the frame is free and no acceptance
+or interrupt command is in the pipeline, so it raises one frame at a time. A
+frame leaves the writer 6 cycles after the command starts, and the next
+command can start 2 cycles after the frame has been taken, so a writer raises
+at most one interrupt every 8 packer cycles (85 ns).
+
+The frame is taken by the egress's control FIFO of 16 frames, which the four
+packer-domain sources (page releases and interrupts of each port) fill in
+turn. The FIFO drains at the control stream's share of the link. While both
+line streams have frames waiting, the arbiter serves port 0's lines, port 1's
+lines and the control stream in turn, so a control frame leaves every
+9 + 9 + 1 + 3/8 = 19.375 words (129.2 ns). While register responses wait as
+well, they take every other control turn, and a packer-domain frame leaves
+every 258.3 ns. The writer's 85 ns is shorter, so the FIFO sets the pace.
+
+With *M* interrupts due on one port, *M'* on the other and *R* page releases
+waiting, every one of them has left after at most *M* + *M'* + *R* control
+frames, and the last of this port's interrupts is sent within
+
+  1 µs + (*M* + *M'* + *R*) × 129.2 ns, or × 258.3 ns with register responses,
+
+where 1 µs covers the search (523 ns), the pick and the first command. For
+128 rings a port on both ports and no releases this is 34.1 µs, or 67.1 µs
+with register traffic.
 
 Receive eye
 -----------

@@ -10,8 +10,10 @@ The V rows are faults that top-level verification and the rate runs found
 later, and the changes they brought were checked against their own cases in
 the same way. The CR rows come from the review of the change to 16-byte
 completions with a flow hash, held on that section of the plan before any
-design work on it. Where the design answers a CR row differently from the
-plan, the Fix column says how.
+design work on it. The LR rows come from the review of release 1.2
+(completions at low load and the bring-up readouts), held in the same way on
+that section of the plan. Where the design answers a CR or LR row differently
+from the plan, the Fix column says how.
 
 Tests are named as follows.
 
@@ -428,11 +430,11 @@ Tests are named as follows.
        ACK, because one-frame packets replay every 2 cycles and the
        acknowledgement walk frees one every 4.
      - low
-     - Not fixed. The bridge drops each resend as a duplicate without a
-       NAK, so the host sees every answer once and in order. The
-       specification's Egress section bounds the case instead of promising
-       that every covered packet is removed, and the README lists it as a
-       known issue.
+     - Fixed for release 1.2 (row LR-7). The replay records keep each
+       packet's start address, and an ACK taken during a replay moves the
+       replay to the first packet that it leaves uncovered, so no covered
+       resend starts more than 5 cycles after the ACK. In release 1.1 the
+       bridge dropped each resend as a duplicate without a NAK.
      - ``top: replay_window_nak``, ``replay_window_timer`` and the planted
        fault ``replay_window_copies``, which must fail
        (runs/replay_window.md)
@@ -560,3 +562,95 @@ Tests are named as follows.
        and the guide states that a switch stops both ports' completions.
      - tests/rate.list, every 16-byte run at 1,920 ticks or above
        (runs/rate_wide.md)
+   * - LR-1
+     - 16-byte entries, both ports at 3 Gb/s of 64-byte packets spread
+       over 2,048 queues and 256 rings, ring timer 1 µs. A budget taken
+       from burst traffic (94.2 % load) leaves no room for the spread,
+       which loads the link more and pads on every ring, so the link
+       passes 98 % and the ports pause.
+     - high
+     - The budget starts from the spread at interrupt count 1 and time 1
+       in each size, measured before the design, less a stated reserve for
+       flushed tails and register answers (*Derivations, Padded-line
+       budget*).
+     - runs/padded_budget.md, and the padded-line runs at the smallest
+       ring timer in tests/rate.list (``rate_spread_64_min_irq_min`` and
+       its 16-byte run, not yet run on the final tree)
+   * - LR-2
+     - 8-byte entries, all 128 active rings on port 0 at a ring timer of
+       352 ticks. Fixed halves of the budget give port 0 1.156 M tokens/s
+       for 2.27 M/s of expiries, so the last ring waits 111 µs while port
+       1's half goes unused.
+     - medium
+     - One bucket for the card, reached by both writers through
+       registered requests and grants, granted in turn when one token is
+       left. A flagged ring waits at most *N* / *B* + 1 µs.
+     - ``cpl: 128 rings expiring together with tokens short``, ``top:
+       one_port_rings_8`` and ``one_port_rings_16``, and the padded-line
+       runs ``rate_padded_one_port_min`` in tests/rate.list (not yet run
+       on the final tree)
+   * - LR-3
+     - A search of one ring a cycle takes 1.37 µs, and "acted on within
+       1 µs" cannot hold behind a token wait of hundreds of µs or 256
+       interrupts that share one held frame.
+     - medium
+     - A search of its own reads four rings a cycle from distributed-RAM
+       copies of the ring and interrupt deadlines, so every expiry and due
+       interrupt is flagged within 523 ns. The token wait and the send time
+       of interrupts due together have bounds of their own
+       (*Derivations, Interrupts due together*).
+     - ``cpl: 64 rings expiring together with tokens short``, ``cpl: 128
+       interrupts due together while a frame is held``, ``top:
+       tokens_short_8``, ``tokens_short_16``, ``irq_together_8`` and
+       ``irq_together_16`` (top-level tests not yet run as a list on the
+       final tree)
+   * - LR-4
+     - A lane with 750 ps of jitter never locks, so a readout that keeps
+       only locked results stays empty; a link reset clears the last
+       result; a lane select in the link domain never answers for a link
+       whose clock has stopped; at a 19 ps step an eye starting at taps 40
+       to 51 has no matching edge.
+     - medium
+     - Every attempt, locked or not, is copied with its status into
+       control-domain registers through a held-value crossing that no
+       reset clears. The lane select is a control register. The record
+       says when no pair of matching edges was seen, and the guide says
+       that the training window is an upper bound on the eye.
+     - ``ingress``, ``ret`` and ``ctrl`` unit testbench record and ppm
+       steps (runs/readouts.md). The top-level tests of a lane that never
+       locks, a link reset between scan and read, and a read with a
+       stopped clock are pending
+   * - LR-5
+     - The search flags a ring in the cycle in which a placement fills
+       or reopens its line, so a token would be spent on a line that needs
+       no padding.
+     - low
+     - The pad command checks the line and its expiry again in the
+       writer's pipeline, and returns the token in the next cycle when it
+       does not pad.
+     - ``cpl: a line filled after its expiry was found``
+   * - LR-6
+     - A budget of 2.312 M padded lines/s exceeds the rounded release 1.1
+       rule and spends the margin kept for tails and register answers.
+     - low
+     - Superseded by LR-1, whose reserve is stated.
+     - as LR-1
+   * - LR-7
+     - The replay records hold only lengths, so skipping 16 covered
+       packets after an ACK takes about 16 cycles, and today none is
+       skipped at all.
+     - low
+     - The records keep each packet's start address, and the resend
+       bound after an ACK is stated in *Receive packer specification,
+       Egress*.
+     - ``make model`` (link model with the new rule and its planted
+       bug), ``top: replay_window_timer`` and ``replay_window_nak`` with
+       the bound checked (runs/replay_skip.md)
+   * - LR-8
+     - If RING_TIMER_FLOOR read the new minimum, a version-2 driver that
+       sets its timer from it would pad nearly every completion into
+       rings sized for release 1.1.
+     - low
+     - RING_TIMER_FLOOR keeps its version-2 meaning, and the new minimum
+       is in RING_TIMER_MIN.
+     - ``ctrl`` unit testbench register steps, ``top: reg_validator``

@@ -337,7 +337,9 @@ Table Name              Access Entry
                                timeouts (ticks), 5 ring timer (ticks), 6
                                interrupt count, 7 interrupt time (ticks), 8
                                flush lead (ticks), 9 completion size (bit 0
-                               set for 16 bytes), applied without a check
+                               set for 16 bytes), applied only on an idle port
+                               (see *Receive packer specification, Completion
+                               size*)
 1     queue config      R/W    bit 0 enable, bits 7:1 ring, bits 9:8 timer select
 2     queue accepted    R      packets accepted
 3     queue dropped     R      packets dropped

@@ -147,10 +147,17 @@ the ring                                 of a slot that the write frees. The wri
                                          the write and updates its room, and later packets see that.
 A ring head write that would make the    Ignored by the writer, although the write ack reports OK. A read of
 used entries exceed the ring size        RING_HEAD returns the head in use.
-A completion joining a line as its ring  The completion joins first, then the padding check runs on the new counts.
-timer expires
-A ring head write while an expiry is     The padding check runs again after the write.
-pending
+A completion joining a line as its ring  The completion joins first. The pad command that the expiry brings
+timer expires                            checks the line again with the new counts, and returns its token if the
+                                         line has filled or closed meanwhile.
+A ring head write while an expiry is     The ring is searched again after the write, and its next pad command
+pending                                  checks the padding on the new free count.
+Two ports asking for a padding token     Both are granted while two tokens are left. With one token the ports
+                                         are granted in turn, so neither waits for two tokens of the other.
+A table 0 entry 9 write and a busy port  The entry is taken only through the size switch's idle check. Equal to
+                                         the size in force it changes nothing, and differing on a port with an
+                                         enabled ring or completion work it is ignored and counted as an
+                                         internal check failure.
 A ring size write while the ring is in   The write clears the ring's producer index, reservations and interrupt
 use                                      state. Change the size only while no enabled queue maps to the ring and
                                          no completion for it waits.

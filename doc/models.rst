@@ -38,14 +38,16 @@ in kilobytes by ``MEMORY``. The largest run needs about 650 MB.
 =============== ========== ============ ======== ============================
 Run             States     Rules fired  Time     Result
 =============== ========== ============ ======== ============================
-link            2,062,716  13,016,254   53 s     no error
-packer          2,144,325  5,577,235    20 s     no error
-packer_rtl      2,581,850  8,890,402    128 s    no error
-packer_rtl_3q   8,214,178  29,073,482   81 s     no error, safety only
+link            2,456,189  15,220,110   101 s    no error
+packer          2,144,325  5,577,235    19 s     no error
+packer_rtl      2,581,850  8,890,402    107 s    no error
+packer_rtl_3q   8,214,178  29,073,482   184 s    no error, safety only
 =============== ========== ============ ======== ============================
 
 Times are wall-clock on the shared build machine and include the liveness
-proofs, which take most of the time. ``packer_rtl_3q`` is the packer model at
+proofs, which take most of the time. They were taken while other jobs kept
+the machine's 15 cores loaded about four times over, and ``packer_rtl_3q``
+needed 81 s on a quieter machine. ``packer_rtl_3q`` is the packer model at
 RTL latencies with three queues and without its liveness property.
 
 Link model
@@ -57,7 +59,9 @@ What it contains
 The link model holds both directions at once, because the acknowledgements of
 each direction ride on the other. The egress transmitter sends link packets
 of one or two frames against the credit limit, keeps them in its replay
-buffer, and sends control-only link packets. The bridge accepts link packets
+buffer, and sends control-only link packets. A resend takes two steps, its
+begin and its trailer, so that an ACK can be taken while it is under way, and
+it holds its place on the link from its begin. The bridge accepts link packets
 in sequence, drops duplicates, counts its NAK once per error episode, frees
 frames from its buffer and returns link status messages with its ACK, NAK
 count and credit limit. In the other direction the bridge sends sequenced page
@@ -109,6 +113,10 @@ What it checks
 * Ownership. No frame is accepted beyond the bridge's free buffer space, the
   credit left is never more than the buffer, and a replay buffer entry or a
   bridge message is released only after the receiver has accepted it.
+* Resend after an ACK. A resend that begins after the egress transmitter
+  has taken an ACK that covers its link packet is an error. Only the resend
+  that has already begun may go on to its trailer, so the replay must move
+  past the covered packets at the next packet boundary.
 * Unexpected messages. An ACK beyond the messages sent, an ACK of a message
   not yet accepted, a sequence number outside the window on either side and a
   control-only packet taken as a link packet are errors. Reading a field that
@@ -146,9 +154,10 @@ L2  The bridge takes the return ACK and NAK count from the trailer of every
 L3  The egress transmitter builds the trailer afresh at every transmission,
     replays included, with the current return ACK and NAK count and a new
     CRC-32. The replay buffer holds frames, not trailers.
-L4  An ACK that passes the replay pointer moves it to the oldest
-    unacknowledged link packet, and a replay with nothing left outstanding
-    ends.
+L4  An ACK taken during a replay moves the replay pointer past the packets
+    it covers at the next packet boundary, and a replay with nothing left
+    outstanding ends. A resend that has begun is finished. The pointer moves
+    with the ACK itself, never with the walk that frees the records.
 L5  A change of NAK count or a replay timer expiry restarts the replay from
     the oldest unacknowledged message, also when a replay is in progress. The
     egress transmitter starts no replay of its own after training. The model
@@ -194,8 +203,16 @@ for the periodic ones, and at most one of each is in flight. The 4 µs and
 timing. Values that cross clock domains by handshake are current in the
 model, with no lag. The run of four bad CRCs that means lost framing is
 replaced by training at any time. Register requests, read data and the
-streams inside link packets are not modelled, and a link packet is never cut
-in the middle.
+streams inside link packets are not modelled. A resend cut by training never
+reaches the link, so the bridge sees it as lost and never as a packet cut in
+the middle.
+
+The egress transmitter frees the records of the packets that an ACK covers as
+it takes the ACK, and the replay pointer is compared with the ACK at once. The
+pace of the acknowledgement walk, the registered compare and the replay buffer
+addresses are left out, and each begin reads the record of its own packet. The
+bound in egress cycles after the ACK is derived in the *Receive packer
+specification, Egress* and measured by the top-level replay window tests.
 
 Counterexamples and fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -226,7 +243,8 @@ directed test is ``tests/cases/model_replay_trailer.txt``.
 and its replay timer fires while the packet is still on its way. The bridge
 accepts it and its link status acknowledges packet 0 before the replay has
 sent anything. The replay pointer still points at packet 0, whose replay
-buffer entry has just been released. The fix is L4. The directed test is
+buffer entry has just been released, and the replay resends it after its
+ACK. The fix is L4. The directed test is
 ``tests/cases/model_replay_pointer.txt``.
 
 **Duplicates that keep the replay going (L6).** With the rule that every
@@ -259,6 +277,19 @@ egress sends link packet 0, the packet is lost and faults stop. The bridge
 sees only control-only packets, which count no NAK, so nothing ever resends
 packet 0 and the liveness property for the egress fails. The directed test is
 ``tests/cases/model_lost_final_packet.txt``.
+
+**Planted bugs: the skip of an ACK goes one packet short or one too far.**
+``make -C model planted`` moves the replay pointer, when the transmitter
+takes an ACK, to the last packet that the ACK covers instead of the first one
+it leaves. The egress sends link packet 0, its replay timer fires, the bridge
+accepts the packet and its link status acknowledges it. The next resend
+begins with packet 0 and fails the check of a resend after its ACK (6,052
+states). The second copy moves the pointer one packet past the first one that
+the ACK leaves. With packet 0 acknowledged during a replay of it, the pointer
+lands beyond the packets sent and the window invariant fails (1,649 states).
+The top-level tests ``replay_window_timer`` and ``replay_window_nak`` take an
+ACK during a replay in the design, so these two copies have no case of their
+own.
 
 Packer model
 ------------
@@ -578,8 +609,9 @@ line, and the flushed tail reads an undefined byte.
 Directed tests at the top level
 -------------------------------
 
-Each counterexample and planted bug above has a case in ``tests/cases`` and a
-top-level test of the same name on the full list. The cases are written as
+Each counterexample and planted bug above, except the two skip bugs, has a
+case in ``tests/cases`` and a top-level test of the same name on the full
+list. The cases are written as
 prose, so each test is a task of its own in
 ``tb/top/rxp_tb_tests_scenarios.svh``. Every test also passes the reference
 model's checks of host data, flushed tails, page releases and completion

@@ -57,11 +57,13 @@ REBOOT (see *Flash and image update* below).
 Configuration
 -------------
 
-Identify the image first. VERSION (0x0000) reads 2 in release 1.1, the map
+Identify the image first. VERSION (0x0000) reads 3 in release 1.2, the map
 version that this chapter describes. RELEASE (0x0010) gives the release of
 the image, and STATUS bits 7:0 tell you whether the golden image (0) or the
 update image (1) is running. A golden image of release 1.0 reads VERSION 1
-and knows only 8-byte completions (see *Completion size* below).
+and knows only 8-byte completions (see *Completion size* below), and one of
+release 1.1 reads VERSION 2 and still enforces the ring timer floor (see
+*Flash and image update* below).
 
 Global settings
 ~~~~~~~~~~~~~~~
@@ -85,11 +87,9 @@ Address        Register            What to choose
                                    flush lead plus 18 to 32,767 ticks. Each
                                    queue selects one of the four.
 0x0114         RING_TIMER          the longest time an open completion line
-                                   waits before it is padded, at least
-                                   RING_TIMER_FLOOR (2.75 ticks per active
-                                   ring with 8-byte entries, 704 for 256
-                                   rings, and 7.5 ticks with 16-byte
-                                   entries, 1,920 for 256 rings)
+                                   waits before it is padded, 0 for no
+                                   padding or from RING_TIMER_MIN (6 ticks)
+                                   to 32,767 ticks
 0x0118         IRQ_COUNT           completions per interrupt, 1 to 32,767
 0x011C         IRQ_TIME            the longest delay of an interrupt, 1 to
                                    32,767 ticks
@@ -117,14 +117,11 @@ RING_BASE_HIGH sends the whole base to the port. Change the size of a ring
 only while no enabled queue maps to it, because a size write clears the ring's
 producer index.
 
-Every active ring raises the smallest legal ring timer, shown in
-RING_TIMER_FLOOR (0x01A8). A size write that enables a ring is refused with
-error code 7 if the ring timer in force is below the floor for one more ring,
-so raise RING_TIMER and commit before you enable more rings.
-
-The floor keeps the egress link in bounds at full rate with small packets,
-even when every ring pads one line per ring timer period, so any ring timer
-at or above it keeps 3 Gb/s a port.
+The number of active rings does not limit the ring timer, and a size write
+that enables a ring is never refused for it. RING_TIMER_FLOOR (0x01A8) still
+shows the floor that release 1.1 enforced for the active rings, which a
+driver written for release 1.1 may use. Keep your ring timer at or above it
+if your driver must also run on a release 1.1 golden image.
 
 Then write QUEUE_SELECT (0x0200) with the host queue (port × 1,024 + local
 queue) and QUEUE_CONFIG (0x0204) with bit 0 enable, bits 7:1 the ring of the
@@ -203,11 +200,7 @@ Code Name               Recovery
 5    TIMEOUT_SHORT      raise every flush timeout to the lead plus 18 ticks or
                         more
 6    TIMEOUT_RANGE      lower every flush timeout to 32,767 ticks or less
-7    RING_TIMER_FLOOR   raise RING_TIMER to RING_TIMER_FLOOR or more. For a
-                        refused ring enable, raise it to the floor of one more
-                        ring (4 × timer ≥ 11 × rings with 8-byte entries,
-                        2 × timer ≥ 15 × rings with 16-byte entries),
-                        commit, and enable the ring again
+7    RING_TIMER_SHORT   write 0 or RING_TIMER_MIN (6) or more to RING_TIMER
 8    RING_TIMER_RANGE   lower RING_TIMER to 32,767 ticks or less
 9    IRQ_RANGE          write IRQ_COUNT and IRQ_TIME from 1 to 32,767
 10   RING_SIZE_RANGE    write 0 or 3 to 15 to RING_SIZE
@@ -264,6 +257,33 @@ arrives, so when an interrupt arrives:
    interrupt.
 2. Skip every entry whose bit 63 is clear.
 3. Write the producer index to RING_HEAD.
+
+Low-latency completions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A completion that leaves its ring's line partly filled is written when the
+line fills or when the ring timer pads it. For a polling driver on a quiet
+ring the ring timer is therefore the latency. Write RING_TIMER between
+RING_TIMER_MIN (6 ticks, 0.96 µs) and 32,767 ticks, or 0 to turn padding off.
+The reset value of 64 ticks (10.24 µs) suits most drivers. A new value applies
+to lines that open after the commit.
+
+Padding spends ring entries. A ring that gets fewer completions than a line
+per ring timer pads every line, which takes 8 entries a completion with 8-byte
+and 4 with 16-byte entries. Size each ring for the completions that can arrive
+while your driver catches up, times that factor. For example, a ring that
+gets up to 100,000 completions a second and is emptied every 1 ms needs
+100 × 8 = 800 entries with 8-byte entries, so use 1,024. A ring that is full
+holds its padding until you write RING_HEAD, and its queues drop packets
+meanwhile.
+
+The card pads at most 2.02 M lines a second with 8-byte and 0.745 M with
+16-byte entries, shared by all rings of both ports. When many rings expire
+together, each waits for its turn, at most the number of waiting rings divided
+by that rate (127 µs for 256 rings with 8-byte entries), while a lone ring is
+padded within about 1 µs of its timer. A driver written for release 1.1 can
+keep its ring timer at RING_TIMER_FLOOR, which still shows the floor that
+release 1.1 enforced.
 
 Statistics
 ~~~~~~~~~~
@@ -354,6 +374,80 @@ control        A request taken before the reset gets no answer, so repeat it
                flash operation stops.
 ============== ================================================================
 
+Confirming the board figures
+----------------------------
+
+The budget of the receive lanes rests on four board figures that this
+design cannot control: the skew between the lanes of a link, the jitter of a
+lane against its forwarded clock, the DELAYF step, and the offset of each
+forwarded clock from the oscillator (see *Receive packer specification,
+Assumed figures*). On a new board, confirm each of them from the readouts
+before you rely on the links. The registers are described in *Registers,
+Lane readouts* and *Clock readouts*.
+
+Wait until every link is up (STATUS bits 13:8 read 0x2A). Then, for each
+select from 0 to 17, write LANE_SELECT (0x0230) and read LANE_STATUS
+(0x0234), LANE_WINDOW (0x0238) and LANE_EDGES (0x023C). Every lane of a link
+that is up reads result 1 in LANE_STATUS bits 3:0. For each lane, take *w*,
+*t* and *k* from LANE_WINDOW (bits 7:0, 14:8 and 19:16) and *l*, *r* and *o*
+from LANE_EDGES (bits 6:0, 14:8 and 22:16).
+
+Work out the DELAYF step first, because the other figures use it. Every lane
+whose LANE_STATUS bit 18 is set gives one value, 1,666.7 ps / (*o* − *l*)
+when bit 19 is clear and 1,666.7 ps / (*r* − *o*) when it is set. The step is
+a property of the device, so take the median of all lanes. At a small step
+the sweep of 128 taps may not reach the next or previous eye, and bit 18 is
+then clear on most lanes.
+
+For the clock offset, write CLOCK_WINDOW (0x0240) with 2 and read
+CLOCK_PPM0..2 (0x0244 to 0x024C) after 0.4 s, so that a whole 160 ms window
+has passed since the write. The readings are signed ppm against the
+oscillator, to 0.33 ppm.
+
+======================== =============================================== ====================
+Figure                   Reading                                         Meets the budget
+======================== =============================================== ====================
+DELAYF step *s*          median of the values above                      19 to 67 ps
+Window of a lane         *w* × *s*                                       at least 679 ps
+Skew of a link           for each lane *a* = −(*k* × 1,666.7 ps + *t* ×  largest *a* less the
+                         *s*), over the lanes of one link                smallest at most
+                                                                         3,333 ps
+Clock offset             CLOCK_PPM0..2                                   −300 to +300 ppm
+======================== =============================================== ====================
+
+The window reading is an upper bound on the eye, not a measure of it.
+Training watches 256 bits of the pattern at each tap, which hold 32 data
+edges, and calls the tap good when none of them arrives wrong. A tap at
+which one edge in a few hundred fails is still likely to look good, so the
+true eye is narrower than the window by an amount that the readings cannot
+show. A window below 679 ps means that the lane has more jitter than the
+300 ps that the budget assumes, but a window above it does not prove the
+figure. Confirm the jitter with a measurement at the connector as well.
+
+Jitter also breaks the edges of an eye into pieces a few taps apart, so a
+reading of *l*, *r* or *o* can be off by a few taps and a step value a few
+percent high. Each reading describes one training attempt. To take another,
+make the link train again, for example by stopping its forwarded clock for a
+microsecond at the sending end, which the link counts as a loss, or by a
+board reset, and compare the medians.
+
+A link that never comes up still records every attempt, about one every
+0.1 ms, and its attempt count in LANE_STATUS bits 15:8 keeps rising. Its
+result tells you why:
+
+====== ========================================================================
+Result What to look at
+====== ========================================================================
+2      the lane with LANE_STATUS bit 20 set has an eye below 8 taps (LANE_WINDOW
+       bits 7:0), so look for excess jitter or a damaged pair on that lane
+3      the lane with bit 20 set saw no clean pattern edge at its chosen tap
+4, 5   the lanes could not be aligned or the aligned pattern failed, which
+       points to skew beyond the two bit times of the budget or to swapped
+       lanes
+6      the pattern broke after link-ready rose, so check that the sender keeps
+       the pattern until it sees link-ready
+====== ========================================================================
+
 Flash and image update
 ----------------------
 
@@ -367,25 +461,36 @@ bring-up again and then read STATUS bits 7:0. If they read 0 after you booted
 an update, the update image did not configure and the device has fallen back
 to the golden image.
 
-A board built with release 1.0 keeps its release 1.0 golden image, because
-the flash registers write only the update region. Install release 1.1 as the
-update image, reboot, and read STATUS bits 7:0, VERSION and RELEASE:
+A board keeps the golden image it was built with, because the flash
+registers write only the update region. Install release 1.2 as the update
+image, reboot, and read STATUS bits 7:0, VERSION and RELEASE:
 
 =============== ======= ========== ============================================
 STATUS bits 7:0 VERSION RELEASE    What runs and what it means for the driver
 =============== ======= ========== ============================================
-1               2       0x00000101 release 1.1: both completion sizes, the
-                                   pause counter, RING_TIMER resets to 704
+1               3       0x00000102 release 1.2: the ring timer from 6 ticks,
+                                   RING_TIMER resets to 64, RING_TIMER_MIN and
+                                   the lane and clock readouts
+0               2       0x00000101 the release 1.1 golden image after a
+                                   fallback: RING_TIMER_MIN and the readouts
+                                   answer ADDRESS, and a ring timer below
+                                   RING_TIMER_FLOOR is refused again, on a
+                                   commit and on a ring enable (error code 7).
+                                   RING_TIMER resets to 704
 0               1       0x00000100 the release 1.0 golden image after a
                                    fallback: 8-byte entries only, CPL_SIZE
                                    answers ADDRESS, port counter 14 reads 0,
                                    RING_TIMER resets to 512
 =============== ======= ========== ============================================
 
-A driver that runs on both sets up its rings for the size that VERSION
-allows. The 8-byte floor of release 1.1 (4 × timer ≥ 11 × rings) lies above
-the release 1.0 floor of 2.32 ticks a ring, so a ring timer chosen for 1.1
-with 8-byte entries is also legal in the 1.0 image. Under release 1.0 the
+After a fallback to release 1.1 or 1.0, raise the ring timer to
+RING_TIMER_FLOOR for the rings you will enable, commit, and only then enable
+them.
+
+A driver that runs on every image sets up its rings for the size that
+VERSION allows. The 8-byte floor of release 1.1 (4 × timer ≥ 11 × rings) lies
+above the release 1.0 floor of 2.32 ticks a ring, so a ring timer at the 1.1
+floor with 8-byte entries is also legal in the 1.0 image. Under release 1.0 the
 completion writer can still fall behind at a ring timer near its floor when
 many rings pad lines (release 1.0 known issue 1), so keep the ring timer at
 the 1.1 floor or above.
@@ -410,8 +515,8 @@ Step Action                               Address        Value        You read
      ``eg_train_request``
 2    poll STATUS until bits 13:8 read     0x0004         .            0x00002A00
      0x2A
-3    read VERSION                         0x0000         .            0x00000002
-3    read RELEASE                         0x0010         .            0x00000101
+3    read VERSION                         0x0000         .            0x00000003
+3    read RELEASE                         0x0010         .            0x00000102
 4    write PAGE_SIZE                      0x0100         14           .
 4    write FLUSH_TIMEOUT0..3              0x0104..0x0110 1278 each    .
 4    write RING_TIMER                     0x0114         64           .

@@ -14,24 +14,45 @@ Requests are served one at a time in the order in which the return link
 delivers them. A request is not taken until the response to the one before it
 has been handed to the egress, so two requests never overlap, even when they
 address the same register or table entry. Every register is 32 bits wide and
-4-byte aligned. This chapter describes map version 2.
+4-byte aligned. This chapter describes map version 3.
 
 Compatibility
 -------------
 
-The map only grows. Version 2 adds CPL_SIZE, ACTIVE_CPL_SIZE, error code 11
-and the packer's pause counter, and keeps every address, reset value and
-meaning of version 1 except the reset value of RING_TIMER, which rises from
-512 to 704 ticks so that it is legal for all 256 rings. A driver written for
-version 1 therefore works unchanged with 8-byte entries.
+The map only grows. Version 2 added CPL_SIZE, ACTIVE_CPL_SIZE, error code 11
+and the packer's pause counter. Version 3 adds RING_TIMER_MIN, the lane
+readouts and the clock readouts, and it stops checking the ring timer against
+the number of active rings. The ring timer is now a latency setting, legal at
+0 (no padding) and from 6 to 32,767 ticks, and its reset value falls from 704
+to 64 ticks (10.24 µs). Error code 7 keeps its number under the name
+RING_TIMER_SHORT and now means a ring timer of 1 to 5 ticks. A ring size write
+that enables a ring is no longer refused for the ring timer.
 
-Read VERSION before you select 16-byte entries. A bad update image makes the
-device fall back to the golden image, and a golden image of release 1.0 has
-map version 1, where CPL_SIZE does not exist (a write to it answers ADDRESS)
-and every completion is 8 bytes. A driver that finds version 1 must use
-8-byte entries, and one that selected 16-byte entries must check VERSION again
-after every reconfiguration, because the fallback brings the rings back in
-8-byte mode.
+Every setting that was legal in version 2 is legal in version 3, so a driver
+written for version 1 or 2 works unchanged. RING_TIMER_FLOOR keeps its
+version 2 value, the floor for the staged completion size and the active
+rings, so that a version 2 driver that sets its ring timer from it keeps the
+padding rate that it sized its rings for. Nothing checks that value any more.
+A version 3 driver takes the smallest ring timer from RING_TIMER_MIN.
+
+Read VERSION after every reconfiguration. A bad update image makes the device
+fall back to the golden image, which may be of an older release:
+
+======== ======= ================================================================
+Golden   VERSION What changes for the driver
+======== ======= ================================================================
+1.0      1       CPL_SIZE answers ADDRESS and every completion is 8 bytes. The
+                 ring timer floor is checked again, with the release 1.0 rule
+1.1      2       RING_TIMER_MIN and the readouts at 0x0230 to 0x0258 answer
+                 ADDRESS. The floor of RING_TIMER_FLOOR is checked again, on a
+                 commit (error code 7) and on a ring size write that enables a
+                 ring, so a ring timer below it is refused
+======== ======= ================================================================
+
+A driver that selected 16-byte entries must check VERSION after every
+reconfiguration, because a fallback to release 1.0 brings the rings back in
+8-byte mode. A driver that uses a ring timer below RING_TIMER_FLOOR must raise
+it to the floor before it enables its rings on a version 1 or 2 image.
 
 Response status
 ---------------
@@ -65,16 +86,16 @@ Register map
 ============== ==================== ====== =========== ========================================
 Address        Name                 Access Reset       Contents
 ============== ==================== ====== =========== ========================================
-0x0000         VERSION              R      0x00000002  register map version
+0x0000         VERSION              R      0x00000003  register map version
 0x0004         STATUS               R      see below   running image, link states, last error
 0x0008         COMMIT_COUNT         R      0           bits 15:0 commits applied, bits 31:16
                                                        commits refused, both wrapping
 0x000C         SCRATCH              RW     0           no effect on the design
-0x0010         RELEASE              R      0x00000101  image release, bits 15:8 major and bits
+0x0010         RELEASE              R      0x00000102  image release, bits 15:8 major and bits
                                                        7:0 minor
 0x0100         PAGE_SIZE            RW     14          staged page size, log2 bytes
 0x0104..0x0110 FLUSH_TIMEOUT0..3    RW     1278        staged flush timeouts, ticks
-0x0114         RING_TIMER           RW     704         staged ring timer, ticks
+0x0114         RING_TIMER           RW     64          staged ring timer, ticks
 0x0118         IRQ_COUNT            RW     8           staged interrupt count, completions
 0x011C         IRQ_TIME             RW     512         staged interrupt time, ticks
 0x0120         FLUSH_LEAD           RW     1260        staged flush lead, ticks
@@ -84,9 +105,10 @@ Address        Name                 Access Reset       Contents
 0x0180..0x01A0 ACTIVE_*             R      as staged   settings in force, same order as
                                                        0x0100..0x0120
 0x01A4         ACTIVE_RINGS         R      0           rings of both ports with a nonzero size
-0x01A8         RING_TIMER_FLOOR     R      1           smallest legal ring timer, ticks, for the
-                                                       staged completion size
+0x01A8         RING_TIMER_FLOOR     R      1           ring timer floor of map version 2, ticks,
+                                                       for the staged completion size, not checked
 0x01AC         ACTIVE_CPL_SIZE      R      0           completion size in force
+0x01B0         RING_TIMER_MIN       R      6           smallest nonzero ring timer, ticks
 0x0200         QUEUE_SELECT         RW     0           bits 10:0 host queue (bit 10 is the port)
 0x0204         QUEUE_CONFIG         RW     .           bit 0 enable, bits 7:1 ring, bits 9:8
                                                        timer select
@@ -100,6 +122,15 @@ Address        Name                 Access Reset       Contents
 0x0224         RING_TAIL            R      .           bits 15:0 producer index, entries
 0x0228         PORT_STAT_SELECT     RW     0           bits 4:0 counter, bit 5 port
 0x022C         PORT_STAT            R      .           selected port counter
+0x0230         LANE_SELECT          RW     0           bits 4:0 receive lane, see Lane readouts
+0x0234         LANE_STATUS          R      0           last training result of the selected lane
+0x0238         LANE_WINDOW          R      0           widest window, tap and slip of the lane
+0x023C         LANE_EDGES           R      0           edge taps of the selected lane
+0x0240         CLOCK_WINDOW         RW     1           bits 1:0 clock measurement window
+0x0244..0x024C CLOCK_PPM0..2        R      0x80000000  offset of the forwarded clock of link 0,
+                                                       1 and 2, ppm
+0x0250..0x0258 CLOCK_COUNT0..2      R      0           toggle edges of link 0, 1 and 2 in the
+                                                       last window
 0x0400..0x047C unit counters        R      .           statistics snapshots, see Statistics
 0x0480..0x0488 LINK_LOSSES0..2      R      0           losses of link 0, 1 and 2
 0x0800         FLASH_ADDRESS        RW     0           bits 23:0 flash byte address
@@ -117,8 +148,8 @@ Address        Name                 Access Reset       Contents
 Every address not in the table answers ADDRESS. Writes to the registers marked
 R answer READ_ONLY. Unused bits read as zero and are ignored on a write.
 
-RELEASE is set when the image is built (release 1.1 reads 0x00000101, and
-release 1.0 read 0x00000100). The golden and the update image can carry
+RELEASE is set when the image is built (release 1.2 reads 0x00000102,
+release 1.1 read 0x00000101 and release 1.0 read 0x00000100). The golden and the update image can carry
 different releases and different map versions.
 
 STATUS fields:
@@ -187,17 +218,19 @@ limits:
   which takes 256 cycles or 2.73 µs (17.07 ticks). Every flush timeout must be
   at least the flush lead plus 18 ticks, and at most 32,767 ticks because the
   timer stamps are 15 bits wide.
-* A padded completion line takes 9 words of the egress link plus its share
-  of a trailer, and at an interrupt count of 1 it carries an interrupt frame
-  of its own. With N active rings (rings of both ports whose size is not
-  zero) the ring timer T must satisfy 4 T ≥ 11 N with 8-byte entries and
-  2 T ≥ 15 N with 16-byte entries, checked for the staged completion size. For
-  256 rings this is 704 ticks (112.6 µs) or 1,920 ticks (307.2 µs). The ring
-  timer must also be at least 1 and at most 32,767. RING_TIMER_FLOOR shows
-  the floor for the staged size and the active rings.
+* The ring timer must be 0, which turns padding off, or from 6 ticks
+  (RING_TIMER_MIN, 0.96 µs) to 32,767 ticks. A value from 1 to 5 is refused
+  with error code 7 and one above 32,767 with error code 8. The number of
+  active rings does not limit it.
+* RING_TIMER_FLOOR shows the floor that map version 2 enforced, for a
+  driver of that version. With N active rings (rings of both ports whose size
+  is not zero) it is the smallest T with 4 T ≥ 11 N for 8-byte entries and
+  2 T ≥ 15 N for 16-byte entries, for the staged completion size, and 1 with
+  no active ring. For 256 rings this is 704 ticks (112.6 µs) or 1,920 ticks
+  (307.2 µs). No check uses it.
 * The interrupt count must be from 1 to 32,767 completions and the interrupt
   time from 1 to 32,767 ticks. A ring sends at most one interrupt per
-  completion line, and the ring timer floor counts that interrupt.
+  completion line.
 * CPL_SIZE must be 0 or 1. A commit that changes it is checked by the packer
   domain of each port, which switches only when its own state shows every
   ring disabled and no reservation, waiting completion, or open or closed
@@ -222,7 +255,7 @@ Code Name               Cause
                         1,320 ticks of a lowered threshold
 5    TIMEOUT_SHORT      a flush timeout below the flush lead plus 18 ticks
 6    TIMEOUT_RANGE      a flush timeout above 32,767 ticks
-7    RING_TIMER_FLOOR   ring timer below the floor for the active rings
+7    RING_TIMER_SHORT   ring timer from 1 to 5 ticks, below RING_TIMER_MIN
 8    RING_TIMER_RANGE   ring timer above 32,767 ticks
 9    IRQ_RANGE          interrupt count or time out of range
 10   RING_SIZE_RANGE    ring size write other than 0 or 3 to 15
@@ -251,12 +284,10 @@ bits, and the next write to RING_BASE_HIGH sends the whole 42-bit address to
 the port. Write LOW first, then HIGH. A read of either half fetches the entry
 from the port.
 
-A ring size write other than 0 or 3 to 15 is refused with error code 10. A
-write that enables a ring (size from 0 to nonzero) is also refused, with error
-code 7, when the active ring timer would then fall below the floor for one
-more active ring. Raise RING_TIMER and commit first. The block counts the
-active rings from the ring size writes that it sends, and ACTIVE_RINGS shows
-the count. The count survives a reset of the control domain alone, because the
+A ring size write other than 0 or 3 to 15 is refused with error code 10, and
+every other ring size write is sent to the port, whatever the ring timer. The
+block counts the active rings from the ring size writes that it sends, and
+ACTIVE_RINGS shows the count. The count survives a reset of the control domain alone, because the
 ring tables that it mirrors are in the packer domain.
 
 A write ack with status OK means that the port has taken the write. The port bus
@@ -319,6 +350,159 @@ the specification allows.
 
 While the PLL lock input is low every link reset is asserted and the
 supervision starts again from the lost state, without counting a loss.
+
+Lane readouts
+-------------
+
+Each of the 18 receive lanes keeps a record of its link's last training
+attempt (see *Receive packer specification, Receive lanes*). The link writes
+the record when an attempt ends, locked or not, and the block copies it
+into the control domain, where it stays until the link's next record. No
+reset of a link or of the control domain clears a copy, and neither does a
+stopped clock, so a read always answers at once with the last copy. Only a
+reconfiguration of the device clears the copies. A record reaches the
+registers within 0.25 µs of the end of its attempt (see *Clock crossings*).
+
+Write the lane to LANE_SELECT and read the three lane registers. A select of
+18 to 31 reads every lane register as 0, and so does a lane whose link has
+ended no attempt since configuration.
+
+====== ==========================================
+Select Lane
+====== ==========================================
+0..7   ingress 0 (link 0), lanes 0 to 7
+8..15  ingress 1 (link 1), lanes 0 to 7
+16, 17 return link (link 2), lanes 0 and 1
+====== ==========================================
+
+A tap is good when the training pattern arrives without error at that DELAYF
+setting. The widest run is the longest run of good taps in the sweep of taps
+0 to 127, the first such run where two are equally long. Eight or more
+failing taps in a row separate one eye from the next, so runs fewer than
+eight failing taps apart are pieces of one eye that jitter has broken up.
+
+LANE_STATUS:
+
+====== ============================================================================
+Bits   Contents
+====== ============================================================================
+3:0    result of the link's last attempt, see the next table, 0 before the first
+15:8   attempts recorded on the link, wrapping, 0 before the first
+16     left edge seen, a failing tap below the widest run (its first tap is not 0)
+17     right edge seen, a failing tap above the widest run (its last tap is not
+       127)
+18     the other edge of LANE_EDGES is valid, so the step can be measured
+19     the other edge is the previous eye's right edge (clear for the next eye's
+       left edge)
+20     this lane failed the check that the result names (results 2 and 3 only)
+====== ============================================================================
+
+Every lane of a link shows the link's result and attempt count. A result that
+one lane can cause (2 and 3) also sets bit 20 on each lane at fault, so you
+find the failing lane of a link by its bit 20. Results 4 to 6 concern the
+link as a whole and set bit 20 nowhere.
+
+====== ======================= ================================================
+Result Name                    Meaning
+====== ======================= ================================================
+0      NONE                    no attempt has ended since configuration
+1      LOCKED                  the link trained and raised link-ready
+2      EYE_SMALL               a lane's widest run was shorter than 8 taps
+3      EDGE                    a lane showed no pattern edge, or two different
+                               ones, at its chosen tap
+4      ALIGN                   no lane could be taken as the latest, so the
+                               lanes could not be aligned
+5      PATTERN                 the aligned pattern check failed
+6      HALTED                  lost framing stopped the attempt after its scan,
+                               which in practice is a training pattern that
+                               broke after link-ready rose and before the first
+                               traffic word
+====== ======================= ================================================
+
+Result 6 replaces the result 1 of the same attempt and is not counted again.
+An attempt that a link reset cuts off, for example because its clock
+stopped, leaves the last record as it was.
+
+LANE_WINDOW:
+
+====== ============================================================================
+Bits   Contents
+====== ============================================================================
+7:0    taps in the widest run, 0 to 128
+14:8   the chosen DELAYF tap, the first tap of the widest run plus half its
+       length rounded down. Training sets it if the attempt goes on to the
+       edge search
+19:16  slip, 0 to 15 bit times
+====== ============================================================================
+
+The slip is the delay in whole bit times that alignment gives the lane
+before the link's words are formed, so a lane bit that leaves the sampler at
+time *t* enters the word of time *t* + slip bit times. The lanes whose edges
+arrive latest get the smallest slip. Two lanes *a* and *b* of one link
+therefore arrived (slip\ :sub:`b` − slip\ :sub:`a`) × 1,666.7 ps −
+(tap\ :sub:`a` − tap\ :sub:`b`) × *s* apart, *a* later when this is positive,
+where *s* is the DELAYF step. The slip is 0 when the attempt ended before
+alignment (results 2 to 4).
+
+LANE_EDGES:
+
+====== ============================================================================
+Bits   Contents
+====== ============================================================================
+6:0    left edge, the first good tap of the widest run
+14:8   right edge, the last good tap of the widest run
+22:16  other edge, valid when LANE_STATUS bit 18 is set, 0 otherwise
+====== ============================================================================
+
+The other edge is the first good tap of the first eye that starts after the
+widest run (the next eye's left edge). Where no eye starts after it within
+the sweep, it is the last good tap of the eye just before the widest run (the
+previous eye's right edge). It is valid only if the widest run has the
+matching edge, its left edge for the next eye and its right edge for the
+previous one. Its distance in taps from that edge is one bit time, so the
+DELAYF step is 1,666.7 ps divided by the taps between the two. The sweep
+holds no such pair when the widest run touches tap 0 or tap 127 on the side
+that matters, or when the step is so small that the next or previous eye lies
+outside the 128 taps, and bit 18 then stays clear.
+
+A lane whose widest run is 0 taps reads 0 in LANE_WINDOW and LANE_EDGES.
+
+Clock readouts
+--------------
+
+The block counts the edges of each link's divided clock (the forwarded clock
+divided by 16, one edge every 8 link cycles, 18.75 M edges a second at
+150 MHz) over a window of control cycles, whose clock comes from the 25 MHz
+oscillator. Each window starts when the one before ends, and all three
+links share it.
+
+================ =========== ====================== ======================
+CLOCK_WINDOW     Length      Edges at 150 MHz       One edge is
+================ =========== ====================== ======================
+0                1.6 ms      30,000                 33.3 ppm
+1                16 ms       300,000                3.33 ppm
+2 or 3           160 ms      3,000,000              0.333 ppm
+================ =========== ====================== ======================
+
+A write of CLOCK_WINDOW starts a new window of the chosen length at once,
+and the readings keep the last complete window until it ends.
+CLOCK_COUNT0..2 give the edge count of the last complete window. CLOCK_PPM0..2
+give the offset of each forwarded clock from 150 MHz in that window, (count −
+nominal) × 10\ :sup:`6` / nominal rounded toward zero, as a signed 32-bit
+value. CLOCK_PPM reads 0x80000000 until the first window has ended and
+follows CLOCK_COUNT within 2 µs of each window's end. A clock that has
+stopped counts no edge, so it reads −1,000,000 ppm after the next whole
+window, while its link is held in reset.
+
+An edge is counted in the control cycle in which it leaves the synchronizer,
+and the window's two ends fall anywhere between two edges. A count is
+therefore the rate times the window, rounded up or down, and can be one edge
+off, which one window loses and the next one gains. The resolution is one
+edge (33.3, 3.33 or 0.333 ppm) plus less than 1 ppm of rounding. The reading
+is relative to the oscillator, so it is the offset that the specification
+bounds.
+
+A control reset keeps the readings and starts a new window when it ends.
 
 Flash and image update
 ----------------------
@@ -482,14 +666,16 @@ control domain    No request is taken and no response is offered while the
                   engine stops with chip select high (an erase already started
                   completes inside the flash) and every link is held in reset
                   for the stable time again. The statistics, the loss
-                  counters, COMMIT_COUNT and the active ring count keep their
-                  values. A request in the first cycle after the reset is
-                  served normally.
+                  counters, COMMIT_COUNT, the active ring count, the lane
+                  record copies and the clock readings keep their values. A
+                  request in the first cycle after the reset is served
+                  normally.
 packer domain     Per-queue and per-ring accesses answer PORT_RESET once
                   STATUS bit 15 is set. An access already sent on the port
                   bus completes after the reset with its normal answer, and
                   the active set follows.
 link domain       No effect here beyond the link state and the loss counter.
+                  The lane record copies keep their values.
 PLL lock lost     Every link reset is asserted at once, without the control
                   clock, and the control domain is held in reset.
 ================= ============================================================

@@ -367,10 +367,10 @@ while 31 are.
 
 The writer must place the 5.86 M completions a second of a port at minimum
 size and 3 Gb/s while it closes 3.3 M lines a second on that port, in either
-completion size. This is above the worst close rate that the validator admits
-on one port, 3.0 M a second with 8-byte entries when every active ring sits
-on that port and pads one line per ring timer period (see *Derivations,
-Completion writer line closes*).
+completion size. This is above the worst close rate that the padded-line
+budget allows on one port, its full lines plus the whole card's budget when
+every active ring sits on that port (see *Derivations, Completion writer line
+closes*).
 
 Completion size
 ~~~~~~~~~~~~~~~
@@ -406,13 +406,17 @@ in between, because port 0 was found idle. The size is global, so a switch stops
 completions of both ports. To switch, disable every ring of both ports, wait
 until every enabled queue's packets have been completed and read (the ring
 tails stop moving and the last line has been accepted), commit the new size,
-and set up the rings again. The ring size writes that enable them are checked
-against the ring timer floor of the new size.
+and set up the rings again.
 
-The size in force is also sent with the rest of the active set after a
-control or packer reset. That copy is applied without the check, because it
-repeats the size that both ports already use, and it puts port 0 back in line
-if a control reset cut off a switch between the two ports.
+The size in force is also sent with the rest of the active set, as entry 9 of
+table 0, after every commit and after a control or packer reset. A port takes
+that entry only through the switch's own idle check: an entry equal to the
+size in force changes nothing, an entry that differs switches an idle port,
+and on a port that is not idle it is ignored and counted as an internal check
+failure. After a commit and after a packer reset it repeats the size that both
+ports already use. After a control reset that cut off a switch between the two
+ports it puts port 0 back in line, because port 0 was found idle when it
+switched and nothing can enable one of its rings before the entry arrives.
 
 Ring state
 ~~~~~~~~~~
@@ -456,37 +460,105 @@ ring has room. Admission starts at most one command every 5 cycles, so it
 reads a room bit no sooner than the third cycle after its own last
 reservation.
 
-The ring timer starts when the first completion joins an empty open line, and
-a ring timer of 0 disables it. The writer scans the 128 rings for expired
-timers, which takes 512 cycles (5.5 µs) when idle and about 49 µs under heavy
-port-bus traffic. On an expiry it pads the line with zero entries and closes
-it if *F* − *R* ≥ *L* − *k*, admission holds no packet of that ring that
-has read its room bit and not yet reserved its slot, and no reservation for
-the ring waits in the writer's own queue. Admission shows the rings of the
-packets in its calc and evaluate stages and of its reservations in this cycle
-and the one before, so a packet of another ring never holds the padding. Otherwise the expiry stays pending, because a padded
-line would take slots that the reserved completions need. The writer
-checks a pending expiry again when a completion joins the line, after every
-write of the ring head, and at each scan, until the line is closed, full or
-padded. Either event can make the check pass, because a joining completion
-lowers *R* and the empty slots together, and a head write raises *F*. After a
-padded line the ring continues at the next line.
+The ring timer starts when the first completion joins an empty open line. A
+ring timer of 0 stops all padding at once, held expiries included, and lines
+then close only when they are full. A new ring timer applies to lines that
+open after it has arrived, and an open line keeps the deadline that it took
+when it opened. A line that opens while the ring timer is 0 takes the longest
+deadline, 32,767 ticks (5.2 ms), so after the timer is set again it is padded
+at most 5.2 ms after it opened.
 
-The validator limits the ring timer so that padded lines and their
-interrupts fit in the egress capacity left at full load, at any interrupt
-setting. The rule counts every ring of both ports whose size is not zero.
+Expiries are found by a search of their own, beside the writer's command
+pipeline. The writer keeps a copy of each ring's deadline in distributed RAM,
+in four banks of 32 rings, and reads one ring from each bank every cycle, so a
+pass over the 128 rings of a port takes 32 cycles (341 ns). It writes the copy
+one cycle after the ring's record, whenever a placement, a size write or
+a pad command changes the open line. A ring whose copy shows an open line past
+its deadline is flagged, and the flag stays until the ring is served. The tick
+counter moves every 160 ns, so every expiry is flagged at most 160 ns + 34
+cycles (523 ns) after its time, whatever the placement and port-bus traffic.
 
-=================== ==================== ============================
-Completion size     Rule (ticks)         Floor for 256 rings
-=================== ==================== ============================
-8 bytes             4 T ≥ 11 N           704 ticks (112.6 µs)
-16 bytes            2 T ≥ 15 N           1,920 ticks (307.2 µs)
-=================== ==================== ============================
+An expired line may be padded only with a token from the card's padded-line
+budget (see *Padded-line budget* below). The writer serves the flagged rings
+in ring order, one group of four at a time, and asks the bucket for a token
+for one ring at a time. With the token it starts a pad command for the ring.
+The pad command reads the ring's record in the pipeline and checks the expiry
+again. It pads the line with zero entries and closes it if the line is still
+open and expired, the ring timer is not 0, *F* − *R* ≥ *L* − *k*, admission
+holds no packet of that ring that has read its room bit and not yet reserved
+its slot, and no reservation for the ring waits in the writer's own queue.
+Admission shows the rings of the packets in its calc and evaluate stages and
+of its reservations in this cycle and the one before, so a packet of another
+ring never holds the padding. A pad command that does not pad returns its
+token to the bucket in the next cycle. This covers a line that a placement
+filled or a padding closed after the search flagged it.
 
-*T* is the ring timer and *N* the number of active rings. The floors are
-derived in *Derivations, Ring timer floor*. The writer closes lines faster
-than either floor can make them, so the floor is the only bound on the
-ring timer.
+When the pad command finds the line expired but cannot pad it, the expiry
+stays pending. If the free slots fall short, a padded line would take slots
+that the reserved completions need, so the ring leaves the search until the
+next completion joins the line or the next write of its ring head. Either
+event can make the check pass, because a joining completion lowers *R* and the
+empty slots together, and a head write raises *F*. The ring is then flagged
+again within one pass. If only a packet or reservation of the ring held the
+padding, the ring stays in the search and is flagged again on the next pass.
+After a padded line the ring continues at the next line.
+
+The ring timer is a latency setting. It must be 0 or from 6 to 32,767 ticks,
+and RING_TIMER_MIN reads 6. The minimum of 0.96 µs is about two search passes
+and a tick, below which a shorter timer would not pad sooner. The reset value
+is 64 ticks (10.24 µs). Padding uses ring entries, so a ring must be large
+enough for the padding that its timer allows, as given in *Ring size for a
+ring timer* below.
+
+Padded-line budget
+~~~~~~~~~~~~~~~~~~
+
+Padded lines and their interrupt frames use the egress capacity that full
+load leaves. The card therefore limits them to a rate, the padded-line budget,
+instead of limiting each ring's timer. One token bucket serves both ports. It
+gains a token every *1/B* on average and holds at most 8 tokens, and it starts
+full after configuration and after every packer reset.
+
+=================== ======================== ==================== ============
+Completion size     Budget *B*               Token spacing        Bucket depth
+=================== ======================== ==================== ============
+8 bytes             2.020 M padded lines/s   46.4 packer cycles   8 tokens
+16 bytes            0.745 M padded lines/s   125.8 packer cycles  8 tokens
+=================== ======================== ==================== ============
+
+The budget is derived in *Derivations, Padded-line budget*. The bucket adds
+a fraction of a token every packer cycle (1,412 or 521 units of 2\ :sup:`-16`),
+so the spacing is exact on average. Eight
+padded lines spent at once take 8 of the 16 line buffers that the pool keeps
+beyond the 128 open lines, and 72 words of the completion-line FIFO, so a full
+bucket spent at once pauses no port.
+
+Both writers ask the bucket through registered request and grant signals.
+While two or more tokens are left it grants both ports, and with one token it
+grants the two in turn. Each port asks for one ring at a time and serves its
+flagged rings in ring order, so a flagged ring waits for at most one token
+for each other flagged ring of the card before its own. With *N* rings
+flagged together and the bucket empty, the last one is padded at most
+*N* / *B* + 1 µs after its expiry (128 µs for 256 rings with 8-byte entries and
+345 µs with 16-byte entries), and a lone ring pads at its own timer. The
+writer's close rate on one port is then at most its full lines plus the whole
+budget, 0.73 M + 2.02 M = 2.75 M a second with 8-byte entries when every active ring sits
+on that port.
+
+Ring size for a ring timer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ring that gets fewer completions than a line per ring timer pads every line.
+Each padded line then carries at least one completion and takes *L* entries, so
+such a ring spends up to *L* entries a completion, 8 with 8-byte and 4 with
+16-byte entries. A ring whose queues complete *C* packets a second spends at
+most min(*C*, 1 / *T*) × *L* + *C* entries a second, and the host must return
+them before the ring fills. At a ring timer of 6 ticks a ring can spend
+8 × 1.04 M entries a second of padding. Size a ring for the completions that
+arrive within the time that your driver takes to consume them, times *L*,
+and use a longer ring timer where the ring cannot be made that large. A ring
+that is full holds its padding as a pending expiry, and the packets of its
+queues are dropped for want of room, as in release 1.1.
 
 Interrupts
 ~~~~~~~~~~
@@ -499,9 +571,21 @@ carries the tail of the ring's last accepted line. Padding entries are not
 counted. The writer uses at most 32,767 for the count and at most 32,767 ticks
 for the interrupt time and the ring timer, and a count of 0 acts as 1.
 
-The writer holds one interrupt frame at a time for the egress. A ring whose
-interrupt falls due while the frame is taken keeps it in its record, and the
-ring's next scan raises it, at most one scan (512 cycles when idle) later.
+The writer holds one interrupt frame at a time for the egress. An interrupt
+that the count makes due is raised by the acceptance itself, which waits while
+the frame is held. An interrupt that falls due by time is found by the same
+search as the ring timers, from a copy of each ring's interrupt deadline, and
+flagged within 523 ns. The writer serves the flagged rings in ring order, one
+at a time, and starts the interrupt command only while the frame is free and
+no other command that can raise an interrupt is in the pipeline. The frame
+then leaves at the rate at which the egress takes control frames, one per
+19.375 words while both line streams have frames waiting (129 ns), and the
+writer starts the next interrupt command 8 cycles (85 ns) after the frame has
+been taken. Interrupts of one port that fall due together, *M* of them, while
+the other port has *M'* due and *R* page releases wait, are all sent within
+1 µs + (*M* + *M'* + *R*) × 129 ns, and within 1 µs + (*M* + *M'* + *R*) ×
+258 ns while register responses take every other control turn (see
+*Derivations, Interrupts due together*).
 
 The writer raises an interrupt only after the accepted count from the egress
 covers the last line that it announces, and that count moves only when the
@@ -534,18 +618,35 @@ Link packets, credit, acknowledgement and go-back-N replay are defined in
 the first link status has arrived. A link packet closes at eight frames or as
 soon as no frame follows at once. The transmitter keeps every unacknowledged
 link packet in its replay buffer of 2,560 words and a record of each in a
-table of 64, and opens no link packet while 61 are unacknowledged. It resends
-them all, in order, when the NAK count changes or when the ACK has not advanced
-for 4 µs, and the replay timer is held while a replay runs. An ACK taken
-during a replay removes the packets it covers from the replay as the
-acknowledgement walk frees them, one link packet every 4 cycles. A
-one-frame link packet replays in 2 cycles, so the walk does not catch up with
-a replay of such packets, and an ACK taken 3 or more cycles into it removes
-none of them. Every packet that it covers is then resent, up to 38 cycles
-(263 ns) after the ACK for 16 packets, and the bridge drops each copy as a
-duplicate (runs/replay_window.md). A packet whose resend has begun is
-finished, and the replay goes on with the oldest
-unacknowledged packet, or ends when none is left. A control-only
+table of 64, and opens no link packet while 61 are unacknowledged. A record
+holds the packet's length, its frames of each stream and the replay buffer
+address where the packet after it starts. The transmitter resends every unacknowledged link packet,
+in order, when the NAK count changes or when the ACK has not advanced for
+4 µs, and the replay timer is held while a replay runs.
+
+An ACK taken during a replay stops the resend of the packets it covers. The
+packet whose resend has begun is finished, because the bridge must see whole
+link packets. The next packet that the replay begins is the first one that the
+ACK leaves uncovered, and the replay ends if none is left. The replay reads
+the start address of that packet from the record of the last packet that the
+ACK covers and jumps there, so it never waits for the acknowledgement walk, which frees one record every 4 cycles to
+count the accepted frames. A replay that a NAK or the timer starts before the
+walk has caught up with an ACK jumps in the same way before its first word.
+The bridge drops each copy that still arrives as a duplicate.
+
+The bound is counted in egress cycles from the cycle in which the transmitter
+registers the link status that carries the ACK. The replay compares the ACK
+with its pointer in the next cycle, so one more resend can begin in that
+cycle, and its first word reaches the transmitter output 4 cycles later, after
+three pipeline stages and the output register. No resend of a link packet that
+the ACK covers therefore starts at the transmitter output more than 5 cycles
+after the ACK is taken. A link packet holds at most 73 words (eight line frames
+of 9 words and the trailer), so the last word of a covered packet leaves the
+transmitter at most 77 cycles (513 ns) after the ACK. One-frame link packets
+start every 2 cycles, so at most three that the ACK covers start after it, at
+1, 3 and 5 cycles (runs/replay_skip.md).
+
+A control-only
 link packet goes out 32 cycles after the last frame word once the return ACK
 or NAK count has changed, and every 1 µs while the link is idle. The bridge
 drops a link packet whose sequence number is one of the 2,048 before the one
@@ -728,6 +829,13 @@ reset begins stays in its egress FIFO, and its sender, which holds its place
 like the rest of the domain, continues the frame after the reset. The egress
 never sees the partial frame, because frames cross to it by count.
 
+The padding bucket is the one exception. It refills to its 8 tokens, the
+state that a full bucket spent at once is derived for, and grants nothing
+while the reset lasts. A token that a writer holds when the reset begins is
+used or returned after it, and a return that would raise the bucket above 8
+is dropped. The deadline search keeps running through the reset, and the
+rings that it flags are served after it.
+
 Event pulses between the packer-domain units are held in the same way. A
 ring reservation that admission raises in the last cycle before the reset, and
 an op done that the packer raises then or during the reset, stay set and are
@@ -837,15 +945,14 @@ in *Registers*. The validator rejects the following:
   1,260), a set that lowers a timeout less the lead without the full lead, or
   a lead below 1,260 ticks within 1,320 ticks of such a set,
 * a timeout below lead + 18 ticks or above 32,767 ticks,
-* a ring timer below the floor of the selected completion size for the
-  active rings (see *Ring reservation and the ring timer*) or above 32,767
-  ticks,
+* a ring timer from 1 to 5 ticks, below the minimum of 6 (see *Ring
+  reservation and the ring timer*), or above 32,767 ticks,
 * an interrupt count outside 1 to 32,767 or an interrupt time outside 1 to
   32,767 ticks, the widths that the completion writer keeps.
 
-A ring size write other than 0 or 3 to 15 is refused, and so is a write that
-enables a ring while the active ring timer is below the floor for one more
-active ring. A commit that changes the completion size is checked by the
+A ring size write other than 0 or 3 to 15 is refused. The number of active
+rings no longer limits the ring timer, because the padded-line budget limits
+the padding itself. A commit that changes the completion size is checked by the
 packer domain of both ports as given in *Completion size*.
 
 Statistics
@@ -890,7 +997,8 @@ k   Admission (entry k)          Packer (entry 8 + k)         Completion writer 
 2   page posts taken             line frames sent             full ring lines sent
 3   page posts rejected          packet ops finished          padded ring lines sent
 4   flushes issued               drop ops finished            interrupts sent
-5   stale flushes                flushed tails                ring-timer expiries held
+5   stale flushes                flushed tails                pad commands that found the
+                                                              line expired and held it
 6   scanner rows with a due      cycles with the port's       completions discarded by a
     queue                        pause asserted               ring of size 0
 7   internal check failures      zero                         internal check failures

@@ -30,9 +30,12 @@ FINDINGS := link:CONTROL_EXEMPT link:REBUILD_TRAILER link:RESEND_FOLLOWS_ACK \
 EDIT_return_window  := s/^  RET_WINDOW: 2;/  RET_WINDOW: 3;/
 EDIT_short_packets  := s/^  MIN_LENGTH: 5;/  MIN_LENGTH: 4;/
 
-# planted bugs: the egress replay timer never fires, the read forward is removed
-PLANTED := link:timer packer:forward packer_rtl:forward
+# planted bugs: the egress replay timer never fires, an ACK taken during a replay moves the
+# pointer to the last packet it covers or past the first it leaves, the read forward is removed
+PLANTED := link:timer link:resume_covered link:skip_uncovered packer:forward packer_rtl:forward
 EDIT_timer   := s/^  tx_base != tx_next$$/  false/
+EDIT_resume_covered := s/^    tx_resend := (tx_base + advance) % SPAN;/    tx_resend := (tx_base + advance + SPAN - 1) % SPAN;/
+EDIT_skip_uncovered := s/^    tx_resend := (tx_base + advance) % SPAN;/    tx_resend := (tx_base + advance + 1) % SPAN;/
 EDIT_forward := s/^  FORWARD_FROM_WRITEBACK: true;/  FORWARD_FROM_WRITEBACK: false;/
 
 .PHONY: model $(MODELS) planted findings clean

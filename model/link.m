@@ -74,6 +74,8 @@ var
   tx_next: count_t;
   tx_base: count_t;
   tx_resend: count_t;
+  tx_sending: boolean;
+  tx_packet: eg_packet_t;
   tx_frames: array [0..EG_WINDOW-1] of frames_t;
   tx_saved_ack: array [0..EG_WINDOW-1] of ret_seq_t;
   tx_saved_nak: array [0..EG_WINDOW-1] of nak_t;
@@ -118,6 +120,12 @@ var
 function ahead(a: count_t; b: count_t): count_t;
 begin
   return (b + SPAN - a) % SPAN;
+end;
+
+-- a packet that an ACK taken by the egress transmitter covers
+function is_covered(index: count_t): boolean;
+begin
+  return ahead(index, tx_base) >= 1 & ahead(index, tx_base) <= EG_WINDOW;
 end;
 
 function credit_left(): credit_t;
@@ -262,6 +270,8 @@ begin
       undefine tx_saved_nak[(tx_base + i) % EG_WINDOW];
     end;
   end;
+
+  -- skip the covered packets, a resend that has begun is finished
   if RESEND_FOLLOWS_ACK & ahead(tx_base, tx_resend) < advance then
     tx_resend := (tx_base + advance) % SPAN;
   end;
@@ -294,6 +304,14 @@ begin
   -- shift the egress direction
   tx_next := (tx_next + SPAN - e) % SPAN;
   tx_resend := (tx_resend + SPAN - e) % SPAN;
+  if tx_sending then
+    tx_packet.seq := (tx_packet.seq + EG_MOD - e % EG_MOD) % EG_MOD;
+    tx_packet.index := (tx_packet.index + SPAN - e) % SPAN;
+    if !REBUILD_TRAILER then
+      tx_packet.ret_ack := (tx_packet.ret_ack + RET_MOD - r % RET_MOD) % RET_MOD;
+      tx_packet.ret_nak := (tx_packet.ret_nak + NAK_MOD - nr) % NAK_MOD;
+    end;
+  end;
   br_expected := (br_expected + SPAN - e) % SPAN;
   tx_base := 0;
   frames := tx_frames;
@@ -357,6 +375,8 @@ begin
   tx_next := 0;
   tx_base := 0;
   tx_resend := 0;
+  tx_sending := false;
+  undefine tx_packet;
   undefine tx_frames;
   undefine tx_saved_ack;
   undefine tx_saved_nak;
@@ -406,7 +426,7 @@ end;
 
 ruleset frames: frames_t do
   rule "egress sends a new link packet"
-    !eg_training & eg_fill < EG_CHANNEL & tx_resend = tx_next
+    !eg_training & eg_fill < EG_CHANNEL & !tx_sending & tx_resend = tx_next
     & ahead(tx_base, tx_next) < EG_WINDOW & credit_left() >= frames
   ==>
   var p: eg_packet_t;
@@ -433,32 +453,49 @@ ruleset frames: frames_t do
   end;
 end;
 
-rule "egress resends a link packet"
-  !eg_training & eg_fill < EG_CHANNEL & tx_resend != tx_next
+-- A resend begins when its first word leaves and ends with its trailer, so
+-- an ACK can be taken in between. Its frames are held from the begin on,
+-- because that ACK frees its record. It takes the place on the link at its
+-- begin, because nothing else leaves the transmitter until its trailer.
+rule "egress begins a resend"
+  !eg_training & eg_fill < EG_CHANNEL & !tx_sending & tx_resend != tx_next
 ==>
-var p: eg_packet_t;
 begin
   step();
-  p.bad := false;
-  p.kind := EG_DATA;
-  p.seq := tx_resend % EG_MOD;
-  p.frames := tx_frames[tx_resend % EG_WINDOW];
-  if REBUILD_TRAILER then
-    p.ret_ack := rr_expected % RET_MOD;
-    p.ret_nak := rr_nak;
-  else
-    p.ret_ack := tx_saved_ack[tx_resend % EG_WINDOW];
-    p.ret_nak := tx_saved_nak[tx_resend % EG_WINDOW];
+  assert !is_covered(tx_resend) "covered link packet resent after its ACK";
+  undefine tx_packet;
+  tx_packet.bad := false;
+  tx_packet.kind := EG_DATA;
+  tx_packet.seq := tx_resend % EG_MOD;
+  tx_packet.frames := tx_frames[tx_resend % EG_WINDOW];
+  if !REBUILD_TRAILER then
+    tx_packet.ret_ack := tx_saved_ack[tx_resend % EG_WINDOW];
+    tx_packet.ret_nak := tx_saved_nak[tx_resend % EG_WINDOW];
   end;
-  p.index := tx_resend;
-  eg_push(p);
+  tx_packet.index := tx_resend;
+  tx_sending := true;
   tx_resend := (tx_resend + 1) % SPAN;
+  normalize();
+end;
+
+rule "egress ends a resend"
+  !eg_training & eg_fill < EG_CHANNEL & tx_sending
+==>
+begin
+  step();
+  if REBUILD_TRAILER then
+    tx_packet.ret_ack := rr_expected % RET_MOD;
+    tx_packet.ret_nak := rr_nak;
+  end;
+  eg_push(tx_packet);
+  tx_sending := false;
+  undefine tx_packet;
   normalize();
 end;
 
 -- stand for the idle-link period, one in flight is enough
 rule "egress sends a control-only packet"
-  !eg_training & eg_fill < EG_CHANNEL & !control_in_flight()
+  !eg_training & eg_fill < EG_CHANNEL & !tx_sending & !control_in_flight()
 ==>
 var p: eg_packet_t;
 begin
@@ -511,6 +548,8 @@ begin
   eg_training := true;
   undefine eg_link;
   eg_fill := 0;
+  tx_sending := false;
+  undefine tx_packet;
   normalize();
 end;
 
@@ -712,7 +751,7 @@ begin
 end;
 
 invariant "egress replay pointer inside the window"
-  ahead(tx_base, tx_resend) <= ahead(tx_base, tx_next)
+  ahead(tx_resend, tx_next) <= EG_WINDOW
   & ahead(tx_base, tx_next) <= EG_WINDOW
   & ahead(tx_base, br_expected) <= ahead(tx_base, tx_next);
 

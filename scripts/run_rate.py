@@ -47,6 +47,25 @@ LINK_FIGURES = {
     "interrupts": r"rate: interrupts %s a us" % NUMBER,
 }
 
+# figures of a latency run, which replace the rate figures
+LATENCY_FIGURES = {
+    "line median": r"latency: last word to completion line median %s us" % NUMBER,
+    "line most": r"latency: last word to completion line median [0-9.-]+ us most %s us" % NUMBER,
+    "interrupt median": r"latency: last word to interrupt median %s us" % NUMBER,
+    "interrupt most": r"latency: last word to interrupt median [0-9.-]+ us most %s us" % NUMBER,
+    "share median": r"latency: writer share median %s us" % NUMBER,
+    "share most": r"latency: writer share median [0-9.-]+ us most %s us" % NUMBER,
+    "share bar": r"latency: writer share .*, bar %s us" % NUMBER,
+}
+
+# padded lines against the budget and the oldest completion against its bound, where a run prints them
+BUDGET_FIGURES = {
+    "padded": r"rate: padded lines %s a us on both ports" % NUMBER,
+    "budget": r"rate: padded lines [0-9.]+ a us on both ports, budget %s a us" % NUMBER,
+    "age": r"rate: oldest completion age %s us" % NUMBER,
+    "age bound": r"rate: oldest completion age [0-9.]+ us, bound %s us" % NUMBER,
+}
+
 
 def build(build_dir, jobs):
     binary = os.path.join(build_dir, "obj", "rxp_tb")
@@ -89,19 +108,24 @@ def parse(log):
     text = open(log, errors="replace").read() if os.path.isfile(log) else ""
     figures = {}
     problems = []
-    for port in (0, 1):
+    latency = "latency: " in text
+    for port in (0, 1) if not latency else ():
         for key, pattern in PORT_FIGURES.items():
             found = re.findall(pattern.format(p=port), text)
             if found:
                 figures[(key, port)] = float(found[-1])
             else:
                 problems.append("port %d %s cannot be read" % (port, key))
-    for key, pattern in LINK_FIGURES.items():
+    for key, pattern in (LINK_FIGURES if not latency else LATENCY_FIGURES).items():
         found = re.findall(pattern, text)
         if found:
             figures[(key, None)] = float(found[-1])
         else:
             problems.append("%s cannot be read" % key)
+    for key, pattern in BUDGET_FIGURES.items():
+        found = re.findall(pattern, text)
+        if found:
+            figures[(key, None)] = float(found[-1])
     # a port that paused in the window must show it in its own pause counter
     for port in (0, 1):
         if figures.get(("pause window us", port), 0.0) > 0.0 and figures.get(("pause counter us", port)) == 0.0:
@@ -123,6 +147,8 @@ def table(results):
              " Packet FIFO words | Line FIFO frames | Events | Replay words | Verdict |",
              "|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|"]
     for name, figures, verdict in results:
+        if ("share median", None) in figures:
+            continue
         for port in (0, 1):
             def value(key, scope=port, form="%.0f"):
                 return form % figures[(key, scope)] if (key, scope) in figures else "unread"
@@ -136,6 +162,31 @@ def table(results):
                 drops, value("interrupts", None, "%.3f"), value("line closes", form="%.3f"), value("packet FIFO"),
                 value("line FIFO"), value("completion events"), value("replay buffer", None), verdict))
     return "\n".join(lines)
+
+
+def latency_table(results):
+    lines = ["| Run | Last word to line, median us | Most us | Last word to interrupt, median us | Most us |"
+             " Writer share, median us | Most us | Bar us | Verdict |",
+             "|---|---|---|---|---|---|---|---|---|"]
+    for name, figures, verdict in results:
+        if ("share median", None) not in figures:
+            continue
+        values = [figures.get((key, None)) for key in LATENCY_FIGURES]
+        lines.append("| %s | %s | %s |" % (name, " | ".join("unread" if value is None else "%.2f" % value
+                                                            for value in values), verdict))
+    return "\n".join(lines) if len(lines) > 2 else ""
+
+
+def budget_table(results):
+    lines = ["| Run | Padded lines a us | Budget a us | Oldest completion us | Bound us | Verdict |",
+             "|---|---|---|---|---|---|"]
+    for name, figures, verdict in results:
+        if ("padded", None) not in figures:
+            continue
+        values = [figures.get((key, None)) for key in BUDGET_FIGURES]
+        lines.append("| %s | %s | %s |" % (name, " | ".join("unread" if value is None else "%.3f" % value
+                                                            for value in values), verdict))
+    return "\n".join(lines) if len(lines) > 2 else ""
 
 
 def main():
@@ -209,7 +260,7 @@ def main():
             print("  error: %s" % error)
         results.append((name, figures, verdict))
 
-    summary = table(results)
+    summary = "\n\n".join(part for part in (table(results), latency_table(results), budget_table(results)) if part)
     print(summary)
     with open(os.path.join(build_dir, "rate_summary.md"), "w") as handle:
         handle.write(summary + "\n")

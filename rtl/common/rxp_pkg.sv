@@ -131,7 +131,7 @@ package rxp_pkg;
   localparam logic [15:0] GLOBAL_IRQ_COUNT   = 16'd6;
   localparam logic [15:0] GLOBAL_IRQ_TIME    = 16'd7;
   localparam logic [15:0] GLOBAL_LEAD        = 16'd8;
-  localparam logic [15:0] GLOBAL_CPL_SIZE    = 16'd9;   // applied without the idle check
+  localparam logic [15:0] GLOBAL_CPL_SIZE    = 16'd9;   // applied on an idle port only
 
   // CRC-32, reflected 0xEDB88320, init and final xor all ones, one byte
   function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] data);

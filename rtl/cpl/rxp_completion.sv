@@ -36,6 +36,12 @@ module rxp_completion
   input  logic                    irq_ready,
   output logic [63:0]             irq_word,
 
+  // padding tokens from the card's bucket
+  output logic                    pad_request,
+  input  logic                    pad_grant,
+  output logic                    pad_return,
+  output logic                    wide_out,
+
   // port bus
   input  logic                    pb_valid,
   input  logic                    pb_write,
@@ -52,7 +58,7 @@ module rxp_completion
   localparam int WRITES        = 4;
   localparam int WRITTEN       = 32;
   localparam int WRITTEN_LIMIT = 31;
-  localparam int SCAN_GUARD    = 8;
+  localparam int GROUPS        = RINGS / 4;
   localparam int BUFFERS       = 144;
   localparam int BUFFER_BITS   = 8;
   localparam int LIST_DEPTH    = 256;
@@ -61,7 +67,7 @@ module rxp_completion
     CMD_NONE,
     CMD_RESERVE,
     CMD_PLACE,
-    CMD_SCAN_RING,
+    CMD_SCAN_RING,          // pad with a token, or recheck after a head write
     CMD_HEAD,
     CMD_SIZE,
     CMD_BASE,
@@ -324,6 +330,7 @@ module rxp_completion
   command_e             cmd_r = CMD_NONE, cmd_d = CMD_NONE, cmd_a = CMD_NONE, cmd_e = CMD_NONE;
   logic [RING_BITS-1:0] ring_r = '0, ring_d = '0, ring_a = '0, ring_e = '0;
   logic [41:0]          arg_r = '0, arg_d = '0, arg_a = '0, arg_e = '0;
+  logic                 token_r = 1'b0, token_d = 1'b0, token_a = 1'b0, token_e = 1'b0;
 
   // a command must not read a row that an older command has yet to write
   function automatic logic hazard_row(input logic [1:0] row, input logic [RING_BITS-1:0] ring);
@@ -344,14 +351,16 @@ module rxp_completion
   logic place_in_flight  = 1'b0;
   logic read_in_flight   = 1'b0;
   logic size_in_flight   = 1'b0;
-  wire  can_fire = !irq_held && !accept_in_flight;
+  logic irq_in_flight    = 1'b0;
 
-  logic [RING_BITS:0] scan_next = '0;
-  logic [3:0]         scan_wait = '0;
-  wire scan_due   = scan_wait >= 4'(SCAN_GUARD);
-  wire scan_ring  = !scan_next[0];
-  wire [RING_BITS-1:0] scan_target = scan_next[RING_BITS:1];
-  wire scan_ok    = !hazard_row(scan_ring ? ROW_PRODUCER : ROW_IRQ, scan_target);
+  // one command at a time may raise an interrupt, and only while the frame is free
+  wire  can_fire = !irq_held && !accept_in_flight && !irq_in_flight;
+
+  // rings found by the search, served in turn
+  logic                 pad_token = 1'b0;
+  logic [RING_BITS-1:0] pad_ring = '0;
+  logic                 irq_candidate = 1'b0;
+  logic [RING_BITS-1:0] irq_ring = '0;
 
   // registered heads of the two small queues, loaded with the entry that will be at the head
   logic [RING_BITS-1:0] reserve_head = '0;
@@ -391,6 +400,8 @@ module rxp_completion
                     !hazard(CMD_PLACE, head_ring);
   wire accept_go  = written_count != 0 && written_stable && written_accepted && can_fire &&
                     !hazard(CMD_ACCEPT, written_head_ring);
+  wire irq_go     = irq_candidate && can_fire && !hazard(CMD_SCAN_IRQ, irq_ring);
+  wire pad_go     = pad_token && !hazard(CMD_SCAN_RING, pad_ring);
 
   localparam int SOURCES = 10;
   localparam int SRC_READ     = 0;
@@ -398,16 +409,11 @@ module rxp_completion
   localparam int SRC_CLEAR    = 2;
   localparam int SRC_LINE     = 3;
   localparam int SRC_RECHECK  = 4;
-  localparam int SRC_SCAN_DUE = 5;
+  localparam int SRC_IRQ      = 5;
   localparam int SRC_WRITE    = 6;
   localparam int SRC_PLACE    = 7;
   localparam int SRC_ACCEPT   = 8;
-  localparam int SRC_SCAN     = 9;
-
-  command_e scan_cmd;
-  always_comb
-    if (scan_ring) scan_cmd = CMD_SCAN_RING;
-    else           scan_cmd = CMD_SCAN_IRQ;
+  localparam int SRC_PAD      = 9;
 
   // Register the choice and start a command at most every other cycle, so that every choice
   // sees the command started before it in the pipeline registers.
@@ -416,11 +422,7 @@ module rxp_completion
   logic [SOURCES-1:0] ready;
   logic [SOURCES-1:0] choice;
 
-  // Spare-slot scans wait while a released completion does, so that the scan does not take
-  // the start slot that the placement could use.
-  wire scan_spare = scan_ok && !(wait_count != 0 && head_released);
-
-  assign ready = {scan_spare, accept_go, place_go, write_go, scan_due && scan_ok, recheck_go,
+  assign ready = {pad_go, accept_go, place_go, write_go, irq_go, recheck_go,
                   line_go, clear_go, reserve_go, read_go};
 
   always_comb begin
@@ -440,11 +442,13 @@ module rxp_completion
   command_e             cmd_start;
   logic [RING_BITS-1:0] ring_start;
   logic [41:0]          arg_start;
+  logic                 token_start;
 
   always_comb begin
-    cmd_start  = CMD_NONE;
-    ring_start = scan_target;
-    arg_start  = '0;
+    cmd_start   = CMD_NONE;
+    ring_start  = '0;
+    arg_start   = '0;
+    token_start = 1'b0;
     case (1'b1)
       start[SRC_READ]: begin
         cmd_start  = CMD_READ;
@@ -467,7 +471,10 @@ module rxp_completion
         cmd_start  = CMD_SCAN_RING;
         ring_start = recheck_ring;
       end
-      start[SRC_SCAN_DUE], take[SRC_SCAN]: cmd_start = scan_cmd;
+      start[SRC_IRQ]: begin
+        cmd_start  = CMD_SCAN_IRQ;
+        ring_start = irq_ring;
+      end
       start[SRC_WRITE]: begin
         cmd_start  = write_cmd;
         ring_start = write_head_ring;
@@ -483,6 +490,11 @@ module rxp_completion
         ring_start = written_head_ring;
         arg_start  = 42'({written_head_entries, written_head_tail});
       end
+      start[SRC_PAD]: begin
+        cmd_start   = CMD_SCAN_RING;
+        ring_start  = pad_ring;
+        token_start = 1'b1;
+      end
       default: ;
     endcase
   end
@@ -492,7 +504,8 @@ module rxp_completion
   wire take_clear   = start[SRC_CLEAR];
   wire take_line    = start[SRC_LINE];
   wire take_recheck = start[SRC_RECHECK];
-  wire take_scan    = start[SRC_SCAN_DUE] || start[SRC_SCAN];
+  wire take_irq     = start[SRC_IRQ];
+  wire take_pad     = start[SRC_PAD];
   wire take_write   = start[SRC_WRITE];
   wire take_accept  = start[SRC_ACCEPT];
 
@@ -506,23 +519,14 @@ module rxp_completion
                            cmd_a == CMD_READ);
       size_in_flight   <= (cmd_start == CMD_SIZE || cmd_r == CMD_SIZE || cmd_d == CMD_SIZE ||
                            cmd_a == CMD_SIZE || cmd_e == CMD_SIZE);
+      irq_in_flight    <= (cmd_start == CMD_SCAN_IRQ || cmd_r == CMD_SCAN_IRQ || cmd_d == CMD_SCAN_IRQ ||
+                           cmd_a == CMD_SCAN_IRQ);
     end
   end
   wire reserve_pop   = take_reserve;
   wire write_pop     = take_write;
   assign written_pop = take_accept;
   wire reserve_push  = reserve_valid && !rst;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      scan_wait <= '0;
-    end else if (take_scan) begin
-      scan_next <= scan_next + 1'b1;
-      scan_wait <= '0;
-    end else if (!scan_due) begin
-      scan_wait <= scan_wait + 1'b1;
-    end
-  end
 
   // request queues
   wire       reserve_taken = reserve_push && reserve_count != 3'(RESERVES);
@@ -625,12 +629,14 @@ module rxp_completion
       row_data        <= ring_mem[row_raddr];
       row_bypass      <= row_we && row_waddr == row_raddr;
       row_bypass_data <= row_wdata;
-      cmd_r  <= cmd_start;
-      ring_r <= ring_start;
-      arg_r  <= arg_start;
-      cmd_d  <= cmd_r;
-      ring_d <= ring_r;
-      arg_d  <= arg_r;
+      cmd_r   <= cmd_start;
+      ring_r  <= ring_start;
+      arg_r   <= arg_start;
+      token_r <= token_start;
+      cmd_d   <= cmd_r;
+      ring_d  <= ring_r;
+      arg_d   <= arg_r;
+      token_d <= token_r;
     end
   end
 
@@ -639,10 +645,11 @@ module rxp_completion
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      row_a  <= row_bypass ? row_bypass_data : row_data;
-      cmd_a  <= cmd_d;
-      ring_a <= ring_d;
-      arg_a  <= arg_d;
+      row_a   <= row_bypass ? row_bypass_data : row_data;
+      cmd_a   <= cmd_d;
+      ring_a  <= ring_d;
+      arg_a   <= arg_d;
+      token_a <= token_d;
     end
   end
 
@@ -766,7 +773,7 @@ module rxp_completion
   logic [7:0]  ring_high_e = '0;
   logic [15:0] ring_low_e = '0;
   logic        placed_e = 1'b0, full_e = 1'b0, pending_e = 1'b0, arm_e = 1'b0, pop_e = 1'b0;
-  logic        room_cmd_e = 1'b0, pad_fit_e = 1'b0, discard_e = 1'b0, allocate_e = 1'b0;
+  logic        room_cmd_e = 1'b0, pad_fit_e = 1'b0, pad_room_e = 1'b0, discard_e = 1'b0, allocate_e = 1'b0;
   logic [2:0]  open_e = '0;
   logic [15:0] free_less = '0, free_pad = '0, free_head_write = '0;
   logic [15:0] reserved_more = '0, reserved_less = '0;
@@ -784,8 +791,9 @@ module rxp_completion
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      cmd_e  <= cmd_a;
-      ring_e <= ring_a;
+      cmd_e   <= cmd_a;
+      ring_e  <= ring_a;
+      token_e <= token_a;
       ring_high_e <= 8'd1 << ring_a[6:4];
       ring_low_e  <= 16'd1 << ring_a[3:0];
       arg_e  <= arg_a;
@@ -801,8 +809,9 @@ module rxp_completion
       allocate_e <= placed_a && producer_a.open == 3'd0;
       pop_e     <= cmd_a == CMD_PLACE && (placed_a || producer_a.size_log2 == 4'd0);
       room_cmd_e <= cmd_a == CMD_RESERVE || cmd_a == CMD_PLACE || cmd_a == CMD_SCAN_RING || cmd_a == CMD_SIZE;
-      pad_fit_e  <= (cmd_a == CMD_PLACE || cmd_a == CMD_SCAN_RING) && pending_a && open_a != 3'd0 && pad_fit_a &&
-                    pad_free_a;
+      pad_fit_e  <= cmd_a == CMD_SCAN_RING && token_a && pending_a && open_a != 3'd0 && pad_fit_a && pad_free_a &&
+                    ring_timer != 16'd0;
+      pad_room_e <= pad_fit_a;
       full_e    <= full_a;
       pending_e <= pending_a;
       arm_e     <= arm_a;
@@ -813,7 +822,8 @@ module rxp_completion
       reserved_more <= producer_a.reserved + 1'b1;
       reserved_less <= reserved_zero ? 16'd0 : producer_a.reserved - 1'b1;
       tail_next     <= producer_a.tail + 16'(line_size);
-      deadline_new  <= now + ring_timer;
+      // a line that opens with the timer off takes the longest deadline
+      deadline_new  <= now + (ring_timer == 16'd0 ? 16'h7FFF : ring_timer);
       free_head_write <= (used_head == 16'd0) ? entries_a : (head_gap & size_low);
       head_bad      <= (producer_a.size_log2 == 4'd0) ? used_head != 16'd0
                      : (({1'b0, used_head} & size_above) != 17'd0
@@ -934,8 +944,7 @@ module rxp_completion
   wire room_value       = enabled_e && (arriving ? room_at1 : room_at0);
   wire room_spare_value = enabled_e && (arriving ? room_at2 : room_at1);
 
-  // Evaluate the interrupt row. Scans do not wait for the interrupt frame, so a firer that
-  // meets a held frame leaves the count in the row for the next scan of its ring.
+  // evaluate the interrupt row
   irq_state_t irq_new;
   logic       irq_fire;
 
@@ -980,6 +989,156 @@ module rxp_completion
 
   always_ff @(posedge clk)
     if (row_we) ring_mem[row_waddr] <= row_wdata;
+
+  // Return a token that did not pad. A pad command that lacks free slots blocks the ring's
+  // search entry until a placement or a head write, while one held by a reservation is found
+  // again on the next pass.
+  wire pad_blocked = token_e && live_cmd == CMD_SCAN_RING && pending_e && open_e != 3'd0 && !pad_room_e;
+  logic pad_return_out = 1'b0;
+
+  always_ff @(posedge clk)
+    pad_return_out <= token_e && live_cmd == CMD_SCAN_RING && !pad_e;
+
+  assign pad_return = pad_return_out;
+
+  // deadline copies for the search, written a cycle after the ring record
+  typedef struct packed {
+    logic        armed;
+    logic        flagged;     // pending expiry, or interrupt due
+    logic [15:0] deadline;
+  } deadline_t;
+
+  wire       timer_we = live_cmd == CMD_PLACE || live_cmd == CMD_SCAN_RING || live_cmd == CMD_SIZE;
+  wire       irq_we   = live_cmd == CMD_ACCEPT || live_cmd == CMD_SCAN_IRQ || live_cmd == CMD_CLEAR_IRQ;
+  wire [2:0] open_after = close_line ? 3'd0 : producer_new.open;
+  wire       irq_due_e  = accept_e ? count_accept || (was_clear ? irq_time_zero : irq_expired)
+                                   : count_scan || irq_expired;
+  deadline_t timer_wdata = '0, irq_wdata = '0;
+  logic      timer_write = 1'b0, irq_write = 1'b0;
+  logic [RING_BITS-1:0] copy_ring = '0;
+
+  always_ff @(posedge clk) begin
+    timer_write          <= timer_we;
+    irq_write            <= irq_we;
+    copy_ring            <= ring_e;
+    timer_wdata.armed    <= open_after != 3'd0 && !pad_blocked;
+    timer_wdata.flagged  <= producer_new.pending;
+    timer_wdata.deadline <= producer_new.deadline;
+    irq_wdata.armed      <= live_cmd != CMD_CLEAR_IRQ && irq_new.unannounced != 16'd0;
+    irq_wdata.flagged    <= irq_due_e;
+    irq_wdata.deadline   <= irq_new.irq_deadline;
+  end
+
+  // Search four rings a cycle, 32 cycles a pass, from LUT copies of the deadlines, and keep
+  // what it finds in flags until the ring is served.
+  logic [4:0]       search_group = '0;
+  logic [4:0]       search_group_d = '0;
+  logic [4:0]       search_group_h = '0;
+  logic [3:0]       timer_hit = '0;
+  logic [3:0]       irq_hit = '0;
+  logic [RINGS-1:0] timer_found = '0;
+  logic [RINGS-1:0] irq_found = '0;
+
+  for (genvar b = 0; b < 4; b++) begin : g_search
+    deadline_t timer_copy [GROUPS];
+    deadline_t irq_copy [GROUPS];
+    deadline_t timer_read = '0;
+    deadline_t irq_read = '0;
+
+    initial
+      for (int i = 0; i < GROUPS; i++) begin
+        timer_copy[i] = '0;
+        irq_copy[i]   = '0;
+      end
+
+    always_ff @(posedge clk) begin
+      if (timer_write && copy_ring[1:0] == 2'(b)) timer_copy[copy_ring[RING_BITS-1:2]] <= timer_wdata;
+      if (irq_write && copy_ring[1:0] == 2'(b)) irq_copy[copy_ring[RING_BITS-1:2]] <= irq_wdata;
+      timer_read <= timer_copy[search_group];
+      irq_read   <= irq_copy[search_group];
+    end
+
+    // compare with the tick count, the deadlines lie within 2^15 ticks
+    always_ff @(posedge clk) begin
+      timer_hit[b] <= timer_read.armed && (timer_read.flagged || (now - timer_read.deadline) < 16'h8000);
+      irq_hit[b]   <= irq_read.armed && (irq_read.flagged || (now - irq_read.deadline) < 16'h8000);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    search_group   <= search_group + 1'b1;
+    search_group_d <= search_group;
+    search_group_h <= search_group_d;
+  end
+
+  // Serve the found rings in ring order, one group at a time. The flags of the next group are
+  // copied into a register, and the copy is not used in the cycle after a pick, because the
+  // pick's own clear has not reached it yet.
+  logic [4:0]           pad_group = '0;
+  logic [4:0]           irq_group = '0;
+  logic [3:0]           pad_flags = '0;
+  logic [3:0]           irq_flags = '0;
+  logic                 pad_fresh = 1'b0;
+  logic                 irq_fresh = 1'b0;
+  logic                 pad_candidate = 1'b0;
+  logic [RING_BITS-1:0] pad_candidate_ring = '0;
+  logic                 pad_asked = 1'b0;
+
+  function automatic logic [1:0] lowest(input logic [2:0] flags);
+    if (flags[0])      return 2'd0;
+    else if (flags[1]) return 2'd1;
+    else if (flags[2]) return 2'd2;
+    else               return 2'd3;
+  endfunction
+
+  wire timer_off   = ring_timer == 16'd0;
+  wire pad_pick    = pad_fresh && !pad_candidate && pad_flags != 4'd0 && !timer_off;
+  wire pad_advance = pad_fresh && (pad_flags == 4'd0 || timer_off);
+  wire irq_pick    = irq_fresh && !irq_candidate && irq_flags != 4'd0;
+  wire irq_advance = irq_fresh && irq_flags == 4'd0;
+
+  wire [4:0] pad_group_next = pad_advance ? pad_group + 1'b1 : pad_group;
+  wire [4:0] irq_group_next = irq_advance ? irq_group + 1'b1 : irq_group;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (pad_pick && lowest(pad_flags[2:0]) == 2'(b)) timer_found[{pad_group, 2'(b)}] <= 1'b0;
+      if (pad_advance && timer_off) timer_found[{pad_group, 2'(b)}] <= 1'b0;
+      if (irq_pick && lowest(irq_flags[2:0]) == 2'(b)) irq_found[{irq_group, 2'(b)}] <= 1'b0;
+      if (timer_hit[b]) timer_found[{search_group_h, 2'(b)}] <= 1'b1;
+      if (irq_hit[b])   irq_found[{search_group_h, 2'(b)}] <= 1'b1;
+    end
+
+    pad_group <= pad_group_next;
+    irq_group <= irq_group_next;
+    pad_flags <= timer_found[{pad_group_next, 2'b00} +: 4];
+    irq_flags <= irq_found[{irq_group_next, 2'b00} +: 4];
+    pad_fresh <= !pad_pick;
+    irq_fresh <= !irq_pick;
+
+    // Ask the bucket for a token for the candidate, and hold the grant until the pad starts.
+    if (pad_pick) begin
+      pad_candidate      <= 1'b1;
+      pad_candidate_ring <= {pad_group, lowest(pad_flags[2:0])};
+    end
+    pad_asked <= pad_candidate && !pad_token && !pad_grant && !rst;
+    if (pad_grant) begin
+      pad_candidate <= 1'b0;
+      pad_token     <= 1'b1;
+      pad_ring      <= pad_candidate_ring;
+    end else if (take_pad) begin
+      pad_token <= 1'b0;
+    end
+
+    if (irq_pick) begin
+      irq_candidate <= 1'b1;
+      irq_ring      <= {irq_group, lowest(irq_flags[2:0])};
+    end else if (take_irq) begin
+      irq_candidate <= 1'b0;
+    end
+  end
+
+  assign pad_request = pad_asked;
 
   // a placement pops its event whether it lands or is discarded, decided a stage early
   assign wait_pop = pop_e && !rst;
@@ -1323,8 +1482,12 @@ module rxp_completion
   // ring enables it sees are the ones already acknowledged.
   logic switch_pending = 1'b0;
   logic switch_wide = 1'b0;
+  logic size_set_pending = 1'b0;
+  logic size_set_wide = 1'b0;
+  logic size_set_refused = 1'b0;
 
-  wire switch_judge = switch_pending && !rst && write_count == 3'd0 && !size_in_flight;
+  wire switch_judge   = switch_pending && !rst && write_count == 3'd0 && !size_in_flight;
+  wire size_set_judge = size_set_pending && !rst && write_count == 3'd0 && !size_in_flight;
   wire port_idle    = enabled_rings == 8'd0 && room == '0 && !admission_holding && reserve_count == 3'd0 &&
                       unplaced == 16'd0 && wait_count == 10'd0 && free_count == 8'(BUFFERS) &&
                       closed_count == 8'd0 && !fetching && slot_full == '0 && !line_busy &&
@@ -1337,9 +1500,21 @@ module rxp_completion
     end else if (switch_judge) begin
       switch_pending <= 1'b0;
     end
-    if (pb_global && pb_addr[15:0] == GLOBAL_CPL_SIZE) wide <= pb_wdata[0];
-    else if (switch_judge && port_idle)               wide <= switch_wide;
+
+    // Apply a size from table 0 only on an idle port, as the switch does. It repeats the size in
+    // force except after a control reset that cut off a switch between the two ports.
+    if (pb_global && pb_addr[15:0] == GLOBAL_CPL_SIZE) begin
+      size_set_pending <= 1'b1;
+      size_set_wide    <= pb_wdata[0];
+    end else if (size_set_judge) begin
+      size_set_pending <= 1'b0;
+    end
+    size_set_refused <= size_set_judge && size_set_wide != wide && !port_idle;
+    if (size_set_judge && port_idle)  wide <= size_set_wide;
+    else if (switch_judge && port_idle) wide <= switch_wide;
   end
+
+  assign wide_out = wide;
 
   // port bus answers, read data or the switch verdict (1 refused)
   logic        read_answer = 1'b0;
@@ -1369,7 +1544,7 @@ module rxp_completion
 
   initial
     for (int i = 0; i < 8; i++) stat[i] = '0;
-  wire [7:0] stat_step = {reserve_lost || write_lost || read_overrun,
+  wire [7:0] stat_step = {reserve_lost || write_lost || read_overrun || size_set_refused,
                           discarded,
                           expiry_held,
                           irq_fire,

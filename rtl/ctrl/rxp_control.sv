@@ -3,7 +3,7 @@
 module rxp_control
   import rxp_pkg::*;
 #(
-  parameter logic [15:0] RELEASE = 16'h0101,   // image release, major in 15:8, minor in 7:0
+  parameter logic [15:0] RELEASE = 16'h0102,   // image release, major in 15:8, minor in 7:0
   parameter logic [7:0] IMAGE_ID = 8'h00        // 0 golden, 1 update
 ) (
   input  logic                    clk_ctl,
@@ -48,6 +48,12 @@ module rxp_control
   output logic [2:0]              link_reset,     // to be synchronized into the link domain
   input  logic                    pll_locked,
 
+  // lane records, each in its link's domain: lanes 0-7 ingress 0, 8-15 ingress 1, 16-17 return
+  input  logic [18*29-1:0]        lane_records,
+  input  logic [3*11-1:0]         link_records,
+  input  logic [2:0]              record_request,
+  output logic [2:0]              record_acknowledge,
+
   // quad-SPI flash
   output logic                    flash_csn,
   output logic                    flash_clk,
@@ -56,7 +62,7 @@ module rxp_control
   input  logic [3:0]              flash_io_i,
   output logic                    reconfigure_n
 );
-  localparam logic [31:0] MAP_VERSION = 32'd2;
+  localparam logic [31:0] MAP_VERSION = 32'd3;
 
   // validator limits in 160 ns ticks
   localparam int MIN_PAGE_LOG2     = 12;
@@ -67,9 +73,10 @@ module rxp_control
   localparam int SWEEP_TICKS       = 18;      // 2.73 us scanner sweep, rounded up
   localparam int SETTLE_CYCLES     = 10560;   // 1,320 ticks after a set that lowers a threshold
   localparam int MAX_TIMEOUT_TICKS = (1 << STAMP_BITS) - 1;
+  localparam int MIN_RING_TIMER    = 6;       // smallest nonzero ring timer, 0.96 us
   localparam int MAX_RING_TIMER    = 32767;
-  localparam int FLOOR_STEP_8      = 11;      // 4 x ring timer >= 11 x active rings, 8-byte entries
-  localparam int FLOOR_STEP_16     = 15;      // 2 x ring timer >= 15 x active rings, 16-byte entries
+  localparam int FLOOR_STEP_8      = 11;      // advised floor, 4 x ring timer >= 11 x active rings, 8-byte entries
+  localparam int FLOOR_STEP_16     = 15;      // advised floor, 2 x ring timer >= 15 x active rings, 16-byte entries
   localparam int MAX_IRQ_COUNT     = 32767;
   localparam int MAX_IRQ_TIME      = 32767;
 
@@ -94,7 +101,7 @@ module rxp_control
   localparam logic [3:0] ERROR_LEAD_SHORT       = 4'd4;
   localparam logic [3:0] ERROR_TIMEOUT_SHORT    = 4'd5;
   localparam logic [3:0] ERROR_TIMEOUT_RANGE    = 4'd6;
-  localparam logic [3:0] ERROR_RING_TIMER_FLOOR = 4'd7;
+  localparam logic [3:0] ERROR_RING_TIMER_SHORT = 4'd7;
   localparam logic [3:0] ERROR_RING_TIMER_RANGE = 4'd8;
   localparam logic [3:0] ERROR_IRQ_RANGE        = 4'd9;
   localparam logic [3:0] ERROR_RING_SIZE_RANGE  = 4'd10;
@@ -113,6 +120,7 @@ module rxp_control
   localparam logic [15:0] ADDR_ACTIVE_RINGS     = 16'h01A4;
   localparam logic [15:0] ADDR_RING_FLOOR       = 16'h01A8;
   localparam logic [15:0] ADDR_ACTIVE_CPL_SIZE  = 16'h01AC;
+  localparam logic [15:0] ADDR_RING_TIMER_MIN   = 16'h01B0;
   localparam logic [15:0] ADDR_QUEUE_SELECT     = 16'h0200;
   localparam logic [15:0] ADDR_QUEUE_CONFIG     = 16'h0204;
   localparam logic [15:0] ADDR_QUEUE_ACCEPTED   = 16'h0208;
@@ -125,6 +133,13 @@ module rxp_control
   localparam logic [15:0] ADDR_RING_TAIL        = 16'h0224;
   localparam logic [15:0] ADDR_PORT_STAT_SELECT = 16'h0228;
   localparam logic [15:0] ADDR_PORT_STAT        = 16'h022C;
+  localparam logic [15:0] ADDR_LANE_SELECT      = 16'h0230;
+  localparam logic [15:0] ADDR_LANE_STATUS      = 16'h0234;
+  localparam logic [15:0] ADDR_LANE_WINDOW      = 16'h0238;
+  localparam logic [15:0] ADDR_LANE_EDGES       = 16'h023C;
+  localparam logic [15:0] ADDR_CLOCK_WINDOW     = 16'h0240;
+  localparam logic [15:0] ADDR_CLOCK_PPM        = 16'h0244;
+  localparam logic [15:0] ADDR_CLOCK_COUNT      = 16'h0250;
   localparam logic [15:0] ADDR_LINK_LOSSES      = 16'h0480;
   localparam logic [15:0] ADDR_FLASH_ADDRESS    = 16'h0800;
   localparam logic [15:0] ADDR_FLASH_COMMAND    = 16'h0804;
@@ -140,7 +155,7 @@ module rxp_control
   localparam int SETTINGS = 10;               // table 0 entries 0..9
   localparam int SETTING_BITS = 17;           // larger values are held as 131,071
   localparam logic [SETTINGS*SETTING_BITS-1:0] SETTING_RESET =
-    {17'd0, 17'd1260, 17'd512, 17'd8, 17'd704, 17'd1278, 17'd1278, 17'd1278, 17'd1278, 17'd14};
+    {17'd0, 17'd1260, 17'd512, 17'd8, 17'd64, 17'd1278, 17'd1278, 17'd1278, 17'd1278, 17'd14};
   localparam int S_PAGE = 0, S_RING_TIMER = 5, S_IRQ_COUNT = 6, S_IRQ_TIME = 7, S_LEAD = 8, S_CPL_SIZE = 9;
 
   // resets and level crossings
@@ -177,6 +192,7 @@ module rxp_control
   logic [2:0]  link_clock;
   logic [2:0]  guard_reset;
   logic [2:0]  link_lost;
+  logic [2:0]  toggle_edge;
   logic [1:0]  link_state [3];
   logic [31:0] link_losses [3] = '{32'd0, 32'd0, 32'd0};
 
@@ -186,7 +202,8 @@ module rxp_control
     rxp_link_guard guard (
       .clk_link(link_clock[i]), .lost_framing(link_lost_framing[i]),
       .clk(clk_ctl), .rst(rst), .toggle(link_toggle[i]), .ready(link_ready[i]),
-      .link_reset(guard_reset[i]), .state(link_state[i]), .lost(link_lost[i])
+      .link_reset(guard_reset[i]), .state(link_state[i]), .lost(link_lost[i]),
+      .toggle_edge(toggle_edge[i])
     );
 
     always_ff @(posedge clk_ctl)
@@ -196,6 +213,20 @@ module rxp_control
 
   // a lost PLL lock asserts every link reset at once, without the control clock
   assign link_reset = guard_reset | {3{!pll_locked}};
+
+  // lane record copies, which no reset clears
+  logic [18*29-1:0] lane_copy;
+  logic [3*11-1:0]  link_copy;
+
+  rxp_record_copy #(.WIDTH(8*29 + 11)) record_in0 (
+    .clk(clk_ctl), .request(record_request[0]), .value({link_records[10:0], lane_records[0 +: 8*29]}),
+    .acknowledge(record_acknowledge[0]), .copy({link_copy[10:0], lane_copy[0 +: 8*29]}));
+  rxp_record_copy #(.WIDTH(8*29 + 11)) record_in1 (
+    .clk(clk_ctl), .request(record_request[1]), .value({link_records[21:11], lane_records[8*29 +: 8*29]}),
+    .acknowledge(record_acknowledge[1]), .copy({link_copy[21:11], lane_copy[8*29 +: 8*29]}));
+  rxp_record_copy #(.WIDTH(2*29 + 11)) record_ret (
+    .clk(clk_ctl), .request(record_request[2]), .value({link_records[32:22], lane_records[16*29 +: 2*29]}),
+    .acknowledge(record_acknowledge[2]), .copy({link_copy[32:22], lane_copy[16*29 +: 2*29]}));
 
   // port bus crossings
   logic [1:0]  cmd_valid;
@@ -232,6 +263,9 @@ module rxp_control
   logic [10:0] queue_select = '0;
   logic [7:0]  ring_select = '0;
   logic [5:0]  port_stat_select = '0;
+  logic [4:0]  lane_select = '0;
+  logic [1:0]  clock_window = 2'd1;
+  logic        window_restart = 1'b0;
   logic [31:0] ring_base_low = '0;
   logic        pb_port = 1'b0;
   logic        pb_is_write = 1'b0;
@@ -279,14 +313,14 @@ module rxp_control
   logic         ring_write_value = 1'b0;
   logic [8:0]   active_rings = '0;
   logic [15:0]  ring_floor = 16'd1;
-  logic         ring_floor_room = 1'b1;
   logic         staged_wide;
   logic         active_wide;
 
   assign staged_wide = staged[S_CPL_SIZE][0];
   assign active_wide = active[S_CPL_SIZE][0];
 
-  // register the floor, because no request reads it within four cycles of a change
+  // Register the advised floor, because no request reads it within four cycles of a change.
+  // Nothing checks it, and it keeps the meaning it had in map version 2.
   always_ff @(posedge clk_ctl) begin
     if (active_rings == '0)
       ring_floor <= 16'd1;
@@ -294,8 +328,6 @@ module rxp_control
       ring_floor <= 16'((16'(active_rings) * 16'(FLOOR_STEP_16) + 16'd1) >> 1);
     else
       ring_floor <= 16'((16'(active_rings) * 16'(FLOOR_STEP_8) + 16'd3) >> 2);
-    ring_floor_room <= active_wide ? 19'(active[S_RING_TIMER]) * 19'd2 >= 19'(active_rings + 9'd1) * 19'(FLOOR_STEP_16)
-                                   : 19'(active[S_RING_TIMER]) * 19'd4 >= 19'(active_rings + 9'd1) * 19'(FLOOR_STEP_8);
   end
 
   // read the bit of the selected ring every cycle
@@ -375,7 +407,7 @@ module rxp_control
       if ({1'b0, staged[k]} < timeout_floor) failing[ERROR_TIMEOUT_SHORT] = 1'b1;
       if (staged[k] > 17'(MAX_TIMEOUT_TICKS)) failing[ERROR_TIMEOUT_RANGE] = 1'b1;
     end
-    failing[ERROR_RING_TIMER_FLOOR] = staged[S_RING_TIMER] < {1'b0, ring_floor};
+    failing[ERROR_RING_TIMER_SHORT] = staged[S_RING_TIMER] != '0 && staged[S_RING_TIMER] < 17'(MIN_RING_TIMER);
     failing[ERROR_RING_TIMER_RANGE] = staged[S_RING_TIMER] > 17'(MAX_RING_TIMER);
     failing[ERROR_IRQ_RANGE]        = staged[S_IRQ_COUNT] == '0 || staged[S_IRQ_COUNT] > 17'(MAX_IRQ_COUNT)
                                       || staged[S_IRQ_TIME] == '0 || staged[S_IRQ_TIME] > 17'(MAX_IRQ_TIME);
@@ -404,6 +436,162 @@ module rxp_control
     commit_error = ERROR_NONE;
     for (int code = 11; code >= 1; code--)
       if (failing_now[code]) commit_error = 4'(code);
+  end
+
+  // selected lane, a cycle behind the select and the copies
+  logic [28:0] chosen_lane = '0;
+  logic [10:0] chosen_link = '0;
+
+  always_ff @(posedge clk_ctl) begin
+    chosen_lane <= '0;
+    chosen_link <= '0;
+    for (int n = 0; n < 18; n++)
+      if (lane_select == 5'(n)) begin
+        chosen_lane <= lane_copy[29*n +: 29];
+        chosen_link <= link_copy[11*(n / 8) +: 11];
+      end
+  end
+
+  // lane registers from the record fields
+  logic [7:0]  shown_width;
+  logic [6:0]  shown_first;
+  logic [3:0]  shown_slip;
+  logic [6:0]  shown_other;
+  logic        shown_other_seen;
+  logic        shown_other_right;
+  logic        shown_fault;
+  logic [7:0]  shown_end;
+  logic        shown_left_seen;
+  logic        shown_right_seen;
+  logic [31:0] lane_status;
+  logic [31:0] lane_window;
+  logic [31:0] lane_edges;
+
+  assign {shown_fault, shown_other_right, shown_other_seen, shown_other, shown_slip, shown_first,
+          shown_width} = chosen_lane;
+  assign shown_end        = {1'b0, shown_first} + shown_width;
+  assign shown_left_seen  = shown_width != '0 && shown_first != '0;
+  assign shown_right_seen = shown_width != '0 && !shown_end[7];
+  assign lane_status = {11'd0, shown_fault, shown_other_seen && shown_other_right, shown_other_seen,
+                        shown_right_seen, shown_left_seen, chosen_link[10:3], 5'd0, chosen_link[2:0]};
+  assign lane_window = {12'd0, shown_slip, 1'b0, shown_first + shown_width[7:1], shown_width};
+  assign lane_edges  = {9'd0, shown_other_seen ? shown_other : 7'd0, 1'b0,
+                        shown_width != '0 ? 7'(shown_end - 8'd1) : 7'd0, 1'b0, shown_first};
+
+  // forwarded clock frequency against the oscillator, one window for all three links
+  localparam int WINDOW_SHORT  = 80_000;      // 1.6 ms
+  localparam int WINDOW_MEDIUM = 800_000;     // 16 ms
+  localparam int WINDOW_LONG   = 8_000_000;   // 160 ms
+
+  function automatic logic [22:0] window_cycles(input logic [1:0] window);
+    case (window)
+      2'd0:    return 23'(WINDOW_SHORT);
+      2'd1:    return 23'(WINDOW_MEDIUM);
+      default: return 23'(WINDOW_LONG);
+    endcase
+  endfunction
+
+  // toggle edges in a window at exactly 150 MHz, 18.75 M a second
+  function automatic logic [23:0] window_nominal(input logic [1:0] window);
+    case (window)
+      2'd0:    return 24'd30_000;
+      2'd1:    return 24'd300_000;
+      default: return 24'd3_000_000;
+    endcase
+  endfunction
+
+  logic [22:0] window_left = 23'(WINDOW_MEDIUM - 1);
+  logic [22:0] edge_count [3] = '{23'd0, 23'd0, 23'd0};
+  logic [22:0] clock_count [3] = '{23'd0, 23'd0, 23'd0};
+  logic [31:0] clock_ppm [3] = '{32'h8000_0000, 32'h8000_0000, 32'h8000_0000};
+  logic        window_done = 1'b0;
+  logic [1:0]  done_window = '0;
+
+  always_ff @(posedge clk_ctl) begin
+    window_done <= 1'b0;
+    if (rst || window_restart) begin
+      window_left <= window_cycles(clock_window) - 23'd1;
+      for (int i = 0; i < 3; i++) edge_count[i] <= '0;
+    end else if (window_left == '0) begin
+      window_left <= window_cycles(clock_window) - 23'd1;
+      window_done <= 1'b1;
+      done_window <= clock_window;
+      for (int i = 0; i < 3; i++) begin
+        clock_count[i] <= edge_count[i] + 23'(toggle_edge[i]);
+        edge_count[i]  <= '0;
+      end
+    end else begin
+      window_left <= window_left - 1'b1;
+      for (int i = 0; i < 3; i++) edge_count[i] <= edge_count[i] + 23'(toggle_edge[i]);
+    end
+  end
+
+  // Convert each count once a window. The offset (count - nominal) x 10^6 / nominal is the
+  // difference times 100, 10 or 1, divided by 3 a quotient bit a cycle, so no multiplier is needed.
+  typedef enum logic [2:0] {P_IDLE, P_DIFFERENCE, P_SCALE, P_DIVIDE, P_STORE} ppm_phase_e;
+
+  ppm_phase_e  ppm_phase = P_IDLE;
+  logic [1:0]  ppm_link = '0;
+  logic [4:0]  ppm_step = '0;
+  logic        ppm_negative = 1'b0;
+  logic [22:0] ppm_magnitude = '0;
+  logic [22:0] dividend = '0;
+  logic [1:0]  remainder = '0;
+  logic [23:0] difference;
+  logic [22:0] scaled;
+  logic [2:0]  trial;
+
+  assign difference = {1'b0, clock_count[ppm_link]} - window_nominal(done_window);
+  assign trial      = {remainder, dividend[22]};
+
+  // A count is at most the window's cycles, so every product is below 2^23 and so are its terms.
+  always_comb begin
+    case (done_window)
+      2'd0:    scaled = (ppm_magnitude << 6) + (ppm_magnitude << 5) + (ppm_magnitude << 2);
+      2'd1:    scaled = (ppm_magnitude << 3) + (ppm_magnitude << 1);
+      default: scaled = ppm_magnitude;
+    endcase
+  end
+
+  always_ff @(posedge clk_ctl) begin
+    case (ppm_phase)
+      P_IDLE:
+        if (window_done) begin
+          ppm_link  <= '0;
+          ppm_phase <= P_DIFFERENCE;
+        end
+
+      P_DIFFERENCE: begin
+        ppm_negative  <= difference[23];
+        ppm_magnitude <= difference[23] ? 23'(-difference) : difference[22:0];
+        ppm_phase     <= P_SCALE;
+      end
+
+      P_SCALE: begin
+        dividend  <= scaled;
+        remainder <= '0;
+        ppm_step  <= '0;
+        ppm_phase <= P_DIVIDE;
+      end
+
+      // the dividend shifts out at the top as the quotient shifts in at the bottom
+      P_DIVIDE: begin
+        dividend <= {dividend[21:0], trial >= 3'd3};
+        remainder <= trial >= 3'd3 ? 2'(trial - 3'd3) : trial[1:0];
+        ppm_step <= ppm_step + 1'b1;
+        if (ppm_step == 5'd22) ppm_phase <= P_STORE;
+      end
+
+      P_STORE: begin
+        clock_ppm[ppm_link] <= ppm_negative ? -32'(dividend) : 32'(dividend);
+        ppm_link  <= ppm_link + 1'b1;
+        ppm_phase <= ppm_phase_e'(ppm_link == 2'd2 ? P_IDLE : P_DIFFERENCE);
+      end
+
+      default: ppm_phase <= P_IDLE;
+    endcase
+
+    if (rst) ppm_phase <= P_IDLE;
   end
 
   // flash engine
@@ -494,6 +682,10 @@ module rxp_control
       plain_value = snapshot[rq_addr[6:5]][32*rq_addr[4:2] +: 32];
     else if (rq_addr >= ADDR_LINK_LOSSES && rq_addr < ADDR_LINK_LOSSES + 16'd12)
       plain_value = link_losses[rq_addr[3:2]];
+    else if (rq_addr >= ADDR_CLOCK_PPM && rq_addr < ADDR_CLOCK_PPM + 16'd12)
+      plain_value = clock_ppm[rq_addr[3:2] - 2'd1];
+    else if (rq_addr >= ADDR_CLOCK_COUNT && rq_addr < ADDR_CLOCK_COUNT + 16'd12)
+      plain_value = 32'(clock_count[rq_addr[3:2]]);
     else begin
       case (rq_addr)
         ADDR_VERSION:       plain_value = MAP_VERSION;
@@ -509,6 +701,18 @@ module rxp_control
         ADDR_COMMIT:        plain_writable = 1'b1;
         ADDR_ACTIVE_RINGS:  plain_value = {23'd0, active_rings};
         ADDR_RING_FLOOR:    plain_value = {16'd0, ring_floor};
+        ADDR_RING_TIMER_MIN: plain_value = 32'(MIN_RING_TIMER);
+        ADDR_LANE_SELECT: begin
+          plain_writable = 1'b1;
+          plain_value    = {27'd0, lane_select};
+        end
+        ADDR_LANE_STATUS:   plain_value = lane_status;
+        ADDR_LANE_WINDOW:   plain_value = lane_window;
+        ADDR_LANE_EDGES:    plain_value = lane_edges;
+        ADDR_CLOCK_WINDOW: begin
+          plain_writable = 1'b1;
+          plain_value    = {30'd0, clock_window};
+        end
         ADDR_QUEUE_SELECT: begin
           plain_writable = 1'b1;
           plain_value    = {21'd0, queue_select};
@@ -604,10 +808,8 @@ module rxp_control
 
   // keep the active ring count from ring size writes
   logic        ring_size_legal;
-  logic        ring_size_enables;
 
-  assign ring_size_legal   = rq_data == '0 || (rq_data >= 32'd3 && rq_data <= 32'd15);
-  assign ring_size_enables = rq_data != '0 && !ring_enabled_q;
+  assign ring_size_legal = rq_data == '0 || (rq_data >= 32'd3 && rq_data <= 32'd15);
 
   // push the active set to table 0 of both ports
   logic       push_pending = 1'b1;
@@ -668,6 +870,7 @@ module rxp_control
   always_ff @(posedge clk_ctl) begin
     packer_was_in_reset <= packer_in_reset;
     ring_write          <= 1'b0;
+    window_restart      <= 1'b0;
 
     if (flash_raw_valid)
       flash_raw <= flash_raw_in;
@@ -704,6 +907,8 @@ module rxp_control
       queue_select <= '0;
       ring_select  <= '0;
       port_stat_select <= '0;
+      lane_select  <= '0;
+      clock_window <= 2'd1;
       flash_address <= '0;
       flash_raw    <= '0;
       buffer_index <= '0;
@@ -757,10 +962,6 @@ module rxp_control
             else if (rq_write && rq_addr == ADDR_RING_SIZE && !ring_size_legal) begin
               rsp_status <= STATUS_REFUSED;
               last_error <= ERROR_RING_SIZE_RANGE;
-            end else if (rq_write && rq_addr == ADDR_RING_SIZE && ring_size_enables
-                         && !ring_floor_room) begin
-              rsp_status <= STATUS_REFUSED;
-              last_error <= ERROR_RING_TIMER_FLOOR;
             end else begin
               ring_update <= rq_write && rq_addr == ADDR_RING_SIZE;
               r_state     <= R_PORT;
@@ -779,6 +980,11 @@ module rxp_control
               ADDR_QUEUE_SELECT:     queue_select <= rq_data[10:0];
               ADDR_RING_SELECT:      ring_select <= rq_data[7:0];
               ADDR_PORT_STAT_SELECT: port_stat_select <= rq_data[5:0];
+              ADDR_LANE_SELECT:      lane_select <= rq_data[4:0];
+              ADDR_CLOCK_WINDOW: begin
+                clock_window   <= rq_data[1:0];
+                window_restart <= 1'b1;
+              end
               ADDR_FLASH_ADDRESS:    flash_address <= rq_data[23:0];
               ADDR_FLASH_RAW_DATA:   flash_raw <= rq_data;
               ADDR_FLASH_INDEX:      buffer_index <= rq_data[6:0];

@@ -15,7 +15,8 @@ module rxp_link_guard #(
   input  logic       ready,
   output logic       link_reset = 1'b1,
   output logic [1:0] state,
-  output logic       lost = 1'b0
+  output logic       lost = 1'b0,
+  output logic       toggle_edge       // a change of the toggle, in this cycle
 );
   localparam int GAP_BITS    = $clog2(LOSS_CYCLES + 1);
   localparam int STABLE_BITS = $clog2(STABLE_CYCLES);
@@ -81,5 +82,6 @@ module rxp_link_guard #(
     end
   end
 
-  assign state = link_reset ? 2'd0 : (ready_sync ? 2'd2 : 2'd1);
+  assign state       = link_reset ? 2'd0 : (ready_sync ? 2'd2 : 2'd1);
+  assign toggle_edge = edge_seen;
 endmodule

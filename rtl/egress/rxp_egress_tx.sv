@@ -115,6 +115,14 @@ module rxp_egress_tx
     return (a == LAST_ADDRESS) ? 12'd0 : a + 12'd1;
   endfunction
 
+  function automatic logic below_64(input logic [11:0] value);
+    return 6'(value >> 6) == 6'd0;
+  endfunction
+
+  function automatic logic negative(input logic [7:0] value);
+    return 1'(value >> 7);
+  endfunction
+
   // sample the sideband and the status
   logic        train_sync;
   logic        status_seen = 1'b0;
@@ -185,6 +193,7 @@ module rxp_egress_tx
 
   // arbitration state
   logic [4:0]  grant = '0;
+  logic        grant_control = 1'b0;
   logic [2:0]  last_turn = 3'b100;
   logic        packer_control_last = 1'b1;
   logic        start = 1'b0;
@@ -203,9 +212,8 @@ module rxp_egress_tx
   logic [11:0] replay_seq = '0;
   logic [11:0] replay_end = '0;
   logic        replay_at_end = 1'b0;
-  logic signed [7:0] replay_lead = '0;
-  logic        replay_passed;
   logic        replay_restart;
+  logic        replay_left;
   logic        replay_step;
   logic        replay_counted = 1'b0;
   logic [9:0]  replay_timer = '0;
@@ -231,7 +239,14 @@ module rxp_egress_tx
   logic        walk_step;
   logic [11:0] outstanding_count = '0;
   logic [11:0] ack_offset = '0;
-  logic        walk_quiet = 1'b1;
+
+  // skip of acknowledged packets during a replay
+  logic        skip_due = 1'b0;
+  logic        skip_now;
+  logic        skip_to_end = 1'b0;
+  logic [11:0] skip_seq = '0;
+  logic [11:0] skip_address = '0;
+  logic [11:0] restart_address = '0;
 
   // take an acknowledgement only inside the window of closed packets
   assign walk_due  = ack_offset != '0 && ack_offset <= outstanding_count;
@@ -263,6 +278,7 @@ module rxp_egress_tx
   // memories
   logic [22:0] record_table [RECORDS];
   logic [7:0]  length_table [RECORDS];
+  logic [11:0] next_start_table [RECORDS];
 
   // decisions of this cycle
   logic        do_frame_word;
@@ -300,7 +316,7 @@ module rxp_egress_tx
       else if (replay_trailer_due) do_replay_trailer = 1'b1;
       else if (replay_ready) do_replay_begin = 1'b1;
       else if (replay_first_ready) do_replay_first = 1'b1;
-      if (!replay_in_packet && !replay_trailer_due) do_replay_skip = replay_passed && walk_quiet;
+      if (!replay_in_packet && !replay_trailer_due) do_replay_skip = skip_now;
     end
     if (!abort && mode_idle) begin
       if (replay_ready && !start) do_replay_begin = 1'b1;
@@ -309,7 +325,7 @@ module rxp_egress_tx
   end
 
   assign mode_idle          = !mode_new && !mode_replay;
-  assign replay_first_ready = !replay_ready && !replay_passed && replay_head_valid && !replay_flush;
+  assign replay_first_ready = !replay_ready && !skip_now && replay_head_valid && !replay_flush;
 
   assign do_abort_close = abort && mode_new && packet_words != '0;
   assign do_trailer     = do_close || do_replay_trailer || do_control_only;
@@ -590,18 +606,23 @@ module rxp_egress_tx
   // Keep a record of each closed link packet, written a cycle after the
   // close. No replay begins in that cycle and no acknowledgement can yet
   // cover the packet, so nothing reads the record before it is written. The
-  // length table also flags a packet of one word for the fetch.
+  // length table also flags a packet of one word for the fetch. The address
+  // after the packet, where the next one starts, is the write address at the
+  // close, or the start of the frame that a cut gives back.
   logic                   record_write = 1'b0;
   logic [RECORD_BITS-1:0] record_index = '0;
   logic [22:0]            record_value = '0;
+  logic [11:0]            record_next_start = '0;
 
   always_ff @(posedge clk) begin
-    record_write <= do_close || do_abort_close;
-    record_index <= next_seq[RECORD_BITS-1:0];
-    record_value <= {packet_words, stream_frames[3], stream_frames[2], stream_frames[1], stream_frames[0]};
+    record_write      <= do_close || do_abort_close;
+    record_index      <= next_seq[RECORD_BITS-1:0];
+    record_value      <= {packet_words, stream_frames[3], stream_frames[2], stream_frames[1], stream_frames[0]};
+    record_next_start <= (abort && rewind) ? frame_address : write_address;
     if (record_write) begin
-      record_table[record_index] <= record_value;
-      length_table[record_index] <= {record_value[22:16] == 7'd1, record_value[22:16]};
+      record_table[record_index]     <= record_value;
+      length_table[record_index]     <= {record_value[22:16] == 7'd1, record_value[22:16]};
+      next_start_table[record_index] <= record_next_start;
     end
   end
 
@@ -624,6 +645,10 @@ module rxp_egress_tx
       credit_at_least[k] <= !credit_room[15] && credit_room >= 16'(k);
     credit_held  <= !abort && !abort_next && grant_any && !credit_next && !in_frame_next && !mode_replay;
     grant        <= grant_next;
+
+    // keep a copy of the control grant for the packet state, placed apart from the start logic
+    grant_control <= turn_win[2];
+
     if (start) last_turn <= pointer;
     if (start && (grant[3] || grant[4])) packer_control_last <= grant[3];
 
@@ -632,9 +657,9 @@ module rxp_egress_tx
       packet_frames  <= packet_frames + 4'd1;
       current_queue  <= grant;
       frame_address  <= write_address;
-      current_counted <= grant[2:0] != '0;
+      current_counted <= !grant_control;
       current_stream <= grant[2] ? {1'b1, queue_head[2][64]} : {1'b0, grant[1]};
-      if (grant[2:0] != '0) begin
+      if (!grant_control) begin
         in_frame   <= 1'b1;
         word_index <= 4'd1;
       end else begin
@@ -688,9 +713,8 @@ module rxp_egress_tx
     rewind      <= abort_next && !abort && (start ? grant[2:0] != '0 : in_frame && !word_last);
     mode_replay <= !abort && ((mode_replay && (replay_in_packet ||
                                                (replay_trailer_due ? !replay_at_end
-                                                                   : !(replay_ready || (replay_passed && walk_quiet)) ||
-                                                                     outstanding))) ||
-                              (mode_idle && !start && replay_ready && outstanding));
+                                                                   : !(replay_ready || skip_now) || replay_left))) ||
+                              (mode_idle && !start && replay_ready && replay_left));
 
     // go back N
     // The packet flags are written flat from the registers, because the
@@ -705,29 +729,42 @@ module rxp_egress_tx
     // next trailer, so its end compare is registered.
     replay_at_end <= replay_seq == replay_end;
 
-    // move the replay pointer past acknowledged packets
-    // The lead is the replayed sequence number less the oldest one kept. A
-    // negative lead skips to the oldest at the next packet boundary, and a
-    // packet already started is finished, because the bridge must see whole
-    // link packets. The skip waits for the walk to settle, which keeps the
-    // outstanding flag and the tail address exact for the fetch restart.
+    // restart at the first packet that the ACK leaves, or at the oldest
     if (replay_restart) begin
-      replay_seq  <= oldest_seq;
-      replay_end  <= last_closed;
-      replay_lead <= '0;
-    end else begin
-      if (replay_step) replay_seq <= replay_seq + 12'd1;
-      replay_lead <= replay_lead + 8'(replay_step) - 8'(walk_phase);
+      replay_seq      <= skip_now ? skip_seq : oldest_seq;
+      replay_end      <= last_closed;
+      restart_address <= skip_now ? skip_address : tail_address;
+    end else if (replay_step) begin
+      replay_seq <= replay_seq + 12'd1;
     end
   end
 
   // The pointer follows the oldest packet outside a replay and is loaded at
   // a begin or a skip without the abort term, to keep the abort fan-out off
   // its enable. An abort ends the replay, so such a load is never used.
-  assign replay_passed  = replay_lead < 0;
   assign replay_step    = !replay_in_packet && replay_trailer_due;
-  assign replay_restart = !mode_replay ||
-                          (!replay_in_packet && !replay_trailer_due && (replay_ready || (replay_passed && walk_quiet)));
+  assign replay_restart = !mode_replay || (!replay_in_packet && !replay_trailer_due && (replay_ready || skip_now));
+  assign replay_left    = skip_now ? !skip_to_end : outstanding;
+
+  // skip the packets that an ACK covers
+  // At a packet boundary the pointer jumps past every packet that the ACK
+  // covers, without waiting for the walk, and a packet already begun is
+  // finished because the bridge must see whole link packets. The start of
+  // the first packet left is kept under the number of the packet before it,
+  // so the ACK value reads it directly. The compare is registered, so a
+  // packet can still begin in the cycle in which the ACK is taken, and it
+  // is not used in the cycle after a restart, when it saw the old pointer.
+  // Inside the window of 64 records, 8 bits of the pointer are enough.
+  assign skip_now = skip_due && !replay_flush;
+
+  always_ff @(posedge clk) begin
+    skip_due     <= !(replay_step ? negative(ack_value[7:0] + ~replay_seq[7:0])
+                                  : negative(ack_value[7:0] - replay_seq[7:0])) &&
+                    below_64(replay_end - ack_value);
+    skip_to_end  <= ack_value == replay_end;
+    skip_seq     <= ack_value + 12'd1;
+    skip_address <= next_start_table[ack_value[RECORD_BITS-1:0]];
+  end
 
   // replay triggers
   // The last count of the timer is flagged a cycle ahead.
@@ -759,7 +796,7 @@ module rxp_egress_tx
 
   always_ff @(posedge clk) begin
     replay_flush       <= abort || do_replay_begin || do_replay_skip;
-    flush_starts_fetch <= (do_replay_begin || do_replay_skip) && outstanding;
+    flush_starts_fetch <= (do_replay_begin || do_replay_skip) && replay_left;
     replay_counted     <= do_replay_begin && outstanding;
     fetch              <= !replay_flush && fetch_more && (fetch ? replay_space_for_two : replay_space);
     fetch_at_end       <= fetch_seq == fetch_end;
@@ -768,9 +805,9 @@ module rxp_egress_tx
     replay_row         <= {replay_row[0], fetch_address[11:9]};
     if (replay_flush) begin
       fetch_active  <= flush_starts_fetch;
-      fetch_seq     <= oldest_seq;
+      fetch_seq     <= replay_seq;
       fetch_end     <= last_closed;
-      fetch_address <= tail_address;
+      fetch_address <= restart_address;
       fetch_left    <= '0;
       fetch_empty   <= 1'b1;
       fetch_final   <= 1'b0;
@@ -825,13 +862,12 @@ module rxp_egress_tx
 
   // The window check runs two stages behind the freed sequence number, so
   // the walk waits two cycles after each step, and the tail address moves
-  // in the first of them. A replay may start up to two cycles after an
-  // acknowledgement arrives, and then resends a packet that the bridge
-  // already holds, which it drops as a duplicate.
+  // in the first of them. A replay that begins in the cycle in which an
+  // acknowledgement is taken starts at a covered packet, and the skip moves
+  // it on before its first word is sent.
   always_ff @(posedge clk) begin
     walk_ready  <= walk_due;
     walk_settle <= {walk_settle[0], walk_phase};
-    walk_quiet  <= !walk_step && !walk_phase && !walk_settle[0];
     if (walk_step) begin
       walk_record <= record_table[oldest_seq[RECORD_BITS-1:0]];
       walk_phase  <= 1'b1;

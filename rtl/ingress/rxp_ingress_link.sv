@@ -17,6 +17,10 @@ module rxp_ingress_link
   output logic                    pause,
   output logic                    lost_framing,
   output logic [8*32-1:0]         stats,
+  output logic [8*29-1:0]         lane_record,
+  output logic [10:0]             link_record,
+  output logic                    record_request,
+  input  logic                    record_acknowledge,   // toggle from the control domain
 
   // packer clock domain
   input  logic                    clk_pk,
@@ -47,7 +51,8 @@ module rxp_ingress_link
   rxp_lane_align #(.LANES(8)) align (
     .clk(clk_link), .rst(rst_link), .lane_bits,
     .delay_load_n, .delay_move, .delay_direction, .delay_cflag,
-    .halt(lost), .link_ready, .trained, .traffic, .word(aligned_word), .pattern_error
+    .halt(lost), .link_ready, .trained, .traffic, .word(aligned_word), .pattern_error,
+    .lane_record, .link_record, .record_request, .record_acknowledge
   );
 
   // classify each word two stages ahead of the framer

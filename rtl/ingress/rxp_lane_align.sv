@@ -19,7 +19,13 @@ module rxp_lane_align #(
   output logic               trained,
   output logic               traffic,
   output logic [4*LANES-1:0] word,
-  output logic               pattern_error
+  output logic               pattern_error,
+
+  // record of the last attempt, held until the control domain acknowledges its copy
+  output logic [29*LANES-1:0] lane_record,
+  output logic [10:0]         link_record,
+  output logic                record_request = 1'b0,
+  input  logic                record_acknowledge
 );
   localparam int TICK_BITS   = $clog2(SETTLE_CYCLES);
   localparam int LAST_TAP    = 127;
@@ -42,7 +48,7 @@ module rxp_lane_align #(
   logic [1:0]           cycle = '0;
   logic                 measuring = 1'b0;
   logic [2:0]           rounds = '0;
-  logic [1:0]           load_ticks = '0;
+  logic                 load_ticked = 1'b0;
   logic [TICK_BITS-1:0] tick_count = '0;
   logic                 tick = 1'b0;
   logic                 evaluate = 1'b0;
@@ -105,8 +111,19 @@ module rxp_lane_align #(
   logic [LANES-1:0] behind [LANES];
   logic [3:0]       latest_position = '0;
   logic             latest_none = 1'b0;
-  logic [4:0]       lane_shift [LANES];
+  logic [3:0]       lane_slip [LANES];
   logic [2:0]       align_step = '0;
+
+  // eyes around the widest run
+  logic [LANES-1:0] in_best = '0;
+  logic [3:0]       gap_taps [LANES];
+  logic [LANES-1:0] eye_closed = '0;
+  logic [6:0]       eye_end [LANES];
+  logic [LANES-1:0] best_closed = '0;
+  logic [LANES-1:0] other_seen = '0;
+  logic [LANES-1:0] other_right = '0;
+  logic [6:0]       other_edge [LANES];
+  logic [LANES-1:0] lane_fault = '0;
 
   // compare ahead, the inputs hold still for a whole settle time
   logic steps_zero = 1'b1;
@@ -131,14 +148,14 @@ module rxp_lane_align #(
     end
   end
 
-  // shift every lane by its own delay
+  // delay every lane by its own slip
   logic [4*LANES-1:0] aligned;
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic [19:0] shifted;
-      shifted = history[l] >> lane_shift[l];
+      logic [35:0] widened;
+      widened = {16'd0, history[l]} << lane_slip[l];
       for (int t = 0; t < 4; t++)
-        aligned[l + LANES*t] = shifted[t];
+        aligned[l + LANES*t] = widened[16 + t];
     end
   end
 
@@ -186,6 +203,49 @@ module rxp_lane_align #(
     end
   end
 
+  // Find the eye edge one bit time from the widest run. Eight failing taps in a row end an eye,
+  // because jitter breaks an eye's edges into runs a few taps apart. The pair is the first good
+  // tap of the next eye, or else the last good tap of the eye before, and it needs the matching
+  // edge of the widest run itself, so a run cut off by tap 0 or tap 127 pairs with nothing.
+  always_ff @(posedge clk) begin
+    if (state[S_DESCEND]) begin
+      in_best     <= '0;
+      eye_closed  <= '0;
+      best_closed <= '0;
+      other_seen  <= '0;
+      other_right <= '0;
+      for (int l = 0; l < LANES; l++) gap_taps[l] <= 4'd8;
+    end else if (evaluate) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_seen_error[l]) begin
+          in_best[l] <= 1'b0;
+          if (gap_taps[l] != 4'd8) gap_taps[l] <= gap_taps[l] + 4'd1;
+          if (gap_taps[l] == 4'd7) begin
+            eye_end[l]    <= evaluated_tap - 7'd8;
+            eye_closed[l] <= 1'b1;
+            if (best_length[l] != '0) best_closed[l] <= 1'b1;
+          end
+        end else begin
+          gap_taps[l] <= '0;
+          if (run_longer[l] && !in_best[l]) begin
+            in_best[l]     <= 1'b1;
+            best_closed[l] <= 1'b0;
+            other_edge[l]  <= eye_end[l];
+            other_seen[l]  <= eye_closed[l];
+            other_right[l] <= 1'b1;
+          end else if (run_empty[l] && best_closed[l] && (!other_seen[l] || other_right[l])
+                       && best_start[l] != '0) begin
+            other_edge[l]  <= evaluated_tap;
+            other_seen[l]  <= 1'b1;
+            other_right[l] <= 1'b0;
+          end
+          if ((in_best[l] || run_longer[l]) && evaluated_tap == 7'(LAST_TAP))
+            other_seen[l] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // training sequence, transitions
   logic to_descend;
   logic to_scan;
@@ -204,9 +264,10 @@ module rxp_lane_align #(
   logic to_traffic;
   logic pattern_break;
   logic to_load;
+  logic record_settled;
 
   always_comb begin
-    to_descend    = state[S_LOAD] && tick && load_ticks == 2'd1;
+    to_descend    = state[S_LOAD] && tick && load_ticked && record_settled;
     to_scan       = state[S_DESCEND] && tick && !steps_zero && (all_at_end || steps_limit);
     scan_done     = state[S_SCAN] && tick && measuring && rounds == 3'(DWELL_ROUNDS - 1);
     to_centre     = scan_done && steps_last;
@@ -254,7 +315,7 @@ module rxp_lane_align #(
     evaluate   <= 1'b0;
     word       <= checked_word;
     phase      <= phase + 2'd1;
-    load_ticks <= state[S_LOAD] ? load_ticks + 2'(tick) : 2'd0;
+    load_ticked <= state[S_LOAD] && (load_ticked || tick);
 
     // return every DELAYF to its default for at least one tick
     if (state[S_LOAD]) begin
@@ -266,7 +327,9 @@ module rxp_lane_align #(
       steps        <= '0;
     end
 
-    // step down until every lane reports its end
+    // step down until every lane reports its end, and forget the last slip
+    if (state[S_DESCEND])
+      for (int l = 0; l < LANES; l++) lane_slip[l] <= '0;
     if (state[S_DESCEND] && tick) begin
       steps <= to_scan ? 8'd0 : steps + 8'd1;
       if (!steps_zero) lane_flagged <= lane_flagged | delay_cflag;
@@ -348,8 +411,8 @@ module rxp_lane_align #(
         3'd3:
           for (int l = 0; l < LANES; l++) begin
             logic [3:0] lane_delay;
-            lane_delay    = (latest_position - edge_position[l]) + {2'd0, 2'd0 - latest_position[1:0]};
-            lane_shift[l] <= 5'd16 - {1'b0, lane_delay};
+            lane_delay   = (latest_position - edge_position[l]) + {2'd0, 2'd0 - latest_position[1:0]};
+            lane_slip[l] <= latest_none ? 4'd0 : lane_delay;
           end
         default: ;
       endcase
@@ -393,6 +456,83 @@ module rxp_lane_align #(
       delay_direction <= '0;
     end
   end
+
+  // attempt results, a halt after the scan overrides the step that ends in the same cycle
+  logic [2:0] event_result;
+  logic       event_counted;
+
+  always_comb begin
+    event_result = 3'd0;
+    if (halt || pattern_break) begin
+      if (state[S_CENTRE] || state[S_EDGE] || state[S_ALIGN] || state[S_VERIFY] || state[S_READY])
+        event_result = 3'd6;
+    end else if (to_ready)
+      event_result = 3'd1;
+    else if (centre_fail)
+      event_result = 3'd2;
+    else if (edge_fail)
+      event_result = 3'd3;
+    else if (align_fail)
+      event_result = 3'd4;
+    else if (verify_fail)
+      event_result = 3'd5;
+    if (rst) event_result = 3'd0;
+
+    // a lock that breaks before traffic is the same attempt
+    event_counted = !state[S_READY];
+  end
+
+  // Register the end of an attempt and each lane's checks, off the paths of the sequencer. The
+  // widest runs, edges and slips stay still until the next descent, which waits for the copy to
+  // be acknowledged, so only the result and the count are held here.
+  logic [2:0]       ended_result = '0;
+  logic             ended_counted = 1'b0;
+  logic [LANES-1:0] eye_fault = '0;
+  logic [LANES-1:0] edge_fault = '0;
+
+  always_ff @(posedge clk) begin
+    ended_result  <= event_result;
+    ended_counted <= event_counted;
+    eye_fault     <= eye_small;
+    edge_fault    <= ~edge_seen | edge_bad;
+  end
+
+  // send the record once the last one has been acknowledged
+  logic       acknowledge_sync;
+  logic       record_due = 1'b0;
+  logic [2:0] due_result = '0;
+  logic       due_counted = 1'b0;
+  logic       due_eye = 1'b0;
+  logic       due_edge = 1'b0;
+  logic [2:0] record_result = '0;
+  logic [7:0] record_attempts = '0;
+
+  rxp_sync sync_acknowledge (.clk, .d(record_acknowledge), .q(acknowledge_sync));
+
+  assign record_settled = !record_due && ended_result == 3'd0 && acknowledge_sync == record_request;
+
+  always_ff @(posedge clk) begin
+    if (ended_result != 3'd0) begin
+      record_due  <= 1'b1;
+      due_result  <= ended_result;
+      due_counted <= ended_counted || (record_due && due_counted);
+      due_eye     <= ended_result == 3'd2;
+      due_edge    <= ended_result == 3'd3;
+    end else if (record_due && acknowledge_sync == record_request) begin
+      record_due      <= 1'b0;
+      record_result   <= due_result;
+      record_attempts <= record_attempts + 8'(due_counted);
+      record_request  <= ~record_request;
+      lane_fault      <= ({LANES{due_eye}} & eye_fault) | ({LANES{due_edge}} & edge_fault);
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_record
+    assign lane_record[29*l +: 29] = {lane_fault[l], other_right[l], other_seen[l], other_edge[l], lane_slip[l],
+                                      best_start[l], best_length[l]};
+  end
+
+  assign link_record = {record_attempts, record_result};
 
   // compare every pair of edge positions a cycle ahead of their use, off the alignment step
   always_ff @(posedge clk)

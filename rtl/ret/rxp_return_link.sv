@@ -14,6 +14,10 @@ module rxp_return_link
   output logic                    link_ready,
   output logic                    lost_framing,
   output logic [8*32-1:0]         stats,
+  output logic [2*29-1:0]         lane_record,
+  output logic [10:0]             link_record,
+  output logic                    record_request,
+  input  logic                    record_acknowledge,   // toggle from the control domain
 
   // packer clock domain, page posts per port
   input  logic                    clk_pk,
@@ -57,7 +61,8 @@ module rxp_return_link
   rxp_lane_align #(.LANES(2)) align (
     .clk(clk_link), .rst(rst_link), .lane_bits,
     .delay_load_n, .delay_move, .delay_direction, .delay_cflag,
-    .halt(lost), .link_ready, .trained, .traffic, .word(link_byte), .pattern_error
+    .halt(lost), .link_ready, .trained, .traffic, .word(link_byte), .pattern_error,
+    .lane_record, .link_record, .record_request, .record_acknowledge
   );
 
   // collect each 12-byte slot and check its CRC

@@ -61,6 +61,12 @@ module rxp_top
   logic [2:0] link_lost_framing;
   logic [2:0] link_ready;
 
+  // lane records of the three links and their acknowledgements
+  logic [18*29-1:0] lane_records;
+  logic [3*11-1:0]  link_records;
+  logic [2:0]       record_request;
+  logic [2:0]       record_acknowledge;
+
   // ingress ports
   // Keep the ingress clocks packed, because synthesis flattens an unpacked array in reverse and
   // the timing reports would then name port 1's clock clk_in[0].
@@ -116,6 +122,8 @@ module rxp_top
       .clk_link(clk_in[port]), .rst_link(rst_in[port]), .lane_bits, .delay_load_n, .delay_move,
       .delay_direction, .delay_cflag, .link_ready(link_ready[port]), .pause(in_pause[port]),
       .lost_framing(link_lost_framing[port]), .stats(in_stats[port]),
+      .lane_record(lane_records[8*29*port +: 8*29]), .link_record(link_records[11*port +: 11]),
+      .record_request(record_request[port]), .record_acknowledge(record_acknowledge[port]),
       .clk_pk, .rst_pk(rst_pk_link), .desc_valid(link_desc_valid), .desc_ready(link_desc_ready),
       .desc_queue(link_desc_queue), .desc_length(link_desc_length), .desc_hash(link_desc_hash),
       .data_valid(data_valid[port]), .data_ready(data_ready[port]), .data_word(data_word[port]));
@@ -176,6 +184,8 @@ module rxp_top
     .delay_load_n(ret_delay_load_n), .delay_move(ret_delay_move),
     .delay_direction(ret_delay_direction), .delay_cflag(ret_delay_cflag),
     .link_ready(link_ready[2]), .lost_framing(link_lost_framing[2]), .stats(ret_stats),
+    .lane_record(lane_records[16*29 +: 2*29]), .link_record(link_records[22 +: 11]),
+    .record_request(record_request[2]), .record_acknowledge(record_acknowledge[2]),
     .clk_pk, .rst_pk(rst_pk_ret), .post_valid, .post_ready, .post_queue, .post_pfn,
     .clk_ctl, .rst_ctl(rst_ctl_ret), .req_valid, .req_ready, .req_write, .req_addr, .req_data, .req_tag,
     .clk_eg, .rst_eg(rst_eg_ret), .eg_status_valid, .eg_ack_seq, .eg_nak_count, .eg_credit_limit,
@@ -204,6 +214,22 @@ module rxp_top
   logic [63:0] pctl_word [4];
   logic [31:0] lines_accepted [2];
   logic [31:0] cpl_lines_accepted [2];
+
+  // padding tokens shared by the two writers
+  logic [1:0] pad_request;
+  logic [1:0] pad_grant;
+  logic [1:0] pad_return;
+  logic [1:0] writer_wide;
+  logic       rst_bucket;
+
+  rxp_reset_copy reset_bucket (.clk(clk_pk), .rst_in(rst_pk), .rst(rst_bucket));
+
+  // both ports hold the same size, the bucket follows port 0
+  wire unused_wide = writer_wide[1];
+
+  rxp_pad_bucket pad_bucket (
+    .clk(clk_pk), .rst(rst_bucket), .wide(writer_wide[0]), .request(pad_request), .grant(pad_grant),
+    .give_back(pad_return));
 
   for (genvar port = 0; port < 2; port++) begin : g_port
     // The port bus leaves the control block's FIFO through logic and crosses the chip, so it is
@@ -299,6 +325,8 @@ module rxp_top
       .cl_word(cl_word[port]), .cl_last(cl_last[port]),
       .irq_valid(pctl_valid[2*port+1]), .irq_ready(pctl_ready[2*port+1]),
       .irq_word(pctl_word[2*port+1]),
+      .pad_request(pad_request[port]), .pad_grant(pad_grant[port]), .pad_return(pad_return[port]),
+      .wide_out(writer_wide[port]),
       .pb_valid(bus_valid), .pb_write(bus_write), .pb_addr(bus_addr),
       .pb_wdata(bus_wdata), .pr_valid(writer_pr_valid), .pr_rdata(writer_pr_rdata),
       .stats(writer_stats));
@@ -383,6 +411,7 @@ module rxp_top
     .clk_in0(clk_in[0]), .in0_stats(in_stats[0]), .clk_in1(clk_in[1]), .in1_stats(in_stats[1]),
     .clk_ret, .ret_stats, .clk_eg, .eg_stats,
     .link_toggle, .link_lost_framing, .link_ready, .link_reset, .pll_locked,
+    .lane_records, .link_records, .record_request, .record_acknowledge,
     .flash_csn, .flash_clk, .flash_io_o, .flash_io_oe, .flash_io_i(flash_io), .reconfigure_n);
 
   // flash clock leaves through the configuration clock pin

@@ -87,6 +87,8 @@ module rxp_tb;
   `include "rxp_tb_tests_guide.svh"
   `include "rxp_tb_tests_replay.svh"
   `include "rxp_tb_tests_wide.svh"
+  `include "rxp_tb_tests_lowload.svh"
+  `include "rxp_tb_tests_latency.svh"
   `include "rxp_tb_tests.svh"
 `endif
 

@@ -13,6 +13,7 @@ localparam logic [15:0] REG_FLUSH_LEAD     = 16'h0120;
 localparam logic [15:0] REG_COMMIT         = 16'h0124;
 localparam logic [15:0] REG_CPL_SIZE       = 16'h0128;
 localparam logic [15:0] REG_ACTIVE_CPL_SIZE = 16'h01AC;
+localparam logic [15:0] REG_RING_TIMER_MIN = 16'h01B0;
 localparam logic [15:0] REG_QUEUE_SELECT   = 16'h0200;
 localparam logic [15:0] REG_QUEUE_CONFIG   = 16'h0204;
 localparam logic [15:0] REG_QUEUE_ACCEPTED = 16'h0208;
@@ -31,7 +32,7 @@ localparam logic [15:0] REG_LINK_LOSSES    = 16'h0480;
 localparam int STATUS_OK      = 0;
 localparam int STATUS_REFUSED = 3;
 
-localparam logic [31:0] MAP_VERSION = 32'd2;
+localparam logic [31:0] MAP_VERSION = 32'd3;
 localparam int ERROR_CPL_SIZE_BUSY = 11;
 localparam int PACKER_PAUSE_COUNTER = 14;
 
@@ -256,10 +257,38 @@ task automatic wait_posts_acked(realtime limit = 200.0 * US);
     fail($sformatf("return link: %0d messages still unacknowledged", bridge.next_sequence - bridge.acked_sequence));
 endtask
 
+// Quiet rings padded at the smallest ring timer beside a test's own traffic. A test that sets
+// quiet_rings before standard_setup gets that many more rings a port, from ring 8, each fed by
+// one queue from QUIET_QUEUE, and a trickle of lone 64-byte packets to them.
+localparam int QUIET_FIRST_RING = 8;
+localparam int QUIET_QUEUE      = 900;
+int  quiet_rings = 0;
+int  quiet_ring_timer = 6;
+int  quiet_packets = 300;
+real quiet_spacing_us = 0.5;
+bit  quiet_trickle_done = 0;
+
+// Send lone packets to the quiet queues of both ports in turn. Each goes ahead of the packets
+// that the test has queued, so that the quiet lines pad while the test's traffic runs.
+task automatic quiet_trickle();
+  for (int i = 0; i < quiet_packets; i++) begin
+    tb_packet packet = send(i % 2, QUIET_QUEUE + (i / 2) % quiet_rings, 64);
+    if (i % 2 == 0) begin
+      void'(engine0.pending.pop_back());
+      engine0.pending.push_front(packet);
+    end else begin
+      void'(engine1.pending.pop_back());
+      engine1.pending.push_front(packet);
+    end
+    wait_us(quiet_spacing_us);
+  end
+  quiet_trickle_done = 1;
+endtask
+
 // standard setup: rings 0..3 of each port, queues mapped round robin, two pages each
 task automatic standard_setup(int queues_per_port, int timeout_ticks = 1278, int ring_timer_ticks = 64,
                               int page_log2 = 14, int first_queue = 0, int timer = 0);
-  set_globals(page_log2, timeout_ticks, ring_timer_ticks);
+  set_globals(page_log2, timeout_ticks, quiet_rings > 0 ? quiet_ring_timer : ring_timer_ticks);
   for (int port = 0; port < 2; port++)
     for (int ring = 0; ring < 4; ring++) setup_ring(port * RINGS + ring, 12);
   for (int port = 0; port < 2; port++)
@@ -268,7 +297,22 @@ task automatic standard_setup(int queues_per_port, int timeout_ticks = 1278, int
       setup_queue(host_queue, 1, q % 4, timer);
       post_pages(host_queue, 2);
     end
+
+  // quiet rings and their queues
+  for (int port = 0; port < 2; port++)
+    for (int i = 0; i < quiet_rings; i++) begin
+      setup_ring(port * RINGS + QUIET_FIRST_RING + i, 12);
+      setup_queue(port * QUEUES + QUIET_QUEUE + i, 1, QUIET_FIRST_RING + i, 0);
+      post_pages(port * QUEUES + QUIET_QUEUE + i, 2);
+    end
   wait_posts_acked();
+  if (quiet_rings > 0) begin
+    note($sformatf("%0d quiet rings a port at a ring timer of %0d ticks, %0d lone packets every %.2f us",
+                   quiet_rings, quiet_ring_timer, quiet_packets, quiet_spacing_us));
+    fork
+      quiet_trickle();
+    join_none
+  end
 endtask
 
 function automatic tb_packet send(int port, int queue, int length, bit bad_crc = 0, bit bad_header = 0,

@@ -51,7 +51,7 @@ task automatic test_bringup_guide();
   guide_expect(REG_STATUS, 32'h0000_2A00, "step 2, status with every link up");
 
   // check the map version and the release (step 3)
-  guide_expect(REG_VERSION, 32'h0000_0002, "step 3, map version");
+  guide_expect(REG_VERSION, MAP_VERSION, "step 3, map version");
   guide_expect(REG_RELEASE, IMAGE_RELEASE, "step 3, image release");
 
   // stage the global settings and commit them (step 4)

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------- registers
 
 localparam logic [15:0] REG_RELEASE = 16'h0010;
-localparam logic [31:0] IMAGE_RELEASE = 32'h0000_0101;
+localparam logic [31:0] IMAGE_RELEASE = 32'h0000_0102;
 
 // first flushed tail of a queue whose link packet left after a time
 function automatic eg_frame tail_after(int host_queue, realtime t);
@@ -169,9 +169,10 @@ task automatic test_reg_validator();
   bring_up();
   read_register(REG_STATUS, status);
   if (status[19:16] != 0) fail($sformatf("error code %0d after reset", status[19:16]));
-  expect_register(REG_RING_TIMER, 704, "ring timer after reset");
-  expect_register(REG_ACTIVE + 16'd20, 704, "active ring timer after reset");
+  expect_register(REG_RING_TIMER, 64, "ring timer after reset");
+  expect_register(REG_ACTIVE + 16'd20, 64, "active ring timer after reset");
   expect_register(REG_RING_FLOOR, 1, "ring timer floor with no active ring");
+  expect_register(REG_RING_TIMER_MIN, 6, "smallest nonzero ring timer");
   set_globals(14, 1278, 64);
   validator_active = '{14, 1278, 1298, 1318, 1338, 64, 8, 64, 1260};
   check_active(validator_active, "set in force");
@@ -212,7 +213,8 @@ task automatic test_reg_validator();
   refuse_commit(REG_FLUSH_LEAD, 712, 4, 1260, "flush lead 712 with a spread of 60");
   refuse_commit(REG_FLUSH_TIMEOUT0 + 16'd8, 1277, 5, 1318, "flush timeout 2 at lead plus 17");
   refuse_commit(REG_FLUSH_TIMEOUT0 + 16'd12, 32768, 6, 1338, "flush timeout 3 at 32768");
-  refuse_commit(REG_RING_TIMER, floor - 1, 7, 64, "ring timer one below the floor");
+  refuse_commit(REG_RING_TIMER, 5, 7, 64, "ring timer 5, one below the minimum");
+  refuse_commit(REG_RING_TIMER, 1, 7, 64, "ring timer 1");
   refuse_commit(REG_RING_TIMER, 32768, 8, 64, "ring timer 32768");
   refuse_commit(REG_IRQ_COUNT, 0, 9, 8, "interrupt count 0");
   refuse_commit(REG_IRQ_COUNT, 32768, 9, 8, "interrupt count 32768");
@@ -226,31 +228,35 @@ task automatic test_reg_validator();
 
   // a passing commit clears the code, and the limits themselves pass
   commit_expect_ok("restored set");
+  write_register(REG_RING_TIMER, 0);
+  commit_expect_ok("ring timer 0");
   write_register(REG_FLUSH_TIMEOUT0 + 16'd12, 32767);
-  write_register(REG_RING_TIMER, floor);
-  commit_expect_ok("timeout 32767 and ring timer at the floor");
+  write_register(REG_RING_TIMER, 6);
+  commit_expect_ok("timeout 32767 and ring timer at the minimum, below the advised floor");
   validator_active[4] = 32767;
-  validator_active[5] = floor;
+  validator_active[5] = 6;
   check_active(validator_active, "limits in force");
 
-  // ring size codes
+  // ring size codes, and an enable that the advised floor no longer refuses
   refuse_ring_size(20, 2, 10, 0, "ring size 2");
   refuse_ring_size(20, 16, 10, 0, "ring size 16");
-  refuse_ring_size(20, 8, 7, 0, "ring enabled with the timer at the floor of eight rings");
-  expect_register(REG_ACTIVE_RINGS, 8, "active rings after a refused enable");
+  setup_ring(20, 8);
+  expect_register(REG_RING_SIZE, 8, "ring enabled with the ring timer below the advised floor");
+  floor = ring_timer_floor(9, 0);
+  expect_register(REG_ACTIVE_RINGS, 9, "active rings");
+  expect_register(REG_RING_FLOOR, floor, "advised ring timer floor for nine rings");
 
-  // one more ring after raising the timer, and the floor moves
+  // the timer back to 64, and a timer below the advised floor of nine rings passes
   write_register(REG_RING_TIMER, 64);
   write_register(REG_FLUSH_TIMEOUT0 + 16'd12, 1338);
   commit_expect_ok("timer raised");
   validator_active[4] = 1338;
   validator_active[5] = 64;
-  setup_ring(20, 8);
-  floor = ring_timer_floor(9, 0);
-  expect_register(REG_ACTIVE_RINGS, 9, "active rings");
-  expect_register(REG_RING_FLOOR, floor, "ring timer floor for nine rings");
-  refuse_commit(REG_RING_TIMER, floor - 1, 7, 64, "ring timer one below the floor of nine rings");
+  write_register(REG_RING_TIMER, floor - 1);
+  commit_expect_ok("ring timer one below the advised floor of nine rings");
+  write_register(REG_RING_TIMER, 64);
   commit_expect_ok("final set");
+  check_active(validator_active, "final set in force");
 
   // a queue on timeout 2 still flushes by the timeout in force, not the refused one
   flush_age(5, 90, age);

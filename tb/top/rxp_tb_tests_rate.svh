@@ -365,11 +365,9 @@ task automatic rate_setup(int queues [2], int rings [2], int ring_log2, int time
   if (!$value$plusargs("irq_count=%d", irq_count)) irq_count = 256;
   if (!$value$plusargs("irq_time=%d", irq_time)) irq_time = 4000;
   note($sformatf("rate: interrupt count %0d, interrupt time %0d ticks", irq_count, irq_time));
-  note($sformatf("rate: ring timer %0d ticks (%.1f us), floor %0d ticks for %0d active rings with %0d-byte entries",
+  note($sformatf("rate: ring timer %0d ticks (%.1f us), advised floor %0d ticks for %0d active rings with %0d-byte entries",
                  ring_timer_ticks, ring_timer_ticks * TICK_PS / US, floor, rings[0] + rings[1],
                  wide_completions ? 16 : 8));
-  if (ring_timer_ticks < floor) fail($sformatf("rate: ring timer %0d ticks below the floor of %0d", ring_timer_ticks,
-                                               floor));
   set_globals(14, timeout_ticks, ring_timer_ticks, irq_count, irq_time);
   for (int port = 0; port < 2; port++)
     for (int ring = 0; ring < rings[port]; ring++) rate_setup_ring(port * RINGS + ring, ring_log2);
@@ -402,6 +400,7 @@ task automatic rate_traffic_run(int packets, int queues [2], int length, bit rou
                  length > 0 ? $sformatf("%0d bytes", length) : "mixed sizes"));
 
   rate_take_counts(start_counts);
+  rate_budget_start();
   rate_traffic = 1;
   fork
     rate_feed(0, packets, queues[0], length, round_robin);
@@ -572,7 +571,8 @@ function automatic void rate_report(longint start_counts [string]);
         note($sformatf("rate: port %0d trickle completions %.3f a us on %0d rings, padded lines %.3f a us, a padded line every %.1f us a ring against a ring timer of %.1f us",
                        port, trickle_rate, rings, padded_rate, padded_rate > 0.0 ? rings / padded_rate : -1.0,
                        board.settings.ring_timer_ticks * TICK_PS / US));
-        if (padded_rate < 0.95 * trickle_rate)
+        // Beyond the padded-line budget the bucket sets the rate, which rate_budget_report checks.
+        if (padded_rate < 0.95 * trickle_rate && !rate_budget_bound(window_ns))
           fail($sformatf("rate: port %0d padded %.3f lines a us for %.3f trickle completions a us", port, padded_rate,
                          trickle_rate));
       end
@@ -633,6 +633,8 @@ function automatic void rate_report(longint start_counts [string]);
                  rate_max_cpl_frames, RATE_LINE_FRAMES, rate_max_replay_words, RATE_REPLAY_WORDS, rate_max_records,
                  end_counts["replays"] - start_counts["replays"]));
 
+  rate_budget_report(window_ns);
+
   // judge the figures
   if (lost_total != 0) fail($sformatf("rate: %0d packets dropped or lost, none allowed", lost_total));
   for (int port = 0; port < 2; port++) begin
@@ -668,13 +670,16 @@ task automatic rate_burst(int length);
   rate_traffic_run(rate_packets(20000), '{1, 1}, length, 1);
 endtask
 
-// every queue of both ports drawn at random, 256 rings at the smallest legal ring timer
+// every queue of both ports drawn at random, 256 rings at release 1.1's ring timer floor unless
+// +ring_timer sets another
 // The timeout of 4,000 ticks flushes a tail only where its queue waits about 440 us for
 // its next packet, a few percent of the packets at this spread.
 task automatic rate_spread(int length);
+  int ring_timer;
   rate_completion_size();
+  if (!$value$plusargs("ring_timer=%d", ring_timer)) ring_timer = ring_timer_floor(2 * RINGS, wide_completions);
   bring_up();
-  rate_setup('{QUEUES, QUEUES}, '{RINGS, RINGS}, 12, 4000, ring_timer_floor(2 * RINGS, wide_completions));
+  rate_setup('{QUEUES, QUEUES}, '{RINGS, RINGS}, 12, 4000, ring_timer);
   rate_traffic_run(rate_packets(20000), '{QUEUES, QUEUES}, length, 0);
 endtask
 

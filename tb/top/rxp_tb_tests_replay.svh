@@ -2,6 +2,10 @@
 
 localparam real WINDOW_CYCLE_PS = 6_666.667;
 
+// Latest start at the transmitter output of a resend of a link packet that an ACK covers, in egress
+// cycles after the ACK is taken (Receive packer specification, Egress)
+localparam real REPLAY_RESEND_BOUND_CYCLES = 5.0;
+
 // link packets as the transmitter puts them on the lanes
 typedef struct {
   realtime t_start;
@@ -178,6 +182,10 @@ function automatic int report_window(string label, longint first, longint last, 
         if (bridge.duplicate_numbers[d] == window_sent[i].number && bridge.duplicate_starts[d] > window_sent[i].t_start)
           t_bridge = bridge.duplicate_starts[d];
       resent++;
+      if ((window_sent[i].t_start - t_ack) / WINDOW_CYCLE_PS > REPLAY_RESEND_BOUND_CYCLES)
+        fail($sformatf("%s: link packet %0d resent %.0f cycles after the ACK that covers it, bound %.0f cycles", label,
+                       window_sent[i].number, (window_sent[i].t_start - t_ack) / WINDOW_CYCLE_PS,
+                       REPLAY_RESEND_BOUND_CYCLES));
       if (t_bridge < 0)
         fail($sformatf("%s: link packet %0d resent after its ACK and not dropped as a duplicate", label,
                        window_sent[i].number));

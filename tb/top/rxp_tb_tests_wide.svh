@@ -232,14 +232,17 @@ task automatic test_size_switch();
   select_completion_size(1);
   note("size switch: 16-byte completions in force");
 
-  // the ring enables are checked against the 16-byte floor
+  // the advised 16-byte floor no longer refuses a ring enable
   floor = ring_timer_floor(9, 1);
   for (int port = 0; port < 2; port++)
     for (int ring = 0; ring < 3; ring++) setup_ring(port * RINGS + ring, 12);
   enable_ring(3, 12);
   enable_ring(RINGS + 3, 12);
-  refuse_ring_size(20, 8, 7, 0, $sformatf("ninth ring with the ring timer at 64 below the 16-byte floor of %0d", floor));
-  expect_register(REG_ACTIVE_RINGS, 8, "active rings after the refused enable");
+  setup_ring(20, 8);
+  expect_register(REG_ACTIVE_RINGS, 9, $sformatf("ninth ring enabled with the ring timer at 64, below the advised 16-byte floor of %0d", floor));
+  expect_register(REG_RING_FLOOR, floor, "advised 16-byte floor for nine rings");
+  disable_ring(20);
+  expect_register(REG_ACTIVE_RINGS, 8, "active rings after the ninth ring is disabled");
 
   // 16-byte traffic, ring 3 of each port on its kept base
   note("size switch: 16-byte traffic on rings 0 to 3 of both ports");

@@ -16,7 +16,7 @@ yosys -q -p "read_slang $root/rtl/common/rxp_pkg.sv $root/rtl/cpl/rxp_completion
 echo "building tb_completion in $out"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_completion --Mdir "$out/obj" -o tb_completion \
-  "$root"/rtl/common/rxp_pkg.sv "$root"/rtl/cpl/rxp_completion.sv \
+  "$root"/rtl/common/rxp_pkg.sv "$root"/rtl/cpl/rxp_completion.sv "$root"/rtl/cpl/rxp_pad_bucket.sv \
   "$root"/tb/unit/cpl/tb_completion.sv \
   > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
@@ -27,7 +27,7 @@ grep -q '^PASS tb_completion' "$out/run.log" || status=1
 
 echo "building tb_completion_fourstate with Icarus"
 if iverilog -g2012 -o "$out/fourstate.vvp" -s tb_completion_fourstate \
-     "$root"/rtl/common/rxp_pkg.sv "$root"/rtl/cpl/rxp_completion.sv \
+     "$root"/rtl/common/rxp_pkg.sv "$root"/rtl/cpl/rxp_completion.sv "$root"/rtl/cpl/rxp_pad_bucket.sv \
      "$root"/tb/unit/cpl/tb_completion_fourstate.sv > "$out/fourstate_build.log" 2>&1; then
   echo "running tb_completion_fourstate"
   vvp -n "$out/fourstate.vvp" | tee "$out/fourstate.log"

@@ -9,11 +9,17 @@ module tb_completion;
   localparam int BUFFERS          = 144;
   localparam int EVENT_STORE      = 512;
   localparam int UNACCEPTED_LINES = 31;
-  localparam int SCAN_CYCLES      = 512;
   localparam int ANSWER_LIMIT     = 16;
   localparam int RECHECK_LIMIT    = 200;
   localparam int BUS_SLOT         = 8;
   localparam real PACKER_MHZ      = 93.75;
+
+  // search and padding bounds of the specification
+  localparam int  PASS_CYCLES     = 32;                  // 128 rings, four a cycle
+  localparam int  FLAG_CYCLES     = TICK_CYCLES + 34;    // an expiry is flagged within 523 ns of its time
+  localparam int  TIMER_MIN       = 6;
+  localparam int  BUCKET_DEPTH    = 8;
+  localparam real IRQ_SPACING     = 129.0 * PACKER_MHZ / 1000.0;   // 129 ns a due interrupt, in cycles
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -45,6 +51,18 @@ module tb_completion;
   logic [3:0]            hold_valid = '0;
   logic [3:0][RING_BITS-1:0] hold_ring = '0;
 
+  // padding tokens
+  logic       pad_request;
+  logic       pad_return;
+  logic       wide_out;
+  logic [1:0] bucket_grant;
+  logic [1:0] fast_grant;
+  logic [1:0] card_request;
+  logic [1:0] card_return;
+  logic       other_request = 1'b0;
+  bit         use_fast = 1'b0;
+  wire        pad_grant = use_fast ? fast_grant[PORT] : bucket_grant[PORT];
+
   rxp_completion #(.PORT(PORT)) dut (
     .clk(clk), .rst(rst),
     .cpl_valid(cpl_valid), .cpl_ready(cpl_ready), .cpl_event(cpl_event),
@@ -54,7 +72,30 @@ module tb_completion;
     .irq_valid(irq_valid), .irq_ready(irq_ready), .irq_word(irq_word),
     .pb_valid(pb_valid), .pb_write(pb_write), .pb_addr(pb_addr), .pb_wdata(pb_wdata),
     .pr_valid(pr_valid), .pr_rdata(pr_rdata), .stats(stats),
-    .admission_holding(admission_holding), .hold_valid(hold_valid), .hold_ring(hold_ring));
+    .admission_holding(admission_holding), .hold_valid(hold_valid), .hold_ring(hold_ring),
+    .pad_request(pad_request), .pad_grant(pad_grant), .pad_return(pad_return), .wide_out(wide_out));
+
+  // The other port asks for tokens only in the steps that run the bucket short, and keeps them.
+  always_comb begin
+    card_request           = '0;
+    card_return            = '0;
+    card_request[PORT]     = pad_request && !use_fast;
+    card_request[1 - PORT] = other_request;
+    card_return[PORT]      = pad_return && !use_fast;
+  end
+
+  // The budget is taken from the bucket's own parameters, the rates that the specification's
+  // budget table lists, so that the bounds follow a new measurement of the budget.
+  rxp_pad_bucket bucket (
+    .clk(clk), .rst(rst), .wide(wide_out), .request(card_request), .grant(bucket_grant),
+    .give_back(card_return));
+
+  // a bucket at a raised rate, for the close-rate step only
+  localparam logic [15:0] FAST_RATE = 16'd4096;   // 5.86 M tokens/s
+
+  rxp_pad_bucket #(.RATE_NARROW(FAST_RATE), .RATE_WIDE(FAST_RATE)) fast_bucket (
+    .clk(clk), .rst(rst), .wide(wide_out), .request(2'(pad_request && use_fast) << PORT), .grant(fast_grant),
+    .give_back(2'(pad_return && use_fast) << PORT));
 
   int     errors = 0;
   longint cycle = 0;
@@ -80,6 +121,8 @@ module tb_completion;
     logic [63:0]          entry;
     logic [HASH_BITS-1:0] hash;
     longint               released;
+    longint               joined;      // cycle in which it joined its line, -1 before
+    int                   timer;       // ring timer in force then
   } placed_t;
 
   typedef struct {
@@ -88,6 +131,9 @@ module tb_completion;
     logic [15:0]               tail;
     logic [LINE_ADDR_BITS-1:0] address;
     longint                    done;
+    longint                    opened;     // first completion joined
+    int                        timer;      // ring timer when the line opened
+    longint                    closed;
   } sent_t;
 
   typedef struct {
@@ -116,6 +162,7 @@ module tb_completion;
   sent_t     model_sent [$];
   announce_t model_unannounced [RINGS][$];
   longint    model_count_reached [RINGS];
+  int        irq_seen [RINGS];
   bit        model_irq_late [RINGS];
   bit        model_irq_optional [RINGS];
   logic [15:0] model_optional [RINGS][$];
@@ -128,10 +175,11 @@ module tb_completion;
   longint    model_irqs = 0;
   longint    model_frames_started = 0;
 
-  // bounds for the interrupt checks, tightened by the interrupt tests
+  // bounds for the interrupt and padding checks, tightened by the tests
   int     irq_count_bound = 5000;
+  int     irq_time_slack  = 5000;
   longint pad_late_most = 0;
-  int irq_time_slack  = 5000;
+  longint pad_late_bound = -1;     // cycles after the ring timer ran out, -1 for no bound
 
   function automatic int line_entries();
     return model_cpl16 ? 4 : 8;
@@ -149,10 +197,188 @@ module tb_completion;
     if (model_size_log2[ring] == 0) begin
       model_discarded++;
     end else begin
-      model_open[ring].push_back('{completion.entry, completion.hash, cycle});
+      model_open[ring].push_back('{completion.entry, completion.hash, cycle, -1, 0});
       model_placed++;
       if (model_reserved[ring] > 0) model_reserved[ring]--;
     end
+  endfunction
+
+  // Writer probes. The evaluate stage of rxp_completion is read through hierarchical references:
+  // the cycle in which a completion joins its line, in which a line closes full or padded, and in
+  // which the search flags a ring. The specification bounds these events, not the readout that
+  // follows them.
+  wire                 probe_place = dut.placed;
+  wire                 probe_close = dut.close_line;
+  wire                 probe_pad   = dut.pad_e;
+  wire [RING_BITS-1:0] probe_ring  = dut.ring_e;
+  wire [RINGS-1:0]     probe_flags = dut.timer_found;
+
+  typedef struct {
+    int     ring;
+    bit     padded;
+    longint cycle;
+  } close_t;
+
+  close_t           close_log [$];
+  longint           closes = 0;
+  longint           flag_rises [RINGS][$];
+  logic [RINGS-1:0] flags_before = '0;
+  int               pad_order [$];
+
+  // the ring timer that the writer holds, in this cycle and the one before
+  int     timer_now = 0;
+  int     timer_before = 0;
+  longint timer_written_at = 0;
+
+  always @(posedge clk) begin
+    if (probe_close) begin
+      close_log.push_back('{int'(probe_ring), probe_pad, cycle});
+      closes++;
+    end
+    if (probe_pad) begin
+      pad_order.push_back(int'(probe_ring));
+      if (timer_before == 0)
+        fail($sformatf("ring %0d padded with the ring timer at 0", probe_ring));
+    end
+    for (int ring = 0; ring < RINGS; ring++)
+      if (probe_flags[ring] && !flags_before[ring]) begin
+        flag_rises[ring].push_back(cycle);
+        if (flag_rises[ring].size() > 16) void'(flag_rises[ring].pop_front());
+      end
+    flags_before = probe_flags;
+
+    timer_before = timer_now;
+    if (pb_valid && pb_write && !rst && pb_addr == {TABLE_GLOBAL, GLOBAL_RING_TIMER}) begin
+      timer_now = pb_wdata > 64'h7FFF ? 32'h7FFF : int'(pb_wdata);
+      timer_written_at = cycle;
+    end
+  end
+
+  // Every token that the writer is granted pads a line or goes back to the bucket.
+  longint grants = 0;
+  longint pads = 0;
+  longint returns = 0;
+  longint other_grants = 0;
+
+  // cycles from each request of the writer to its grant
+  longint asked_at = -1;
+  int     grant_waits [$];
+
+  always @(posedge clk) begin
+    if (pad_request && asked_at < 0) asked_at = cycle;
+    if (pad_grant && asked_at >= 0) begin
+      grant_waits.push_back(int'(cycle - asked_at));
+      asked_at = -1;
+    end
+    if (pad_grant) grants++;
+    if (probe_pad) pads++;
+    if (pad_return) returns++;
+    if (bucket_grant[1 - PORT]) other_grants++;
+  end
+
+  task automatic check_tokens(input string when);
+    int waited = 0;
+    while (grants != pads + returns && waited < 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (grants != pads + returns)
+      fail($sformatf("%0d tokens granted %s, %0d used to pad and %0d returned", grants, when, pads, returns));
+  endtask
+
+  // The card bucket may hold at most 8 tokens, gains the fraction that its parameter gives every
+  // cycle and refills in a reset. A grant is seen a cycle after the bucket decides it, so the
+  // model applies the fill and the return of the cycle of the decision with it, in the order of a
+  // registered fill: the carry of one cycle counts in the next.
+  int bucket_level = BUCKET_DEPTH;
+  int bucket_fraction = 0;
+  int bucket_carry = 0;
+  int bucket_gained = 0;
+  int bucket_lowest = BUCKET_DEPTH;
+  bit rst_before = 1'b1;
+  bit other_asked = 1'b0;
+  bit fast_before = 1'b0;
+
+  always @(posedge clk) begin
+    int given;
+    given = int'(bucket_grant[0]) + int'(bucket_grant[1]);
+    if (bucket.tokens > BUCKET_DEPTH) fail($sformatf("bucket holds %0d tokens", bucket.tokens));
+    if (bucket_grant[1 - PORT] && !other_asked) fail("token granted to the other port, which did not ask");
+    if (bucket_grant[PORT] && fast_before) fail("card bucket granted a token that the writer did not ask it for");
+    if (rst) begin
+      if (rst_before && given != 0) fail("bucket granted a token in a reset");
+      bucket_level = BUCKET_DEPTH;
+      bucket_fraction = 0;
+      bucket_carry = 0;
+      bucket_gained = 0;
+    end else begin
+      bucket_level += bucket_gained - given;
+      if (bucket_level < 0) begin
+        fail("bucket granted a token beyond its budget");
+        bucket_level = 0;
+      end
+      if (bucket_level > BUCKET_DEPTH) bucket_level = BUCKET_DEPTH;
+      bucket_gained = bucket_carry + int'(card_return[PORT]);
+      bucket_fraction += int'(wide_out ? bucket.RATE_WIDE : bucket.RATE_NARROW);
+      bucket_carry = bucket_fraction >= 65536 ? 1 : 0;
+      bucket_fraction %= 65536;
+    end
+    if (bucket.tokens < bucket_lowest) bucket_lowest = bucket.tokens;
+    rst_before = rst;
+    other_asked = other_request;
+    fast_before = use_fast;
+  end
+
+  // A token that the writer returns is back in the card bucket after the edge that takes it. The
+  // count and the fill are read from the bucket through hierarchical references.
+  bit   return_check = 1'b0;
+  int   return_tokens;
+  logic return_fill;
+
+  always @(posedge clk) begin
+    return_check  = card_return[PORT] && !rst;
+    return_tokens = int'(bucket.tokens);
+    return_fill   = bucket.fill;
+  end
+
+  always @(negedge clk)
+    if (return_check) begin
+      int expected;
+      expected = return_tokens + int'(return_fill) + 1 - int'(bucket_grant[0]) - int'(bucket_grant[1]);
+      if (expected > BUCKET_DEPTH) expected = BUCKET_DEPTH;
+      if (int'(bucket.tokens) != expected)
+        fail($sformatf("bucket holds %0d tokens after a return, expected %0d", bucket.tokens, expected));
+      return_check = 1'b0;
+    end
+
+  // let the other port take every token until the bucket is empty, and keep asking
+  task automatic drain_bucket();
+    int waited = 0;
+    other_request = 1'b1;
+    while (bucket.tokens != 0 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (bucket.tokens != 0) fail($sformatf("bucket still holds %0d tokens with the other port asking", bucket.tokens));
+  endtask
+
+  task automatic wait_bucket_full();
+    int waited = 0;
+    other_request = 1'b0;
+    while (bucket.tokens != BUCKET_DEPTH && real'(waited) < real'(BUCKET_DEPTH + 1) * token_cycles()) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (bucket.tokens != BUCKET_DEPTH) fail($sformatf("bucket holds %0d tokens, not refilled", bucket.tokens));
+  endtask
+
+  // token spacing of the card bucket in cycles, and n / B + 1 us
+  function automatic real token_cycles();
+    return 65536.0 / real'(wide_out ? bucket.RATE_WIDE : bucket.RATE_NARROW);
+  endfunction
+
+  function automatic real token_bound(input int rings);
+    return real'(rings) * token_cycles() + PACKER_MHZ;
   endfunction
 
   // reservations, events and releases
@@ -203,6 +429,20 @@ module tb_completion;
     if (!rst)
       while (model_store.size() != 0 && is_released(model_store[0].line_seq, lines_accepted))
         release_event(model_store.pop_front());
+
+    // note when each completion joins its line
+    if (probe_place) begin
+      int ring, index;
+      ring = int'(probe_ring);
+      index = -1;
+      for (int i = model_open[ring].size() - 1; i >= 0 && model_open[ring][i].joined < 0; i--) index = i;
+      if (index < 0) begin
+        fail($sformatf("ring %0d placed a completion that was not released", ring));
+      end else begin
+        model_open[ring][index].joined = cycle;
+        model_open[ring][index].timer = timer_now;
+      end
+    end
   end
 
   // present queued events, back to back
@@ -336,7 +576,8 @@ module tb_completion;
   function automatic void check_frame();
     int ring, entries, real_entries, size, index;
     bit padding;
-    longint first_release;
+    placed_t first;
+    close_t closing;
     logic [LINE_ADDR_BITS-1:0] address;
 
     ring = int'(frame[0][59:53]);
@@ -360,7 +601,7 @@ module tb_completion;
     // entries in release order, then zero padding
     real_entries = 0;
     padding = 1'b0;
-    first_release = 0;
+    first = '{'0, '0, 0, -1, 0};
     for (int i = 0; i < entries; i++) begin
       logic [63:0] word, hash_word;
       word = model_cpl16 ? frame[1 + 2 * i] : frame[1 + i];
@@ -376,7 +617,8 @@ module tb_completion;
       end else begin
         placed_t expected;
         expected = model_open[ring].pop_front();
-        if (real_entries == 0) first_release = expected.released;
+        if (real_entries == 0) first = expected;
+        if (expected.joined < 0) fail($sformatf("ring %0d entry %0d sent before it joined a line", ring, i));
         real_entries++;
         if (word != expected.entry)
           fail($sformatf("ring %0d entry %0d is %h, expected %h", ring, i, word, expected.entry));
@@ -386,18 +628,32 @@ module tb_completion;
       end
     end
 
-    // padding only after the ring timer has run
+    // lines are sent in the order in which they closed
+    closing = '{-1, 1'b0, 0};
+    if (close_log.size() == 0) fail($sformatf("ring %0d line sent without a close", ring));
+    else closing = close_log.pop_front();
+    if (closing.ring >= 0 && (closing.ring != ring || closing.padded != (real_entries < entries)))
+      fail($sformatf("ring %0d line with %0d completions sent where ring %0d closed %s", ring, real_entries,
+                     closing.ring, closing.padded ? "padded" : "full"));
+
+    // padding only after the ring timer that the line opened with has run
     if (real_entries == 0) begin
       fail($sformatf("ring %0d line holds no completion", ring));
     end else if (real_entries < entries) begin
+      longint late;
       model_padded_lines++;
-      if (model_ring_timer == 0)
-        fail($sformatf("ring %0d line padded with the ring timer off", ring));
-      else if (cycle - first_release < longint'(model_ring_timer - 1) * TICK_CYCLES)
+      late = closing.cycle - first.joined - longint'(first.timer) * TICK_CYCLES;
+      // a line opened with the timer at 0 takes the longest deadline, 32,767 ticks
+      if (first.timer == 0 && closing.cycle - first.joined < longint'(32767 - 1) * TICK_CYCLES)
+        fail($sformatf("ring %0d line padded %0d cycles after its first completion, opened with the ring timer at 0",
+                       ring, closing.cycle - first.joined));
+      else if (first.timer != 0 && closing.cycle - first.joined < longint'(first.timer - 1) * TICK_CYCLES)
         fail($sformatf("ring %0d line padded %0d cycles after its first completion, ring timer %0d ticks",
-                       ring, cycle - first_release, model_ring_timer));
-      else if (cycle - first_release - longint'(model_ring_timer) * TICK_CYCLES > pad_late_most)
-        pad_late_most = cycle - first_release - longint'(model_ring_timer) * TICK_CYCLES;
+                       ring, closing.cycle - first.joined, first.timer));
+      else if (pad_late_bound >= 0 && late > pad_late_bound)
+        fail($sformatf("ring %0d line padded %0d cycles after its ring timer ran out, bound %0d", ring, late,
+                       pad_late_bound));
+      if (late > pad_late_most) pad_late_most = late;
     end else begin
       model_full_lines++;
     end
@@ -407,7 +663,8 @@ module tb_completion;
     if (int'(16'(model_tail[ring] - model_head[ring])) > size)
       fail($sformatf("ring %0d line overwrites unconsumed entries (tail %0d, head %0d, size %0d)",
                      ring, model_tail[ring], model_head[ring], size));
-    model_sent.push_back('{ring, real_entries, model_tail[ring], address, cycle});
+    model_sent.push_back('{ring, real_entries, model_tail[ring], address, cycle, first.joined, first.timer,
+                           closing.cycle});
   endfunction
 
   always @(posedge clk) begin
@@ -514,6 +771,7 @@ module tb_completion;
         if (model_optional[ring][i] == producer) begin
           for (int j = 0; j <= i; j++) void'(model_optional[ring].pop_front());
           model_irqs++;
+          irq_seen[ring]++;
           return;
         end
     if (match < 0) begin
@@ -530,6 +788,7 @@ module tb_completion;
     model_count_reached[ring] = -1;
     model_irq_late[ring] = 1'b0;
     model_irqs++;
+    irq_seen[ring]++;
   endfunction
 
   bit     irq_held = 1'b0;
@@ -562,7 +821,7 @@ module tb_completion;
           fail($sformatf("no interrupt for ring %0d %0d cycles after %0d completions were accepted (count %0d)",
                          ring, cycle - model_count_reached[ring], total, count));
           model_irq_late[ring] = 1'b1;
-        end else if (cycle - model_unannounced[ring][0].accepted > longint'(model_irq_time + 1) * TICK_CYCLES + irq_time_slack) begin
+        end else if (cycle - model_unannounced[ring][0].accepted > longint'(model_irq_time) * TICK_CYCLES + irq_time_slack) begin
           fail($sformatf("no interrupt for ring %0d %0d cycles after acceptance (time %0d ticks)", ring,
                          cycle - model_unannounced[ring][0].accepted, model_irq_time));
           model_irq_late[ring] = 1'b1;
@@ -740,8 +999,9 @@ module tb_completion;
       fail($sformatf("ring %0d room %b %s, expected %b", ring, ring_room[ring], when, expected));
   endtask
 
-  // stats against the model at a quiet point
-  function automatic void check_stats(input string when);
+  // stats and tokens against the model at a quiet point
+  task automatic check_stats(input string when);
+    check_tokens(when);
     if (longint'(stat(0)) != model_placed) fail($sformatf("%0d completions placed %s, expected %0d", stat(0), when, model_placed));
     if (stat(1) != int'(cpl_lines_accepted))
       fail($sformatf("%0d ring lines accepted %s, expected %0d", stat(1), when, cpl_lines_accepted));
@@ -751,9 +1011,12 @@ module tb_completion;
     if (longint'(stat(4)) != model_irqs) fail($sformatf("%0d interrupts sent %s, expected %0d", stat(4), when, model_irqs));
     if (longint'(stat(6)) != model_discarded)
       fail($sformatf("%0d completions discarded %s, expected %0d", stat(6), when, model_discarded));
-  endfunction
+  endtask
 
   // reset and statistics checks
+
+  int check_failures_expected = 0;
+  int check_failures_seen = 0;
 
   logic [8*32-1:0] stats_at_edge;
   logic [8*32-1:0] stats_before;
@@ -773,8 +1036,14 @@ module tb_completion;
         if (stats[32*k +: 32] - stats_before[32*k +: 32] > 32'h7FFF_FFFF)
           fail($sformatf("statistics counter %0d went back from %0d to %0d", k, stats_before[32*k +: 32],
                          stats[32*k +: 32]));
-      if (stats[32*7 +: 32] != stats_before[32*7 +: 32])
-        fail($sformatf("internal check failures counted, now %0d", stat(7)));
+      if (stats[32*7 +: 32] != stats_before[32*7 +: 32]) begin
+        int added;
+        added = int'(stats[32*7 +: 32] - stats_before[32*7 +: 32]);
+        if (added > check_failures_expected)
+          fail($sformatf("internal check failures counted, now %0d", stat(7)));
+        check_failures_expected -= added;
+        check_failures_seen += added;
+      end
     end
     if (!rst) stats_seen = 1'b1;
     stats_before = stats;
@@ -795,6 +1064,7 @@ module tb_completion;
     int entries = line_entries();
     int lines_before;
     $display("tb_completion: %s full lines, ring wrap, entries and hash words", size_name);
+    global_write(GLOBAL_RING_TIMER, 0);
     global_write(GLOBAL_IRQ_COUNT, entries);
     global_write(GLOBAL_IRQ_TIME, 200);
     accept_lag = 20;
@@ -840,6 +1110,7 @@ module tb_completion;
     longint placed, lines;
     logic [31:0] base;
     $display("tb_completion: %s release by the accepted line count, on 23 bits", size_name);
+    global_write(GLOBAL_RING_TIMER, 0);
     ring_setup(3, 10);
     accept_lag = 20;
     auto_release = 1'b0;
@@ -900,9 +1171,35 @@ module tb_completion;
     check_stats("after releases");
   endtask
 
+  // A lone ring with a token at hand is flagged within 523 ns of its time and padded within 1 us.
+  longint flag_late_most = 0;
+
+  // the first flag of a ring after a cycle, -1 if none
+  function automatic longint first_flag(input int ring, input longint after);
+    foreach (flag_rises[ring][i])
+      if (flag_rises[ring][i] >= after) return flag_rises[ring][i];
+    return -1;
+  endfunction
+
+  function automatic longint check_lone_padding(input sent_t line);
+    longint due, flagged;
+    due = line.opened + longint'(line.timer) * TICK_CYCLES;
+    flagged = first_flag(line.ring, line.opened);
+    if (flagged < 0)
+      fail($sformatf("ring %0d padded with no flag raised after its line opened", line.ring));
+    else if (flagged > due + FLAG_CYCLES)
+      fail($sformatf("ring %0d flagged %0d cycles after its ring timer ran out, bound %0d", line.ring, flagged - due,
+                     FLAG_CYCLES));
+    if (flagged - due > flag_late_most) flag_late_most = flagged - due;
+    if (real'(line.closed - due) > PACKER_MHZ)
+      fail($sformatf("ring %0d padded %0d cycles after its ring timer ran out, more than 1 us", line.ring,
+                     line.closed - due));
+    return line.closed - due;
+  endfunction
+
   task automatic test_padded_lines();
     int entries = line_entries();
-    longint lines, first, earliest, latest, held, worst;
+    longint lines, held, worst;
     $display("tb_completion: %s padded lines at the ring timer, padding not counted for interrupts", size_name);
     global_write(GLOBAL_RING_TIMER, 20);
     global_write(GLOBAL_IRQ_COUNT, entries);
@@ -914,18 +1211,13 @@ module tb_completion;
     // a line with one slot short
     for (int i = 0; i < entries - 1; i++) reserve(4);
     lines = model_sent.size();
-    first = cycle;
     for (int i = 0; i < entries - 1; i++) send(4);
     wait_frames(lines + 1, 20 * TICK_CYCLES + 2000);
-    earliest = first + (20 - 1) * TICK_CYCLES;
-    latest = first + (20 + 1) * TICK_CYCLES + SCAN_CYCLES + 100;
     if (model_sent.size() > lines) begin
-      longint at;
-      at = sent_line(int'(lines)).done;
-      if (at < earliest || at > latest)
-        fail($sformatf("ring 4 padded at cycle %0d, outside %0d..%0d", at, earliest, latest));
-      else
-        $display("tb_completion:   line padded %0d cycles after its first completion", at - first);
+      sent_t line;
+      line = sent_line(int'(lines));
+      void'(check_lone_padding(line));
+      $display("tb_completion:   line padded %0d cycles after its first completion", line.closed - line.opened);
     end
     expect_entry(TABLE_RING_TAIL, 4, 64'(entries), "ring 4 tail after padding");
     irq_count_bound = 1500;
@@ -941,28 +1233,26 @@ module tb_completion;
     drain(4000);
     irq_count_bound = 5000;
 
-    // padding delay at random phases of the scan, with the port bus idle
+    // padding delay at random phases of the search and the tick, with the port bus idle
     global_write(GLOBAL_IRQ_COUNT, 1);
     host_consume(4);
     worst = 0;
+    flag_late_most = 0;
     for (int i = 0; i < 8; i++) begin
-      longint sent_at, late;
-      idle($urandom_range(0, SCAN_CYCLES));
+      idle($urandom_range(0, PASS_CYCLES * TICK_CYCLES));
       reserve(4);
-      sent_at = cycle;
       send(4);
       lines = model_sent.size();
-      wait_frames(lines + 1, 20 * TICK_CYCLES + 4 * SCAN_CYCLES);
+      wait_frames(lines + 1, 21 * TICK_CYCLES + 500);
       if (model_sent.size() > lines) begin
-        late = sent_line(int'(lines)).done - sent_at - 20 * TICK_CYCLES;
+        longint late;
+        late = check_lone_padding(sent_line(int'(lines)));
         if (late > worst) worst = late;
       end
       host_consume(4);
     end
-    $display("tb_completion:   lines padded up to %0d cycles after the ring timer ran out, port bus idle", worst);
-    if (worst > TICK_CYCLES + SCAN_CYCLES + 100)
-      fail($sformatf("padding %0d cycles after the ring timer ran out, more than one scan of %0d cycles", worst,
-                     SCAN_CYCLES));
+    $display("tb_completion:   lines flagged up to %0d and padded up to %0d cycles after the ring timer ran out, port bus idle",
+             flag_late_most, worst);
     if (stat(5) != int'(held)) fail("expiry counted as held with free slots");
     global_write(GLOBAL_IRQ_TIME, 60);
     drain();
@@ -998,7 +1288,7 @@ module tb_completion;
     for (int i = 0; i < entries - 2; i++) send(5);
     settle();
     expect_room(5, 1'b0, "with every slot reserved");
-    expect_no_frame(lines + 1, (timer + 1) * TICK_CYCLES + SCAN_CYCLES + 200, "expiry with reserved slots");
+    expect_no_frame(lines + 1, (timer + 1) * TICK_CYCLES + 8 * PASS_CYCLES + 200, "expiry with reserved slots");
     if (stat(5) == int'(held)) fail("held expiry not counted");
     send(5);
     settle();
@@ -1016,7 +1306,7 @@ module tb_completion;
     // a completion that joins the waiting line lets the expiry pass
     send(5);
     for (int i = 0; i < entries - 2; i++) reserve(5);
-    idle((timer + 1) * TICK_CYCLES + SCAN_CYCLES + 200);
+    idle((timer + 1) * TICK_CYCLES + 8 * PASS_CYCLES + 200);
     expect_room(5, 1'b0, "while an expiry waits for the empty slots");
     for (int i = 0; i < entries - 2; i++) begin
       send(5);
@@ -1040,7 +1330,7 @@ module tb_completion;
     int timer = 20;
     int ring = 14;
     int other = 15;
-    longint lines, first, cleared, held;
+    longint lines, cleared, held;
     $display("tb_completion: %s padding held by a hold entry of its own ring only", size_name);
     global_write(GLOBAL_RING_TIMER, timer);
     global_write(GLOBAL_IRQ_COUNT, 1);
@@ -1057,17 +1347,21 @@ module tb_completion;
       for (int i = 0; i < entries - 1; i++) reserve(ring);
       lines = model_sent.size();
       for (int i = 0; i < entries - 1; i++) send(ring);
-      expect_no_frame(lines, (timer + 1) * TICK_CYCLES + 2 * SCAN_CYCLES + 100,
+      expect_no_frame(lines, (timer + 1) * TICK_CYCLES + 8 * PASS_CYCLES + 200,
                       $sformatf("hold entry %0d names ring %0d", position, ring));
       if (stat(5) == int'(held)) fail($sformatf("expiry held by hold entry %0d not counted", position));
 
-      // clear the entry, the next scan pads the line
+      // clear the entry, the next pass flags the ring again and pads the line
       hold_valid[position] = 1'b0;
       cleared = cycle;
-      wait_frames(lines + 1, TICK_CYCLES + SCAN_CYCLES + 100);
-      if (model_sent.size() > lines)
-        $display("tb_completion:   hold entry %0d: line padded %0d cycles after the entry cleared", position,
-                 sent_line(int'(lines)).done - cleared);
+      wait_frames(lines + 1, 8 * PASS_CYCLES + 200);
+      if (model_sent.size() > lines) begin
+        longint after;
+        after = sent_line(int'(lines)).closed - cleared;
+        $display("tb_completion:   hold entry %0d: line padded %0d cycles after the entry cleared", position, after);
+        if (real'(after) > PACKER_MHZ)
+          fail($sformatf("line padded %0d cycles after hold entry %0d cleared, more than 1 us", after, position));
+      end
       settle();
       host_consume(ring);
 
@@ -1078,12 +1372,13 @@ module tb_completion;
       admission_holding = 1'b1;
       for (int i = 0; i < entries - 1; i++) reserve(ring);
       lines = model_sent.size();
-      first = cycle;
       for (int i = 0; i < entries - 1; i++) send(ring);
-      wait_frames(lines + 1, (timer + 1) * TICK_CYCLES + SCAN_CYCLES + 100);
-      if (model_sent.size() > lines)
+      wait_frames(lines + 1, (timer + 1) * TICK_CYCLES + 8 * PASS_CYCLES + 200);
+      if (model_sent.size() > lines) begin
+        void'(check_lone_padding(sent_line(int'(lines))));
         $display("tb_completion:   hold entry %0d on ring %0d: ring %0d padded %0d cycles after its first completion",
-                 position, other, ring, sent_line(int'(lines)).done - first);
+                 position, other, ring, sent_line(int'(lines)).closed - sent_line(int'(lines)).opened);
+      end
       if (stat(5) != int'(held)) fail($sformatf("expiry counted as held with hold entry %0d on ring %0d", position, other));
       hold_valid = '0;
       hold_ring = '0;
@@ -1150,9 +1445,9 @@ module tb_completion;
 
       // reserve for the target in the padding cycle
       held = stat(5);
-      reserve_at_padding(ring, target, (timer + 1) * TICK_CYCLES + 2 * SCAN_CYCLES, at);
+      reserve_at_padding(ring, target, (timer + 1) * TICK_CYCLES + 8 * PASS_CYCLES + 200, at);
       if (same) begin
-        expect_no_frame(lines, SCAN_CYCLES + 100, $sformatf("reservation for ring %0d in its padding cycle", ring));
+        expect_no_frame(lines, 600, $sformatf("reservation for ring %0d in its padding cycle", ring));
         if (stat(5) == int'(held)) fail("expiry held by a reservation in its cycle not counted");
         send(ring);
         wait_frames(lines + 1, 2000);
@@ -1195,7 +1490,7 @@ module tb_completion;
     ring_setup(6, 6);
     ring_setup(7, 6);
     irq_count_bound = 700;
-    irq_time_slack = SCAN_CYCLES + 100;
+    irq_time_slack = int'((1000.0 + 129.0) * PACKER_MHZ / 1000.0);
 
     // count over three lines
     global_write(GLOBAL_IRQ_COUNT, 2 * entries + 1);
@@ -1224,8 +1519,8 @@ module tb_completion;
     accept_to(lines + 1);
     accepted_at = cycle;
     at = model_irqs;
-    while (model_irqs == at && cycle < accepted_at + 31 * TICK_CYCLES + SCAN_CYCLES + 200) @(negedge clk);
-    if (model_irqs == at) fail("no interrupt by time");
+    while (model_irqs == at && cycle <= accepted_at + 30 * TICK_CYCLES + irq_time_slack) @(negedge clk);
+    if (model_irqs == at) fail("no interrupt within 1 us + 129 ns after its time of 30 ticks");
     else $display("tb_completion:   interrupt by time %0d cycles after acceptance", cycle - accepted_at);
 
     // hold irq_ready low
@@ -1621,7 +1916,7 @@ module tb_completion;
         open += model_open[rings[i]].size();
       end
       if (open == 0) break;
-      idle(31 * TICK_CYCLES + SCAN_CYCLES);
+      idle(31 * TICK_CYCLES + int'(token_bound($size(rings))));
     end
     wait_lines_out(100);
     drain();
@@ -1632,17 +1927,22 @@ module tb_completion;
     check_stats("after random traffic");
   endtask
 
-  // completions at 5.86 M/s with lines closing every ~28 cycles
+  // Place 5.86 M completions/s while 3.3 M lines/s close, the specification's figure for one port
+  // and above the worst close rate of its padded-line budget. 51 % of the completions (42 % with
+  // 16-byte entries) go one at a time to 120 trickle rings, each of which is padded, and the rest
+  // fill the lines of four heavy rings. The card's budget pads fewer lines than that, so the writer
+  // takes its tokens from the second bucket, at 5.86 M/s.
   task automatic test_rate(input int events);
     int entries = line_entries();
     int heavy_first = 0, heavy = 4, trickle_first = 8, trickle = 120;
-    int pattern = model_cpl16 ? 12 : 2;
-    int trickle_in_pattern = model_cpl16 ? 5 : 1;
+    int share = model_cpl16 ? 42 : 51;
+    int timer = 150;
     int heavy_index = 0, trickle_index = 0;
-    longint start, finish, placed, closes, waits;
+    int heavy_count [4] = '{0, 0, 0, 0};
+    longint start, finish, placed, closes_before, waits, offered, closed, due_by;
     real us;
-    $display("tb_completion: %s placement rate, one completion per 16 cycles", size_name);
-    global_write(GLOBAL_RING_TIMER, 150);
+    $display("tb_completion: %s close rate, 5.86 M completions/s and 3.3 M lines/s", size_name);
+    global_write(GLOBAL_RING_TIMER, timer);
     global_write(GLOBAL_IRQ_COUNT, 1);
     global_write(GLOBAL_IRQ_TIME, 100);
     for (int i = 0; i < heavy; i++) ring_setup(heavy_first + i, 12);
@@ -1651,18 +1951,22 @@ module tb_completion;
     cl_ready = 1'b1;
     irq_ready = 1'b1;
     settle();
+    check_tokens("before the close-rate run");
+    use_fast = 1'b1;
+    pad_late_most = 0;
+    pad_late_bound = longint'(PACKER_MHZ);
     start = cycle;
     placed = stat(0);
-    closes = model_sent.size();
+    closes_before = closes;
     waits = model_ready_low;
-    pad_late_most = 0;
     for (int i = 0; i < events; i++) begin
       int ring;
-      if (i % pattern < trickle_in_pattern) begin
+      if ((i + 1) * share / 100 != i * share / 100) begin
         ring = trickle_first + trickle_index % trickle;
         trickle_index++;
       end else begin
         ring = heavy_first + heavy_index % heavy;
+        heavy_count[heavy_index % heavy]++;
         heavy_index++;
       end
       while (cycle < start + 16 * i) @(negedge clk);
@@ -1671,21 +1975,39 @@ module tb_completion;
     end
     wait_sent();
     finish = cycle;
+
+    // every completion placed at once, every line closed by its ring timer and 1 us
+    idle(100);
+    if (longint'(stat(0)) - placed != longint'(events))
+      fail($sformatf("%0d of %0d completions placed 100 cycles after the last was offered", stat(0) - placed, events));
+    // a heavy ring's last line opened before the end and is padded by then
+    offered = trickle_index;
+    foreach (heavy_count[i]) offered += (heavy_count[i] + entries - 1) / entries;
+    due_by = finish + longint'(timer) * TICK_CYCLES + longint'(PACKER_MHZ);
+    while (cycle < due_by) @(negedge clk);
+    closed = closes - closes_before;
     us = real'(finish - start) / PACKER_MHZ;
-    $display("tb_completion:   offered %.2f M completions/s, placed %.2f M/s, closed %.2f M lines/s, %0d cycles stalled",
-             real'(events) / us, real'(stat(0) - placed) / us, real'(model_sent.size() - closes) / us,
+    $display("tb_completion:   offered %.2f M completions/s and %.2f M lines/s, placed %.2f M/s, closed %.2f M lines/s, %0d cycles stalled",
+             real'(events) / us, real'(offered) / us, real'(stat(0) - placed) / us, real'(closed) / us,
              model_ready_low - waits);
-    if (model_ready_low != waits) fail($sformatf("%0d cycles with cpl_ready low during the rate run", model_ready_low - waits));
-    if (real'(stat(0) - placed) < 0.99 * real'(events)) fail("placement fell behind the offered rate");
     $display("tb_completion:   lines padded up to %0d cycles after the ring timer ran out", pad_late_most);
+    if (model_ready_low != waits) fail($sformatf("%0d cycles with cpl_ready low during the rate run", model_ready_low - waits));
+    if (closed != offered)
+      fail($sformatf("%0d lines closed by %0d cycles after the last completion, %0d offered", closed, due_by - finish,
+                     offered));
+    if (real'(offered) / us < 3.3) fail($sformatf("the run offered only %.3f M lines/s", real'(offered) / us));
     settle();
-    idle(150 * TICK_CYCLES + 2 * SCAN_CYCLES);
+    pad_late_bound = -1;
+
+    // close the heavy rings' last lines and return to the card's bucket
     for (int i = 0; i < heavy; i++)
       if (model_open[heavy_first + i].size() % entries != 0)
         reserve_and_send(heavy_first + i, entries - model_open[heavy_first + i].size() % entries);
     settle();
-    wait_lines_out(150 * TICK_CYCLES + 2 * SCAN_CYCLES + 2000);
+    wait_lines_out(2000);
     drain(50000);
+    check_tokens("after the close-rate run");
+    use_fast = 1'b0;
     disable_rings();
     check_stats("after the rate run");
   endtask
@@ -1772,28 +2094,6 @@ module tb_completion;
     check_stats("after the size switch");
   endtask
 
-  task automatic test_global_size();
-    int ring = 2;
-    longint lines;
-    $display("tb_completion: size from table 0 entry 9, without an answer");
-    global_write(GLOBAL_CPL_SIZE, !model_cpl16);
-    model_switch(model_cpl16);
-    idle(20);
-    ring_setup(ring, 6);
-    lines = model_sent.size();
-    reserve_and_send(ring, line_entries());
-    wait_frames(lines + 1, 2000);
-    drain();
-
-    // the size in force repeated with a ring enabled changes nothing
-    global_write(GLOBAL_CPL_SIZE, model_cpl16);
-    lines = model_sent.size();
-    reserve_and_send(ring, line_entries());
-    wait_frames(lines + 1, 2000);
-    drain();
-    ring_size_write(ring, 0);
-    check_stats("after table 0 size writes");
-  endtask
 
   task automatic test_reset_edges();
     int entries = line_entries();
@@ -1919,15 +2219,638 @@ module tb_completion;
     check_stats("after reset edges");
   endtask
 
-  // Run this step in its own process while the sequence waits. Verilator splits the long sequence
-  // into functions and has cut a fork apart at the split, which does not compile.
-  event padding_start, padding_done;
+  // Open one line on each ring in one burst. The reservations are made first and the completions
+  // then released together, so that they are placed back to back.
+  task automatic open_burst(input int rings [$]);
+    logic [31:0] sequence_number;
+    foreach (rings[i]) reserve(rings[i]);
+    auto_release = 1'b0;
+    sequence_number = line_count;
+    foreach (rings[i]) send_with_seq(rings[i], sequence_number);
+    wait_sent();
+    line_count = sequence_number + 1;
+    lines_accepted = line_count;
+    auto_release = 1'b1;
+    settle();
+  endtask
+
+  function automatic void shuffle(ref int rings [$]);
+    for (int i = rings.size() - 1; i > 0; i--) begin
+      int j, kept;
+      j = $urandom_range(0, i);
+      kept = rings[i];
+      rings[i] = rings[j];
+      rings[j] = kept;
+    end
+  endfunction
+
+  // A lone completion at the minimum ring timer, on a ring of each search bank in turn
+  task automatic test_minimum_timer();
+    longint lines, late, worst;
+    $display("tb_completion: %s lone completions at the minimum ring timer of %0d ticks", size_name, TIMER_MIN);
+    global_write(GLOBAL_RING_TIMER, TIMER_MIN);
+    global_write(GLOBAL_IRQ_COUNT, 1);
+    global_write(GLOBAL_IRQ_TIME, 60);
+    for (int ring = 24; ring < 28; ring++) ring_setup(ring, 6);
+    accept_lag = 10;
+    worst = 0;
+    flag_late_most = 0;
+    for (int i = 0; i < 16; i++) begin
+      int ring = 24 + i % 4;
+      idle($urandom_range(0, PASS_CYCLES * TICK_CYCLES));
+      reserve(ring);
+      lines = model_sent.size();
+      send(ring);
+      wait_frames(lines + 1, (TIMER_MIN + 1) * TICK_CYCLES + 500);
+      if (model_sent.size() > lines) begin
+        sent_t line;
+        line = sent_line(int'(lines));
+        if (line.ring != ring || line.real_entries != 1)
+          fail($sformatf("ring %0d line with %0d completions, expected ring %0d with 1", line.ring, line.real_entries,
+                         ring));
+        late = check_lone_padding(line);
+        if (late > worst) worst = late;
+      end
+      host_consume(ring);
+    end
+    $display("tb_completion:   flagged up to %0d cycles (%.0f ns) and padded up to %0d cycles (%.0f ns) after the ring timer ran out",
+             flag_late_most, real'(flag_late_most) * 1000.0 / PACKER_MHZ, worst, real'(worst) * 1000.0 / PACKER_MHZ);
+    drain();
+    for (int ring = 24; ring < 28; ring++) ring_size_write(ring, 0);
+    check_stats("after the minimum ring timer");
+  endtask
+
+  // the next ring to serve: the lowest unserved one of the last ring's group, or else of the next
+  // group that has one
+  function automatic int next_in_ring_order(input bit waiting [RINGS], input int last);
+    for (int step = 0; step < RINGS / 4; step++)
+      for (int bank = 0; bank < 4; bank++) begin
+        int ring;
+        ring = ((last / 4 + step) % (RINGS / 4)) * 4 + bank;
+        if (waiting[ring]) return ring;
+      end
+    return -1;
+  endfunction
+
+  // Check that every ring of the set was padded once, and in ring order from the fourth padding on.
+  // The first three tokens can come before the search has flagged every ring.
+  function automatic void check_service_order(input int served [$], input int rings [$]);
+    bit waiting [RINGS];
+    int faults = 0;
+    foreach (waiting[i]) waiting[i] = 1'b0;
+    foreach (rings[i]) waiting[rings[i]] = 1'b1;
+    if (served.size() != rings.size())
+      fail($sformatf("%0d rings padded, expected %0d", served.size(), rings.size()));
+    foreach (served[i]) begin
+      if (!waiting[served[i]]) begin
+        fail($sformatf("ring %0d padded twice or out of the set", served[i]));
+        continue;
+      end
+      if (i >= 3) begin
+        int expected;
+        expected = next_in_ring_order(waiting, served[i - 1]);
+        if (served[i] != expected) begin
+          if (faults < 4)
+            fail($sformatf("ring %0d padded after ring %0d, expected ring %0d", served[i], served[i - 1], expected));
+          faults++;
+        end
+      end
+      waiting[served[i]] = 1'b0;
+    end
+  endfunction
+
+  // Many rings with one completion each expire together. With a full bucket they are padded as
+  // tokens allow, the first eight at once and each within n / B + 1 us of its ring timer. Then the
+  // same rings pass their deadlines while the ring timer is 0, and restoring the timer with the
+  // bucket empty shows the order of service and the bound from that moment.
+  task automatic test_expiring_together(input int count);
+    int rings [$];
+    int served [$];
+    int waits_before, first_wait;
+    longint lines, written, latest, pads_before;
+    real bound;
+    $display("tb_completion: %s %0d rings expiring together with tokens short", size_name, count);
+    global_write(GLOBAL_RING_TIMER, TIMER_MIN);
+    global_write(GLOBAL_IRQ_COUNT, 1);
+    global_write(GLOBAL_IRQ_TIME, 60);
+    accept_lag = 10;
+    disable_rings();
+    for (int ring = 0; ring < RINGS; ring++) rings.push_back(ring);
+    shuffle(rings);
+    while (rings.size() > count) void'(rings.pop_back());
+    foreach (rings[i]) ring_setup(rings[i], 5);
+    wait_bucket_full();
+    bound = token_bound(count);
+
+    // a full bucket, and the rings opened in one burst in random order
+    lines = model_sent.size();
+    waits_before = grant_waits.size();
+    bucket_lowest = BUCKET_DEPTH;
+    pad_late_most = 0;
+    pad_late_bound = longint'(bound);
+    open_burst(rings);
+    wait_frames(lines + count, int'(bound) + (TIMER_MIN + 1) * TICK_CYCLES + 1000);
+    pad_late_bound = -1;
+    for (int i = 0; i < count && lines + i < model_sent.size(); i++)
+      if (sent_line(int'(lines) + i).real_entries != 1)
+        fail($sformatf("ring %0d line with %0d completions", sent_line(int'(lines) + i).ring,
+                       sent_line(int'(lines) + i).real_entries));
+
+    // the first eight tokens come from the full bucket as soon as they are asked for
+    first_wait = 0;
+    for (int i = waits_before; i < waits_before + BUCKET_DEPTH && i < grant_waits.size(); i++) begin
+      if (grant_waits[i] > first_wait) first_wait = grant_waits[i];
+      if (grant_waits[i] > 2)
+        fail($sformatf("token %0d of a full bucket granted %0d cycles after it was asked for", i - waits_before,
+                       grant_waits[i]));
+    end
+    if (bucket_lowest > 1) fail($sformatf("tokens never ran short, the bucket kept %0d", bucket_lowest));
+    $display("tb_completion:   full bucket: first eight tokens granted within %0d cycles of asking, lines padded up to %0d cycles after their ring timers (bound N / B + 1 us = %.0f), tokens down to %0d",
+             first_wait, pad_late_most, bound, bucket_lowest);
+    foreach (rings[i]) host_consume(rings[i]);
+    drain();
+
+    // every line past its deadline while the ring timer is 0, then the timer restored
+    global_write(GLOBAL_RING_TIMER, 200);
+    lines = model_sent.size();
+    open_burst(rings);
+    global_write(GLOBAL_RING_TIMER, 0);
+    idle(201 * TICK_CYCLES);
+    if (longint'(model_sent.size()) != lines) fail("lines padded with the ring timer at 0");
+    drain_bucket();
+    pads_before = pad_order.size();
+    @(negedge clk);
+    other_request = 1'b0;
+    global_write(GLOBAL_RING_TIMER, TIMER_MIN);
+    written = timer_written_at;
+    wait_frames(lines + count, int'(bound) + 1000);
+    latest = 0;
+    for (int i = 0; i < count && lines + i < model_sent.size(); i++)
+      if (sent_line(int'(lines) + i).closed > latest) latest = sent_line(int'(lines) + i).closed;
+    for (int i = int'(pads_before); i < pad_order.size(); i++) served.push_back(pad_order[i]);
+    check_service_order(served, rings);
+    $display("tb_completion:   empty bucket: %0d rings padded in ring order, the last %0d cycles after the ring timer was restored (bound %.0f)",
+             served.size(), latest - written, bound);
+    if (real'(latest - written) > bound)
+      fail($sformatf("last of %0d rings padded %0d cycles after the ring timer was restored, more than N / B + 1 us",
+                     count, latest - written));
+    foreach (rings[i]) host_consume(rings[i]);
+    drain();
+    disable_rings();
+    check_stats("after rings expiring together");
+  endtask
+
+  // A line that a placement fills after the search has flagged it, or in the same cycle. The pad
+  // command must not pad it and must return its token. The bucket's count is watched by the
+  // return check above, through hierarchical references.
+  task automatic test_fill_at_expiry();
+    int entries = line_entries();
+    int ring = 28;
+    int hits = 0, early = 0, unflagged = 0, padded = 0;
+    longint lines, grants_before, pads_before, returns_before, latency = -1;
+    logic [31:0] sequence_number;
+    $display("tb_completion: %s a line filled after its expiry was found", size_name);
+    global_write(GLOBAL_RING_TIMER, TIMER_MIN);
+    global_write(GLOBAL_IRQ_COUNT, 1);
+    global_write(GLOBAL_IRQ_TIME, 60);
+    ring_setup(ring, 8);
+    accept_lag = 10;
+    wait_bucket_full();
+
+    // with the bucket empty the token comes well after the filling completion
+    drain_bucket();
+    reserve_and_send(ring, entries - 1);
+    settle();
+    reserve(ring);
+    auto_release = 1'b0;
+    sequence_number = line_count;
+    send_with_seq(ring, sequence_number);
+    wait_sent();
+    grants_before = grants;
+    pads_before = pads;
+    returns_before = returns;
+    lines = model_sent.size();
+    begin
+      int waited = 0;
+      while (!pad_request && waited < (TIMER_MIN + 2) * TICK_CYCLES + 200) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!pad_request) fail($sformatf("no token asked for ring %0d after its ring timer", ring));
+    end
+    line_count = sequence_number + 1;
+    lines_accepted = line_count;
+    auto_release = 1'b1;
+    begin
+      int waited = 0;
+      while (grants == grants_before && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+    end
+    other_request = 1'b0;
+    settle();
+    wait_frames(lines + 1, 2000);
+    idle(50);
+    if (model_sent.size() > lines && sent_line(int'(lines)).real_entries != entries)
+      fail($sformatf("ring %0d line filled after its expiry was found sent with %0d completions", ring,
+                     sent_line(int'(lines)).real_entries));
+    if (pads != pads_before || grants == grants_before || returns - returns_before != grants - grants_before)
+      fail($sformatf("line filled while its pad command waited for a token: %0d granted, %0d padded, %0d returned",
+                     grants - grants_before, pads - pads_before, returns - returns_before));
+    else
+      $display("tb_completion:   filled while waiting for a token: %0d granted and %0d returned, no padding",
+               grants - grants_before, returns - returns_before);
+    host_consume(ring);
+    wait_bucket_full();
+
+    // The filling completion at every phase around the expiry, twice each, and then aimed at the
+    // ring's next flag. The search visits a ring once a pass at a fixed phase, which the earlier
+    // flags show, and the delay from the release to the placement is taken from the last trial.
+    for (int trial = 0; trial < 192; trial++) begin
+      longint opened, target, released, full_at, flag_at;
+      reserve_and_send(ring, entries - 1);
+      settle();
+      opened = model_open[ring][0].joined;
+      reserve(ring);
+      auto_release = 1'b0;
+      sequence_number = line_count;
+      send_with_seq(ring, sequence_number);
+      wait_sent();
+      check_tokens($sformatf("before trial %0d", trial));
+      grants_before = grants;
+      pads_before = pads;
+      returns_before = returns;
+      lines = model_sent.size();
+      if (trial < 96 || latency < 0 || flag_rises[ring].size() == 0) begin
+        target = opened + TIMER_MIN * TICK_CYCLES - 12 + trial % 48;
+      end else begin
+        longint visit;
+        visit = opened + TIMER_MIN * TICK_CYCLES - 7;
+        visit += (flag_rises[ring][flag_rises[ring].size() - 1] - visit) % PASS_CYCLES;
+        if (visit < opened + TIMER_MIN * TICK_CYCLES - 7) visit += PASS_CYCLES;
+        target = visit - latency + trial % 3 - 1;
+      end
+      while (cycle < target) @(negedge clk);
+      released = cycle;
+      line_count = sequence_number + 1;
+      lines_accepted = line_count;
+      auto_release = 1'b1;
+      settle();
+      wait_lines_out((TIMER_MIN + 1) * TICK_CYCLES + 500);
+      idle(20);
+      check_tokens($sformatf("after trial %0d", trial));
+
+      // classify the trial by the cycle of the full line and of the ring's flag
+      full_at = -1;
+      for (int i = int'(lines); i < model_sent.size(); i++)
+        if (sent_line(i).ring == ring && sent_line(i).real_entries == entries) full_at = sent_line(i).closed;
+      flag_at = first_flag(ring, opened);
+      if (full_at >= 0) latency = full_at - released;
+      if (full_at < 0) begin
+        padded++;
+        if (pads == pads_before) fail("trial with no full line and no padding");
+      end else if (flag_at < 0 || flag_at > full_at) begin
+        unflagged++;
+      end else if (flag_at == full_at) begin
+        hits++;
+      end else begin
+        early++;
+      end
+      if (full_at >= 0 && (pads != pads_before || returns - returns_before != grants - grants_before))
+        fail($sformatf("trial %0d: line filled %0d cycles after its flag, %0d tokens granted, %0d padded, %0d returned",
+                       trial, full_at - flag_at, grants - grants_before, pads - pads_before, returns - returns_before));
+      host_consume(ring);
+    end
+    $display("tb_completion:   192 trials: %0d filled before the flag, %0d flagged in the filling cycle, %0d flagged before it, %0d padded first",
+             unflagged, hits, early, padded);
+    if (hits == 0) fail("no trial filled the line in the cycle in which its expiry was found");
+    drain();
+    ring_size_write(ring, 0);
+    check_stats("after lines filled at their expiry");
+  endtask
+
+  // A new ring timer applies to lines opened after it, 0 stops padding at once, and a restored
+  // timer pads the lines that passed their deadlines meanwhile.
+  task automatic test_timer_change();
+    int entries = line_entries();
+    int first = 29, second = 30, third = 31, fourth = 32, held = 33, waiting = 34;
+    longint lines, written, held_count;
+    $display("tb_completion: %s ring timer changes under traffic", size_name);
+    global_write(GLOBAL_IRQ_COUNT, 1);
+    global_write(GLOBAL_IRQ_TIME, 60);
+    for (int ring = first; ring <= waiting; ring++) ring_setup(ring, 6);
+    accept_lag = 10;
+    wait_bucket_full();
+
+    // the line opened before the change keeps its timer of 40 ticks, the next one takes 12
+    global_write(GLOBAL_RING_TIMER, 40);
+    lines = model_sent.size();
+    reserve_and_send(first, 1);
+    idle(5 * TICK_CYCLES);
+    global_write(GLOBAL_RING_TIMER, 12);
+    reserve_and_send(second, 1);
+    wait_frames(lines + 2, 41 * TICK_CYCLES + 500);
+    if (model_sent.size() >= lines + 2) begin
+      sent_t early, later;
+      early = sent_line(int'(lines));
+      later = sent_line(int'(lines) + 1);
+      if (early.ring != second || later.ring != first || early.timer != 12 || later.timer != 40)
+        fail($sformatf("rings %0d and %0d padded with timers %0d and %0d, expected rings %0d and %0d with 12 and 40",
+                       early.ring, later.ring, early.timer, later.timer, second, first));
+      void'(check_lone_padding(early));
+      void'(check_lone_padding(later));
+      $display("tb_completion:   timer 40, then 12: lines padded %0d and %0d cycles after they opened",
+               later.closed - later.opened, early.closed - early.opened);
+    end
+
+    // 0 while an expired ring waits for a token
+    global_write(GLOBAL_RING_TIMER, TIMER_MIN);
+    drain_bucket();
+    lines = model_sent.size();
+    reserve_and_send(waiting, 1);
+    await_token_request();
+    global_write(GLOBAL_RING_TIMER, 0);
+    other_request = 1'b0;
+    expect_no_frame(lines, 40 * TICK_CYCLES, "ring timer set to 0 while a ring waited for a token");
+    check_tokens("after a token came with the ring timer at 0");
+    reserve_and_send(waiting, entries - 1);
+    wait_frames(lines + 1, 2000);
+    wait_bucket_full();
+
+    // 0 while a held expiry waits for a token and two lines are open
+    global_write(GLOBAL_RING_TIMER, 20);
+    held_count = stat(5);
+    hold_ring[0] = RING_BITS'(held);
+    hold_valid[0] = 1'b1;
+    reserve_and_send(held, 1);
+    begin
+      int waited = 0;
+      while (stat(5) == int'(held_count) && waited < 24 * TICK_CYCLES + 200) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (stat(5) == int'(held_count)) fail($sformatf("expiry of ring %0d not held by its hold entry", held));
+    end
+    lines = model_sent.size();
+    reserve_and_send(third, 1);
+    reserve_and_send(fourth, 1);
+    drain_bucket();
+    await_token_request();
+    global_write(GLOBAL_RING_TIMER, 0);
+    hold_valid[0] = 1'b0;
+    other_request = 1'b0;
+    expect_no_frame(lines, 40 * TICK_CYCLES, "ring timer set to 0 with a held expiry and two lines open");
+
+    // a line opened while the timer is 0 takes the longest deadline
+    reserve_and_send(first, 1);
+    idle(20);
+    wait_bucket_full();
+
+    // restored, the three expired lines are padded at once and the line opened at 0 is not
+    lines = model_sent.size();
+    global_write(GLOBAL_RING_TIMER, 10);
+    written = timer_written_at;
+    idle(11 * TICK_CYCLES + 200);
+    for (int i = int'(lines); i < model_sent.size(); i++) begin
+      sent_t line;
+      line = sent_line(i);
+      if (line.ring == first)
+        fail($sformatf("ring %0d line, opened with the timer at 0, padded %0d cycles after the timer was restored",
+                       first, line.closed - written));
+      else if (real'(line.closed - written) > PACKER_MHZ)
+        fail($sformatf("ring %0d padded %0d cycles after the timer was restored, more than 1 us", line.ring,
+                       line.closed - written));
+    end
+    if (longint'(model_sent.size()) < lines + 3)
+      fail($sformatf("%0d of 3 expired lines padded after the timer was restored", model_sent.size() - lines));
+    else
+      $display("tb_completion:   restored: 3 expired lines padded up to %0d cycles after the write",
+               sent_line(int'(lines) + 2).closed - written);
+
+    // the line opened at 0 closes when full, and a new line takes the restored timer
+    if (model_open[first].size() % entries != 0) reserve_and_send(first, entries - model_open[first].size() % entries);
+    wait_lines_out(2000);
+    lines = model_sent.size();
+    reserve_and_send(second, 1);
+    wait_frames(lines + 1, 11 * TICK_CYCLES + 500);
+    if (model_sent.size() > lines) void'(check_lone_padding(sent_line(int'(lines))));
+    for (int ring = first; ring <= waiting; ring++) host_consume(ring);
+    drain();
+    for (int ring = first; ring <= waiting; ring++) ring_size_write(ring, 0);
+    check_stats("after ring timer changes");
+  endtask
+
+  task automatic await_token_request();
+    int waited = 0;
+    while (!pad_request && waited < 30 * TICK_CYCLES) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!pad_request) fail("writer asked for no token");
+  endtask
+
+  // The bucket refills to 8 tokens in a packer reset and grants nothing while it lasts, and a
+  // token that the writer holds when the reset begins is used or returned after it.
+  task automatic test_bucket_reset();
+    int ring = 35;
+    int used = 0, returned = 0;
+    longint lines, other_before, grants_before, pads_before, returns_before;
+    $display("tb_completion: %s padding bucket across a packer reset", size_name);
+    global_write(GLOBAL_RING_TIMER, TIMER_MIN);
+    global_write(GLOBAL_IRQ_COUNT, 1);
+    global_write(GLOBAL_IRQ_TIME, 60);
+    ring_setup(ring, 8);
+    accept_lag = 10;
+
+    // an empty bucket, the other port asking through the reset
+    drain_bucket();
+    @(negedge clk);
+    rst = 1'b1;
+    idle(6);
+    if (bucket.tokens != BUCKET_DEPTH) fail($sformatf("bucket holds %0d tokens in a reset", bucket.tokens));
+    other_before = other_grants;
+    rst = 1'b0;
+    idle(2 * BUCKET_DEPTH + 1);
+    if (other_grants - other_before < BUCKET_DEPTH)
+      fail($sformatf("%0d tokens granted in the %0d cycles after a reset", other_grants - other_before,
+                     2 * BUCKET_DEPTH + 1));
+    $display("tb_completion:   %0d tokens granted to the other port in the first %0d cycles after a reset",
+             other_grants - other_before, 2 * BUCKET_DEPTH + 1);
+    other_request = 1'b0;
+
+    // a reset 0 to 7 cycles after the writer's grant
+    for (int delay = 0; delay < 8; delay++) begin
+      wait_bucket_full();
+      if (delay % 2 == 1) drain_bucket();
+      grants_before = grants;
+      pads_before = pads;
+      returns_before = returns;
+      lines = model_sent.size();
+      reserve_and_send(ring, 1);
+      begin
+        int waited = 0;
+        while (!pad_grant && real'(waited) < real'((TIMER_MIN + 4) * TICK_CYCLES) + 3.0 * token_cycles()) begin
+          @(negedge clk);
+          waited++;
+        end
+        if (!pad_grant) fail("no token granted for the reset");
+      end
+      other_request = 1'b0;
+      idle(delay);
+      rst = 1'b1;
+      idle(4);
+      rst = 1'b0;
+      wait_frames(lines + 1, 30 * TICK_CYCLES);
+      settle();
+      check_tokens("after a reset with a token held");
+      if (pads - pads_before != 1) fail($sformatf("%0d lines padded for one completion across a reset", pads - pads_before));
+      if (returns > returns_before) returned++;
+      else used++;
+      host_consume(ring);
+    end
+    $display("tb_completion:   token held into a reset: used after it %0d times, returned %0d times", used, returned);
+    drain();
+    ring_size_write(ring, 0);
+    check_stats("after the bucket reset");
+  endtask
+
+  // Hold the interrupt frame while the interrupt times of many rings pass. Once the frame is taken,
+  // every interrupt is sent, each ring once, within 1 us + M x 129 ns. The lines are accepted
+  // before the first interrupt time of 1,000 ticks has passed, because an acceptance waits while
+  // the frame is held.
+  task automatic test_interrupts_together(input int count);
+    int entries = line_entries();
+    int irq_time = 1000;
+    int rings [$];
+    longint lines, irqs_before, released, last;
+    real bound;
+    $display("tb_completion: %s %0d interrupts due together while a frame is held", size_name, count);
+    global_write(GLOBAL_RING_TIMER, 0);
+    global_write(GLOBAL_IRQ_COUNT, 32767);
+    global_write(GLOBAL_IRQ_TIME, irq_time);
+    disable_rings();
+    for (int ring = 0; ring < RINGS; ring++) rings.push_back(ring);
+    shuffle(rings);
+    while (rings.size() > count) void'(rings.pop_back());
+    foreach (rings[i]) ring_setup(rings[i], 5);
+    accept_lag = 10;
+    irq_time_slack = 100000;
+    foreach (irq_seen[i]) irq_seen[i] = 0;
+    irqs_before = model_irqs;
+    lines = model_sent.size();
+    foreach (rings[i]) reserve_and_send(rings[i], entries);
+    wait_frames(lines + count, 20000);
+    idle(100);
+    if (model_irqs != irqs_before) fail("interrupt sent before its time");
+
+    // hold the frame until every interrupt time has passed
+    irq_ready = 1'b0;
+    idle(irq_time * TICK_CYCLES + 4 * PASS_CYCLES);
+    @(negedge clk);
+    irq_ready = 1'b1;
+    released = cycle;
+    bound = PACKER_MHZ + real'(count) * IRQ_SPACING;
+    while (model_irqs - irqs_before < count && real'(cycle - released) <= bound + 1000.0) @(negedge clk);
+    last = cycle - released;
+    if (model_irqs - irqs_before != count)
+      fail($sformatf("%0d of %0d interrupts sent after the frame was taken", model_irqs - irqs_before, count));
+    foreach (rings[i])
+      if (irq_seen[rings[i]] != 1) fail($sformatf("ring %0d sent %0d interrupts", rings[i], irq_seen[rings[i]]));
+    $display("tb_completion:   %0d interrupts sent within %0d cycles of the frame's release (bound 1 us + %0d x 129 ns = %.0f)",
+             model_irqs - irqs_before, last, count, bound);
+    if (real'(last) > bound)
+      fail($sformatf("%0d interrupts due together took %0d cycles, more than 1 us + %0d x 129 ns", count, last, count));
+    irq_time_slack = 5000;
+    global_write(GLOBAL_IRQ_COUNT, 1);
+    global_write(GLOBAL_IRQ_TIME, 60);
+    foreach (rings[i]) host_consume(rings[i]);
+    drain();
+    disable_rings();
+    check_stats("after interrupts due together");
+  endtask
+
+  // Table 0 entry 9 goes through the idle check: a differing size on a port with a ring enabled
+  // is ignored and counted, the size in force changes nothing, and a differing size switches an
+  // idle port. The step ends in the size that it began with.
+  task automatic test_global_size();
+    int ring = 2;
+    bit size = model_cpl16;
+    longint lines;
+    $display("tb_completion: %s size from table 0 entry 9, without an answer", size_name);
+    global_write(GLOBAL_RING_TIMER, 0);
+    global_write(GLOBAL_IRQ_COUNT, 1);
+    accept_lag = 10;
+    drain();
+    disable_rings();
+
+    // another size with a ring enabled
+    ring_setup(ring, 6);
+    check_failures_expected = 1;
+    table_write(TABLE_GLOBAL, int'(GLOBAL_CPL_SIZE), 64'(!size));
+    idle(20);
+    if (wide_out != size) fail("table 0 size applied with a ring enabled");
+    if (check_failures_expected != 0) fail("table 0 size ignored with a ring enabled but not counted");
+    check_failures_expected = 0;
+    lines = model_sent.size();
+    reserve_and_send(ring, line_entries());
+    wait_frames(lines + 1, 2000);
+    drain();
+
+    // the size in force, with a ring enabled and on an idle port
+    table_write(TABLE_GLOBAL, int'(GLOBAL_CPL_SIZE), 64'(size));
+    idle(20);
+    ring_size_write(ring, 0);
+    drain();
+    table_write(TABLE_GLOBAL, int'(GLOBAL_CPL_SIZE), 64'(size));
+    idle(20);
+    if (wide_out != size) fail("size in force from table 0 changed the size");
+
+    // another size on an idle port, and back
+    for (int turn = 0; turn < 2; turn++) begin
+      bit next = turn == 0 ? !size : size;
+      table_write(TABLE_GLOBAL, int'(GLOBAL_CPL_SIZE), 64'(next));
+      idle(20);
+      if (wide_out != next) fail($sformatf("table 0 size %0d bytes not applied on an idle port", next ? 16 : 8));
+      else model_switch(next);
+      ring_setup(ring, 6);
+      lines = model_sent.size();
+      reserve_and_send(ring, line_entries());
+      wait_frames(lines + 1, 2000);
+      drain();
+      ring_size_write(ring, 0);
+      drain();
+      $display("tb_completion:   %0d-byte lines after table 0 entry 9 on an idle port", next ? 16 : 8);
+    end
+    check_stats("after table 0 size writes");
+  endtask
+
+  // Run these steps in a process of their own while the sequence waits. Verilator splits the long
+  // sequence into functions and has cut a fork apart at the split, which does not compile.
+  typedef enum {STEP_RESERVE_AT_PADDING, STEP_RANDOM} own_step_e;
+
+  own_step_e own_step;
+  int        own_events;
+  bit        own_resets;
+  event      own_start, own_done;
 
   initial forever begin
-    @(padding_start);
-    test_reserve_at_padding();
-    -> padding_done;
+    @(own_start);
+    case (own_step)
+      STEP_RESERVE_AT_PADDING: test_reserve_at_padding();
+      STEP_RANDOM:             test_random(own_events, own_resets);
+      default: ;
+    endcase
+    -> own_done;
   end
+
+  task automatic run_alone(input own_step_e step, input int events = 0, input bit resets = 1'b0);
+    own_step = step;
+    own_events = events;
+    own_resets = resets;
+    -> own_start;
+    @(own_done);
+  endtask
 
   task automatic size_suite();
     size_name = model_cpl16 ? "16-byte" : "8-byte";
@@ -1936,16 +2859,23 @@ module tb_completion;
     test_padded_lines();
     test_reservations();
     test_hold_entries();
-    -> padding_start;
-    @(padding_done);
+    run_alone(STEP_RESERVE_AT_PADDING);
+    test_minimum_timer();
+    test_expiring_together(64);
+    test_expiring_together(RINGS);
+    test_fill_at_expiry();
+    test_timer_change();
+    test_bucket_reset();
     test_interrupts();
+    test_interrupts_together(64);
     test_discards();
     test_ring_table();
     test_burst();
     test_pool();
     test_unaccepted();
-    test_random(3000, 1'b0);
+    run_alone(STEP_RANDOM, 3000, 1'b0);
     test_rate(12000);
+    test_global_size();
   endtask
 
   // sequence
@@ -1978,16 +2908,15 @@ module tb_completion;
 
     size_suite();
     test_reset_edges();
-    test_random(2000, 1'b1);
+    run_alone(STEP_RANDOM, 2000, 1'b1);
     test_switch(1'b1);
     size_suite();
     test_reset_edges();
     test_switch(1'b0);
-    test_global_size();
 
     idle(100);
     if (answers_owed != 0 || answers.size() != 0) fail($sformatf("%0d port-bus answers owed", answers_owed));
-    if (stat(7) != 0) fail($sformatf("%0d internal check failures", stat(7)));
+    if (stat(7) != check_failures_seen) fail($sformatf("%0d internal check failures, %0d expected", stat(7), check_failures_seen));
     check_stats("at the end");
     $display("tb_completion: %0d completions placed, %0d discarded, %0d lines (%0d padded), %0d interrupts, %0d random resets",
              model_placed, model_discarded, model_sent.size(), model_padded_lines, model_irqs, resets_done);

@@ -38,6 +38,13 @@ module tb_completion_fourstate;
   logic [63:0]           pr_rdata;
   logic [8*32-1:0]       stats;
 
+  // the card's token bucket, with the other port silent
+  logic       pad_request;
+  logic       pad_return;
+  logic       wide_out;
+  logic [1:0] bucket_grant;
+  wire        pad_grant = bucket_grant[PORT];
+
   rxp_completion #(.PORT(PORT)) dut (
     .clk(clk), .rst(rst),
     .cpl_valid(cpl_valid), .cpl_ready(cpl_ready), .cpl_event(cpl_event),
@@ -47,7 +54,12 @@ module tb_completion_fourstate;
     .irq_valid(irq_valid), .irq_ready(irq_ready), .irq_word(irq_word),
     .pb_valid(pb_valid), .pb_write(pb_write), .pb_addr(pb_addr), .pb_wdata(pb_wdata),
     .pr_valid(pr_valid), .pr_rdata(pr_rdata), .stats(stats),
-    .admission_holding(admission_holding), .hold_valid(hold_valid), .hold_ring(hold_ring));
+    .admission_holding(admission_holding), .hold_valid(hold_valid), .hold_ring(hold_ring),
+    .pad_request(pad_request), .pad_grant(pad_grant), .pad_return(pad_return), .wide_out(wide_out));
+
+  rxp_pad_bucket bucket (
+    .clk(clk), .rst(rst), .wide(wide_out), .request(2'(pad_request) << PORT), .grant(bucket_grant),
+    .give_back(2'(pad_return) << PORT));
 
   int samples = 0;
   int unknown = 0;
@@ -62,7 +74,8 @@ module tb_completion_fourstate;
       samples++;
       // one test an output, because Icarus 13 reports a wide concatenation of known bits as unknown
       if ($isunknown(cpl_ready) || $isunknown(ring_room) || $isunknown(cl_valid) || $isunknown(irq_valid) ||
-          $isunknown(pr_valid) || $isunknown(stats) ||
+          $isunknown(pr_valid) || $isunknown(stats) || $isunknown(pad_request) || $isunknown(pad_return) ||
+          $isunknown(wide_out) || $isunknown(bucket_grant) ||
           (cl_valid && ($isunknown(cl_last) || $isunknown(cl_word))) || (irq_valid && $isunknown(irq_word)) ||
           (pr_valid && $isunknown(pr_rdata))) begin
         unknown++;

@@ -1,6 +1,6 @@
 // Control unit testbench
 
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module tb_control;
   import rxp_pkg::*;
@@ -14,9 +14,10 @@ module tb_control;
   always #10ns     clk_ctl = ~clk_ctl;
   always #5.333ns  clk_pk  = ~clk_pk;
   always #3.333ns  clk_eg  = ~clk_eg;
-  always #3.331ns  link_clock_free[0] = ~link_clock_free[0];
-  always #3.336ns  link_clock_free[1] = ~link_clock_free[1];
-  always #3.329ns  link_clock_free[2] = ~link_clock_free[2];
+  realtime link_half [3] = '{3.331ns, 3.336ns, 3.329ns};
+  always #(link_half[0]) link_clock_free[0] = ~link_clock_free[0];
+  always #(link_half[1]) link_clock_free[1] = ~link_clock_free[1];
+  always #(link_half[2]) link_clock_free[2] = ~link_clock_free[2];
 
   assign clk_in0 = link_clock_free[0] & link_run[0];
   assign clk_in1 = link_clock_free[1] & link_run[1];
@@ -45,8 +46,36 @@ module tb_control;
   logic        flash_csn, flash_clk;
   logic [3:0]  flash_io_o, flash_io_oe, flash_io_i;
   logic        reconfigure_n;
+  logic [18*29-1:0] lane_records = '0;
+  logic [3*11-1:0]  link_records = '0;
+  logic [2:0]       record_request = '0;
+  logic [2:0]       record_acknowledge;
 
   rxp_control #(.IMAGE_ID(8'h01)) dut (.*);
+
+  // Lane records, sent from each link's own clock domain as the links do: the value changes with
+  // the request toggle and stays until the acknowledgement has come back.
+  logic [8*29-1:0] record_lanes_next [3];
+  logic [10:0]     record_link_next [3];
+  bit              record_pending [3] = '{0, 0, 0};
+  int              records_sent [3] = '{0, 0, 0};
+
+  for (genvar i = 0; i < 3; i++) begin : record_sources
+    localparam int LANES = i == 2 ? 2 : 8;
+    logic [1:0] acknowledge_sync = '0;
+    wire        clk_link = i == 0 ? clk_in0 : i == 1 ? clk_in1 : clk_ret;
+
+    always @(posedge clk_link) begin
+      acknowledge_sync <= {acknowledge_sync[0], record_acknowledge[i]};
+      if (record_pending[i] && acknowledge_sync[1] == record_request[i]) begin
+        lane_records[8*29*i +: 29*LANES] <= record_lanes_next[i][0 +: 29*LANES];
+        link_records[11*i +: 11]         <= record_link_next[i];
+        record_request[i]                <= ~record_request[i];
+        record_pending[i] = 0;
+        records_sent[i]++;
+      end
+    end
+  end
 
   // link clocks divided by 16
   logic [2:0] divider [3] = '{0, 0, 0};
@@ -92,8 +121,7 @@ module tb_control;
       stale_checks++;
       if (dut.failing_q != dut.failing || dut.spread_q != dut.spread || dut.staged_sum_q != dut.staged_sum
           || dut.active_sum_q != dut.active_sum
-          || dut.ring_floor != 16'(floor_ticks(dut.staged[9][0], int'(dut.active_rings)))
-          || dut.ring_floor_room != (int'(dut.active[5]) >= floor_ticks(dut.active[9][0], int'(dut.active_rings) + 1))) begin
+          || dut.ring_floor != 16'(floor_ticks(dut.staged[9][0], int'(dut.active_rings)))) begin
         errors++;
         $display("[tb] FAIL %0t: registered validator result is stale", $time);
       end
@@ -217,14 +245,21 @@ module tb_control;
     end
   end
 
+  // Change the packer reset on a falling packer clock edge. A change on a rising edge can reach
+  // some processes of the design before that edge and others after it in this simulator, so one
+  // edge would see both values.
+  task automatic packer_reset(input logic value);
+    @(negedge clk_pk) rst_pk <= value;
+  endtask
+
   // start a packer reset a number of packer cycles after the next port-bus access enters its FIFO
   task automatic reset_after_push(input int cycles, input int hold);
     do @(negedge clk_ctl); while (!dut.port_fire);
     @(posedge clk_ctl);
     repeat (cycles) @(posedge clk_pk);
-    rst_pk <= 1;
+    packer_reset(1);
     repeat (hold) @(posedge clk_ctl);
-    rst_pk <= 0;
+    packer_reset(0);
   endtask
 
   // Send a port 0 access and cut it off with a control reset a number of cycles after it enters the
@@ -379,7 +414,7 @@ module tb_control;
   endtask
 
   // settings in table 0 order, the completion size last
-  localparam logic [31:0] DEFAULTS [10] = '{14, 1278, 1278, 1278, 1278, 704, 8, 512, 1260, 0};
+  localparam logic [31:0] DEFAULTS [10] = '{14, 1278, 1278, 1278, 1278, 64, 8, 512, 1260, 0};
   logic [31:0] expected_active [10];
 
   function automatic logic [15:0] staged_address(input int k);
@@ -433,66 +468,54 @@ module tb_control;
     check(error_code(last_data) == code, $sformatf("%s: error code %0d, expected %0d", what, error_code(last_data), code));
   endtask
 
-  // Enable rings one at a time up to 256 with the size in force, stepping across the floor at 1, 2,
-  // 255 and 256 rings, both for the enable and for the commit.
+  // Enable rings one at a time up to 256 with the size in force. RING_TIMER_FLOOR follows the
+  // active rings and the staged size as in map version 2, but nothing checks it any more, so every
+  // enable and every timer from 6 up is taken at 1, 2, 255 and 256 rings, and only 1 to 5 are refused.
   task automatic floor_walk(input bit wide);
     int floor;
     int asks [2];
 
-    $display("[tb] ring timer floor with %0d-byte entries", wide ? 16 : 8);
+    $display("[tb] advised ring timer floor with %0d-byte entries", wide ? 16 : 8);
     read_expect(16'h01AC, wide);
     read_expect(16'h01A4, 0);
     read_expect(16'h01A8, 1);
+    commit_ring_timer(6, 0);
     for (int n = 1; n <= 256; n++) begin
+      ring_size(ring_of(n - 1), 3 + n % 13, 0);
       if (n == 1 || n == 2 || n == 255 || n == 256) begin
         floor = floor_ticks(wide, n);
-        $display("[tb] %0d rings, floor %0d ticks", n, floor);
-
-        // an active ring timer one tick short refuses the ring that makes n
-        commit_ring_timer(floor - 1, 0);
-        if (n == 256) write_expect(16'h0128, !wide, 0);
-        ring_size(ring_of(n - 1), 3 + n % 13, 3);
-        expect_error(7, $sformatf("enable of ring %0d at %0d ticks", n, floor - 1));
-        read_expect(16'h01A4, n - 1);
-        if (n == 256) write_expect(16'h0128, wide, 0);
-
-        // exactly the floor takes it
-        commit_ring_timer(floor, 0);
-        if (n == 256) write_expect(16'h0128, !wide, 0);
-        ring_size(ring_of(n - 1), 3 + n % 13, 0);
+        $display("[tb] %0d rings, advised floor %0d ticks", n, floor);
         read_expect(16'h01A4, n);
-        if (n == 256) write_expect(16'h0128, wide, 0);
-
-        // the commit meets the same floor
         read_expect(16'h01A8, floor);
-        commit_ring_timer(floor - 1, 7);
-        commit_ring_timer(floor, 0);
+        expect_error(0, $sformatf("enable of ring %0d at 6 ticks", n));
+        commit_ring_timer(floor - 1, floor - 1 == 0 || floor - 1 >= 6 ? 0 : 7);
+        commit_ring_timer(5, 7);
+        commit_ring_timer(1, 7);
+        commit_ring_timer(0, 0);
+        commit_ring_timer(6, 0);
 
         // RING_TIMER_FLOOR follows the staged size
         write_expect(16'h0128, !wide, 0);
         read_expect(16'h01A8, floor_ticks(!wide, n));
         write_expect(16'h0128, wide, 0);
         read_expect(16'h01A8, floor);
-
-        // leave room for the rings up to 254
-        if (n == 2) commit_ring_timer(floor_ticks(wide, 254), 0);
-      end else begin
-        ring_size(ring_of(n - 1), 3 + n % 13, 0);
       end
     end
     check(rings_on[0] == 128 && rings_on[1] == 128, "every ring of both ports enabled");
 
-    // A commit of the other size is checked against that size's floor first. Going to 16 bytes
-    // fails the floor, going to 8 bytes passes it and port 0 refuses because its rings are on.
+    // a commit of the other size reaches port 0, which refuses it because its rings are on
     asks = switch_asks;
     write_expect(16'h0128, !wide, 0);
     access(1, 16'h0124, 0);
     check(last_status == 3, $sformatf("commit of the other size at 256 rings answers %0d", last_status));
-    expect_error(wide ? 11 : 7, "commit of the other size at 256 rings");
-    check(switch_asks[0] == asks[0] + (wide ? 1 : 0), "port 0 asked only when the floor passes");
+    expect_error(11, "commit of the other size at 256 rings");
+    check(switch_asks[0] == asks[0] + 1, "port 0 asked for the other size");
     check(switch_asks[1] == asks[1], "port 1 not asked");
     write_expect(16'h0128, wide, 0);
     read_expect(16'h01AC, wide);
+
+    // leave the version 2 floor in force
+    commit_ring_timer(floor_ticks(wide, 256), 0);
   endtask
 
   // disable every ring
@@ -654,12 +677,337 @@ module tb_control;
   // measure link events against the control clock
   realtime t_stop, t_event;
 
+  // one lane's record as the link sends it
+  function automatic logic [28:0] lane_value(input bit fault, input bit other_right, input bit other_seen,
+                                             input int other, input int slip, input int first, input int width);
+    return {fault, other_right, other_seen, 7'(other), 4'(slip), 7'(first), 8'(width)};
+  endfunction
+
+  // send the records of one link and wait until the control domain has its copy
+  task automatic send_record(input int link, input int result, input int attempts, input logic [28:0] lanes [8]);
+    int sent;
+    for (int l = 0; l < 8; l++) record_lanes_next[link][29*l +: 29] = lanes[l];
+    record_link_next[link] = {8'(attempts), 3'(result)};
+    sent = records_sent[link];
+    record_pending[link] = 1;
+    while (records_sent[link] == sent) @(posedge clk_ctl);
+    repeat (8) @(posedge clk_ctl);
+  endtask
+
+  // The lane registers as the map defines them, from the record fields
+  function automatic logic [31:0] status_of(input int result, input int attempts, input logic [28:0] lane);
+    int width, first, last;
+    bit left, right, other_seen, other_right;
+    width       = int'(lane[7:0]);
+    first       = int'(lane[14:8]);
+    last        = first + width - 1;
+    other_seen  = lane[26];
+    other_right = lane[27];
+    left        = width > 0 && first > 0;
+    right       = width > 0 && last < 127;
+    return 32'(result) | (32'(attempts) << 8) | (32'(left) << 16) | (32'(right) << 17) | (32'(other_seen) << 18)
+           | (32'(other_seen && other_right) << 19) | (32'(lane[28]) << 20);
+  endfunction
+
+  function automatic logic [31:0] window_of(input logic [28:0] lane);
+    int width, first;
+    width = int'(lane[7:0]);
+    first = int'(lane[14:8]);
+    return 32'(width) | (32'(first + width / 2) << 8) | (32'(lane[18:15]) << 16);
+  endfunction
+
+  function automatic logic [31:0] edges_of(input logic [28:0] lane);
+    int width, first;
+    width = int'(lane[7:0]);
+    first = int'(lane[14:8]);
+    return 32'(first) | (32'(width > 0 ? first + width - 1 : 0) << 8) | (32'(lane[26] ? lane[25:19] : 0) << 16);
+  endfunction
+
+  task automatic expect_lane(input int select, input logic [31:0] status, input logic [31:0] window,
+                             input logic [31:0] edges);
+    write_expect(16'h0230, select, 0);
+    read_expect(16'h0230, select & 31);
+    read_expect(16'h0234, status);
+    read_expect(16'h0238, window);
+    read_expect(16'h023C, edges);
+  endtask
+
+  // the offset that CLOCK_PPM must show for a count, truncated toward zero
+  function automatic string ppm_problem(input int window, input logic [31:0] count, input logic [31:0] ppm);
+    longint nominal;
+    longint expected;
+    nominal  = window == 0 ? 30_000 : window == 1 ? 300_000 : 3_000_000;
+    expected = (longint'(count) - nominal) * 1_000_000 / nominal;
+    if (ppm != 32'(expected))
+      return $sformatf("count %0d in window %0d reads %0d ppm, expected %0d", count, window, $signed(ppm), expected);
+    return "";
+  endfunction
+
+  // Measure every link over one window, with link i at ppm[i] from 150 MHz or stopped where its
+  // entry is -1,000,000. A count must be within one edge of the rate, its offset exact.
+  task automatic measure_clocks(input int window, input int ppm [3]);
+    real window_ns;
+    real expected;
+    window_ns = (window == 0 ? 80_000 : window == 1 ? 800_000 : 8_000_000) * 20.0;
+    for (int i = 0; i < 3; i++) begin
+      link_run[i] = ppm[i] != -1_000_000;
+      if (link_run[i]) link_half[i] = 1ns * (1000.0 / 300.0) / (1.0 + ppm[i] * 1.0e-6);
+    end
+    #1us write_expect(16'h0240, window, 0);
+    #(window_ns * 1ns + 10us);
+    for (int i = 0; i < 3; i++) begin
+      logic [31:0] count;
+      expected = link_run[i] ? window_ns / (16.0 * link_half[i] / 1ns) : 0.0;
+      access(0, 16'h0250 + 16'(4 * i), 0);
+      count = last_data;
+      access(0, 16'h0244 + 16'(4 * i), 0);
+      $display("[tb] window %0d, link %0d at %0d ppm: %0d edges (%.2f expected), reads %0d ppm", window, i,
+               ppm[i], count, expected, $signed(last_data));
+      check(real'(count) > expected - 1.01 && real'(count) < expected + 1.01,
+            $sformatf("link %0d counted %0d edges, %.2f expected", i, count, expected));
+      check(ppm_problem(window, count, last_data) == "", ppm_problem(window, count, last_data));
+    end
+  endtask
+
   task automatic wait_reset(input int link, input logic value, input realtime limit);
     realtime start;
     start = $realtime;
     while (link_reset[link] !== value && $realtime - start < limit) #1ns;
     t_event = $realtime;
   endtask
+
+  // records sent to the three links, and selects that name no lane
+  localparam int EMPTY_SELECTS [3] = '{18, 24, 31};
+  localparam int RESULTS [3] = '{1, 2, 6};
+  localparam int ATTEMPTS [3] = '{5, 255, 17};
+  logic [28:0] lanes [3][8];
+
+  // The readout steps run in processes of their own, which the main sequence starts and waits
+  // for, because a longer main process hits a code splitting fault of this Verilator version.
+  event records_go, records_done, stopped_go, stopped_done, clocks_go, clocks_done, sizes_go, sizes_done;
+
+  initial begin
+    int before0, before1;
+    @(records_go);
+    // every lane register reads 0 before the first record, and a select above 17 reads 0
+    $display("[tb] lane records");
+    for (int n = 0; n < 18; n++) expect_lane(n, 0, 0, 0);
+    foreach (EMPTY_SELECTS[k]) expect_lane(EMPTY_SELECTS[k], 0, 0, 0);
+    for (int i = 0; i < 3; i++) begin
+      read_expect(16'h0244 + 16'(4 * i), 32'h8000_0000);
+      read_expect(16'h0250 + 16'(4 * i), 0);
+    end
+    read_expect(16'h0240, 1);
+    write_expect(16'h0234, 1, 2);
+    write_expect(16'h0244, 1, 2);
+    write_expect(16'h0230, 32'hFFFF_FFE5, 0);
+    read_expect(16'h0230, 5);
+
+    // records with edges on both sides, cut off at tap 0 and at tap 127, empty, failed and wide
+    begin
+      // element by element, because this Verilator drops all but the first element of an
+      // assignment pattern written to one row of a two-dimensional array
+      lanes[0][0] = lane_value(0, 0, 1, 87, 2, 20, 30);
+      lanes[0][1] = lane_value(0, 1, 1, 33, 3, 100, 27);
+      lanes[0][2] = lane_value(0, 0, 0, 0, 0, 0, 25);
+      lanes[0][3] = lane_value(0, 0, 0, 0, 15, 88, 40);
+      lanes[0][4] = lane_value(0, 0, 0, 0, 0, 0, 128);
+      lanes[0][5] = lane_value(0, 0, 0, 99, 1, 1, 1);
+      lanes[0][6] = lane_value(0, 0, 1, 127, 5, 60, 67);
+      lanes[0][7] = lane_value(0, 1, 1, 0, 4, 67, 60);
+      lanes[1][0] = lane_value(0, 0, 0, 0, 0, 0, 0);
+      lanes[1][1] = lane_value(1, 0, 0, 0, 0, 40, 7);
+      lanes[1][2] = lane_value(0, 0, 0, 0, 0, 41, 31);
+      lanes[1][3] = lane_value(1, 0, 0, 0, 0, 127, 1);
+      lanes[1][4] = lane_value(0, 0, 0, 0, 0, 50, 29);
+      lanes[1][5] = lane_value(0, 0, 0, 0, 0, 33, 30);
+      lanes[1][6] = lane_value(0, 0, 0, 0, 0, 90, 28);
+      lanes[1][7] = lane_value(1, 0, 0, 0, 0, 3, 2);
+      lanes[2][0] = lane_value(0, 1, 1, 12, 9, 80, 31);
+      lanes[2][1] = lane_value(0, 0, 1, 110, 0, 43, 26);
+      lanes[2][2] = 29'd0;
+      lanes[2][3] = 29'd0;
+      lanes[2][4] = 29'd0;
+      lanes[2][5] = 29'd0;
+      lanes[2][6] = 29'd0;
+      lanes[2][7] = 29'd0;
+      for (int i = 0; i < 3; i++) send_record(i, RESULTS[i], ATTEMPTS[i], lanes[i]);
+      for (int n = 0; n < 18; n++)
+        expect_lane(n, status_of(RESULTS[n / 8], ATTEMPTS[n / 8], lanes[n / 8][n % 8]), window_of(lanes[n / 8][n % 8]),
+                    edges_of(lanes[n / 8][n % 8]));
+      foreach (EMPTY_SELECTS[k]) expect_lane(EMPTY_SELECTS[k], 0, 0, 0);
+
+      // a newer record replaces the copy of its own link only
+      lanes[2][0] = lane_value(0, 0, 0, 0, 2, 70, 33);
+      send_record(2, 1, 18, lanes[2]);
+      expect_lane(16, status_of(1, 18, lanes[2][0]), window_of(lanes[2][0]), edges_of(lanes[2][0]));
+      expect_lane(7, status_of(RESULTS[0], ATTEMPTS[0], lanes[0][7]), window_of(lanes[0][7]), edges_of(lanes[0][7]));
+
+      // a control reset returns the select to 0 and keeps every copy
+      write_expect(16'h0230, 9, 0);
+      write_expect(16'h0240, 2, 0);
+      before0 = global_writes[0];
+      before1 = global_writes[1];
+      @(negedge clk_ctl) rst_ctl = 1;
+      repeat (4) @(negedge clk_ctl);
+      rst_ctl = 0;
+      read_expect(16'h0230, 0);
+      read_expect(16'h0240, 1);
+      read_expect(16'h0234, status_of(RESULTS[0], ATTEMPTS[0], lanes[0][0]));
+      expect_lane(9, status_of(RESULTS[1], ATTEMPTS[1], lanes[1][1]), window_of(lanes[1][1]), edges_of(lanes[1][1]));
+      expect_lane(17, status_of(1, 18, lanes[2][1]), window_of(lanes[2][1]), edges_of(lanes[2][1]));
+      wait_push(before0, before1);
+    end
+
+    -> records_done;
+  end
+
+  // the lanes of a link whose clock has stopped answer at once with the last copy
+  initial begin
+    @(stopped_go);
+    for (int n = 0; n < 8; n++)
+      expect_lane(n, status_of(RESULTS[0], ATTEMPTS[0], lanes[0][n]), window_of(lanes[0][n]), edges_of(lanes[0][n]));
+    -> stopped_done;
+  end
+
+  initial begin
+    @(clocks_go);
+    // the check itself must refuse a wrong offset
+    check(ppm_problem(0, 30_010, 333) == "" && ppm_problem(0, 29_990, -333) == "", "the ppm check refuses a right offset");
+    check(ppm_problem(0, 30_010, 334) != "", "the ppm check takes a planted wrong offset");
+    $display("[tb] the ppm check refuses a planted offset of 334 ppm for 30,010 edges: %s", ppm_problem(0, 30_010, 334));
+    measure_clocks(0, '{300, -300, -1_000_000});
+    measure_clocks(0, '{-1_000_000, 1000, -150});
+    measure_clocks(1, '{300, -300, 77});
+    measure_clocks(2, '{-300, 300, -1_000_000});
+    link_half = '{3.331ns, 3.336ns, 3.329ns};
+    link_run = '{1, 1, 1};
+    #12us check(link_reset == 3'b000, "links back after the clock measurements");
+
+    -> clocks_done;
+  end
+
+  initial begin
+    int before0, before1;
+    int asks [2];
+    int answered;
+    @(sizes_go);
+    $display("[tb] completion size");
+    rings_off();
+    commit_size(1, 0, 0, "both ports idle");
+    asks = switch_asks;
+    commit_expect(0);
+    check(switch_asks == asks, "a commit that keeps the size asks no port");
+
+    // refusals by either port, for an enabled ring or for completion work
+    port_busy[0] = 1;
+    commit_size(0, 3, 11, "port 0 busy");
+    port_busy[0] = 0;
+    ring_size(3, 4, 0);
+    commit_size(0, 3, 11, "port 0 ring 3 enabled");
+    ring_size(3, 0, 0);
+    ring_size(137, 4, 0);
+    commit_size(0, 3, 11, "port 1 ring 9 enabled");
+    ring_size(137, 0, 0);
+    port_busy[1] = 1;
+    commit_size(0, 3, 11, "port 1 busy");
+    port_busy[1] = 0;
+
+    // a port that never answers, first port 0, then port 1 after port 0 switched
+    silent_switch[0] = 1;
+    commit_size(0, 5, 0, "port 0 silent");
+    silent_switch[0] = 0;
+    silent_switch[1] = 1;
+    commit_size(0, 5, 0, "port 1 silent");
+    silent_switch[1] = 0;
+    write_expect(16'h0200, 1500, 0);
+    read_expect(16'h0204, 32'h2A5);
+    write_expect(16'h0200, 3, 0);
+    read_expect(16'h0208, 32'h2345_6789);
+
+    // the packer domain already in reset
+    asks = switch_asks;
+    packer_reset(1);
+    repeat (10) @(posedge clk_ctl);
+    fork
+      commit_size(0, 6, 0, "packer in reset");
+      begin
+        do @(negedge clk_ctl); while (!(rsp_valid && dut.rq_addr == 16'h0124));
+        repeat (5) @(posedge clk_ctl);
+        packer_reset(0);
+      end
+    join
+    check(switch_asks == asks, "no port asked while the packer is in reset");
+
+    // a packer reset that holds port 0's answer past the answer limit
+    extra_latency = 40;
+    fork
+      commit_size(0, 0, 0, "packer reset while port 0 answers");
+      begin
+        int asked;
+        asked = switch_asks[0];
+        while (switch_asks[0] == asked) @(posedge clk_pk);
+        repeat (5) @(posedge clk_pk);
+        packer_reset(1);
+        repeat (1100) @(posedge clk_ctl);
+        packer_reset(0);
+      end
+    join
+    extra_latency = 0;
+
+    // a packer reset from each packer cycle after port 0 has answered
+    for (int cycles = 0; cycles < 16; cycles++)
+      fork
+        commit_size(!expected_active[9][0], STATUS_EITHER, 0,
+                    $sformatf("packer reset %0d cycles after port 0 switched", cycles));
+        begin
+          int answered;
+          answered = switch_answers[0];
+          while (switch_answers[0] == answered) @(posedge clk_pk);
+          repeat (cycles) @(posedge clk_pk);
+          packer_reset(1);
+          repeat (20) @(posedge clk_ctl);
+          packer_reset(0);
+        end
+      join
+    $display("[tb] packer reset between the ports in %0d cases, after port 1 was asked in %0d", switch_reset_mid,
+             switch_reset_late);
+    check(switch_reset_mid > 0 && switch_reset_late > 0, "the packer reset met both steps of the switch");
+
+    // A control reset between the ports drops the commit's answer, and the active set brings port 0
+    // back to the size in force.
+    $display("[tb] control reset between the ports");
+    before0 = global_writes[0];
+    before1 = global_writes[1];
+    asks = switch_asks;
+    write_expect(16'h0128, !expected_active[9][0], 0);
+    @(negedge clk_ctl);
+    req_tag   = req_tag + 1;
+    req_valid = 1;
+    req_write = 1;
+    req_addr  = 16'h0124;
+    while (!req_ready) @(negedge clk_ctl);
+    @(negedge clk_ctl);
+    req_valid = 0;
+    answered = switch_answers[0];
+    for (int waited = 0; switch_answers[0] == answered && waited < 2000; waited++) @(posedge clk_pk);
+    @(negedge clk_ctl);
+    rst_ctl = 1;
+    repeat (4) @(negedge clk_ctl);
+    rst_ctl = 0;
+    check(port_wide[0] != expected_active[9][0] && switch_asks[1] == asks[1], "port 0 switched alone before the reset");
+    wait_push(before0, before1);
+    check_active("after a control reset between the ports");
+    write_expect(16'h0128, expected_active[9], 0);
+
+    // the 16-byte floor, then back to 8 bytes with every ring off
+    if (expected_active[9] == 0) commit_size(1, 0, 0, "for the 16-byte floor");
+    floor_walk(1);
+    rings_off();
+    commit_size(0, 0, 0, "with every ring off");
+
+    -> sizes_done;
+  end
 
   initial begin
     byte unsigned image [];
@@ -671,7 +1019,7 @@ module tb_control;
 
     $display("[tb] reset");
     repeat (20) @(posedge clk_ctl);
-    rst_pk <= 0;
+    packer_reset(0);
     @(posedge clk_ctl);
     rst_ctl <= 0;
     check(req_ready === 1'b0, "no request taken in reset");
@@ -679,8 +1027,8 @@ module tb_control;
 
     // an access in the first cycle after reset
     $display("[tb] registers");
-    read_expect(16'h0000, 32'd2);
-    read_expect(16'h0010, 32'h0000_0101);
+    read_expect(16'h0000, 32'd3);
+    read_expect(16'h0010, 32'h0000_0102);
     access(0, 16'h0004, 0);
     check(last_data[7:0] == 8'h01, "image id in status");
     write_expect(16'h0000, 5, 2);
@@ -689,7 +1037,10 @@ module tb_control;
     read_expect(16'h0006, 0, 1);
     read_expect(16'h012C, 0, 1);
     read_expect(16'h0130, 0, 1);
-    read_expect(16'h01B0, 0, 1);
+    read_expect(16'h01B0, 6);
+    write_expect(16'h01B0, 1, 2);
+    read_expect(16'h01B4, 0, 1);
+    read_expect(16'h025C, 0, 1);
     write_expect(16'h0300, 1, 1);
     read_expect(16'h0124, 0, 0);
     for (int k = 0; k < 10; k++) read_expect(staged_address(k), DEFAULTS[k]);
@@ -702,8 +1053,9 @@ module tb_control;
     check_active("after reset");
     check(switch_asks[0] == 0 && switch_asks[1] == 0, "no size switch after reset");
 
-    // the reset ring timer is legal for all 256 rings with 8-byte entries
-    check(DEFAULTS[5] == floor_ticks(0, 256), "RING_TIMER reset value is the floor for 256 rings");
+    // lane records, in a process of their own
+    -> records_go;
+    @(records_done);
 
     $display("[tb] statistics");
     for (int unit = 0; unit < 4; unit++)
@@ -745,7 +1097,9 @@ module tb_control;
     read_expect(16'h0104, 131071);
     commit_expect(6);
     restage();
-    write_expect(16'h0114, 0, 0);
+    write_expect(16'h0114, 5, 0);
+    commit_expect(7);
+    write_expect(16'h0114, 1, 0);
     commit_expect(7);
     write_expect(16'h0114, 32768, 0);
     commit_expect(8);
@@ -765,6 +1119,8 @@ module tb_control;
     write_expect(16'h0128, 3, 0);
     commit_expect(11);
     write_expect(16'h0114, 0, 0);
+    commit_expect(11);
+    write_expect(16'h0114, 5, 0);
     commit_expect(7);
     check(switch_asks[0] == 0 && switch_asks[1] == 0, "no size switch for a completion size above 1");
     restage();
@@ -792,9 +1148,9 @@ module tb_control;
     expected_active = '{15, 1400, 2000, 3000, 32767, 600, 32767, 32767, 1260, 0};
     check_active("after the corrected set");
     wait_push(before0, before1);
-    read_expect(16'h0008, {16'd18, 16'd1});
+    read_expect(16'h0008, {16'd20, 16'd1});
 
-    $display("[tb] ring timer floor against active rings");
+    $display("[tb] advised ring timer floor against active rings");
     read_expect(16'h01A8, 1);
     for (int r = 0; r < 10; r++) ring_size(r * 25, 3 + r, 0);
     read_expect(16'h01A4, 10);
@@ -802,15 +1158,18 @@ module tb_control;
     ring_size(7, 2, 3);
     expect_error(10, "ring size out of range");
     ring_size(7, 16, 3);
-    commit_ring_timer(27, 7);
-    commit_ring_timer(28, 0);
-    ring_size(8, 5, 3);
-    expect_error(7, "enabling a ring below the floor");
-    read_expect(16'h01A4, 10);
+    commit_ring_timer(27, 0);
+    ring_size(8, 5, 0);
+    expect_error(0, "enabling a ring below the advised floor");
+    read_expect(16'h01A4, 11);
+    read_expect(16'h01A8, 31);
     ring_size(25, 0, 0);
+    read_expect(16'h01A4, 10);
+    ring_size(8, 0, 0);
     read_expect(16'h01A4, 9);
     ring_size(8, 5, 0);
     read_expect(16'h01A4, 10);
+    commit_ring_timer(28, 0);
     check(port_table[1][{TABLE_RING_SIZE, 16'd72}] == 64'd11, "ring 200 is port 1 ring 72");
     commit_ring_timer(600, 0);
     rings_off();
@@ -892,122 +1251,11 @@ module tb_control;
     read_expect(16'h022C, 0, 5);
     silent_table8 = 0;
 
-    $display("[tb] completion size");
-    rings_off();
-    commit_size(1, 0, 0, "both ports idle");
-    asks = switch_asks;
-    commit_expect(0);
-    check(switch_asks == asks, "a commit that keeps the size asks no port");
-
-    // refusals by either port, for an enabled ring or for completion work
-    port_busy[0] = 1;
-    commit_size(0, 3, 11, "port 0 busy");
-    port_busy[0] = 0;
-    ring_size(3, 4, 0);
-    commit_size(0, 3, 11, "port 0 ring 3 enabled");
-    ring_size(3, 0, 0);
-    ring_size(137, 4, 0);
-    commit_size(0, 3, 11, "port 1 ring 9 enabled");
-    ring_size(137, 0, 0);
-    port_busy[1] = 1;
-    commit_size(0, 3, 11, "port 1 busy");
-    port_busy[1] = 0;
-
-    // a port that never answers, first port 0, then port 1 after port 0 switched
-    silent_switch[0] = 1;
-    commit_size(0, 5, 0, "port 0 silent");
-    silent_switch[0] = 0;
-    silent_switch[1] = 1;
-    commit_size(0, 5, 0, "port 1 silent");
-    silent_switch[1] = 0;
-    write_expect(16'h0200, 1500, 0);
-    read_expect(16'h0204, 32'h2A5);
-    write_expect(16'h0200, 3, 0);
-    read_expect(16'h0208, 32'h2345_6789);
-
-    // the packer domain already in reset
-    asks = switch_asks;
-    rst_pk <= 1;
-    repeat (10) @(posedge clk_ctl);
-    fork
-      commit_size(0, 6, 0, "packer in reset");
-      begin
-        do @(negedge clk_ctl); while (!(rsp_valid && dut.rq_addr == 16'h0124));
-        repeat (5) @(posedge clk_ctl);
-        rst_pk <= 0;
-      end
-    join
-    check(switch_asks == asks, "no port asked while the packer is in reset");
-
-    // a packer reset that holds port 0's answer past the answer limit
-    extra_latency = 40;
-    fork
-      commit_size(0, 0, 0, "packer reset while port 0 answers");
-      begin
-        int asked;
-        asked = switch_asks[0];
-        while (switch_asks[0] == asked) @(posedge clk_pk);
-        repeat (5) @(posedge clk_pk);
-        rst_pk <= 1;
-        repeat (1100) @(posedge clk_ctl);
-        rst_pk <= 0;
-      end
-    join
-    extra_latency = 0;
-
-    // a packer reset from each packer cycle after port 0 has answered
-    for (int cycles = 0; cycles < 16; cycles++)
-      fork
-        commit_size(!expected_active[9][0], STATUS_EITHER, 0,
-                    $sformatf("packer reset %0d cycles after port 0 switched", cycles));
-        begin
-          int answered;
-          answered = switch_answers[0];
-          while (switch_answers[0] == answered) @(posedge clk_pk);
-          repeat (cycles) @(posedge clk_pk);
-          rst_pk <= 1;
-          repeat (20) @(posedge clk_ctl);
-          rst_pk <= 0;
-        end
-      join
-    $display("[tb] packer reset between the ports in %0d cases, after port 1 was asked in %0d", switch_reset_mid,
-             switch_reset_late);
-    check(switch_reset_mid > 0 && switch_reset_late > 0, "the packer reset met both steps of the switch");
-
-    // A control reset between the ports drops the commit's answer, and the active set brings port 0
-    // back to the size in force.
-    $display("[tb] control reset between the ports");
-    before0 = global_writes[0];
-    before1 = global_writes[1];
-    asks = switch_asks;
-    write_expect(16'h0128, !expected_active[9][0], 0);
-    @(negedge clk_ctl);
-    req_tag   = req_tag + 1;
-    req_valid = 1;
-    req_write = 1;
-    req_addr  = 16'h0124;
-    while (!req_ready) @(negedge clk_ctl);
-    @(negedge clk_ctl);
-    req_valid = 0;
-    answered = switch_answers[0];
-    for (int waited = 0; switch_answers[0] == answered && waited < 2000; waited++) @(posedge clk_pk);
-    @(negedge clk_ctl);
-    rst_ctl = 1;
-    repeat (4) @(negedge clk_ctl);
-    rst_ctl = 0;
-    check(port_wide[0] != expected_active[9][0] && switch_asks[1] == asks[1], "port 0 switched alone before the reset");
-    wait_push(before0, before1);
-    check_active("after a control reset between the ports");
-    write_expect(16'h0128, expected_active[9], 0);
-
-    // the 16-byte floor, then back to 8 bytes with every ring off
-    if (expected_active[9] == 0) commit_size(1, 0, 0, "for the 16-byte floor");
-    floor_walk(1);
-    rings_off();
-    commit_size(0, 0, 0, "with every ring off");
+    -> sizes_go;
+    @(sizes_done);
 
     $display("[tb] packer reset");
-    rst_pk <= 1;
+    packer_reset(1);
     repeat (10) @(posedge clk_ctl);
     access(0, 16'h0004, 0);
     check(last_data[15], "status shows the packer reset");
@@ -1015,7 +1263,7 @@ module tb_control;
     read_expect(16'h0204, 0, 6);
     before0 = global_writes[0];
     before1 = global_writes[1];
-    rst_pk <= 0;
+    packer_reset(0);
     wait_push(before0, before1);
     read_expect(16'h0204, 32'h2A5);
 
@@ -1100,6 +1348,10 @@ module tb_control;
     wait_reset(0, 1, 10us);
     $display("[tb] link 0 reset %0.3f us after the clock stopped", (t_event - t_stop) / 1us);
     check(link_reset[0] === 1 && t_event - t_stop <= 0.28us && t_event - t_stop >= 0.21us, "clock loss detection time");
+
+    // the lanes of a link whose clock has stopped answer at once with the last copy
+    -> stopped_go;
+    @(stopped_done);
     #2us link_run[0] = 1;
     t_stop = $realtime;
     #5us link_run[0] = 0;
@@ -1128,6 +1380,10 @@ module tb_control;
     #12us check(link_reset == 3'b000, "links return after lock");
     read_expect(16'h0480, 1);
     read_expect(16'h0484, 0);
+
+    $display("[tb] clock frequency");
+    -> clocks_go;
+    @(clocks_done);
 
     $display("[tb] flash");
     write_expect(16'h080C, 0, 0);
@@ -1207,7 +1463,7 @@ module tb_control;
   end
 
   initial begin
-    #40ms;
+    #260ms;
     $display("[tb] FAILED: time-out");
     $finish;
   end

@@ -23,7 +23,7 @@ if [ -n "$PLANT" ]; then
     4) pattern='s/available\[2\] \&\& !turn_waiting,/available[2],/' ;;
     5) pattern='s/    if (timer_expired || nak_value != nak_seen) replay_pending/    if (timer_expired || nak_value != nak_seen || abort) replay_pending/' ;;
     6) pattern='s/    pointer     = (start \&\& !grant\[2\])/    pointer     = (grant != 0 \&\& !grant[2])/' ;;
-    7) pattern='s/ + 8'"'"'(replay_step) - 8'"'"'(walk_phase);/ + 8'"'"'(replay_step);/' ;;
+    7) pattern='s/  assign skip_now = skip_due \&\& !replay_flush;/  assign skip_now = 1'"'"'b0;/' ;;
     *) echo "unknown plant $PLANT"; exit 2 ;;
   esac
   sed -i "$pattern" "$work/rtl/rxp_egress_tx.sv"

@@ -12,7 +12,8 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   "$root"/rtl/common/rxp_async_fifo.sv "$root"/rtl/common/rxp_cdc_value.sv \
   "$root"/rtl/ingress/rxp_lane_align.sv "$root"/rtl/ingress/rxp_crc32_step.sv "$root"/rtl/ingress/rxp_ingress_fifo.sv \
   "$root"/rtl/ingress/rxp_ingress_link.sv \
-  "$root"/tb/unit/ingress/tb_lane_model.sv "$root"/tb/unit/ingress/tb_ingress_link.sv \
+  "$root"/rtl/ctrl/rxp_record_copy.sv "$root"/tb/unit/ingress/tb_lane_model.sv \
+  "$root"/tb/unit/ingress/tb_lane_records.sv "$root"/tb/unit/ingress/tb_ingress_link.sv \
   > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
 echo "running tb_ingress_link"

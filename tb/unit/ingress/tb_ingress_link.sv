@@ -12,8 +12,10 @@ module tb_ingress_link;
 
   logic clk_link = 1'b0;
   logic clk_pk   = 1'b0;
+  logic clk_ctl  = 1'b0;
   always #(LINK_HALF_PS) clk_link = ~clk_link;
   always #(PK_HALF_PS)   clk_pk   = ~clk_pk;
+  always #(10000)        clk_ctl  = ~clk_ctl;
 
   logic                   rst_link = 1'b1;
   logic                   rst_pk   = 1'b1;
@@ -35,6 +37,10 @@ module tb_ingress_link;
   logic                   data_valid;
   logic                   data_ready = 1'b0;
   logic [63:0]            data_word;
+  logic [8*29-1:0]        lane_record;
+  logic [10:0]            link_record;
+  logic                   record_request;
+  logic                   record_acknowledge;
 
   tb_lane_model #(.LANES(8), .BIT_PS(BIT_PS)) lanes (
     .clk(clk_link), .tx_word, .lane_bits,
@@ -45,9 +51,14 @@ module tb_ingress_link;
     .clk_link, .rst_link, .lane_bits,
     .delay_load_n, .delay_move, .delay_direction, .delay_cflag,
     .link_ready, .pause, .lost_framing, .stats,
+    .lane_record, .link_record, .record_request, .record_acknowledge,
     .clk_pk, .rst_pk,
     .desc_valid, .desc_ready, .desc_queue, .desc_length, .desc_hash,
     .data_valid, .data_ready, .data_word
+  );
+
+  tb_lane_records #(.LANES(8), .BIT_PS(BIT_PS)) records (
+    .clk_ctl, .lane_record, .link_record, .record_request, .record_acknowledge
   );
 
   int errors = 0;
@@ -161,6 +172,7 @@ module tb_ingress_link;
   bit          honour_pause = 1'b1;
   logic [3:0]  ready_delay = '0;
   logic [15:0] pause_delay = '1;
+  bit          break_pattern = 1'b0;
 
   always @(posedge clk_link) begin
     ready_delay <= {ready_delay[2:0], link_ready};
@@ -174,6 +186,10 @@ module tb_ingress_link;
 
     if (!tx_traffic) begin
       tx_word    <= (tx_pattern < 2) ? 32'hFFFF_FFFF : 32'h0;
+      if (break_pattern && ready_delay[0] && tx_pattern == 1) begin
+        tx_word       <= 32'h0;
+        break_pattern = 1'b0;
+      end
       tx_pattern = (tx_pattern + 1) % 4;
       if (tx_pattern == 0 && ready_delay[3]) tx_traffic = 1'b1;
     end else begin
@@ -311,6 +327,32 @@ module tb_ingress_link;
     end
   endtask
 
+  // scans that ended, each of which must give one counted attempt
+  int scans_seen = 0;
+
+  always @(posedge clk_link)
+    if (dut.align.to_centre) scans_seen++;
+
+  // the records of a locked link against the DELAYF model and the lane lags
+  task automatic check_records(input string what, input int scans_before, input int attempts_before);
+    int    aligned [8];
+    string problem;
+    cycles(100);
+    check(records.result() == 1, $sformatf("%s: record result %0d after a lock", what, records.result()));
+    check(8'(records.attempts() - attempts_before) == 8'(scans_seen - scans_before),
+          $sformatf("%s: %0d attempts recorded for %0d scans", what, 8'(records.attempts() - attempts_before),
+                    scans_seen - scans_before));
+    for (int l = 0; l < 8; l++) begin
+      problem = records.locked_problem(l, lanes.tap_of(l), 12, 36);
+      check(problem == "", {what, ": ", problem});
+      aligned[l] = records.aligned_bits(l, lanes.delay_of(l));
+      check(aligned[l] == aligned[0] && aligned[l] % 4 == 0,
+            $sformatf("%s: lane %0d slip %0d leaves it %0d bits behind, lane 0 %0d", what, l, records.slip(l),
+                      aligned[l], aligned[0]));
+    end
+    if (errors != 0) records.show(what);
+  endtask
+
   task automatic wait_drained(input string what);
     int n;
     n = 0;
@@ -354,6 +396,9 @@ module tb_ingress_link;
     int aborted_before;
     int committed_before;
     int hashed_before;
+    int scans_before;
+    int attempts_before;
+    logic [8*29+10:0] copy_before;
     int n;
     Packet p;
     byte inner[];
@@ -376,6 +421,8 @@ module tb_ingress_link;
         if (pattern == 3 && phase != 1) continue;
         $display("%0t training word phase %0d skew pattern %0d", $time, phase, pattern);
         trained_before = stat(3);
+        scans_before = scans_seen;
+        attempts_before = records.attempts();
         set_lanes(phase, pattern);
         link_reset(20);
         wait_ready($sformatf("phase %0d pattern %0d", phase, pattern));
@@ -383,13 +430,77 @@ module tb_ingress_link;
         check(stat(3) == trained_before + 1, "training completion not counted");
         for (int l = 0; l < 8; l++) $write(" %0d", lanes.tap_of(l));
         $display("  taps");
+        check_records($sformatf("phase %0d pattern %0d", phase, pattern), scans_before, attempts_before);
+        if (phase == 1 && pattern == 3) records.show("random skew");
         send_mix(8);
         wait_drained($sformatf("phase %0d pattern %0d", phase, pattern));
         check(!lost_framing, "lost framing on good traffic");
       end
+
+    // a lane whose eye is too small never locks, and every attempt is recorded with its fault
+    $display("%0t lane 5 eye too small", $time);
+    scans_before = scans_seen;
+    attempts_before = records.attempts();
+    lanes.set_guard(5, 800);
+    link_reset(20);
+    n = 0;
+    while (scans_seen - scans_before < 3 && n < 200000) begin
+      @(posedge clk_link);
+      n++;
+    end
+    cycles(400);
+    records.show("eye too small");
+    check(!link_ready, "link ready with a closed eye on lane 5");
+    check(records.result() == 2, $sformatf("eye too small recorded as %0d", records.result()));
+    check(8'(records.attempts() - attempts_before) == 8'(scans_seen - scans_before) && scans_seen - scans_before >= 3,
+          $sformatf("%0d attempts recorded for %0d scans", 8'(records.attempts() - attempts_before),
+                    scans_seen - scans_before));
+    for (int l = 0; l < 8; l++)
+      if (l == 5)
+        check(records.fault(l) && records.width(l) < 8, "lane 5 not recorded at fault with a small window");
+      else
+        check(!records.fault(l) && records.width(l) >= 8, $sformatf("lane %0d recorded at fault", l));
+
+    // a link reset between the scan and the read leaves the copy
+    $display("%0t link reset between the scan and the read", $time);
+    while (!dut.align.state[1]) @(posedge clk_link);
+    @(posedge clk_link) rst_link <= 1'b1;
+    cycles(100);
+    copy_before = records.copy;
+    cycles(30000);
+    check(records.copy == copy_before, "the record copy changed in a link reset");
+    check(records.result() == 2, "the record of the failed attempt lost in a link reset");
+    lanes.set_guard(5, 400);
+    scans_before = scans_seen;
+    attempts_before = records.attempts();
+    @(posedge clk_link) rst_link <= 1'b0;
+    wait_ready("after a lane that never locked");
+    check_records("after a lane that never locked", scans_before, attempts_before);
+
+    // a pattern that breaks after the lock and before traffic ends the same attempt
+    $display("%0t pattern broken before traffic", $time);
+    scans_before = scans_seen;
+    attempts_before = records.attempts();
+    break_pattern = 1'b1;
+    link_reset(20);
+    n = 0;
+    while (!lost_framing && n < 60000) begin
+      @(posedge clk_link);
+      n++;
+    end
+    cycles(200);
+    check(lost_framing, "a pattern broken before traffic kept framing");
+    check(records.result() == 6, $sformatf("pattern broken before traffic recorded as %0d", records.result()));
+    check(8'(records.attempts() - attempts_before) == 8'(scans_seen - scans_before),
+          $sformatf("pattern broken: %0d attempts recorded for %0d scans",
+                    8'(records.attempts() - attempts_before), scans_seen - scans_before));
+
     set_lanes(2, 3);
+    scans_before = scans_seen;
+    attempts_before = records.attempts();
     link_reset(20);
     wait_ready("random skew");
+    check_records("random skew", scans_before, attempts_before);
 
     // bad CRC-32 drops one packet and keeps framing
     $display("%0t bad CRC-32", $time);
@@ -662,6 +773,10 @@ module tb_ingress_link;
     $display("%0t stats committed %0d crc %0d lost %0d trained %0d words %0d overflow %0d bytes %0d aborted %0d",
              $time, stat(0), stat(1), stat(2), stat(3), stat(4), stat(5), stat(6), stat(7));
     check(received_hashed > 100 && received - received_hashed > 100, "both headers received throughout");
+    $display("%0t edge pairs of %0d locked lanes give a mean step of %.2f ps", $time, records.pair_count,
+             records.mean_step_ps());
+    check(records.pair_count >= 100 && records.mean_step_ps() > 24.0 && records.mean_step_ps() < 26.5,
+          "the edge pairs do not give the 25 ps step of the DELAYF model");
     if (errors == 0) begin
       $display("PASS tb_ingress_link, %0d packets received, %0d with a hash", received, received_hashed);
       $finish;

@@ -25,6 +25,7 @@ module tb_lane_model #(
   localparam int RING = 256;
 
   longint lag_ps [LANES];
+  int     guard_ps [LANES];
   int     tap [LANES];
   int     tap_late1 [LANES];
   int     tap_late2 [LANES];
@@ -35,6 +36,7 @@ module tb_lane_model #(
   initial begin
     for (int l = 0; l < LANES; l++) begin
       lag_ps[l]    = 0;
+      guard_ps[l]  = GUARD_PS;
       tap[l]       = DEFAULT_TAP;
       tap_late1[l] = DEFAULT_TAP;
       tap_late2[l] = DEFAULT_TAP;
@@ -52,6 +54,16 @@ module tb_lane_model #(
 
   function automatic int tap_of(input int lane);
     return tap[lane];
+  endfunction
+
+  // narrow or widen the eye of one lane
+  function automatic void set_guard(input int lane, input int guard);
+    guard_ps[lane] = guard;
+  endfunction
+
+  // delay from the transmitted bit to the sampling point, lag and tap
+  function automatic longint delay_of(input int lane);
+    return lag_ps[lane] + longint'(tap[lane] * TAP_PS);
   endfunction
 
   always @(posedge clk) begin
@@ -87,7 +99,7 @@ module tb_lane_model #(
         end else begin
           bit_index = sample_time / BIT_PS;
           fraction  = sample_time - bit_index * BIT_PS;
-          if (fraction < GUARD_PS || fraction > BIT_PS - GUARD_PS)
+          if (fraction < guard_ps[l] || fraction > BIT_PS - guard_ps[l])
             lane_bits[4*l + t] <= 1'($urandom_range(1));
           else
             lane_bits[4*l + t] <= stream[l][bit_index % RING];

@@ -45,6 +45,10 @@ module tb_return_link;
   logic [15:0]           eg_credit_limit;
   logic [7:0]            ret_ack_seq;
   logic [3:0]            ret_nak_count;
+  logic [2*29-1:0]       lane_record;
+  logic [10:0]           link_record;
+  logic                  record_request;
+  logic                  record_acknowledge;
 
   tb_lane_model #(.LANES(2), .BIT_PS(BIT_PS), .DEFAULT_TAP(0)) lanes (
     .clk(clk_link), .tx_word(tx_byte), .lane_bits,
@@ -52,6 +56,10 @@ module tb_return_link;
   );
 
   rxp_return_link dut (.*);
+
+  tb_lane_records #(.LANES(2), .BIT_PS(BIT_PS)) records (
+    .clk_ctl, .lane_record, .link_record, .record_request, .record_acknowledge
+  );
 
   int errors = 0;
 
@@ -221,6 +229,34 @@ module tb_return_link;
     end
   endtask
 
+  // scans that ended, each of which must give one counted attempt
+  int scans_seen = 0;
+
+  always @(posedge clk_link)
+    if (dut.align.to_centre) scans_seen++;
+
+  // the records of a locked link against the DELAYF model and the lane lags
+  task automatic check_records(input string what, input int scans_before, input int attempts_before,
+                               input int result = 1);
+    int    aligned [2];
+    string problem;
+    cycles(100);
+    check(records.result() == result, $sformatf("%s: record result %0d, expected %0d", what, records.result(),
+                                                result));
+    check(8'(records.attempts() - attempts_before) == 8'(scans_seen - scans_before),
+          $sformatf("%s: %0d attempts recorded for %0d scans", what, 8'(records.attempts() - attempts_before),
+                    scans_seen - scans_before));
+    for (int l = 0; l < 2; l++) begin
+      problem = records.locked_problem(l, lanes.tap_of(l), 12, 36);
+      check(problem == "", {what, ": ", problem});
+      aligned[l] = records.aligned_bits(l, lanes.delay_of(l));
+    end
+    check(aligned[1] == aligned[0] && aligned[0] % 4 == 0,
+          $sformatf("%s: slips %0d and %0d leave the lanes %0d and %0d bits behind", what, records.slip(0),
+                    records.slip(1), aligned[0], aligned[1]));
+    if (errors != 0) records.show(what);
+  endtask
+
   task automatic wait_sent();
     while (tx_queue.size() != 0 || tx_index != 0) @(posedge clk_link);
     cycles(40);
@@ -303,6 +339,8 @@ module tb_return_link;
     int gap_before;
     int crc_before;
     int room_before;
+    int scans_before;
+    int attempts_before;
     logic [7:0] seq_before;
 
     set_lanes(0, 0);
@@ -317,11 +355,15 @@ module tb_return_link;
       for (int pattern = 0; pattern < 4; pattern++) begin
         $display("%0t training word phase %0d skew pattern %0d", $time, phase, pattern);
         trained_before = stat(5);
+        scans_before = scans_seen;
+        attempts_before = records.attempts();
         set_lanes(phase, pattern);
         link_reset(20);
         wait_ready($sformatf("phase %0d pattern %0d", phase, pattern));
         cycles(2);
         check(stat(5) == trained_before + 1, "training completion not counted");
+        check_records($sformatf("phase %0d pattern %0d", phase, pattern), scans_before, attempts_before);
+        if (phase == 0 && pattern == 3) records.show("random skew");
         if (phase == 0 && pattern == 0) begin
           cycles(500);
           check(!eg_status_valid, "eg_status_valid before any status message");
@@ -463,11 +505,14 @@ module tb_return_link;
     // a broken pattern after link-ready loses framing
     $display("%0t broken pattern before traffic", $time);
     lost_before = stat(4);
+    scans_before = scans_seen;
+    attempts_before = records.attempts();
     break_pattern = 1'b1;
     link_reset(20);
     wait_ready("broken pattern");
     cycles(100);
     check(lost_framing && stat(4) == lost_before + 1, "broken pattern before traffic kept framing");
+    check_records("broken pattern", scans_before, attempts_before, 6);
     link_reset(20);
     wait_ready("after broken pattern");
     check_egress("after broken pattern");
@@ -513,6 +558,10 @@ module tb_return_link;
     wait_delivered("destination resets");
     check_egress("destination resets");
 
+    $display("%0t edge pairs of %0d locked lanes give a mean step of %.2f ps", $time, records.pair_count,
+             records.mean_step_ps());
+    check(records.pair_count >= 30 && records.mean_step_ps() > 24.0 && records.mean_step_ps() < 26.5,
+          "the edge pairs do not give the 25 ps step of the DELAYF model");
     $display("%0t stats accepted %0d crc %0d gap %0d no-room %0d lost %0d trained %0d status %0d slots %0d",
              $time, stat(0), stat(1), stat(2), stat(3), stat(4), stat(5), stat(6), stat(7));
     if (errors == 0) begin

@@ -75,7 +75,35 @@ run and the commit it comes from. Commits after 3a1f348 change only documents an
 | update.bit | 1,437,051 | a9897dc2f035321007d815b404ef2a844d15fc929a0e499927471503d6a88a26 |
 | rxp_flash.bin | 16,777,216 | df39d152f71cd0db56268c7d6fc2bb9dbc98982e126d0034eed81eede547d82b |
 
-### Met
+### Release 1.2 under way
+
+The tree after commit f7b35ce carries the first parts of release 1.2 (map version 3, RELEASE
+0x00000102), which is not yet built or released. The figures in *Met* below are those of release
+1.1 and do not hold for this RTL until they are run again. What was run on the new RTL in this
+tree is listed here, and what was not is in the known issues.
+
+- **Completions at low load.** The ring sweep is replaced by a search of four rings a cycle
+  from LUT copies of the ring and interrupt deadlines, which flags every expiry and due interrupt
+  within 523 ns. Padded lines draw tokens from one bucket for the card, 2.020 M padded lines a
+  second with 8-byte and 0.745 M with 16-byte entries, derived from the spread's full-line load
+  less a reserve of 2 points (runs/padded_budget.md). The ring timer is 0 or 6 to 32,767 ticks,
+  resets to 64, and no longer depends on the active rings. The writer alone meets 125 MHz on
+  three seeds (130.1, 134.2 and 130.7 MHz, `make ooc UNIT=completion`).
+- **Replay.** An ACK taken during a replay stops the resend of the packets it covers: none starts
+  more than 5 cycles after the ACK. The link model checks the rule and finds its two planted bugs,
+  and the replay tests pass (runs/replay_skip.md).
+- **Bring-up readouts.** Each of the 18 receive lanes keeps the record of its last training attempt
+  in control-domain registers, and each forwarded clock's offset is counted in ppm
+  (runs/readouts.md, doc/registers.rst).
+- **Completion size through table 0.** Port table 0 entry 9 is applied only through the size
+  switch's idle check.
+
+Before the commit that brought these parts, `make -j4 ci` on a copy of the tree passed lint, the
+document check, all seven unit testbenches, the 51 tests of the CI list, the four-state Icarus
+run, synthesis, packing and the pin check (54,050 logic cells, 34,955 flip-flops, 156 EBR). The
+copy had no git metadata, so its planted-bug stage could not list the files and did not run.
+
+### Met (release 1.1)
 
 | Target | Figure | Where |
 |---|---|---|
@@ -135,11 +163,13 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
    cells have no delays, and only seed 1 is run (runs/netlist_resets.md).
 9. **Seeds of the rate runs.** Every rate run uses seed 1 except the four `_seed2` runs. Loss
     detection measured up to 0.277 µs against the derived 0.28 µs bound (runs/data_tests.md).
-10. **Replay of short packets.** An ACK taken 3 or more cycles into a timer replay removes none of
-    the one-frame link packets it covers, because they replay every 2 cycles and the
-    acknowledgement walk frees one every 4. All 16 covered write acks were resent, the last 38
-    cycles (263 ns at the bridge) after the ACK, and the bridge dropped each copy as a duplicate
-    (runs/replay_window.md, review row V-15).
+10. **Replay of short packets (fixed in the tree, not released).** In release 1.1 an ACK taken 3
+    or more cycles into a timer replay removed none of the one-frame link packets it covered, and
+    all 16 covered write acks were resent up to 38 cycles after it (runs/replay_window.md). The
+    tree's egress jumps to the first uncovered packet, and no covered resend starts more than 5
+    cycles after the ACK (runs/replay_skip.md). The egress alone now clears 200 MHz by 1.9 to
+    2.5 % (203.7 to 205.0 MHz), against 5.9 to 7.8 % before. The worst case of the bound, an
+    eight-frame covered packet begun in the cycle after the ACK, was not produced by a test.
 11. **Writer close rate at the top level.** The writer is built for 3.3 M line closes a second a
     port, and the floors admit up to 3.0 M with 8-byte entries. The rate runs reach 2.28 M a second with 8-byte entries and 2.02 M with 16-byte entries on
     one port, because a trickle ring's completions must be spaced by the ring timer and one scan
@@ -178,9 +208,34 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
     builds with the present accesses, and the fault can come back as the block grows
     (runs/bringup_guide.md). The writer's unit testbench met the same fault when
     `test_reserve_at_padding` was added, and runs that step in a process of its own.
-21. **Completion size through table 0.** Port table 0 entry 9 sets the completion size without a
-    check. Only the control block writes it, after the checked switch of table 9, so a port-bus
-    write of entry 9 from elsewhere would switch a port with rings enabled.
+21. **Completion size through table 0 (fixed in the tree, not released).** In release 1.1 port
+    table 0 entry 9 set the completion size without a check. The tree's writer takes the entry only
+    through the size switch's idle check.
+22. **Release 1.2 not built or run.** The tree's RTL (writer search and padded-line budget,
+    replay skip, bring-up readouts, map version 3) has passed lint, the unit testbenches and the
+    CI list, synthesis and packing (see the CI row). It has not been placed and routed on the
+    full device, so the packer margin with the new logic is unknown, and `make full`, `make rate`,
+    `make netlist`, `make seeds`, `make ooc-all` and `make model` have not run on it. The new
+    top-level tests of tests/full.list (lone padding, tokens short, one port, timer change, the
+    bucket across a reset, interrupts together, the size entry, the padded domain resets), the
+    latency runs and the padded-line runs at the smallest ring timer in tests/rate.list have not
+    been run as a whole list on the final tree.
+23. **Readouts not tested at the top level.** The lane records and clock counters are checked by
+    the ingress, return and control unit testbenches (runs/readouts.md). No top-level test yet
+    compares every readout with the lane delays, skews, jitter and clock offsets that the
+    testbench sets, or covers a lane that never locks, a link reset between scan and read, or a
+    read while a link's clock is stopped.
+24. **Resources of the new logic.** Synthesis and packing of the tree give 54,050 logic cells
+    (64 %), 34,955 flip-flops and 156 EBR, against 48,802, 32,524 and 156 in release 1.1. The
+    5,248 more logic cells include 663 distributed-RAM blocks (the writers' deadline copies among
+    them) and exceed the plan's few thousand LUTs.
+25. **Packer floorplan for 4 %.** Regions of their own for each port's packer, admission and
+    writer were tried twice on release 1.1's netlist (runs 25 and 26 in runs/full_pnr.md). Neither
+    placed: the static placer's legaliser spent 35 and 110 minutes moving cells into the regions
+    and the runs were stopped, so they have no Fmax. The committed floorplan stays that of run 19,
+    and the best figure stays 1.3 % (known issue 1).
+26. **Latency against release 1.1.** The latency runs measure the tree's RTL at release 1.1's
+    ring timer settings, not release 1.1's own writer with its 512-cycle sweep.
 
 ### Release notes, 1.1
 

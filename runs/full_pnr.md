@@ -628,3 +628,113 @@ attempts, and the 4 % margin stays a known issue. The paths left are cross-unit 
 3.4 ns between cells of one port placed up to 55 tiles apart in a port region of 114 by 48 tiles,
 and admission's request-mask logic; a floorplan that keeps each port's packer, admission and
 writer closer has not been tried.
+
+## Runs 25 and 26: unit regions for packer, admission and writer, not placed
+
+Runs 22 to 24 left the packer's worst seed at cross-unit routes of 2.4 to 3.4 ns and at writer
+cells placed far from the rest of the writer. The endpoint figures of run 19 (commit d0d419c, the
+same netlist as e9d3126) show where each seed ends:
+
+| Seed | Worst packer endpoint of run 19 | ns | Last net |
+|---|---|---|---|
+| 1 | `g_port[0].admission.hash_started` CE | 10.27 | `cmd_start`, from the packer's flush intake at (41,30) |
+| 2 | `g_port[0].writer.stat[1]` CE | 10.48 | `arm_e`, (81,25) to (61,35) |
+| 3 | `g_port[0].admission.desc_flush` DI | 10.34 | 10 LUT levels inside admission |
+| 4 | `g_port[1].writer.stat[1]` CE | 10.53 | `arm_e`, (96,65) to (67,65) |
+
+```
+run 19 seed 4: Info:    routing  1.59  7.51 Net g_port[1].writer.pad_fit_e_LUT4_B_Z[1] (103,85) -> (110,66)
+run 19 seed 4: Info:    routing  1.48 10.53 Net g_port[1].writer.arm_e_LUT4_C_Z_LUT4_C_Z (96,65) -> (67,65)
+run 19 seed 2: Info:    routing  2.15  2.54 Net g_port[0].hold_ring[2] (65,26) -> (87,15)
+```
+
+Without unit regions the placer puts each unit in the same place on every seed of runs 19 to
+24. The boxes below hold 90 % of each unit's cells in run 19, seed 1:
+
+| Unit | Port 0 | Port 1 |
+|---|---|---|
+| packer | x 24-79, y 7-29 | x 22-84, y 73-91 |
+| admission | x 22-92, y 19-48 | x 28-94, y 57-76 |
+| writer | x 47-107, y 5-38 | x 65-118, y 64-90 |
+| control | x 42-93, y 39-61 | |
+| egress | x 90-123, y 15-65 | |
+
+Admission spreads across the full width under its packer and the writer over the right half
+of the port, so the two overlap by 45 columns and their ports run up to 55 tiles.
+
+### Run 25: admission and writer side by side on the middle EBR rows
+
+Run 25 gave each packer, admission and writer a region of its own, with the unit's reset copy
+inside it. Each packer straddled its edge EBR row (22 and 82), and admission and the writer sat
+side by side on the next row toward the middle (46 and 70), admission under the left half of the
+packer and the writer under the right half. The ingress regions were narrowed to x 2-21 and the
+egress region to x 100-124 to keep them out of the writer regions.
+
+| Region | Box (x0, y0, x1, y1) | EBR row | LUTs / sites | EBRs / sites |
+|---|---|---|---|---|
+| packer0 | 14, 13, 106, 33 | 22 | 6,628 / 14,880 | 36 / 40 |
+| admission0 | 22, 35, 57, 54 | 46 | 3,326 / 5,472 | 12 / 16 |
+| writer0 | 58, 35, 99, 54 | 46 | 4,119 / 6,384 | 11 / 18 |
+| packer1 | 14, 76, 106, 93 | 82 | 6,649 / 12,648 | 36 / 40 |
+| admission1 | 22, 55, 57, 75 | 70 | 3,961 / 5,472 | 12 / 16 |
+| writer1 | 58, 55, 99, 75 | 70 | 4,046 / 6,384 | 11 / 18 |
+
+Each writer region has 6,384 LUT sites for 4,119 LUTs, which leaves about 1,000 more LUTs a port
+at 80 % fill. The floorplan script now counts the sites of each region, prints each region's fill
+and stops with an error when a region cannot hold its cells (a writer0 box of 7 by 7 tiles stops
+it with `regions too small for their cells: writer0`).
+
+The netlist was that of run 19 (byte for byte). None of the four seeds finished placement. Each
+legalised its 270 block RAM and other hard cells and then spent 35 minutes (28 CPU minutes) in
+the strict legaliser on the 51,813 logic cells, a step that takes a small part of run 19's 12 to
+15 minutes. The runs were stopped.
+
+```
+Info: Strict legalising 270 cells...
+Info: HPWL after legalise: 341638.687500 (delta: 72857.437500)
+Info: Strict legalising 51813 cells...
+```
+
+The static placer places every cell over the whole device before it looks at any region, and
+the strict legaliser then searches for a free site in a window that starts at the cell's solved
+position and widens slowly, ripping up other cells as it widens. The middle rows that run 25 gave
+to admission and the writer are where the placer puts the control block (x 42-93, y 39-61), and
+the writers were 20 to 40 tiles below where the placer puts them, so thousands of cells had to
+move that far.
+
+### Run 26: regions around the placer's own arrangement
+
+Run 26 kept each unit where the placer puts it and only cut the spread. Each writer sits beside
+its packer's right end, toward the egress, and admission sits between the packer and the middle,
+overlapping the writer. The ingress, egress and return regions are those of run 19.
+
+| Region | Box (x0, y0, x1, y1) | EBR rows | LUTs / sites | EBRs / sites |
+|---|---|---|---|---|
+| packer0 | 8, 2, 96, 33 | 22 | 6,628 / 21,360 | 36 / 39 |
+| admission0 | 48, 23, 94, 50 | 46 | 3,326 / 9,776 | 12 / 20 |
+| writer0 | 74, 2, 112, 46 | 22, 46 | 4,119 / 12,792 | 11 / 34 |
+| packer1 | 8, 71, 96, 93 | 82 | 6,649 / 15,664 | 36 / 39 |
+| admission1 | 48, 52, 94, 78 | 70 | 3,961 / 9,400 | 12 / 20 |
+| writer1 | 74, 56, 116, 93 | 70, 82 | 4,046 / 12,040 | 11 / 38 |
+
+Again with run 19's netlist, all four seeds stayed in the same legalising step for 110 minutes,
+on a machine shared with other work, and were stopped. No seed was routed, so neither run has
+Fmax figures, worst paths or a placement picture.
+
+| Run | Seeds 1 / 2 / 3 / 4 | Result |
+|---|---|---|
+| 19 (e9d3126, run 19 floorplan) | packer 97.4 / 95.4 / 96.7 / 95.0, every clock met | 1.3 % on the worst seed |
+| 25 (run 19 netlist, middle-row regions) | not placed | stopped after 35 min in legalisation |
+| 26 (run 19 netlist, regions around the placer's arrangement) | not placed | stopped after 110 min in legalisation |
+
+The fixes of runs 22 and 23 were not placed on either floorplan. The fixes of run 23, applied to
+commit f7b35ce, synthesize to the netlist of run 23 byte for byte, and the admission and writer
+unit testbenches pass on them, including the writer step that raises a reservation in the cycle
+of its ring's padding. Run 24 leaves the arriving reservation out of the padding, which that step
+exists to catch, so it was not carried forward.
+
+Region constraints in this flow are applied only by the legaliser, so a region changes the
+placement only as far as the legaliser can move cells into it in a reasonable time. The next
+try should either make the solved positions agree with the regions before legalisation, or
+measure the legaliser alone with one unit region at a time to find which region holds it up. The
+4 % margin stays a known issue, with run 19's 1.3 % as the best figure.

@@ -1,10 +1,13 @@
 # Ingress link testbench
 
-The testbench drives `rxp_ingress_link` through a bit-level model of its eight lanes. Each lane has its own lag, a DELAYF with 128 taps of 25 ps, and an eye that returns random bits within 400 ps of every bit edge, with occasional jitter outliers. A transmitter model sends the training pattern until it sees link-ready and then packets in the ingress format, about half of them with the three-word header that carries a flow hash. A packer model takes descriptors and data words with random stalls and compares every descriptor field, the hash and its valid bit included, and every data word. You run it with `tb/unit/ingress/run.sh`, and it prints `PASS tb_ingress_link` or stops with an error.
+The testbench drives `rxp_ingress_link` through a bit-level model of its eight lanes, and copies its lane records into a 50 MHz domain through the control block's `rxp_record_copy`. Each lane has its own lag, a DELAYF with 128 taps of 25 ps, and an eye that returns random bits within 400 ps of every bit edge, with occasional jitter outliers. A transmitter model sends the training pattern until it sees link-ready and then packets in the ingress format, about half of them with the three-word header that carries a flow hash. A packer model takes descriptors and data words with random stalls and compares every descriptor field, the hash and its valid bit included, and every data word. You run it with `tb/unit/ingress/run.sh`, and it prints `PASS tb_ingress_link` or stops with an error.
 
 | Step | What is checked |
 |---|---|
 | Training | word phases 0 to 3 with lane skews of 0, a ramp to 2 bit times, 0 and 2 bit times on alternate lanes, and random, followed by traffic of 64 to 9,216 bytes |
+| Lane records | after every lock the record's result is 1, one attempt is counted per finished scan, the chosen tap is the middle of the widest run and is the tap that the DELAYF model holds, the slips align every lane to one word, and the edge pair lies one bit time from the widest run (a mean step of 24 to 26.5 ps over all locked lanes, against the 25 ps of the model, because jitter trims the widest run more than the outermost tap of the other eye), with no pair where the sweep cuts the widest run |
+| Lane that never locks | with lane 5's eye closed, every finished scan is counted with result 2 and only lane 5 is at fault, a 200 µs link reset after a scan leaves the record copy unchanged, and the link locks again once the eye opens |
+| Pattern broken before traffic | a pattern word out of place after link-ready gives result 6 without counting a new attempt |
 | Bad CRC-32 | that packet only is dropped and counted, framing stays locked |
 | Padding | bytes past the length are zero in the FIFO, with either header |
 | Mixed headers | three-word and two-word headers back to back, with hash words of 0, all ones, the idle code and both start codes, each delivered with its hash, and a zero hash with the valid bit clear for a two-word header |

@@ -11,7 +11,8 @@ The testbench drives `rxp_return_link` through the same lane model as the ingres
 | Bad CRC | two bad slots in a row count one NAK, a status message is taken inside the episode, a bad status message changes nothing |
 | Three and four bad CRCs | three in a row keep framing, four lose it and hold it until the link reset |
 | Link reset | the expected sequence number and NAK count survive it, also in mid-traffic |
-| Broken pattern | a pattern word out of place after link-ready loses framing |
+| Lane records | after every lock the result is 1, one attempt is counted per finished scan, the chosen taps match the DELAYF model, the two slips align the lanes and each edge pair lies one bit time from the widest run |
+| Broken pattern | a pattern word out of place after link-ready loses framing, and the record shows result 6 for the same attempt |
 | Window full | a post to a full port FIFO is dropped and counted without a NAK, the next message is a gap, status still gets through, and the replay is accepted in order |
 | Destination resets | nothing is offered to the packer or control domain during its reset |
 
