@@ -102,6 +102,8 @@ Before the commit that brought these parts, `make -j4 ci` on a copy of the tree 
 document check, all seven unit testbenches, the 51 tests of the CI list, the four-state Icarus
 run, synthesis, packing and the pin check (54,050 logic cells, 34,955 flip-flops, 156 EBR). The
 copy had no git metadata, so its planted-bug stage could not list the files and did not run.
+`bash .ci/run` then passed in 692 s from a clean clone of commit d8a7102 with an empty HOME,
+planted bugs included (4 of 4 caught), with the 51 tests of the CI list.
 
 ### Met (release 1.1)
 
@@ -220,21 +222,28 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
     bucket across a reset, interrupts together, the size entry, the padded domain resets), the
     latency runs and the padded-line runs at the smallest ring timer in tests/rate.list have not
     been run as a whole list on the final tree.
-23. **Readouts not tested at the top level.** The lane records and clock counters are checked by
+23. **New top-level tests that fail.** Of the 31 new lines of tests/full.list, run on a copy of
+    the tree before commit d8a7102, 25 behave as listed and 6 fail (tests/known_failures.list).
+    `timer_change_8` and `_16` expect a line opened while the ring timer is 0 to pad soon after
+    the timer is set again, while the specification now gives such a line the longest deadline
+    (5.2 ms); the test or the rule must change. `reset_return_padded_8` and `_16` pad no quiet
+    line within 10 µs of a return-link reset, and `reset_control_padded_8` and `_16` see port 1
+    ops that do not match the bench's packets after a control reset; neither cause is found yet.
+24. **Readouts not tested at the top level.** The lane records and clock counters are checked by
     the ingress, return and control unit testbenches (runs/readouts.md). No top-level test yet
     compares every readout with the lane delays, skews, jitter and clock offsets that the
     testbench sets, or covers a lane that never locks, a link reset between scan and read, or a
     read while a link's clock is stopped.
-24. **Resources of the new logic.** Synthesis and packing of the tree give 54,050 logic cells
+25. **Resources of the new logic.** Synthesis and packing of the tree give 54,050 logic cells
     (64 %), 34,955 flip-flops and 156 EBR, against 48,802, 32,524 and 156 in release 1.1. The
     5,248 more logic cells include 663 distributed-RAM blocks (the writers' deadline copies among
     them) and exceed the plan's few thousand LUTs.
-25. **Packer floorplan for 4 %.** Regions of their own for each port's packer, admission and
+26. **Packer floorplan for 4 %.** Regions of their own for each port's packer, admission and
     writer were tried twice on release 1.1's netlist (runs 25 and 26 in runs/full_pnr.md). Neither
     placed: the static placer's legaliser spent 35 and 110 minutes moving cells into the regions
     and the runs were stopped, so they have no Fmax. The committed floorplan stays that of run 19,
     and the best figure stays 1.3 % (known issue 1).
-26. **Latency against release 1.1.** The latency runs measure the tree's RTL at release 1.1's
+27. **Latency against release 1.1.** The latency runs measure the tree's RTL at release 1.1's
     ring timer settings, not release 1.1's own writer with its 512-cycle sweep.
 
 ### Release notes, 1.1

@@ -122,10 +122,37 @@ Planted bugs, each caught by a check of the new tests:
 |---|---|---|
 | tb/unit/ingress/mutants.tsv, new rows | 6 | 6 |
 | tb/unit/ret/mutants.tsv, new row | 1 | 1 |
-| tb/unit/ctrl/mutants.sh, new rows | 12 | see below |
+| tb/unit/ctrl/mutants.sh, new rows | 12 | 12 |
 
 The row `enable_floor_staged` left tb/unit/ctrl/mutants.sh, because the ring
-enable no longer checks a floor.
+enable no longer checks a floor. The control row `lane_other_ungated` was
+missed on the first run. The records that the testbench sent held only their
+first lane, because this Verilator keeps only the first element of an
+assignment pattern written to one row of a two-dimensional array, so lanes 1
+to 7 of each link read 0 on both sides. The testbench now sets each lane on its
+own, and the row is caught:
+
+```
+[tb] FAIL 23540000000: read 023c gave 00630101, expected 00000101
+```
+
+## Top-level tests
+
+`run_tests.py --list full` with the lane and control tests of the list and
+`bringup_guide`, on the working tree with the testbench's map version 3:
+
+| Test | Result |
+|---|---|
+| reg_validator, reg_commit_traffic, reset_control, reset_control_16, reset_control_port_answer | pass |
+| lanes_high_taps, model_control_only_sequence, bringup_guide | pass |
+| lanes_eye_closed | fails as it must |
+| reset_control_padded_8, reset_control_padded_16 | FAIL, see below |
+
+The two padded tests add lone packets to quiet rings at a ring timer of 6
+ticks to the control reset. After the links retrain, port 1's packet ops
+follow a different packet order from the one the testbench expects, from the
+first op on (`op 41 is queue 909 length 64, packet 34 was queue 0 length
+166`).
 
 ## Not run
 
