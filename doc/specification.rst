@@ -695,6 +695,12 @@ pattern arrives without error, and then slips the lane by whole bits. A run
 shorter than 8 taps (200 ps) starts training again. The taps stay where
 training put them while traffic runs, and only a retrain moves them.
 
+Training watches each tap for four settle times of 16 link cycles, which is
+256 bits of the pattern on each lane and 32 data edges, and a tap is good
+when none of those bits arrives wrong. The widest run is therefore an upper
+bound on the eye: a tap at which a few edges in a thousand fail usually
+passes.
+
 Lane skew costs no eye, because every lane has its own tap and its own slip,
 so the links take the full 2 bit times of skew. Jitter between a lane and its
 forwarded clock narrows the eye. With the assumed board figure of 300 ps peak
@@ -702,6 +708,47 @@ to peak, training finds a window of about 679 ps (27 taps) and the sampling
 point keeps 314 ps from the jittered edges on either side (see *Derivations,
 Receive eye*). Training still locks with up to 729 ps of jitter, but then with
 no margin, so the links are specified for 300 ps.
+
+Training records
+~~~~~~~~~~~~~~~~
+
+Every training attempt that ends after its scan leaves a record of each lane
+of its link, whether the link locked or not, and the control block shows the
+records as the lane readouts of *Registers, Lane readouts*. An attempt ends
+when it locks, when one of its checks fails (eye too small, edge, alignment or
+pattern) and it starts again, or when lost framing halts it after the scan.
+An attempt that a link reset cuts off ends nothing and leaves the last record.
+A pattern that breaks after link-ready and before the first traffic word
+halts the link, and the halt replaces the result of that same attempt without
+counting a new one.
+
+The eye check and the edge check are made lane by lane. Their failure is the
+result of the whole link, which every lane shows, and the lanes that failed
+the check are marked at fault. Alignment and the pattern check are made on
+the link as a whole, and no lane is marked.
+
+The record of a lane holds the first tap and the length of its widest run,
+the slip that alignment chose (0 when the attempt ended before alignment
+chose one), the fault mark, and an edge one bit time from the widest run.
+Eight or more failing taps in a row separate one eye from the next, because
+jitter breaks the edges of an eye into runs that are a few taps apart. The
+edge is the first good tap of the first eye that starts after the widest run,
+or, where no eye starts after it within the 128 taps, the last good tap of the
+eye before it. It counts only when the widest run has the matching edge
+itself (a failing tap below it for the next eye's left edge, a failing tap
+above it for the previous eye's right edge), so a run that tap 0 or tap 127
+cuts off pairs with nothing on that side. The record then says that the step
+cannot be measured. At the assumed step of 25 ps the sweep spans 3,175 ps,
+which always holds such a pair for an eye that neither end of the sweep cuts.
+At a step of 19 ps it spans 2,413 ps, and a 679 ps eye that starts between
+about tap 40 and tap 52 has none.
+
+The link holds a record until the control domain has acknowledged its copy,
+and the descent of the next attempt waits for that acknowledgement, so the
+copy is taken from a record that stands still. No link reset and no control
+reset clears a record or its copy. The copies and the lane select live in the
+control domain, so a read never waits for a link, and a link whose clock has
+stopped shows its last record.
 
 Link loss and retraining
 ------------------------

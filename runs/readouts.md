@@ -152,7 +152,9 @@ The two padded tests add lone packets to quiet rings at a ring timer of 6
 ticks to the control reset. After the links retrain, port 1's packet ops
 follow a different packet order from the one the testbench expects, from the
 first op on (`op 41 is queue 909 length 64, packet 34 was queue 0 length
-166`).
+166`). The same tests on the same tree with the lane aligner of release 1.1,
+its record outputs tied to zero, fail with the same first error at the same
+time, so the records do not cause it.
 
 ## Not run
 
