@@ -738,3 +738,11 @@ placement only as far as the legaliser can move cells into it in a reasonable ti
 try should either make the solved positions agree with the regions before legalisation, or
 measure the legaliser alone with one unit region at a time to find which region holds it up. The
 4 % margin stays a known issue, with run 19's 1.3 % as the best figure.
+
+One seed each with only the packer, admission, writer or reset-copy regions was then started, to find
+which region holds up the legaliser. On the machine's load at the time (load average 33 to 60) none
+reached legalisation within 14 minutes, and they were stopped, so that question is still open. The
+saved changes of run 22 hold the hash start, the flush-waiting tree and the hold compares a cycle
+ahead; those of run 23 add the kept `arriving` compare and the registered statistic steps; run 24
+removes `!arriving` from the padding, which the writer testbench step `test_reserve_at_padding`
+exists to catch, so only run 23's changes are kept as the candidate for the next floorplan.
