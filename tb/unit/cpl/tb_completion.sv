@@ -181,6 +181,11 @@ module tb_completion;
   longint pad_late_most = 0;
   longint pad_late_bound = -1;     // cycles after the ring timer ran out, -1 for no bound
 
+  // a line that opens with the ring timer at 0 takes the longest deadline, 32,767 ticks
+  function automatic int deadline_ticks(input int timer);
+    return timer == 0 ? 32767 : timer;
+  endfunction
+
   function automatic int line_entries();
     return model_cpl16 ? 4 : 8;
   endfunction
@@ -642,12 +647,8 @@ module tb_completion;
     end else if (real_entries < entries) begin
       longint late;
       model_padded_lines++;
-      late = closing.cycle - first.joined - longint'(first.timer) * TICK_CYCLES;
-      // a line opened with the timer at 0 takes the longest deadline, 32,767 ticks
-      if (first.timer == 0 && closing.cycle - first.joined < longint'(32767 - 1) * TICK_CYCLES)
-        fail($sformatf("ring %0d line padded %0d cycles after its first completion, opened with the ring timer at 0",
-                       ring, closing.cycle - first.joined));
-      else if (first.timer != 0 && closing.cycle - first.joined < longint'(first.timer - 1) * TICK_CYCLES)
+      late = closing.cycle - first.joined - longint'(deadline_ticks(first.timer)) * TICK_CYCLES;
+      if (closing.cycle - first.joined < longint'(deadline_ticks(first.timer) - 1) * TICK_CYCLES)
         fail($sformatf("ring %0d line padded %0d cycles after its first completion, ring timer %0d ticks",
                        ring, closing.cycle - first.joined, first.timer));
       else if (pad_late_bound >= 0 && late > pad_late_bound)
@@ -1183,7 +1184,7 @@ module tb_completion;
 
   function automatic longint check_lone_padding(input sent_t line);
     longint due, flagged;
-    due = line.opened + longint'(line.timer) * TICK_CYCLES;
+    due = line.opened + longint'(deadline_ticks(line.timer)) * TICK_CYCLES;
     flagged = first_flag(line.ring, line.opened);
     if (flagged < 0)
       fail($sformatf("ring %0d padded with no flag raised after its line opened", line.ring));
@@ -1281,6 +1282,10 @@ module tb_completion;
     for (int i = 0; i < entries - 1; i++) reserve(5);
     expect_room(5, 1'b1, $sformatf("with %0d of %0d free slots reserved", entries - 1, entries));
     reserve(5);
+    for (int i = 1; i <= 2; i++) begin
+      if (ring_room[5] !== 1'b0) fail($sformatf("ring 5 shows room %0d cycles after its last free slot was reserved", i));
+      @(negedge clk);
+    end
     expect_room(5, 1'b0, "in the cycle after the last free slot was reserved");
     idle(3);
 
@@ -2628,13 +2633,28 @@ module tb_completion;
       $display("tb_completion:   restored: 3 expired lines padded up to %0d cycles after the write",
                sent_line(int'(lines) + 2).closed - written);
 
-    // the line opened at 0 closes when full, and a new line takes the restored timer
-    if (model_open[first].size() % entries != 0) reserve_and_send(first, entries - model_open[first].size() % entries);
-    wait_lines_out(2000);
+    // a new line takes the restored timer
     lines = model_sent.size();
     reserve_and_send(second, 1);
     wait_frames(lines + 1, 11 * TICK_CYCLES + 500);
     if (model_sent.size() > lines) void'(check_lone_padding(sent_line(int'(lines))));
+
+    // the line opened at 0 is padded 32,767 ticks after it opened
+    if (model_open[first].size() == 0 || model_open[first][0].joined < 0) begin
+      fail($sformatf("ring %0d line opened with the timer at 0 is no longer open", first));
+    end else begin
+      longint opened;
+      opened = model_open[first][0].joined;
+      lines = model_sent.size();
+      while (model_sent.size() == lines && cycle < opened + 32768 * TICK_CYCLES + 500) @(negedge clk);
+      if (model_sent.size() == lines || sent_line(int'(lines)).ring != first) begin
+        fail($sformatf("ring %0d line opened with the timer at 0 not padded 32,767 ticks later", first));
+      end else begin
+        void'(check_lone_padding(sent_line(int'(lines))));
+        $display("tb_completion:   line opened with the timer at 0 padded %0d ticks after it opened",
+                 (sent_line(int'(lines)).closed - opened) / TICK_CYCLES);
+      end
+    end
     for (int ring = first; ring <= waiting; ring++) host_consume(ring);
     drain();
     for (int ring = first; ring <= waiting; ring++) ring_size_write(ring, 0);
