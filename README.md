@@ -229,21 +229,30 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
     (5.2 ms); the test or the rule must change. `reset_return_padded_8` and `_16` pad no quiet
     line within 10 µs of a return-link reset, and `reset_control_padded_8` and `_16` see port 1
     ops that do not match the bench's packets after a control reset; neither cause is found yet.
-24. **Readouts not tested at the top level.** The lane records and clock counters are checked by
+24. **Writer search starves a quiet ring beside busy rings of one group.** The short latency runs
+    (runs/latency.md) show busy rings 0 to 3 of the search's first group expiring again about 1 µs
+    after each padding. The writer stays on a group until none of its rings is flagged and takes the
+    lowest first, so ring 0 padded 50 times while the quiet ring 4 of the next group padded once.
+    `latency_load_min` and its 16-byte run miss their bar by up to 33 µs and
+    `rate_padded_one_port_min` its age bound by 27 µs. The specification's "one token for each
+    other flagged ring" does not hold; moving the service on after each pick is the likely fix.
+    About half the granted tokens also come back unused, because the search flags a ring again
+    before its padding is written.
+25. **Readouts not tested at the top level.** The lane records and clock counters are checked by
     the ingress, return and control unit testbenches (runs/readouts.md). No top-level test yet
     compares every readout with the lane delays, skews, jitter and clock offsets that the
     testbench sets, or covers a lane that never locks, a link reset between scan and read, or a
     read while a link's clock is stopped.
-25. **Resources of the new logic.** Synthesis and packing of the tree give 54,050 logic cells
+26. **Resources of the new logic.** Synthesis and packing of the tree give 54,050 logic cells
     (64 %), 34,955 flip-flops and 156 EBR, against 48,802, 32,524 and 156 in release 1.1. The
     5,248 more logic cells include 663 distributed-RAM blocks (the writers' deadline copies among
     them) and exceed the plan's few thousand LUTs.
-26. **Packer floorplan for 4 %.** Regions of their own for each port's packer, admission and
+27. **Packer floorplan for 4 %.** Regions of their own for each port's packer, admission and
     writer were tried twice on release 1.1's netlist (runs 25 and 26 in runs/full_pnr.md). Neither
     placed: the static placer's legaliser spent 35 and 110 minutes moving cells into the regions
     and the runs were stopped, so they have no Fmax. The committed floorplan stays that of run 19,
     and the best figure stays 1.3 % (known issue 1).
-27. **Latency against release 1.1.** The latency runs measure the tree's RTL at release 1.1's
+28. **Latency against release 1.1.** The latency runs measure the tree's RTL at release 1.1's
     ring timer settings, not release 1.1's own writer with its 512-cycle sweep.
 
 ### Release notes, 1.1
