@@ -416,6 +416,45 @@ to the data lines at the arbiter, so they delay no data line and no port is
 paused. At full load the 8 lines leave within the share above in
 8 × 10.25 / 7.65 M = 10.7 µs with 16-byte entries.
 
+Completion line wait in the egress
+----------------------------------
+
+The arbiter grants a completion line only when neither line stream nor the
+control stream has a frame waiting (see *Receive packer specification,
+Egress*), so under load a completion line, padded or full, waits in the egress
+after the writer has closed it. The wait is bounded while each port delivers
+at most 3 Gb/s of 64-byte packets, the load of *Egress load*, with no replay.
+
+==================================================== ============ ============
+Words a second ahead of completion lines             8-byte       16-byte
+==================================================== ============ ============
+Data lines, 11.72 M × 9                              105.47 M     105.47 M
+Their trailers, 11.72 M / 8                          1.47 M       1.47 M
+Interrupts, one per line: full lines and the budget  3.92 M       4.13 M
+(3.485 M or 3.675 M × 1.125)
+Page releases at 16 KB pages                         0.05 M       0.05 M
+Reserve for flushed tails and register responses     3.00 M       3.00 M
+Total                                                113.91 M     114.12 M
+Left for completion lines, of 150 M                  36.09 M      35.88 M
+Completion lines, full and at the budget, × 9.125    31.80 M      33.54 M
+==================================================== ============ ============
+
+The completion lines need less than what is left, so their FIFO does not
+grow without bound. When a line joins it, at most 503 words of completion
+lines wait ahead of it, the two line FIFOs hold at most 1,024 words, the
+control FIFO 16 frames of at most 1.125 words, and one link packet of at most
+73 words is on the link. Everything that arrives ahead of it meanwhile comes
+at no more than the total above, so the link, at 150 M words/s, has sent the
+line after at most
+
+  (503 + 1,024 + 18 + 73 + 9) / 36 M words/s = 45 µs
+
+in either size. The bound of a padded line under load, from its expiry to its
+first word on the link, is therefore *N* / *B* + 1 µs + 45 µs. The short
+latency runs saw up to 6.3 µs of this wait (runs/latency.md), because the line
+FIFOs are seldom full at 3 Gb/s. A replay adds its own delay (see *Delay added
+by a replay*).
+
 Ring timer floor of version 2
 -----------------------------
 

@@ -584,11 +584,15 @@ Tests are named as follows.
      - medium
      - One bucket for the card, reached by both writers through
        registered requests and grants, granted in turn when one token is
-       left. A flagged ring waits at most *N* / *B* + 1 µs.
-     - ``cpl: 128 rings expiring together with tokens short``, ``top:
-       one_port_rings_8`` and ``one_port_rings_16``, and the padded-line
-       runs ``rate_padded_one_port_min`` in tests/rate.list (not yet run
-       on the final tree)
+       left. Each writer serves its flagged rings in turn, so a flagged
+       ring waits at most *N* / *B* + 1 µs.
+     - ``cpl: 128 rings expiring together with tokens short``, ``cpl:
+       busy rings beside quiet rings at the minimum ring timer`` and
+       ``cpl: tokens returned under the busy-ring load``
+       (runs/writer_fairness.md), ``top: one_port_rings_8`` and
+       ``one_port_rings_16``, and the padded-line runs
+       ``rate_padded_one_port_min`` in tests/rate.list (not yet run at
+       full length on the final tree)
    * - LR-3
      - A search of one ring a cycle takes 1.37 µs, and "acted on within
        1 µs" cannot hold behind a token wait of hundreds of µs or 256

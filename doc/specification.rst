@@ -477,11 +477,18 @@ a pad command changes the open line. A ring whose copy shows an open line past
 its deadline is flagged, and the flag stays until the ring is served. The tick
 counter moves every 160 ns, so every expiry is flagged at most 160 ns + 34
 cycles (523 ns) after its time, whatever the placement and port-bus traffic.
+A copy written with no open line clears the ring's flag, and a read of the
+copy that was in the search while the copy was written is dropped, so a ring
+that has just been padded or closed is not flagged again from its old
+deadline.
 
 An expired line may be padded only with a token from the card's padded-line
 budget (see *Padded-line budget* below). The writer serves the flagged rings
-in ring order, one group of four at a time, and asks the bucket for a token
-for one ring at a time. With the token it starts a pad command for the ring.
+in turn: a service pointer takes the next flagged ring after the last one it
+served, looking at one group of four rings at a time, so every flagged ring is
+served once before any ring is served again, and a ring that is flagged again
+after its padding waits until the pointer comes round. The writer asks the
+bucket for a token for one ring at a time. With the token it starts a pad command for the ring.
 The pad command reads the ring's record in the pipeline and checks the expiry
 again. It pads the line with zero entries and closes it if the line is still
 open and expired, the ring timer is not 0, *F* − *R* ≥ *L* − *k*, admission
@@ -536,14 +543,19 @@ bucket spent at once pauses no port.
 Both writers ask the bucket through registered request and grant signals.
 While two or more tokens are left it grants both ports, and with one token it
 grants the two in turn. Each port asks for one ring at a time and serves its
-flagged rings in ring order, so a flagged ring waits for at most one token
+flagged rings in turn, so a flagged ring waits for at most one token
 for each other flagged ring of the card before its own. With *N* rings
 flagged together and the bucket empty, the last one is padded at most
 *N* / *B* + 1 µs after its expiry (128 µs for 256 rings with 8-byte entries and
 345 µs with 16-byte entries), and a lone ring pads at its own timer. The
-writer's close rate on one port is then at most its full lines plus the whole
-budget, 0.73 M + 2.02 M = 2.75 M a second with 8-byte entries when every active ring sits
-on that port.
+padded line then waits in the egress behind the data lines and control
+frames, at most 45 µs while each port carries 3 Gb/s of 64-byte packets (see
+*Derivations, Completion line wait in the egress*), so under load its first
+word reaches the link at most *T* + *N* / *B* + 46 µs after its completion was
+released, *T* being the ring timer. On an idle card it reaches the link
+within *T* + 2 µs. The writer's close rate on one port is at most its full
+lines plus the whole budget, 0.73 M + 2.02 M = 2.75 M a second with 8-byte
+entries when every active ring sits on that port.
 
 Ring size for a ring timer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -575,9 +587,10 @@ The writer holds one interrupt frame at a time for the egress. An interrupt
 that the count makes due is raised by the acceptance itself, which waits while
 the frame is held. An interrupt that falls due by time is found by the same
 search as the ring timers, from a copy of each ring's interrupt deadline, and
-flagged within 523 ns. The writer serves the flagged rings in ring order, one
-at a time, and starts the interrupt command only while the frame is free and
-no other command that can raise an interrupt is in the pipeline. The frame
+flagged within 523 ns. The writer serves the flagged rings in turn, one at a
+time, with a service pointer of its own as for the ring timers, and starts
+the interrupt command only while the frame is free and no other command that
+can raise an interrupt is in the pipeline. The frame
 then leaves at the rate at which the egress takes control frames, one per
 19.375 words while both line streams have frames waiting (129 ns), and the
 writer starts the next interrupt command 8 cycles (85 ns) after the frame has

@@ -1016,11 +1016,14 @@ module rxp_completion
   deadline_t timer_wdata = '0, irq_wdata = '0;
   logic      timer_write = 1'b0, irq_write = 1'b0;
   logic [RING_BITS-1:0] copy_ring = '0;
+  logic      copy_pad = 1'b0, copy_irq = 1'b0;
 
   always_ff @(posedge clk) begin
     timer_write          <= timer_we;
     irq_write            <= irq_we;
     copy_ring            <= ring_e;
+    copy_pad             <= token_e && live_cmd == CMD_SCAN_RING;
+    copy_irq             <= live_cmd == CMD_SCAN_IRQ;
     timer_wdata.armed    <= open_after != 3'd0 && !pad_blocked;
     timer_wdata.flagged  <= producer_new.pending;
     timer_wdata.deadline <= producer_new.deadline;
@@ -1030,20 +1033,32 @@ module rxp_completion
   end
 
   // Search four rings a cycle, 32 cycles a pass, from LUT copies of the deadlines, and keep
-  // what it finds in flags until the ring is served.
+  // what it finds in flags until the ring is served. A copy written while its read is in the
+  // search pipeline drops that read's hit, and a copy written by the ring's pad or interrupt
+  // command, or with no open line or no unannounced completion, clears the ring's flag, so a
+  // served ring is not flagged again from its old copy.
   logic [4:0]       search_group = '0;
   logic [4:0]       search_group_d = '0;
   logic [4:0]       search_group_h = '0;
   logic [3:0]       timer_hit = '0;
   logic [3:0]       irq_hit = '0;
+  logic [3:0]       timer_keep;
+  logic [3:0]       irq_keep;
   logic [RINGS-1:0] timer_found = '0;
   logic [RINGS-1:0] irq_found = '0;
+
+  wire [4:0] copy_group = copy_ring[RING_BITS-1:2];
 
   for (genvar b = 0; b < 4; b++) begin : g_search
     deadline_t timer_copy [GROUPS];
     deadline_t irq_copy [GROUPS];
     deadline_t timer_read = '0;
     deadline_t irq_read = '0;
+    logic      timer_race = 1'b0;
+    logic      irq_race = 1'b0;
+
+    wire timer_bank = timer_write && copy_ring[1:0] == 2'(b);
+    wire irq_bank   = irq_write && copy_ring[1:0] == 2'(b);
 
     initial
       for (int i = 0; i < GROUPS; i++) begin
@@ -1052,17 +1067,24 @@ module rxp_completion
       end
 
     always_ff @(posedge clk) begin
-      if (timer_write && copy_ring[1:0] == 2'(b)) timer_copy[copy_ring[RING_BITS-1:2]] <= timer_wdata;
-      if (irq_write && copy_ring[1:0] == 2'(b)) irq_copy[copy_ring[RING_BITS-1:2]] <= irq_wdata;
+      if (timer_bank) timer_copy[copy_group] <= timer_wdata;
+      if (irq_bank) irq_copy[copy_group] <= irq_wdata;
       timer_read <= timer_copy[search_group];
       irq_read   <= irq_copy[search_group];
+      timer_race <= timer_bank && copy_group == search_group;
+      irq_race   <= irq_bank && copy_group == search_group;
     end
 
     // compare with the tick count, the deadlines lie within 2^15 ticks
     always_ff @(posedge clk) begin
-      timer_hit[b] <= timer_read.armed && (timer_read.flagged || (now - timer_read.deadline) < 16'h8000);
-      irq_hit[b]   <= irq_read.armed && (irq_read.flagged || (now - irq_read.deadline) < 16'h8000);
+      timer_hit[b] <= timer_read.armed && (timer_read.flagged || (now - timer_read.deadline) < 16'h8000)
+                      && !timer_race && !(timer_bank && copy_group == search_group_d);
+      irq_hit[b]   <= irq_read.armed && (irq_read.flagged || (now - irq_read.deadline) < 16'h8000)
+                      && !irq_race && !(irq_bank && copy_group == search_group_d);
     end
+
+    assign timer_keep[b] = timer_hit[b] && !(timer_bank && copy_group == search_group_h);
+    assign irq_keep[b]   = irq_hit[b] && !(irq_bank && copy_group == search_group_h);
   end
 
   always_ff @(posedge clk) begin
@@ -1071,15 +1093,27 @@ module rxp_completion
     search_group_h <= search_group_d;
   end
 
-  // Serve the found rings in ring order, one group at a time. The flags of the next group are
-  // copied into a register, and the copy is not used in the cycle after a pick, because the
-  // pick's own clear has not reached it yet.
+  // Serve the found rings in turn: the service pointer takes the next flagged ring after the
+  // last one served, and stays there until that ring's command starts, so every flagged ring is
+  // served once before any ring is served again. The command writes the ring's copy a few
+  // cycles later, well before the pointer can come round to the ring again. The flags of the pointer's
+  // group and of the next group are copied into registers, and the copy is not used in the
+  // cycle after a pick, because the pick's own clear has not reached it yet.
   logic [4:0]           pad_group = '0;
   logic [4:0]           irq_group = '0;
-  logic [3:0]           pad_flags = '0;
-  logic [3:0]           irq_flags = '0;
+  logic [4:0]           pad_group_up = 5'd1;
+  logic [4:0]           irq_group_up = 5'd1;
+  logic [1:0]           pad_start = '0;
+  logic [1:0]           irq_start = '0;
+  logic [3:0]           pad_flags_here = '0;
+  logic [3:0]           pad_flags_up = '0;
+  logic [3:0]           irq_flags_here = '0;
+  logic [3:0]           irq_flags_up = '0;
+  logic                 pad_moved = 1'b0;
+  logic                 irq_moved = 1'b0;
   logic                 pad_fresh = 1'b0;
   logic                 irq_fresh = 1'b0;
+  logic                 timer_off = 1'b0;
   logic                 pad_candidate = 1'b0;
   logic [RING_BITS-1:0] pad_candidate_ring = '0;
   logic                 pad_asked = 1'b0;
@@ -1091,35 +1125,62 @@ module rxp_completion
     else               return 2'd3;
   endfunction
 
-  wire timer_off   = ring_timer == 16'd0;
-  wire pad_pick    = pad_fresh && !pad_candidate && pad_flags != 4'd0 && !timer_off;
-  wire pad_advance = pad_fresh && (pad_flags == 4'd0 || timer_off);
-  wire irq_pick    = irq_fresh && !irq_candidate && irq_flags != 4'd0;
-  wire irq_advance = irq_fresh && irq_flags == 4'd0;
+  // flags at or after the pointer
+  wire [3:0] pad_flags = pad_moved ? pad_flags_up : pad_flags_here;
+  wire [3:0] irq_flags = irq_moved ? irq_flags_up : irq_flags_here;
+  wire [3:0] pad_live  = pad_flags & (4'hF << pad_start);
+  wire [3:0] irq_live  = irq_flags & (4'hF << irq_start);
+  wire [1:0] pad_first = lowest(pad_live[2:0]);
+  wire [1:0] irq_first = lowest(irq_live[2:0]);
 
-  wire [4:0] pad_group_next = pad_advance ? pad_group + 1'b1 : pad_group;
-  wire [4:0] irq_group_next = irq_advance ? irq_group + 1'b1 : irq_group;
+  // one ring at a time, from its pick until its command starts
+  wire pad_idle    = !pad_candidate && !pad_token;
+  wire irq_idle    = !irq_candidate;
+
+  wire pad_pick    = pad_fresh && pad_idle && pad_live != 4'd0 && !timer_off;
+  wire pad_advance = pad_fresh && pad_idle && (pad_live == 4'd0 || timer_off) || pad_pick && pad_first == 2'd3;
+  wire irq_pick    = irq_fresh && irq_idle && irq_live != 4'd0;
+  wire irq_advance = irq_fresh && irq_idle && irq_live == 4'd0 || irq_pick && irq_first == 2'd3;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      if (pad_pick && lowest(pad_flags[2:0]) == 2'(b)) timer_found[{pad_group, 2'(b)}] <= 1'b0;
-      if (pad_advance && timer_off) timer_found[{pad_group, 2'(b)}] <= 1'b0;
-      if (irq_pick && lowest(irq_flags[2:0]) == 2'(b)) irq_found[{irq_group, 2'(b)}] <= 1'b0;
-      if (timer_hit[b]) timer_found[{search_group_h, 2'(b)}] <= 1'b1;
-      if (irq_hit[b])   irq_found[{search_group_h, 2'(b)}] <= 1'b1;
+      if (pad_pick && pad_first == 2'(b)) timer_found[{pad_group, 2'(b)}] <= 1'b0;
+      if (pad_fresh && timer_off) timer_found[{pad_group, 2'(b)}] <= 1'b0;
+      if (irq_pick && irq_first == 2'(b)) irq_found[{irq_group, 2'(b)}] <= 1'b0;
+      if (timer_keep[b]) timer_found[{search_group_h, 2'(b)}] <= 1'b1;
+      if (irq_keep[b])   irq_found[{search_group_h, 2'(b)}] <= 1'b1;
     end
+    if (timer_write && (copy_pad || !timer_wdata.armed)) timer_found[copy_ring] <= 1'b0;
+    if (irq_write && (copy_irq || !irq_wdata.armed)) irq_found[copy_ring] <= 1'b0;
 
-    pad_group <= pad_group_next;
-    irq_group <= irq_group_next;
-    pad_flags <= timer_found[{pad_group_next, 2'b00} +: 4];
-    irq_flags <= irq_found[{irq_group_next, 2'b00} +: 4];
-    pad_fresh <= !pad_pick;
-    irq_fresh <= !irq_pick;
+    timer_off <= ring_timer == 16'd0;
+
+    // Move the pointer, and copy the flags of both groups that it can point at next.
+    if (pad_advance) begin
+      pad_group    <= pad_group + 1'b1;
+      pad_group_up <= pad_group_up + 1'b1;
+    end
+    if (irq_advance) begin
+      irq_group    <= irq_group + 1'b1;
+      irq_group_up <= irq_group_up + 1'b1;
+    end
+    if (pad_advance)   pad_start <= 2'd0;
+    else if (pad_pick) pad_start <= pad_first + 2'd1;
+    if (irq_advance)   irq_start <= 2'd0;
+    else if (irq_pick) irq_start <= irq_first + 2'd1;
+    pad_flags_here <= timer_found[{pad_group, 2'b00} +: 4];
+    pad_flags_up   <= timer_found[{pad_group_up, 2'b00} +: 4];
+    irq_flags_here <= irq_found[{irq_group, 2'b00} +: 4];
+    irq_flags_up   <= irq_found[{irq_group_up, 2'b00} +: 4];
+    pad_moved      <= pad_advance;
+    irq_moved      <= irq_advance;
+    pad_fresh      <= !pad_pick;
+    irq_fresh      <= !irq_pick;
 
     // Ask the bucket for a token for the candidate, and hold the grant until the pad starts.
     if (pad_pick) begin
       pad_candidate      <= 1'b1;
-      pad_candidate_ring <= {pad_group, lowest(pad_flags[2:0])};
+      pad_candidate_ring <= {pad_group, pad_first};
     end
     pad_asked <= pad_candidate && !pad_token && !pad_grant && !rst;
     if (pad_grant) begin
@@ -1132,7 +1193,7 @@ module rxp_completion
 
     if (irq_pick) begin
       irq_candidate <= 1'b1;
-      irq_ring      <= {irq_group, lowest(irq_flags[2:0])};
+      irq_ring      <= {irq_group, irq_first};
     end else if (take_irq) begin
       irq_candidate <= 1'b0;
     end

@@ -312,6 +312,9 @@ task automatic standard_setup(int queues_per_port, int timeout_ticks = 1278, int
     fork
       quiet_trickle();
     join_none
+
+    // let the quiet lines pad before the test's own traffic begins
+    wait_us(15.0);
   end
 endtask
 

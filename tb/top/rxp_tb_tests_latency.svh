@@ -20,6 +20,10 @@ function automatic int active_rings();
   return count;
 endfunction
 
+// the specification's longest wait of a completion line in the egress while each port carries
+// 3 Gb/s of 64-byte packets (Derivations, Completion line wait in the egress)
+localparam real EGRESS_WAIT_US = 45.0;
+
 bit latency_load_on = 0;
 
 // keep a port at 3 Gb/s of 64-byte packets over its busy queues until the load is switched off
@@ -48,6 +52,8 @@ task automatic latency_lone();
   real      to_line [$];
   real      to_irq [$];
   real      share [$];
+  real      to_pad [$];
+  real      from_pad [$];
   int       misses = 0;
   string    card = "idle card";
   tb_packet lone [2][$];
@@ -80,7 +86,7 @@ task automatic latency_lone();
   wait_posts_acked(3000.0 * US);
   rings = active_rings();
   spacing_us = ring_timer * TICK_PS / US + token_wait_us(rings, wide_completions) + 5.0;
-  bar_us = ring_timer * TICK_PS / US + (load ? token_wait_us(rings, wide_completions) : IDLE_WRITER_US);
+  bar_us = ring_timer * TICK_PS / US + (load ? token_wait_us(rings, wide_completions) + EGRESS_WAIT_US : IDLE_WRITER_US);
   if (load) card = "3 Gb/s a port on the busy rings";
   note($sformatf("latency: %0d lone packets a port, ring timer %0d ticks (%.2f us), %0d-byte completions, %s, %0d active rings, a packet every %.1f us",
                  count, ring_timer, ring_timer * TICK_PS / US, wide_completions ? 16 : 8, card, rings, spacing_us));
@@ -118,6 +124,19 @@ task automatic latency_lone();
                        lone[port][k].id));
         continue;
       end
+      // the padding of the quiet line splits the share between the writer and the egress
+      foreach (close_time[port][i])
+        if (close_ring[port][i] == quiet_ring && close_time[port][i] > times.t_release) begin
+          to_pad.push_back((close_time[port][i] - times.t_release) / US);
+          from_pad.push_back((times.t_line - close_time[port][i]) / US);
+          // the writer's own part ends at the padding, within the ring timer and the token wait
+          if (load && (close_time[port][i] - times.t_release) / US > ring_timer * TICK_PS / US
+                      + token_wait_us(rings, wide_completions))
+            fail($sformatf("latency: packet %0d padded %.2f us after its release, beyond %.2f us", lone[port][k].id,
+                           (close_time[port][i] - times.t_release) / US,
+                           ring_timer * TICK_PS / US + token_wait_us(rings, wide_completions)));
+          break;
+        end
       to_line.push_back((times.t_line - times.t_last_word) / US);
       to_irq.push_back((times.t_irq - times.t_last_word) / US);
       share.push_back((times.t_line - times.t_release) / US);
@@ -132,6 +151,18 @@ task automatic latency_lone();
   note($sformatf("latency: last word to interrupt median %.2f us most %.2f us", median_us(to_irq), most_us(to_irq)));
   note($sformatf("latency: writer share median %.2f us most %.2f us, bar %.2f us, %0d of %0d above it",
                  median_us(share), most_us(share), bar_us, misses, share.size()));
+  note($sformatf("latency: release to padding median %.2f us most %.2f us, padding to line median %.2f us most %.2f us",
+                 median_us(to_pad), most_us(to_pad), median_us(from_pad), most_us(from_pad)));
+  for (int port = 0; port < 2; port++) begin
+    string counts = "";
+    for (int ring = 0; ring <= quiet_ring; ring++) begin
+      int pads = 0;
+      foreach (close_time[port][i]) pads += close_padded[port][i] && close_ring[port][i] == ring;
+      counts = {counts, $sformatf(" %0d", pads)};
+    end
+    note($sformatf("latency: port %0d lines padded on rings 0 to %0d:%s, %0d tokens granted and %0d returned", port,
+                   quiet_ring, counts, bucket_grants[port], bucket_returns[port]));
+  end
   if (share.size() != 2 * count) fail($sformatf("latency: %0d of %0d lone packets timed", share.size(), 2 * count));
   lowload_end();
 endtask
@@ -206,7 +237,8 @@ function automatic void rate_budget_report(real window_ns);
   int  rings = active_rings();
   int  padded = 0;
   real budget = budget_per_us(wide_completions);
-  real bound_us = board.settings.ring_timer_ticks * TICK_PS / US + token_wait_us(rings, wide_completions);
+  real bound_us = board.settings.ring_timer_ticks * TICK_PS / US + token_wait_us(rings, wide_completions)
+                  + EGRESS_WAIT_US;
   real demand = (rate_trickle_sent[0] + rate_trickle_sent[1]) * 1000.0 / window_ns;
   real age;
   bit  measured;

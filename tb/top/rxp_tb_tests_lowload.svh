@@ -1,8 +1,8 @@
 // Completions at low load
 
 // Rates of the padding bucket in 1/65,536 token a packer cycle, 8- and 16-byte entries, as the
-// parameters RATE_NARROW and RATE_WIDE of rxp_pad_bucket give them, because the specification's
-// budget table is not filled in yet. Every test below compares them and DEPTH with the RTL first.
+// parameters RATE_NARROW and RATE_WIDE of rxp_pad_bucket give them. Every test below compares them
+// and DEPTH with the RTL first, so a change of the budget is seen in one place.
 localparam int  BUCKET_RATE [2]     = '{1412, 521};
 localparam int  BUCKET_DEPTH        = 8;
 localparam int  RING_TIMER_MIN      = 6;
@@ -142,6 +142,31 @@ always @(dut.rst_pk or dut.rst_ctl or dut.rst_eg or dut.rst_ret or dut.rst_in[0]
     if (any_reset && !domain_reset_last) domain_reset_times.push_back($realtime);
     domain_reset_last = any_reset;
   end
+
+// A packet whose CRC word is still inside the receiver when its link reset begins is discarded
+// with the packet in progress (Interface, Requests that meet). The packet engine counts it as
+// committed, so the last packets that ended within 0.15 us of the reset are taken back once the
+// receiver's own count has settled.
+task automatic settle_link_reset(int port, realtime t_reset);
+  wait_us(1.0);
+  while (board.committed[port].size() > 0) begin
+    tb_packet last = board.committed[port][board.committed[port].size() - 1];
+    longint   counted = port == 0 ? longint'(dut.in_stats[0][31:0]) : longint'(dut.in_stats[1][31:0]);
+    if (counted >= board.committed[port].size() || last.t_end < t_reset - 0.15 * US) break;
+    note($sformatf("ingress %0d: packet %0d, which ended %.3f us before the link reset, is discarded with it", port,
+                   last.id, (t_reset - last.t_end) / US));
+    last.state = PKT_LOST;
+    void'(board.committed[port].pop_back());
+  end
+endtask
+
+for (genvar port = 0; port < 2; port++) begin : g_link_cut
+  always @(posedge dut.rst_in[port])
+    if (lowload_watch)
+      fork
+        settle_link_reset(port, $realtime);
+      join_none
+end
 
 // ACK values that the egress takes, extended to the bridge's link packet numbers
 bit          ack_log_on = 0;
@@ -741,19 +766,24 @@ task automatic test_timer_change(bit wide);
   end
   note("ring timer 0: no line padded in 40 us");
 
-  // back to the reset value, the line that opened at 0 goes out and new lines take 64 ticks
+  // Back to the reset value. The line that opened at 0 keeps the longest deadline (32,767 ticks),
+  // so it is not padded at 64 ticks, and the packets that fill it close it whole.
   commit_ring_timer(RING_TIMER_RESET, t_issue, t_acked);
-  t_pad = -1;
   wait_us(RING_TIMER_RESET * TICK_PS / US + slack_us + 2.0);
+  if (t_zero_open < t_zero_from) fail("no line opened while the ring timer was 0");
+  else if (closed_within(0, 10, t_zero_open, $realtime))
+    fail("the line opened while the ring timer was 0 closed at the reset value's deadline");
+  else note("the line opened while the ring timer was 0 still open after the reset value's deadline");
+  for (int i = 1; i < line_entries(); i++) void'(send(0, 50, 64));
+  wait_us(5.0);
+  t_pad = -1;
   foreach (close_time[0][i])
     if (close_ring[0][i] == 10 && close_time[0][i] > t_zero_open && t_pad < 0) t_pad = close_time[0][i];
-  if (t_zero_open < t_zero_from || t_pad < 0)
-    fail("the line opened while the ring timer was 0 was not padded after the change");
-  else if (t_pad < t_issue || t_pad > t_acked + RING_TIMER_RESET * TICK_PS + slack_us * US)
-    fail($sformatf("the line opened while the ring timer was 0 padded %.2f us after the change was acknowledged",
-                   (t_pad - t_acked) / US));
-  else note($sformatf("the line opened while the ring timer was 0 padded %.2f us after the change was acknowledged",
-                      (t_pad - t_acked) / US));
+  foreach (close_time[0][i])
+    if (close_ring[0][i] == 10 && close_time[0][i] == t_pad && close_padded[0][i])
+      fail("the line opened while the ring timer was 0 was padded, not filled");
+  if (t_pad < 0) fail("the line opened while the ring timer was 0 did not close when filled");
+  for (int i = 1; i < line_entries(); i++) void'(send(1, 50, 64));
   probe_line(1, 51, 11, t_open, t_pad);
   expect_padding("reset value again, port 1", t_open, t_pad, RING_TIMER_RESET, slack_us);
   timer_traffic_on = 0;

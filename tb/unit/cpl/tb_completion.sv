@@ -2790,6 +2790,386 @@ module tb_completion;
     check_stats("after interrupts due together");
   endtask
 
+  // Service in turn. While a step watches, the bench logs every padding, every interrupt taken and
+  // every rise of the search's flags, so that the wait of a quiet ring can be set against the
+  // services of the busy rings around it.
+  wire [RINGS-1:0] probe_irq_flags = dut.irq_found;
+
+  bit               turn_watch = 1'b0;
+  longint           turn_pads [RINGS][$];
+  longint           turn_irqs [RINGS][$];
+  logic [15:0]      turn_irq_tails [RINGS][$];
+  longint           turn_timer_flags [RINGS][$];
+  longint           turn_irq_flags [RINGS][$];
+  logic [RINGS-1:0] turn_timer_before = '0;
+  logic [RINGS-1:0] turn_irq_before = '0;
+
+  // each returned token, by the state of the ring whose pad command gave it back
+  int     ring_before = 0;
+  longint last_place [RINGS];
+  longint last_pad [RINGS];
+  longint turn_returns = 0;
+  longint turn_returns_padded = 0;
+  longint turn_returns_unexplained = 0;
+  longint turn_reserved [RINGS];
+  longint turn_placed [RINGS];
+
+  always @(posedge clk) begin
+    if (turn_watch && !rst) begin
+      if (probe_pad) turn_pads[probe_ring].push_back(cycle);
+      if (irq_valid && irq_ready) begin
+        turn_irqs[int'(irq_word[10:4])].push_back(cycle);
+        turn_irq_tails[int'(irq_word[10:4])].push_back(irq_word[27:12]);
+      end
+      for (int ring = 0; ring < RINGS; ring++) begin
+        if (probe_flags[ring] && !turn_timer_before[ring]) turn_timer_flags[ring].push_back(cycle);
+        if (probe_irq_flags[ring] && !turn_irq_before[ring]) turn_irq_flags[ring].push_back(cycle);
+      end
+      if (reserve_valid) turn_reserved[reserve_ring]++;
+      if (probe_place) turn_placed[probe_ring]++;
+      // A return is explained by a reservation of the ring not yet placed, or by a completion
+      // that joined the line after the ring was flagged.
+      if (pad_return) begin
+        longint flagged;
+        flagged = turn_timer_flags[ring_before].size() == 0 ? -1
+                  : turn_timer_flags[ring_before][turn_timer_flags[ring_before].size() - 1];
+        turn_returns++;
+        if (last_pad[ring_before] > last_place[ring_before]) turn_returns_padded++;
+        if (turn_reserved[ring_before] <= turn_placed[ring_before] && last_place[ring_before] < flagged)
+          turn_returns_unexplained++;
+      end
+    end
+    turn_timer_before = probe_flags;
+    turn_irq_before = probe_irq_flags;
+    if (probe_place) last_place[probe_ring] = cycle;
+    if (probe_pad) last_pad[probe_ring] = cycle;
+    ring_before = int'(probe_ring);
+  end
+
+  function automatic string ring_list(input int rings [$]);
+    string text = "";
+    foreach (rings[i]) text = {text, i == 0 ? "" : ", ", $sformatf("%0d", rings[i])};
+    return text;
+  endfunction
+
+  task automatic turn_clear();
+    for (int ring = 0; ring < RINGS; ring++) begin
+      turn_pads[ring].delete();
+      turn_irqs[ring].delete();
+      turn_irq_tails[ring].delete();
+      turn_timer_flags[ring].delete();
+      turn_irq_flags[ring].delete();
+      last_place[ring] = -1;
+      last_pad[ring] = -1;
+    end
+    turn_returns = 0;
+    turn_returns_padded = 0;
+    turn_returns_unexplained = 0;
+    for (int ring = 0; ring < RINGS; ring++) begin
+      turn_reserved[ring] = 0;
+      turn_placed[ring] = 0;
+    end
+  endtask
+
+  // the first flag rise of a ring after a cycle, -1 if none
+  function automatic longint turn_flag_after(input bit irq, input int ring, input longint after);
+    int count = irq ? turn_irq_flags[ring].size() : turn_timer_flags[ring].size();
+    for (int i = 0; i < count; i++) begin
+      longint rise = irq ? turn_irq_flags[ring][i] : turn_timer_flags[ring][i];
+      if (rise > after) return rise;
+    end
+    return -1;
+  endfunction
+
+  // Count the paddings of a ring between two cycles that answer a flag raised after the first. A
+  // padding answers the ring's first flag after its previous padding, so a busy ring that was
+  // already waiting when the quiet ring was flagged may be padded once more.
+  function automatic int pads_after(input int ring, input longint from, input longint to);
+    longint previous = -1;
+    int count = 0;
+    for (int i = 0; i < turn_pads[ring].size(); i++) begin
+      longint served = turn_pads[ring][i];
+      if (served > from && served < to) begin
+        longint flagged = turn_flag_after(1'b0, ring, previous);
+        if (flagged < 0 || flagged > from) count++;
+      end
+      previous = served;
+    end
+    return count;
+  endfunction
+
+  // The egress takes an interrupt frame at most once in a set number of cycles while a step
+  // paces it, and at once otherwise.
+  int     irq_pace = 0;
+  longint irq_taken_at = 0;
+
+  always @(posedge clk)
+    if (irq_valid && irq_ready && !rst) irq_taken_at = cycle;
+
+  always @(negedge clk)
+    if (irq_pace > 0) irq_ready = cycle - irq_taken_at >= longint'(irq_pace);
+
+  // Busy rings get completions at a steady rate, so that at the minimum ring timer each expires
+  // again soon after every padding and the bucket stays short of tokens. Quiet rings get a lone
+  // completion each, and the next ones when all of theirs are padded. A busy ring gets a
+  // completion every 1.2 token spacings with 8-byte entries and every 2.2 with 16-byte entries.
+  // It then expires again before the other busy rings have all been padded once, while a line,
+  // padded once in a turn of every ring, seldom fills.
+  longint load_first_line, load_start, load_finish, load_grants, load_pads, load_returns;
+  int     load_episodes;
+
+  task automatic busy_load(input int busy [$], input int quiet [$], input int episodes);
+    int spacing, sent = 0, scanned, quiet_lines = 0;
+    longint next_quiet, episode_start, limit;
+    bit waiting = 1'b0;
+    global_write(GLOBAL_RING_TIMER, TIMER_MIN);
+    global_write(GLOBAL_IRQ_COUNT, 1);
+    global_write(GLOBAL_IRQ_TIME, 60);
+    accept_lag = 10;
+    disable_rings();
+    foreach (busy[i]) ring_setup(busy[i], 12);
+    foreach (quiet[i]) ring_setup(quiet[i], 8);
+    wait_bucket_full();
+
+    // one completion of some busy ring every spacing cycles
+    spacing = int'((model_cpl16 ? 2.2 : 1.2) * token_cycles()) / busy.size();
+    limit = longint'(4.0 * token_bound(busy.size() + quiet.size())) + TIMER_MIN * TICK_CYCLES;
+    turn_clear();
+    turn_watch = 1'b1;
+    bucket_lowest = BUCKET_DEPTH;
+    pad_late_most = 0;
+    pad_late_bound = longint'(token_bound(busy.size() + quiet.size()));
+    load_first_line = model_sent.size();
+    scanned = int'(load_first_line);
+    load_grants = grants;
+    load_pads = pads;
+    load_returns = returns;
+    load_episodes = 0;
+    load_start = cycle;
+    next_quiet = load_start + 12 * longint'(spacing * busy.size());
+    episode_start = 0;
+    while (load_episodes < episodes || waiting) begin
+      while (cycle < load_start + longint'(sent) * longint'(spacing)) @(negedge clk);
+      reserve(busy[sent % busy.size()]);
+      send(busy[sent % busy.size()]);
+      sent++;
+
+      // count the quiet lines sent so far
+      for (; scanned < model_sent.size(); scanned++)
+        foreach (quiet[i]) if (model_sent[scanned].ring == quiet[i]) quiet_lines++;
+      waiting = quiet_lines < load_episodes * quiet.size();
+      if (waiting && cycle - episode_start > limit) begin
+        fail($sformatf("%0d of %0d quiet lines padded %0d cycles after their completions, beside %0d busy rings",
+                       quiet_lines - (load_episodes - 1) * quiet.size(), quiet.size(), cycle - episode_start,
+                       busy.size()));
+        break;
+      end
+      if (!waiting && load_episodes < episodes && cycle >= next_quiet) begin
+        episode_start = cycle;
+        foreach (quiet[i]) reserve(quiet[i]);
+        foreach (quiet[i]) send(quiet[i]);
+        load_episodes++;
+        waiting = 1'b1;
+        next_quiet = cycle + $urandom_range(0, spacing * busy.size());
+      end
+    end
+    load_finish = cycle;
+    settle();
+    wait_lines_out(int'(limit));
+    turn_watch = 1'b0;
+    pad_late_bound = -1;
+    check_tokens("after the busy-ring load");
+    load_grants = grants - load_grants;
+    load_pads = pads - load_pads;
+    load_returns = returns - load_returns;
+    if (bucket_lowest > 1) fail($sformatf("tokens never ran short under the busy-ring load, the bucket kept %0d",
+                                          bucket_lowest));
+    foreach (busy[i]) host_consume(busy[i]);
+    foreach (quiet[i]) host_consume(quiet[i]);
+    drain();
+    disable_rings();
+    check_stats("after the busy-ring load");
+  endtask
+
+  // Each quiet line holds its lone completion and is padded within N / B + 1 us of its expiry,
+  // N being every ring of the load. No busy ring is padded twice on flags raised after the quiet
+  // ring's flag while the quiet ring waits.
+  task automatic test_busy_padding(input int busy [$], input int quiet [$]);
+    int rings = busy.size() + quiet.size();
+    int lines = 0, busy_pads = 0, worst_repeats = 0;
+    longint worst = 0;
+    real bound;
+    $display("tb_completion: %s busy rings %s beside quiet rings %s at the minimum ring timer", size_name,
+             ring_list(busy), ring_list(quiet));
+    busy_load(busy, quiet, 16);
+    bound = token_bound(rings);
+    foreach (busy[i]) busy_pads += turn_pads[busy[i]].size();
+    for (longint n = load_first_line; n < model_sent.size(); n++) begin
+      sent_t line = sent_line(int'(n));
+      bit is_quiet = 1'b0;
+      longint late, flagged;
+      foreach (quiet[i]) if (line.ring == quiet[i]) is_quiet = 1'b1;
+      if (!is_quiet || line.closed > load_finish) continue;
+      lines++;
+      if (line.real_entries != 1)
+        fail($sformatf("quiet ring %0d line with %0d completions, expected 1", line.ring, line.real_entries));
+      late = line.closed - line.opened - longint'(TIMER_MIN * TICK_CYCLES);
+      if (late > worst) worst = late;
+      if (real'(late) > bound)
+        fail($sformatf("quiet ring %0d padded %0d cycles after its ring timer ran out beside busy rings, more than N / B + 1 us (%.0f)",
+                       line.ring, late, bound));
+      flagged = turn_flag_after(1'b0, line.ring, line.opened - 1);
+      if (flagged < 0 || flagged > line.closed) begin
+        fail($sformatf("quiet ring %0d padded with no flag after its line opened", line.ring));
+        continue;
+      end
+      foreach (busy[i]) begin
+        int repeats = pads_after(busy[i], flagged, line.closed);
+        if (repeats > worst_repeats) worst_repeats = repeats;
+        if (repeats > 1)
+          fail($sformatf("busy ring %0d padded %0d times while quiet ring %0d, flagged at cycle %0d before them, waited until %0d",
+                         busy[i], repeats, line.ring, flagged, line.closed));
+      end
+    end
+    if (lines != load_episodes * quiet.size())
+      fail($sformatf("%0d quiet lines padded during the load, expected %0d", lines, load_episodes * quiet.size()));
+    $display("tb_completion:   %0d quiet lines padded up to %0d cycles after their ring timers (bound N / B + 1 us = %.0f), busy rings padded %0d times, at most %0d times each while a quiet ring waited",
+             lines, worst, bound, busy_pads, worst_repeats);
+  endtask
+
+  // Under the same load, count the tokens that pad commands return. A padded line clears its
+  // ring's flag, so a ring never takes a second token for the line that it has just padded. A
+  // token still comes back when a completion joins the line between its flag and its pad
+  // command, or when a reservation of the ring waits at the pad command, and the busy rings'
+  // reservations wait often under this load, so every return must have one of these two causes.
+  task automatic test_busy_tokens(input int busy [$], input int quiet [$]);
+    $display("tb_completion: %s tokens returned under the busy-ring load", size_name);
+    busy_load(busy, quiet, 8);
+    $display("tb_completion:   %0d tokens granted, %0d lines padded, %0d tokens returned (%0d by a ring with no completion since its padding, %0d with neither a waiting reservation nor a completion since the flag)",
+             load_grants, load_pads, load_returns, turn_returns_padded, turn_returns_unexplained);
+    if (turn_returns_unexplained != 0)
+      fail($sformatf("%0d of %0d tokens returned with neither a waiting reservation nor a completion since the flag",
+                     turn_returns_unexplained, load_returns));
+    if (turn_returns_padded != 0)
+      fail($sformatf("%0d tokens returned by rings that had just padded their line and had no completion since",
+                     turn_returns_padded));
+  endtask
+
+  // Interrupts due by time on busy rings and a quiet ring of one group, count 32,767 and time 1 tick,
+  // while the egress takes a control frame once in 258 ns, as when register responses take every
+  // other control turn. The lines are closed first and then accepted in order, one every 12
+  // cycles, so that the busy rings fall due again while interrupts are sent. Every interrupt must
+  // be sent, and the quiet ring's within 1 us + M x 258 ns of its flag.
+  task automatic test_busy_interrupts(input int busy [$], input int quiet);
+    int entries = line_entries();
+    int rounds = 40;
+    int rings = busy.size() + 1;
+    int quiet_lines = 0, busy_irqs = 0, most_between = 0;
+    longint lines, total, worst = 0, next_accept, previous_sent = -1;
+    longint quiet_accepted [$];
+    logic [15:0] quiet_tails [$];
+    real bound;
+    real spacing = 258.0 * PACKER_MHZ / 1000.0;
+    $display("tb_completion: %s interrupts due by time on busy rings %s and quiet ring %0d of one group", size_name,
+             ring_list(busy), quiet);
+    global_write(GLOBAL_RING_TIMER, 0);
+    global_write(GLOBAL_IRQ_COUNT, 32767);
+    global_write(GLOBAL_IRQ_TIME, 1);
+    disable_rings();
+    foreach (busy[i]) ring_setup(busy[i], 12);
+    ring_setup(quiet, 8);
+    bound = PACKER_MHZ + real'(rings) * spacing;
+    irq_time_slack = 100000;
+
+    // close the lines, a quiet one every eighth round, with nothing accepted
+    accept_lag = -1;
+    lines = model_sent.size();
+    for (int round = 0; round < rounds; round++) begin
+      foreach (busy[i]) reserve_and_send(busy[i], entries);
+      if (round % 8 == 3) reserve_and_send(quiet, entries);
+    end
+    total = lines + longint'(rounds * busy.size() + rounds / 8);
+    settle();
+    wait_frames(lines + UNACCEPTED_LINES, 2000);
+
+    // accept one line every 12 cycles
+    turn_clear();
+    turn_watch = 1'b1;
+    irq_pace = int'(spacing);
+    next_accept = cycle;
+    while (longint'(cpl_lines_accepted) < total) begin
+      @(negedge clk);
+      if (cycle >= next_accept && longint'(cpl_lines_accepted) < longint'(model_sent.size())) begin
+        sent_t line = sent_line(int'(cpl_lines_accepted));
+        if (line.ring == quiet) begin
+          quiet_accepted.push_back(cycle);
+          quiet_tails.push_back(line.tail);
+        end
+        accept_to(longint'(cpl_lines_accepted) + 1);
+        next_accept = cycle + 12;
+      end
+      if (cycle > next_accept + 20000) begin
+        fail("lines no longer sent while interrupts were paced");
+        break;
+      end
+    end
+    drain(20000);
+    turn_watch = 1'b0;
+    irq_pace = 0;
+    irq_ready = 1'b1;
+    irq_time_slack = 5000;
+
+    // each quiet interrupt, found by the tail that it announces, against its flag
+    foreach (busy[i]) busy_irqs += turn_irqs[busy[i]].size();
+    foreach (quiet_accepted[k]) begin
+      longint flagged, after, sent_at = -1;
+      int between = 0;
+      after = quiet_accepted[k];
+      for (int i = 0; i < turn_irqs[quiet].size(); i++) begin
+        if (sent_at < 0 && 16'(turn_irq_tails[quiet][i] - quiet_tails[k]) < 16'h8000) sent_at = turn_irqs[quiet][i];
+        if (sent_at < 0 && turn_irqs[quiet][i] > after) after = turn_irqs[quiet][i];
+      end
+      if (sent_at < 0) begin
+        fail($sformatf("no interrupt announced tail %0d of quiet ring %0d, accepted at cycle %0d", quiet_tails[k],
+                       quiet, quiet_accepted[k]));
+        continue;
+      end
+      quiet_lines++;
+
+      // A line announced with the one before it is judged with that line.
+      if (sent_at == previous_sent) continue;
+      previous_sent = sent_at;
+
+      // The writer may take the acceptance long after the bench gives it, so the flag is the first
+      // after both the acceptance and the quiet ring's previous interrupt.
+      flagged = turn_flag_after(1'b1, quiet, after);
+      if (flagged < 0 || flagged > sent_at) begin
+        fail($sformatf("quiet ring %0d announced at cycle %0d with no flag raised since its line was accepted at cycle %0d",
+                       quiet, sent_at, quiet_accepted[k]));
+        continue;
+      end
+      foreach (busy[i])
+        for (int j = 0; j < turn_irqs[busy[i]].size(); j++)
+          if (turn_irqs[busy[i]][j] > flagged && turn_irqs[busy[i]][j] < sent_at) between++;
+      if (between > most_between) most_between = between;
+      if (sent_at - flagged > worst) worst = sent_at - flagged;
+      if (real'(sent_at - flagged) > bound)
+        fail($sformatf("quiet ring %0d interrupt %0d cycles after its flag, behind %0d interrupts of busy rings, more than 1 us + %0d x 258 ns (%.0f)",
+                       quiet, sent_at - flagged, between, rings, bound));
+    end
+    if (quiet_lines != rounds / 8)
+      fail($sformatf("%0d quiet interrupts matched, expected %0d", quiet_lines, rounds / 8));
+    $display("tb_completion:   %0d busy interrupts, %0d quiet ones sent up to %0d cycles after the flag (bound 1 us + %0d x 258 ns = %.0f), behind at most %0d busy ones",
+             busy_irqs, quiet_lines, worst, rings, bound, most_between);
+    global_write(GLOBAL_IRQ_COUNT, 1);
+    global_write(GLOBAL_IRQ_TIME, 60);
+    foreach (busy[i]) host_consume(busy[i]);
+    host_consume(quiet);
+    drain();
+    disable_rings();
+    check_stats("after busy and quiet interrupts");
+  endtask
+
   // Table 0 entry 9 goes through the idle check: a differing size on a port with a ring enabled
   // is ignored and counted, the size in force changes nothing, and a differing size switches an
   // idle port. The step ends in the size that it began with.
@@ -2888,6 +3268,11 @@ module tb_completion;
     test_bucket_reset();
     test_interrupts();
     test_interrupts_together(64);
+    test_busy_padding('{0, 1, 2, 3}, '{4, 127});
+    test_busy_padding('{0, 1, 2}, '{3, 127});
+    test_busy_padding('{1, 2, 3}, '{0, 127});
+    test_busy_tokens('{0, 1, 2, 3}, '{4, 127});
+    test_busy_interrupts('{0, 1, 2}, 3);
     test_discards();
     test_ring_table();
     test_burst();
@@ -2947,7 +3332,7 @@ module tb_completion;
   end
 
   initial begin
-    #20ms;
+    #40ms;
     $display("FAIL tb_completion: time-out at cycle %0d", cycle);
     $finish;
   end

@@ -87,8 +87,10 @@ tree is listed here, and what was not is in the known issues.
   within 523 ns. Padded lines draw tokens from one bucket for the card, 2.020 M padded lines a
   second with 8-byte and 0.745 M with 16-byte entries, derived from the spread's full-line load
   less a reserve of 2 points (runs/padded_budget.md). The ring timer is 0 or 6 to 32,767 ticks,
-  resets to 64, and no longer depends on the active rings. The writer alone meets 125 MHz on
-  three seeds (130.1, 134.2 and 130.7 MHz, `make ooc UNIT=completion`).
+  resets to 64, and no longer depends on the active rings. The writer serves flagged rings in
+  turn, so busy rings of one search group no longer starve a quiet ring (runs/writer_fairness.md).
+  The writer alone meets 125 MHz on three seeds (134.9, 133.7 and 128.8 MHz, `make ooc
+  UNIT=completion`).
 - **Replay.** An ACK taken during a replay stops the resend of the packets it covers: none starts
   more than 5 cycles after the ACK. The link model checks the rule and finds its two planted bugs,
   and the replay tests pass (runs/replay_skip.md).
@@ -104,6 +106,12 @@ run, synthesis, packing and the pin check (54,050 logic cells, 34,955 flip-flops
 copy had no git metadata, so its planted-bug stage could not list the files and did not run.
 `bash .ci/run` then passed in 692 s from a clean clone of commit d8a7102 with an empty HOME,
 planted bugs included (4 of 4 caught), with the 51 tests of the CI list.
+
+The tree's RTL has been placed and routed on four seeds (run 27 in runs/full_pnr.md): every
+clock is met with no hold violation, the packer at 94.5 to 99.8 MHz, and 90 crossing groups,
+the readouts' record crossings among them, are within their bounds. Its totals are 55,194 logic
+cells (65 %), 35,025 flip-flops and 156 EBR. `make model` with the planted bugs and findings
+passed on it (runs/model.md).
 
 ### Met (release 1.1)
 
@@ -135,9 +143,11 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
    the mean of the seeds from 96.1 to as much as 100.4 MHz, but another path of the same depth
    then set the worst seed (93.9 to 96.9 MHz), and run 23 also missed the egress clock on two
    seeds. The release keeps the RTL of run 19. The paths left are cross-unit routes of 2.4 to
-   3.4 ns between cells of one port placed far apart, and admission's request-mask logic. A
-   floorplan that keeps each port's packer, admission and writer closer has not been tried
-   (runs/full_pnr.md).
+   3.4 ns between cells of one port placed far apart, and admission's request-mask logic. The
+   tree's release 1.2 RTL on the same floorplan (run 27) meets every clock on four seeds, with the
+   packer at 94.5 to 99.8 MHz, 0.8 % above 93.75 on its worst seed; its worst packer paths are
+   the writer's source choice (seeds 3 and 4) and admission (seeds 1 and 2). Floorplans with
+   regions for each unit are known issue 27 (runs/full_pnr.md).
 2. **Unit budgets.** Against the requirements' unit table the completion writer uses 11 EBRs a
    port (22) against 16 for the unit, and 4,432 LUT cells alone; the egress 16 EBRs against 12;
    admission, which also keeps the page posts and flush timers, 12 against 4 + 6 a port. The
@@ -209,44 +219,38 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
     bench's main initial block across two C++ functions when three accesses were added. The bench
     builds with the present accesses, and the fault can come back as the block grows
     (runs/bringup_guide.md). The writer's unit testbench met the same fault when
-    `test_reserve_at_padding` was added, and runs that step in a process of its own.
+    `test_reserve_at_padding` was added, and runs that step and the random-traffic step
+    (`test_random`) in a process of their own.
 21. **Completion size through table 0 (fixed in the tree, not released).** In release 1.1 port
-    table 0 entry 9 set the completion size without a check. The tree's writer takes the entry only
-    through the size switch's idle check.
-22. **Release 1.2 not built or run.** The tree's RTL (writer search and padded-line budget,
-    replay skip, bring-up readouts, map version 3) has passed lint, the unit testbenches and the
-    CI list, synthesis and packing (see the CI row). It has not been placed and routed on the
-    full device, so the packer margin with the new logic is unknown, and `make full`, `make rate`,
-    `make netlist`, `make seeds`, `make ooc-all` and `make model` have not run on it. The new
-    top-level tests of tests/full.list (lone padding, tokens short, one port, timer change, the
-    bucket across a reset, interrupts together, the size entry, the padded domain resets), the
-    latency runs and the padded-line runs at the smallest ring timer in tests/rate.list have not
-    been run as a whole list on the final tree.
-23. **New top-level tests that fail.** Of the 31 new lines of tests/full.list, run on a copy of
-    the tree before commit d8a7102, 25 behave as listed and 6 fail (tests/known_failures.list).
-    `timer_change_8` and `_16` expect a line opened while the ring timer is 0 to pad soon after
-    the timer is set again, while the specification now gives such a line the longest deadline
-    (5.2 ms); the test or the rule must change. `reset_return_padded_8` and `_16` pad no quiet
-    line within 10 µs of a return-link reset, and `reset_control_padded_8` and `_16` see port 1
-    ops that do not match the bench's packets after a control reset; neither cause is found yet.
-24. **Writer search starves a quiet ring beside busy rings of one group.** The short latency runs
-    (runs/latency.md) show busy rings 0 to 3 of the search's first group expiring again about 1 µs
-    after each padding. The writer stays on a group until none of its rings is flagged and takes the
-    lowest first, so ring 0 padded 50 times while the quiet ring 4 of the next group padded once.
-    `latency_load_min` and its 16-byte run miss their bar by up to 33 µs and
-    `rate_padded_one_port_min` its age bound by 27 µs. The specification's "one token for each
-    other flagged ring" does not hold; moving the service on after each pick is the likely fix.
-    About half the granted tokens also come back unused, because the search flags a ring again
-    before its padding is written.
+    table 0 entry 9 set the completion size without a check. Since commit d8a7102 the writer
+    takes the entry only through the size switch's idle check.
+22. **Release 1.2 not released.** The tree's RTL (writer search and padded-line budget, replay
+    skip, bring-up readouts, map version 3) has passed lint, the unit testbenches, the CI list and
+    the new top-level tests, full place and route on four seeds (run 27) and `make model`. `make
+    full` (the whole list with coverage), `make rate` at full length, `make netlist`, `make seeds`
+    and `make ooc-all` have not yet run on it as a whole, and the release run (`make release` from
+    a clean checkout) has not been made.
+23. **New top-level tests, now passing.** The six lines of tests/full.list that failed on commit
+    d8a7102 (`timer_change`, `reset_return_padded` and `reset_control_padded`, each in both sizes)
+    had testbench faults: the timer test expected a line opened while the ring timer was 0 to pad
+    at the next timer, where the specification gives it the longest deadline, and the bench counted
+    packets that a link reset discards as committed. With the bench fixed, the 31 new lines and the
+    51 tests of the CI list pass together (82 of 82) on the RTL of the commit that brings this text.
+    The rest of the full list has not been run on it.
+24. **Writer search starvation (fixed in the tree).** The writer served a search group until none
+    of its rings was flagged, so busy rings 0 to 3 starved the quiet ring 4 and `latency_load_min`
+    missed its bar by up to 33 µs. The writer now serves flagged rings in turn and clears the flag
+    of a ring that its pad or interrupt command has served (runs/writer_fairness.md). The latency
+    and padded-line runs have not yet been run at full length on this writer.
 25. **Readouts not tested at the top level.** The lane records and clock counters are checked by
     the ingress, return and control unit testbenches (runs/readouts.md). No top-level test yet
     compares every readout with the lane delays, skews, jitter and clock offsets that the
     testbench sets, or covers a lane that never locks, a link reset between scan and read, or a
     read while a link's clock is stopped.
-26. **Resources of the new logic.** Synthesis and packing of the tree give 54,050 logic cells
-    (64 %), 34,955 flip-flops and 156 EBR, against 48,802, 32,524 and 156 in release 1.1. The
-    5,248 more logic cells include 663 distributed-RAM blocks (the writers' deadline copies among
-    them) and exceed the plan's few thousand LUTs.
+26. **Resources of the new logic.** Place and route of the tree (run 27) gives 55,194 logic cells
+    (65 %), 35,025 flip-flops and 156 EBR, against 48,802, 32,524 and 156 in release 1.1. The
+    6,392 more logic cells include the writers' deadline copies in distributed RAM and the
+    readouts' record registers, and exceed the plan's few thousand LUTs.
 27. **Packer floorplan for 4 %.** Regions of their own for each port's packer, admission and
     writer were tried twice on release 1.1's netlist (runs 25 and 26 in runs/full_pnr.md). Neither
     placed: the static placer's legaliser spent 35 and 110 minutes moving cells into the regions

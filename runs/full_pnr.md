@@ -746,3 +746,51 @@ saved changes of run 22 hold the hash start, the flush-waiting tree and the hold
 ahead; those of run 23 add the kept `arriving` compare and the registered statistic steps; run 24
 removes `!arriving` from the padding, which the writer testbench step `test_reserve_at_padding`
 exists to catch, so only run 23's changes are kept as the candidate for the next floorplan.
+
+## Run 27: the release 1.2 RTL on run 19's floorplan
+
+Run 27 (`make pnr` in a clone of commit df654ce with the writer's service in turn, the same
+RTL as the commit that brings this record) placed the tree's RTL for the first time: the
+writer's deadline search and padding bucket, the replay skip and the bring-up readouts, on the
+floorplan of run 19.
+
+| Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| target | 150 | 150 | 150 | 150 | 93.75 | 50 | 25 | | |
+| 1 (committed) | 172.2 | 176.0 | 192.1 | 187.1 | 96.0 | 67.0 | 165.1 | 0 | met |
+| 2 | 172.4 | 177.9 | 185.2 | 184.8 | 99.8 | 68.2 | 182.4 | 0 | met |
+| 3 | 162.0 | 166.8 | 179.7 | 177.7 | 99.3 | 66.7 | 170.9 | 0 | met |
+| 4 | 164.9 | 164.3 | 203.5 | 192.6 | 94.5 | 66.7 | 194.7 | 0 | met |
+
+```
+check_crossings: PASS, 90 crossing groups within their bounds (5.0 ns, or one destination period for a single-bit level), each ingress clock named for its port
+Info:               DP16KD:     156/    208    75%
+Info:           TRELLIS_FF:   35025/  83640    41%
+Info:         TRELLIS_COMB:   55194/  83640    65%
+```
+
+Every clock is met on all four seeds with no hold violation, and the 90 crossing groups include
+the three record crossings of the readouts, whose widest routed delay is 1.83 ns against 5 ns:
+
+| From | To | Register | Bits | Routed ns | Bound ns |
+|---|---|---|---|---|---|
+| clk_in[0] | clk_ctl | control.record_in0.dst_reg | 243 | 1.58 | 5.00 |
+| clk_in[1] | clk_ctl | control.record_in1.dst_reg | 243 | 1.46 | 5.00 |
+| clk_ret | clk_ctl | control.record_ret.dst_reg | 69 | 1.83 | 5.00 |
+
+The packer's worst seed is now seed 4 at 94.5 MHz, 0.8 % above 93.75, against 1.3 % in run 19.
+The worst packer path of seeds 3 and 4 is the writer's source choice, from the reservation
+queue's head through the ready terms and the chain of `take` resets, the path that run 21 also
+ended on. Seeds 1 and 2 end in admission, from the packer's current op and from admission's
+cancel flag.
+
+| Seed | Worst packer path | ns | LUT levels | Wire ns |
+|---|---|---|---|---|
+| 1 | `g_port[1].packer.cur_valid` to `g_port[1].admission.post_turn` | 10.42 | 11 | 8.05 |
+| 2 | `g_port[0].admission.cancel` to `g_port[0].admission.request_single` | 10.02 | 11 | 7.65 |
+| 3 | `g_port[0].writer.reserve_head` to `g_port[0].writer.take` (LSR) | 10.07 | 12 | 7.23 |
+| 4 | `g_port[0].writer.reserve_head` to `g_port[0].writer.take` (LSR) | 10.58 | 12 | 7.74 |
+
+The control clock reaches 66.7 to 68.2 MHz against 73.4 to 77.0 in run 19, still a third above
+its 50 MHz, and the links 162.0 to 203.5 MHz. The new logic adds 6,392 LUT-and-carry cells and
+2,501 flip-flops to run 19's figures.

@@ -268,3 +268,22 @@ model packer_rtl: PASS
 model packer_rtl_3q: 	8214178 states, 29073482 rules fired in 69s. wall 69 s
 model packer_rtl_3q: PASS
 ```
+
+## Rerun with the replay skip
+
+`make -C model model planted findings` ran on a clone of commit df654ce with the writer's service
+in turn, whose model/ folder is that of commit d8a7102, while place-and-route and simulation runs
+shared the machine. It took 7 min 9 s. Every model passed, the link model with more states than
+before because of the replay's jump to the first uncovered packet (runs/replay_skip.md), and the
+packer models with their earlier counts. All five planted bugs and all fourteen findings were
+found again, among them the two that check the replay rule (`link-planted-resume-covered` and
+`link-planted-skip-uncovered`).
+
+```
+model link: 	2456189 states, 15220110 rules fired in 56s. wall 56 s
+model packer: 	2144325 states, 5577235 rules fired in 18s. wall 18 s
+model packer_rtl: 	2581850 states, 8890402 rules fired in 106s. wall 106 s
+model packer_rtl_3q: 	8214178 states, 29073482 rules fired in 71s. wall 71 s
+link-planted-resume-covered: PASS, the error is found: Assertion failed: covered link packet resent after its ACK
+link-planted-skip-uncovered: PASS, the error is found: invariant "egress replay pointer inside the window" failed
+```

@@ -37,3 +37,11 @@ Calling the step from the bench's main sequence made Verilator 5.046 emit C++ th
 compile (`'__Vfork_11__sync' was not declared in this scope`), the fault of the control unit
 testbench in runs/bringup_guide.md. The step runs in an `initial` process of its own, started and
 awaited by the sequence through two events.
+
+## Release 1.2
+
+The figures above are those of release 1.1's writer, whose 512-cycle sweep found an expiry at
+most one scan after its time. Since commit d8a7102 the deadline search flags an expiry within
+one pass of 32 cycles, and the step waits for the timer plus 8 passes and 200 cycles before it
+raises the reservation. The whole writer testbench, this step included, passes in the runs of
+runs/writer_search.md.
