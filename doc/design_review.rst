@@ -621,9 +621,10 @@ Tests are named as follows.
        says when no pair of matching edges was seen, and the guide says
        that the training window is an upper bound on the eye.
      - ``ingress``, ``ret`` and ``ctrl`` unit testbench record and ppm
-       steps (runs/readouts.md). The top-level tests of a lane that never
-       locks, a link reset between scan and read, and a read with a
-       stopped clock are pending
+       steps (runs/readouts.md), and ``top: readouts_match``,
+       ``readouts_no_lock``, ``readouts_link_reset``,
+       ``readouts_clock_stopped`` and ``readouts_before_first``
+       (runs/readout_tests.md)
    * - LR-5
      - The search flags a ring in the cycle in which a placement fills
        or reopens its line, so a token would be spent on a line that needs

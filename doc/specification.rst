@@ -507,7 +507,8 @@ next completion joins the line or the next write of its ring head. Either
 event can make the check pass, because a joining completion lowers *R* and the
 empty slots together, and a head write raises *F*. The ring is then flagged
 again within one pass. If only a packet or reservation of the ring held the
-padding, the ring stays in the search and is flagged again on the next pass.
+padding, the writer asks for a token for the same ring again at once, before
+its service pointer moves on, so the ring keeps its turn.
 After a padded line the ring continues at the next line.
 
 The ring timer is a latency setting. It must be 0 or from 6 to 32,767 ticks,

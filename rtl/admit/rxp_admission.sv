@@ -425,11 +425,20 @@ module rxp_admission
   logic                  cancel = 1'b0;
   logic [QUEUE_BITS-1:0] cancel_queue = '0;
 
+  // The same test as a waiting_in_row lookup, written as one hit a source, each a row compare
+  // and a mask bit, so that the hits are ORed in a tree rather than in a chain of masks.
   function automatic logic flush_waiting(input logic [QUEUE_BITS-1:0] queue);
-    logic [7:0] row;
+    logic [7:0]  row;
+    logic [12:0] hit;
     row = queue[QUEUE_BITS-1:2];
-    return |((waiting_in_row(row) | ((scan_push && scan_push_row == row) ? scan_push_mask : 4'b0)) &
-             bit_of(queue, row));
+    for (int i = 0; i < REQUESTS; i++)
+      hit[i] = request_live[i] && request_row[i] == row && request_mask[i][queue[1:0]];
+    hit[8]  = cand_valid && cand_queue == queue;
+    hit[9]  = defer_valid && defer_queue == queue;
+    hit[10] = flushing_count != 0 && flushing_queue == queue;
+    hit[11] = cmd_read == CMD_FLUSH && queue_read == queue;
+    hit[12] = scan_push && scan_push_row == row && scan_push_mask[queue[1:0]];
+    return |hit;
   endfunction
 
   // check both the arriving and the held descriptor, and let the handshake choose last
@@ -516,8 +525,11 @@ module rxp_admission
     if (cmd_start == CMD_DESC) post_turn <= 1'b1;
     else if (cmd_start == CMD_POST) post_turn <= 1'b0;
 
-    // keep the hash beside the one command in the pipeline
-    if (cmd_start == CMD_DESC) hash_started <= desc_held_hash;
+    // Keep the hash beside the one command in the pipeline. It loads whenever the held
+    // descriptor may start, before the packer's flush ready settles whether it does: a
+    // descriptor starts only with the pipeline empty, so no issued packet still needs the
+    // value, and one that waits behind a flush loads the same hash again when it starts.
+    if (desc_may_start) hash_started <= desc_held_hash;
     if (desc_valid && desc_ready) begin
       desc_held        <= 1'b1;
       desc_held_queue  <= desc_queue;

@@ -662,18 +662,30 @@ module rxp_completion
   wire [15:0] entries_a  = 16'(ring_entries(producer_a.size_log2));
   // the tail is a whole number of lines, so its low two bits are zero
   wire [15:0] tail_open  = {producer_a.tail[15:3], producer_a.tail[2] | producer_a.open[2], producer_a.open[1:0]};
-  wire [15:0] used_head  = tail_open - arg_a[15:0];
 
-  // Work the head checks against the power-of-two ring size with masks, so that each result
+  // Work the head write's free count against the power-of-two ring size with a mask, so that it
   // sits behind one carry chain rather than two in series.
   wire [15:0] size_low   = 16'((17'd1 << producer_a.size_log2) - 17'd1);
-  wire [16:0] size_above = ~((17'd2 << producer_a.size_log2) - 17'd1);
-  wire [15:0] size_bit   = 16'(17'd1 << producer_a.size_log2);
   wire [15:0] head_gap   = arg_a[15:0] - tail_open;
   wire [15:0] size_neg   = (producer_a.size_log2 == 4'd0) ? 16'd0 : ~size_low;
   wire [15:0] tail_sum   = tail_open ^ producer_a.free ^ size_neg;
   wire [15:0] tail_carry = {(tail_open[14:0] & producer_a.free[14:0]) | (tail_open[14:0] & size_neg[14:0])
                             | (producer_a.free[14:0] & size_neg[14:0]), 1'b0};
+
+  // The head is bad when tail - head, modulo 2^16, exceeds the ring's entries. Masks on that
+  // difference were mapped as a chain of LUTs behind the carry, so the check is worked as
+  // tail - head - entries - 1 through a carry-save step and one 18-bit chain, and the wrap of
+  // tail - head comes from a compare beside it.
+  wire [17:0] head_minus   = ~{2'b00, arg_a[15:0]};
+  wire [17:0] entries_neg  = ~{2'b00, entries_a};
+  wire [17:0] over_sum     = {2'b00, tail_open} ^ head_minus ^ entries_neg;
+  wire [16:0] over_major   = ({1'b0, tail_open} & head_minus[16:0]) | ({1'b0, tail_open} & entries_neg[16:0])
+                             | (head_minus[16:0] & entries_neg[16:0]);
+  wire [17:0] over_carry   = {over_major, 1'b1};
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [17:0] over_entries = over_sum + over_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire        head_wrap    = tail_open < arg_a[15:0];
   wire [3:0]  size_write = (arg_a[3:0] != 4'd0 && arg_a[3:0] < 4'd3) ? 4'd3 : arg_a[3:0];
 
   wire signed [17:0] avail_plain_a = $signed({2'b00, producer_a.free}) - $signed({2'b00, producer_a.reserved});
@@ -824,10 +836,8 @@ module rxp_completion
       tail_next     <= producer_a.tail + 16'(line_size);
       // a line that opens with the timer off takes the longest deadline
       deadline_new  <= now + (ring_timer == 16'd0 ? 16'h7FFF : ring_timer);
-      free_head_write <= (used_head == 16'd0) ? entries_a : (head_gap & size_low);
-      head_bad      <= (producer_a.size_log2 == 4'd0) ? used_head != 16'd0
-                     : (({1'b0, used_head} & size_above) != 17'd0
-                        || ((used_head & size_bit) != 16'd0 && (used_head & size_low) != 16'd0));
+      free_head_write <= (tail_open == arg_a[15:0]) ? entries_a : (head_gap & size_low);
+      head_bad      <= !over_entries[17] || (head_wrap && over_entries[16]);
       head_value    <= tail_sum + tail_carry;
       size_new         <= size_write;
       size_entries_new <= 16'(ring_entries(size_write));
@@ -853,17 +863,30 @@ module rxp_completion
     if (rst) live_cmd = CMD_NONE;
     else     live_cmd = cmd_e;
 
-  // a packet of the ring that saw room before the padding still takes its slot, so the padding
-  // waits for it
-  logic hold_hit;
+  // A packet of the ring that saw room before the padding still takes its slot, so the padding
+  // waits for it. Admission's evaluate-stage packet and its reservations of this cycle and the
+  // one before were each one of its four entries a cycle earlier, so all four are compared with
+  // the ring that enters the evaluate stage and the result is registered; only the calc-stage
+  // packet, entry 0, is compared in the cycle of the padding. The top-level testbench checks
+  // that every entry 1 to 3 was an entry of the cycle before.
+  wire [RING_BITS-1:0] ring_e_next = rst ? ring_e : ring_a;
+  (* keep *) logic hold_early = 1'b0;
+  (* keep *) logic hold_calc;
 
-  always_comb begin
-    hold_hit = 1'b0;
+  always_ff @(posedge clk) begin
+    logic hit;
+    hit = 1'b0;
     for (int i = 0; i < 4; i++)
-      if (hold_valid[i] && hold_ring[i] == ring_e) hold_hit = 1'b1;
+      if (hold_valid[i] && hold_ring[i] == ring_e_next) hit = 1'b1;
+    hold_early <= hit;
   end
 
-  wire arriving = reserve_push && reserve_ring == ring_e;
+  assign hold_calc = hold_valid[0] && hold_ring[0] == ring_e;
+  wire   hold_hit  = hold_early || hold_calc;
+
+  // kept, so that the compare is two LUT levels of its own and not a chain through the padding
+  (* keep *) logic arriving;
+  assign arriving = reserve_push && reserve_ring == ring_e;
   wire pad_e    = pad_fit_e && !arriving && !rst && !hold_hit;
 
   wire placed    = placed_e && !rst;
@@ -1117,6 +1140,12 @@ module rxp_completion
   logic                 pad_candidate = 1'b0;
   logic [RING_BITS-1:0] pad_candidate_ring = '0;
   logic                 pad_asked = 1'b0;
+  logic                 pad_retry = 1'b0;
+  logic [RING_BITS-1:0] pad_retry_ring = '0;
+
+  // A pad command held by a packet or reservation of its own ring gives its token back, and the
+  // ring is tried again before the pointer moves on, so it keeps its turn.
+  wire pad_held = token_e && live_cmd == CMD_SCAN_RING && pad_fit_e && !pad_e;
 
   function automatic logic [1:0] lowest(input logic [2:0] flags);
     if (flags[0])      return 2'd0;
@@ -1137,8 +1166,10 @@ module rxp_completion
   wire pad_idle    = !pad_candidate && !pad_token;
   wire irq_idle    = !irq_candidate;
 
-  wire pad_pick    = pad_fresh && pad_idle && pad_live != 4'd0 && !timer_off;
-  wire pad_advance = pad_fresh && pad_idle && (pad_live == 4'd0 || timer_off) || pad_pick && pad_first == 2'd3;
+  wire retry_pick  = pad_retry && pad_idle && !timer_off;
+  wire pad_pick    = pad_fresh && pad_idle && !pad_retry && pad_live != 4'd0 && !timer_off;
+  wire pad_advance = pad_fresh && pad_idle && !pad_retry && (pad_live == 4'd0 || timer_off) ||
+                     pad_pick && pad_first == 2'd3;
   wire irq_pick    = irq_fresh && irq_idle && irq_live != 4'd0;
   wire irq_advance = irq_fresh && irq_idle && irq_live == 4'd0 || irq_pick && irq_first == 2'd3;
 
@@ -1177,8 +1208,19 @@ module rxp_completion
     pad_fresh      <= !pad_pick;
     irq_fresh      <= !irq_pick;
 
+    if (rst || timer_off) pad_retry <= 1'b0;
+    else if (pad_held && (!pad_retry || retry_pick)) begin
+      pad_retry      <= 1'b1;
+      pad_retry_ring <= ring_e;
+    end else if (retry_pick) begin
+      pad_retry <= 1'b0;
+    end
+
     // Ask the bucket for a token for the candidate, and hold the grant until the pad starts.
-    if (pad_pick) begin
+    if (retry_pick) begin
+      pad_candidate      <= 1'b1;
+      pad_candidate_ring <= pad_retry_ring;
+    end else if (pad_pick) begin
       pad_candidate      <= 1'b1;
       pad_candidate_ring <= {pad_group, pad_first};
     end
@@ -1614,10 +1656,18 @@ module rxp_completion
                           written_pop,
                           placed};
 
-  always_ff @(posedge clk)
+  // A step is registered before its counter takes it, and the statistic shows the counter plus
+  // the registered step, so that it reads exactly as a counter that took the step at once: it
+  // moves in the cycle after its event and never while a reset lasts. No counter enable hangs
+  // on the evaluate stage's decisions.
+  logic [7:0] stat_step_q = '0;
+
+  always_ff @(posedge clk) begin
+    stat_step_q <= rst ? 8'd0 : stat_step;
     for (int i = 0; i < 8; i++)
-      if (stat_step[i] && !rst) stat[i] <= stat[i] + 1'b1;
+      if (stat_step_q[i]) stat[i] <= stat[i] + 1'b1;
+  end
 
   always_comb
-    for (int i = 0; i < 8; i++) stats[32*i +: 32] = stat[i];
+    for (int i = 0; i < 8; i++) stats[32*i +: 32] = stat[i] + 32'(stat_step_q[i]);
 endmodule

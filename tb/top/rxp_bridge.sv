@@ -26,6 +26,7 @@ module rxp_bridge (
   // return transmitter settings
   real ret_ppm = 0.0;
   real ret_jitter_ps = 0.0;
+  real ret_lane_jitter_ps [2] = '{-1.0, -1.0};  // negative takes ret_jitter_ps
   real ret_skew_ps [2] = '{0.0, 0.0};
   real replay_timeout_ps = 4.0 * US;
   bit  ret_gap_request = 0;
@@ -663,7 +664,8 @@ module rxp_bridge (
         if (whole > 2) whole = 2;
         fraction = ret_skew_ps[lane] - whole * BIT_PS;
         source = whole == 0 ? bits : ret_slot_history[whole - 1];
-        offsets[lane] = fraction + (real'($urandom_range(0, 2000)) - 1000.0) * ret_jitter_ps / 1000.0;
+        offsets[lane] = fraction + (real'($urandom_range(0, 2000)) - 1000.0)
+                        * (ret_lane_jitter_ps[lane] < 0.0 ? ret_jitter_ps : ret_lane_jitter_ps[lane]) / 1000.0;
         if (offsets[lane] < 1.0) offsets[lane] = 1.0;
         if (offsets[lane] > BIT_PS - 1.0) offsets[lane] = BIT_PS - 1.0;
         target[lane] = lane;

@@ -21,6 +21,7 @@ module rxp_packet_engine #(
   real wander_period_ps = 150.0 * US;
   real skew_ps [8] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
   real jitter_ps = 0.0;
+  real lane_jitter_ps [8] = '{-1.0, -1.0, -1.0, -1.0, -1.0, -1.0, -1.0, -1.0};  // negative takes jitter_ps
   real clock_offset_ps = BIT_PS / 2.0;
   int  pause_delay = 16;
   int  idle_words = 1;
@@ -256,7 +257,8 @@ module rxp_packet_engine #(
         source = whole == 0 ? bits : slot_history[whole - 1];
         // Draw the jitter as a real. An unsigned difference would turn every early edge into
         // one at the end of the bit time.
-        offsets[lane] = fraction + (real'($urandom_range(0, 2000)) - 1000.0) * jitter_ps / 1000.0;
+        offsets[lane] = fraction + (real'($urandom_range(0, 2000)) - 1000.0)
+                        * (lane_jitter_ps[lane] < 0.0 ? jitter_ps : lane_jitter_ps[lane]) / 1000.0;
         if (offsets[lane] < 1.0) offsets[lane] = 1.0;
         if (offsets[lane] > BIT_PS - 1.0) offsets[lane] = BIT_PS - 1.0;
         target[lane] = lane;

@@ -257,3 +257,28 @@ for (genvar port = 0; port < 2; port++) begin : g_request_summary
                        dut.g_port[port].admission.request_first[i], mask));
     end
 end
+
+// The completion writer compares admission's hold entries 1 to 3 (evaluate stage, this cycle's
+// and the last cycle's reservation) a cycle early, which is sound only while each of them was
+// one of the four entries in the cycle before
+for (genvar port = 0; port < 2; port++) begin : g_hold_entries
+  logic [3:0]                      last_valid = '0;
+  logic [3:0][rxp_pkg::RING_BITS-1:0] last_ring = '0;
+
+  always @(posedge dut.clk_pk) begin
+    for (int i = 1; i < 4; i++)
+      if (dut.g_port[port].hold_valid[i]) begin
+        bit found;
+        found = 1'b0;
+        for (int j = 0; j < 4; j++)
+          if (last_valid[j] && last_ring[j] == dut.g_port[port].hold_ring[i]) found = 1'b1;
+        if (!found)
+          fail($sformatf("port %0d: hold entry %0d names ring %0d, which no entry named a cycle before",
+                         port, i, dut.g_port[port].hold_ring[i]));
+      end
+    last_valid <= dut.g_port[port].hold_valid;
+    // planted fault: the record of the last cycle names the next ring, so the check must fail
+    for (int i = 0; i < 4; i++)
+      last_ring[i] <= dut.g_port[port].hold_ring[i] + (planted("hold_entries") ? 1 : 0);
+  end
+end

@@ -309,6 +309,7 @@ endtask
 `RXP_TEST("smoke_corrupt_host", test_smoke())
 `RXP_TEST("smoke_16", test_smoke_16())
 `RXP_TEST("smoke_16_model_hash", test_smoke_16())
+`RXP_TEST("smoke_16_hold_entries", test_smoke_16())
 `RXP_TEST("min_burst", test_min_burst())
 `RXP_TEST("size_65", test_size_65())
 `RXP_TEST("many_queues", test_many_queues())

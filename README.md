@@ -88,15 +88,23 @@ tree is listed here, and what was not is in the known issues.
   second with 8-byte and 0.745 M with 16-byte entries, derived from the spread's full-line load
   less a reserve of 2 points (runs/padded_budget.md). The ring timer is 0 or 6 to 32,767 ticks,
   resets to 64, and no longer depends on the active rings. The writer serves flagged rings in
-  turn, so busy rings of one search group no longer starve a quiet ring (runs/writer_fairness.md).
-  The writer alone meets 125 MHz on three seeds (134.9, 133.7 and 128.8 MHz, `make ooc
-  UNIT=completion`).
+  turn, so busy rings of one search group no longer starve a quiet ring, and a padding held by a
+  packet of its own ring is tried again before the pointer moves on (runs/writer_fairness.md).
 - **Replay.** An ACK taken during a replay stops the resend of the packets it covers: none starts
   more than 5 cycles after the ACK. The link model checks the rule and finds its two planted bugs,
   and the replay tests pass (runs/replay_skip.md).
 - **Bring-up readouts.** Each of the 18 receive lanes keeps the record of its last training attempt
   in control-domain registers, and each forwarded clock's offset is counted in ppm
-  (runs/readouts.md, doc/registers.rst).
+  (runs/readouts.md, doc/registers.rst). Five top-level tests compare every readout with the lane
+  skews, jitter and clock offsets that the testbench sets, and cover a lane that never locks, a
+  link reset between scan and read, a read with a stopped clock and the reads before the first
+  attempt (runs/readout_tests.md).
+- **Floorplan.** Each port's packer, admission and completion writer have regions of their own
+  with their reset copies. Runs 25 and 26 had stalled because the return link's post FIFO RAM and
+  the admission flip-flops that it feeds were held in regions that do not meet; the floorplan now
+  lets such a flip-flop follow its driver. With run 23's path fixes and the writer's head check
+  in one carry chain, run 30 (runs/full_pnr.md) meets every clock on four seeds with the packer
+  at 98.3 to 106.1 MHz, 4.9 % above 93.75 on its worst seed.
 - **Completion size through table 0.** Port table 0 entry 9 is applied only through the size
   switch's idle check.
 
@@ -107,11 +115,12 @@ copy had no git metadata, so its planted-bug stage could not list the files and 
 `bash .ci/run` then passed in 692 s from a clean clone of commit d8a7102 with an empty HOME,
 planted bugs included (4 of 4 caught), with the 51 tests of the CI list.
 
-The tree's RTL has been placed and routed on four seeds (run 27 in runs/full_pnr.md): every
-clock is met with no hold violation, the packer at 94.5 to 99.8 MHz, and 90 crossing groups,
-the readouts' record crossings among them, are within their bounds. Its totals are 55,194 logic
-cells (65 %), 35,025 flip-flops and 156 EBR. `make model` with the planted bugs and findings
-passed on it (runs/model.md).
+On the tree of the commit that brings this text: all seven unit testbenches pass; the 51 tests of
+the CI list, the 31 release 1.2 lines, the hold-entry check and the five readout tests pass
+(88 of 88); place and route (run 30) meets every clock with no hold violation, with 90 crossing
+groups, the readouts' record crossings among them, within their bounds, and totals of 55,949
+logic cells (66 %), 35,059 flip-flops and 156 EBR. `make model` with its planted bugs and
+findings passed on commit 4892076, whose model/ folder this tree keeps (runs/model.md).
 
 ### Met (release 1.1)
 
@@ -137,17 +146,11 @@ passed on it (runs/model.md).
 
 Missed targets, failing tests, weaknesses and parts not yet built, each with its reason.
 
-1. **Packer margin.** Release run 3 (the netlist of run 19) reaches 95.0 to 97.4 MHz against
-   93.75, 1.3 % above it on its worst seed, against 4.3 % in release 1.0 and a 4 % aim. Five changes were placed on four seeds
-   (runs 20 to 24). Each took the path it aimed at out of the worst list, and runs 22 to 24 raised
-   the mean of the seeds from 96.1 to as much as 100.4 MHz, but another path of the same depth
-   then set the worst seed (93.9 to 96.9 MHz), and run 23 also missed the egress clock on two
-   seeds. The release keeps the RTL of run 19. The paths left are cross-unit routes of 2.4 to
-   3.4 ns between cells of one port placed far apart, and admission's request-mask logic. The
-   tree's release 1.2 RTL on the same floorplan (run 27) meets every clock on four seeds, with the
-   packer at 94.5 to 99.8 MHz, 0.8 % above 93.75 on its worst seed; its worst packer paths are
-   the writer's source choice (seeds 3 and 4) and admission (seeds 1 and 2). Floorplans with
-   regions for each unit are known issue 27 (runs/full_pnr.md).
+1. **Packer margin of release 1.1.** Release run 3 (the netlist of run 19) reaches 95.0 to 97.4
+   MHz against 93.75, 1.3 % above it on its worst seed, against 4.3 % in release 1.0 and a 4 %
+   aim. The tree's unit regions reach 4.9 % on the worst of four seeds (run 30, known issue 27),
+   but that is not yet a release. The paths left in run 30 are admission's request logic of 11 LUT
+   levels and, on one seed, admission's calc stage into the writer's row bypass (runs/full_pnr.md).
 2. **Unit budgets.** Against the requirements' unit table the completion writer uses 11 EBRs a
    port (22) against 16 for the unit, and 4,432 LUT cells alone; the egress 16 EBRs against 12;
    admission, which also keeps the page posts and flush timers, 12 against 4 + 6 a port. The
@@ -242,22 +245,33 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
     missed its bar by up to 33 µs. The writer now serves flagged rings in turn and clears the flag
     of a ring that its pad or interrupt command has served (runs/writer_fairness.md). The latency
     and padded-line runs have not yet been run at full length on this writer.
-25. **Readouts not tested at the top level.** The lane records and clock counters are checked by
-    the ingress, return and control unit testbenches (runs/readouts.md). No top-level test yet
-    compares every readout with the lane delays, skews, jitter and clock offsets that the
-    testbench sets, or covers a lane that never locks, a link reset between scan and read, or a
-    read while a link's clock is stopped.
-26. **Resources of the new logic.** Place and route of the tree (run 27) gives 55,194 logic cells
-    (65 %), 35,025 flip-flops and 156 EBR, against 48,802, 32,524 and 156 in release 1.1. The
-    6,392 more logic cells include the writers' deadline copies in distributed RAM and the
+25. **Readout tests left out.** The top-level readout tests use clock window 0 only (1.6 ms),
+    since one 16 ms window takes about 11 minutes of simulation. The return link's records cannot
+    be read before its first attempt or during its reset, and its clock cannot be stopped, because
+    every register access travels over it. Whether a forced link reset should show link state 0
+    in STATUS is not specified (runs/readout_tests.md).
+26. **Resources of the new logic.** Place and route of the tree (run 30) gives 55,949 logic cells
+    (66 %), 35,059 flip-flops and 156 EBR, against 48,802, 32,524 and 156 in release 1.1. The
+    7,147 more logic cells include the writers' deadline copies in distributed RAM and the
     readouts' record registers, and exceed the plan's few thousand LUTs.
-27. **Packer floorplan for 4 %.** Regions of their own for each port's packer, admission and
-    writer were tried twice on release 1.1's netlist (runs 25 and 26 in runs/full_pnr.md). Neither
-    placed: the static placer's legaliser spent 35 and 110 minutes moving cells into the regions
-    and the runs were stopped, so they have no Fmax. The committed floorplan stays that of run 19,
-    and the best figure stays 1.3 % (known issue 1).
+27. **Packer floorplan, not yet released.** Run 30 reaches 4.9 % on the worst of four seeds with
+    unit regions, above the 4 % aim, on the tree's RTL. How much of the gain comes from the regions
+    and how much from the head check was not separated, the HeAP placer was not tried, and no
+    bitstream or netlist test has been made from this floorplan. The egress is at 159.1 and
+    161.9 MHz on two seeds, the thinnest of the other clocks.
 28. **Latency against release 1.1.** The latency runs measure the tree's RTL at release 1.1's
     ring timer settings, not release 1.1's own writer with its 512-cycle sweep.
+29. **Padded-line runs with every ring on one port miss their age bound.** In the short runs
+    (3,000 packets a port) on the tree of the commit that brings this text,
+    `rate_padded_one_port_min` finds its oldest completion 122.8 µs old against a bound of
+    110.8 µs (ring timer, *N* / *B* + 1 µs and the 45 µs egress wait), and its 16-byte run 253.2 µs
+    against 220.1 µs. Both hold 3 Gb/s a port with nothing dropped and pad at the budget. The
+    retry of a held padding did not change them, so the cause is not yet found; the run does not
+    yet split the age at the padding (runs/latency.md).
+30. **Writer faults the unit testbench does not catch.** Of 42 planted faults of the writer's table,
+    `pick_keeps_flag` and `pad_copy_keeps_flag` change nothing that the bench can see, and
+    `irq_pointer_moves_during_wait` is not caught because no step checks the order in which due
+    interrupts are served (runs/writer_fairness.md).
 
 ### Release notes, 1.1
 

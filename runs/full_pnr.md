@@ -533,7 +533,7 @@ Info:           TRELLIS_FF:   32524/  83640    38%
 Info:         TRELLIS_COMB:   48802/  83640    58%
 ```
 
-The placement picture runs/placement.png is seed 1 of this run. Every clock is met, but the
+runs/placement.png showed seed 1 of this run until run 30 replaced it. Every clock is met, but the
 packer's worst seed (seed 4, 95.0 MHz) is only 1.3 % above 93.75,
 against 4 % that the design keeps. On seeds 2 and 4 the worst path is the new one. It runs from
 admission's calc-stage ring (`config_calc`) over the port to the writer, through six LUTs of the
@@ -794,3 +794,176 @@ cancel flag.
 The control clock reaches 66.7 to 68.2 MHz against 73.4 to 77.0 in run 19, still a third above
 its 50 MHz, and the links 162.0 to 203.5 MHz. The new logic adds 6,392 LUT-and-carry cells and
 2,501 flip-flops to run 19's figures.
+
+## Why runs 25 and 26 never left the legaliser
+
+Each port's post FIFO in the return link keeps its entries in distributed RAM, and the RAM's read
+outputs feed admission's `post_held_queue` flip-flops directly (46 flip-flops a port). The
+nextpnr packer keeps such a flip-flop in the slice of the RAM read that feeds it, as the runs
+below show, so the RAM, its write slice and the flip-flops must land in one tile. The RAM was constrained to the return
+region (x 104-124) and the flip-flops to the admission region (x 22-57 in run 25, x 48-94 in run
+26), and the two do not overlap. No site satisfies both, and the static placer's strict
+legaliser has no limit on the attempts for one cell, so it searched without end. The packer,
+writer and reset-copy regions have no such pair, which is why their one-region tries placed.
+
+Three place-only runs (`--no-route`, seed 1, run 19's netlist, machine load 14 to 30) show it:
+
+| Regions | Strict legalising of the 51,813 logic cells | Placement |
+|---|---|---|
+| admission only, as run 26 | still running after 862 s at full CPU, stopped | none |
+| admission only, flip-flops follow their RAM | under 1 s | 428 s in all |
+| every unit region of run 26, flip-flops follow their RAM | under 1 s | 358 s in all |
+
+```
+  175 Info: Strict legalising 51813 cells...        (admission only, stopped at 1,038 s)
+  176 Info: Strict legalising 51813 cells...
+  176 Info: HPWL after legalise: 400460.000000 (delta: 45037.218750)
+```
+
+The static placer solves every cell over the whole device and only its legaliser reads the
+regions, from a window around the solved position that widens by one tile at a time. The HeAP
+placer clamps the solved positions and the legaliser's window to each region's bounds, but it
+was not run here. Region fill was not the cause, because every unit region was below 50 % of its
+logic sites.
+
+The floorplan script now lets a flip-flop that is fed straight from a cell of another region
+follow its driver when the two regions do not overlap (92 flip-flops, the post FIFO outputs of
+both ports, stay with the return link). It stops with an error if a carry chain or a RAM still
+spans two such regions. On a small test netlist with a carry chain split between the return
+link and admission it stops with `linked cells in regions that do not overlap: chain or RAM
+return to admission0`, and it puts the post flip-flop of the good netlist in the return region.
+
+## Run 28: unit regions with run 23's path fixes
+
+Run 28 placed commit df654ce with run 23's path fixes rebased on it (the flush-waiting tree, the
+hash start, the hold compares a cycle ahead, the kept `arriving` compare and the registered
+statistic steps) on the unit regions of run 26. The admission and writer unit testbenches pass
+on that RTL. Every seed placed, with the strict legaliser taking no noticeable time for 56,652
+logic cells. Synthesis and four seeds took 23 minutes on a machine shared with simulation runs.
+
+| Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 162.7 | 177.0 | 168.4 | 189.5 | **92.8** | 65.8 | 173.1 | 0 | missed |
+| 2 | 163.6 | 182.2 | 178.8 | 180.4 | 99.0 | 68.7 | 156.3 | 0 | met |
+| 3 | 170.2 | 173.7 | 174.4 | 199.8 | **89.2** | 64.7 | 166.6 | 0 | missed |
+| 4 | 157.3 | 185.7 | 175.7 | 183.3 | **90.9** | 65.6 | 152.8 | 0 | missed |
+
+The regions did what they were meant to do. Admission now covers x 48-80 of port 0 where it
+covered x 22-92 in run 19, and no cross-unit path is left in the worst list. Every seed ends on
+the same path inside port 1's writer, from the ring record (`row_a`) through the head difference
+into `head_bad`. It is 15 cells (3.38 ns of logic and 6.7 to 7.8 ns of routing) and every net on
+it stays within x 102-112, y 73-83, so a floorplan cannot shorten it. Synthesis mapped the mask
+tests on the difference as nine LUTs in series behind the carry chain.
+
+```
+run 28 seed 3: Info: 3.38 ns logic, 7.82 ns routing
+    g_port[1].writer.row_a -> CCU2C -> 9 x LUT4 (D to D) -> g_port[1].writer.head_bad
+```
+
+The writer now works the head check as `tail - head - entries - 1` through a carry-save step and
+one 18-bit carry chain, and takes the wrap of `tail - head` from a compare beside it. The free
+count's empty case compares tail and head for equality. A script compared the new form with the
+mask form on 2,009,248 cases (every ring size, edge values and random pairs) with no difference,
+and failed on a copy without the wrap term. The writer's unit testbench passes, and fails on a
+copy with the wrap term inverted (`ring 2 room 0 with free slots, expected 1`). On the RTL of
+run 29, 59 top-level tests (the CI list, `smoke_16`, the full-ring and timer-change tests and run
+23's hold-entry check with its planted fault) gave 57 passes and the two misses
+`timer_change_8` and `timer_change_16`, whose bench fault commit 4892076 removes, and the
+hold-entry check failed on its planted fault as it should.
+
+## Run 29: the head check in one carry chain
+
+Run 29 is run 28 with the new head check. Synthesis and four seeds took 25 minutes.
+
+| Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| target | 150 | 150 | 150 | 150 | 93.75 | 50 | 25 | | |
+| 1 (committed) | 182.0 | 179.1 | 178.3 | 191.3 | 101.9 | 68.1 | 166.6 | 0 | met |
+| 2 | 169.5 | 186.1 | 181.7 | 184.1 | 102.5 | 68.8 | 163.4 | 0 | met |
+| 3 | 164.2 | 191.4 | 168.8 | 201.2 | 102.2 | 69.5 | 171.8 | 0 | met |
+| 4 | 168.6 | 193.3 | 186.4 | 181.9 | 99.5 | 69.5 | 161.3 | 0 | met |
+
+```
+pnr: seed 1 and seeds [2, 3, 4] meet every clock
+check_crossings: PASS, 90 crossing groups within their bounds (5.0 ns, or one destination period for a single-bit level), each ingress clock named for its port
+Info:               DP16KD:     156/    208    75%
+Info:           TRELLIS_FF:   34973/  83640    41%
+Info:         TRELLIS_COMB:   54734/  83640    65%
+```
+
+Every seed meets every clock, and the packer's worst seed (seed 4, 99.5 MHz) is 6.1 % above
+93.75 MHz, against 1.3 % in run 19 and 4.3 % in release 1.0. The head check left the list. Three
+seeds now end inside admission and one on the last cross-unit path:
+
+| Seed | Worst packer path | ns | Cells | Longest net |
+|---|---|---|---|---|
+| 1 | port 1 admission `page_log2` through the packet position into `split` | 9.81 | 11 | 1.81 ns, (83,69) to (57,72) |
+| 2 | port 0 admission `page_log2` through `fits` into `split` | 9.75 | 11 | 1.00 ns |
+| 3 | port 1 admission `cancel_queue` through the request row compares into `request_single` | 9.79 | 12 | 1.20 ns |
+| 4 | port 1 admission `reserve_pulse` through the writer's `hold_calc` into `ring_mem` | 10.05 | 10 | 1.79 ns, (96,84) to (110,74) |
+
+Seed 4's path crosses from admission to the far side of the writer (7.86 ns of its 10.05 ns is
+routing), so a writer box that sits closer to admission is the next floorplan step. The other
+three are 11 or 12 LUTs inside admission.
+
+The EBR rows per unit in seed 1 are as follows.
+
+| Unit | Port 0 | Port 1 |
+|---|---|---|
+| packer | row 22 (36) | row 82 (36) |
+| admission | row 46 (12) | row 70 (12) |
+| writer | row 22 (9), row 46 (2) | row 70 (10), row 82 (1) |
+| ingress | row 46 (10) | row 70 (10) |
+
+The egress takes 12 EBRs on row 46, 3 on row 70 and 1 on row 22, and control 2 on row 46. The
+placement picture of run 29 is seed 1: packer 0 red and packer 1 orange on the edge rows, the
+rest of each port blue and cyan, with the writers at the right end of each port toward the
+egress (purple).
+
+| Run | Packer, seeds 1 / 2 / 3 / 4 (MHz) | Seeds meeting every clock | Worst packer path |
+|---|---|---|---|
+| 19 (e9d3126, port regions) | 97.4 / 95.4 / 96.7 / 95.0 | all | cross-unit, up to 55 tiles |
+| 28 (unit regions, run 23's fixes) | 92.8 / 99.0 / 89.2 / 90.9 | 2 | writer head check, 15 cells |
+| 29 (run 28 and the head check) | 101.9 / 102.5 / 102.2 / 99.5 | all | admission, 11 or 12 LUTs |
+
+Not run: the run 29 netlist on run 19's floorplan, so the share of the regions and of the head
+check in the gain is not separated; the HeAP placer with the same regions; the netlist smoke
+test and the bitstream on run 29. The specification text of run 23's candidate no longer applies
+to the current specification and was not carried over.
+
+## Run 30: the floorplan of run 29 with the writer's service in turn and its retry
+
+Run 30 (`make pnr` on a copy of commit 4892076 with the floorplan and RTL of run 29, the writer's
+retry of a held padding and the readout tests, the tree of the commit that brings this record)
+placed the whole release 1.2 RTL on the unit regions.
+
+| Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| target | 150 | 150 | 150 | 150 | 93.75 | 50 | 25 | | |
+| 1 (committed) | 179.9 | 181.7 | 173.4 | 161.9 | 102.9 | 64.5 | 180.3 | 0 | met |
+| 2 | 174.5 | 173.4 | 167.0 | 182.8 | 98.8 | 66.4 | 169.0 | 0 | met |
+| 3 | 177.8 | 173.8 | 160.1 | 159.1 | 98.3 | 66.2 | 156.7 | 0 | met |
+| 4 | 178.2 | 180.9 | 188.7 | 178.4 | 106.1 | 65.8 | 175.4 | 0 | met |
+
+```
+check_crossings: PASS, 90 crossing groups within their bounds (5.0 ns, or one destination period for a single-bit level), each ingress clock named for its port
+Info: 	              DP16KD:     156/    208    75%
+Info: 	          TRELLIS_FF:   35059/  83640    41%
+Info: 	        TRELLIS_COMB:   55949/  83640    66%
+```
+
+Every clock is met on all four seeds with no hold violation, and the packer's worst seed (seed 3,
+98.3 MHz) is 4.9 % above 93.75 MHz, against 1.3 % in run 19, 0.8 % in run 27 and 4.3 % in
+release 1.0. The record crossings of the readouts reach 1.41 to 2.50 ns against 5 ns. The egress
+has the thinnest margin of the other clocks on seeds 1 and 3 (161.9 and 159.1 MHz against 150).
+
+| Seed | Worst packer path | ns | LUT levels | Wire ns |
+|---|---|---|---|---|
+| 1 | `g_port[0].admission.request_head` to `request_first[1]` | 9.72 | 11 | 7.34 |
+| 2 | `g_port[1].admission.cancel_queue` to `request_single` | 10.12 | 11 | 7.74 |
+| 3 | `g_port[1].admission.cmd_calc` to `g_port[1].writer.row_bypass_data` | 10.17 | 10 | 7.97 |
+| 4 | `g_port[0].admission.request_any` to `request_first[1]` | 9.42 | 11 | 7.05 |
+
+The limit is now admission's request logic (11 LUT levels) and, on seed 3, the path from
+admission's calc stage into the writer's row bypass, the cross-unit path that run 29's seed 4
+ended on. runs/placement.png is seed 1 of this run.

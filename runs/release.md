@@ -72,8 +72,8 @@ Info: 	          TRELLIS_FF:   30453/  83640    36%
 Info: 	              DP16KD:     142/    208    68%
 ```
 
-The figures equal those of release run 1, because the netlist did not change. runs/placement.png is
-the placement of seed 1.
+The figures equal those of release run 1, because the netlist did not change. runs/placement.png was
+the placement of seed 1 until run 30 of runs/full_pnr.md replaced it.
 
 ### Images
 
@@ -210,7 +210,7 @@ Info: 	        TRELLIS_COMB:   48802/  83640    58%
 These are the figures of run 19 (runs/full_pnr.md), because the netlist is the same. The packer's
 worst seed, seed 4 at 95.0 MHz, is 1.3 % above 93.75, against 97.8 MHz (4.3 %) in release 1.0 and
 the 4 % that the design aims at. Runs 20 to 24 did not raise it, and it stays a known issue.
-runs/placement.png is the placement of seed 1, byte for byte the picture of run 19.
+The placement of seed 1 was byte for byte the picture of run 19 (runs/placement.png now shows run 30 of runs/full_pnr.md).
 
 Against release 1.0 the device holds 2,937 more logic cells (48,802 against 45,865), 2,071 more
 flip-flops (32,524 against 30,453) and 14 more EBRs (156 against 142). The EBR rows were rechecked

@@ -91,6 +91,38 @@ holds the pointer after the picked ring until its command starts. The pointer ne
 cycles to come round to the ring again, and the copy write comes a few cycles after the start,
 so a stale flag is cleared before the ring can be picked again.
 
+## A padding held by its own ring
+
+The short padded-line runs with every trickle ring on port 0 (runs/latency.md) then found the
+oldest completion 122.6 µs old against a bound of 110.8 µs with 8-byte entries, and 253.3 µs
+against 220.1 µs with 16-byte entries. Port 0 counted 7 held expiries in the 8-byte run. A pad
+command held by a packet or reservation of its own ring returned its token, and the ring, flagged
+again on the next pass, waited for a whole turn of the pointer, about *N* / *B* more. The writer
+now keeps such a ring in a retry register and asks for a token for it again before the pointer
+moves on, and the specification says so. The unit testbench passes with this change.
+
+## Planted faults
+
+`tb/unit/ingress/mutate.py tb/unit/cpl/mutants.tsv tb/unit/cpl/run.sh` planted the 42 faults of the
+table (48 rows) in copies of the tree before the retry was added. Five faults are new for the
+service in turn
+(`pointer_moves_during_wait`, `group_served_lowest_first`, `pad_copy_keeps_flag`,
+`search_race_kept`, `irq_pointer_moves_during_wait`), and six older faults were rewritten to the
+new text. 40 were caught and two were not:
+
+- `pick_keeps_flag` (the pick no longer clears the flag) changes nothing that the bench can see.
+  The pointer does not pick the ring again in the same visit of its group, and the command's copy
+  write clears the flag at least 27 cycles before the pointer can come back to the ring.
+- `irq_pointer_moves_during_wait` (the interrupt pointer moves on while its candidate waits for the
+  frame) is not caught. The interrupt step cannot tell the two rules apart, for the reason given
+  above, so the bench does not yet check the order in which due interrupts are served.
+
+`pad_copy_keeps_flag` was first caught only by the lint step, because it left `copy_pad` unused. It
+was rewritten to keep the signal used, and on the tree with the retry the bench then passed: with
+the retry, a ring whose pad command is held is tried again and its padding clears the flag, so a
+clear by the held command's own copy write changes nothing either. These three rows stay in the
+table as misses.
+
 ## The interrupt step and the older writer
 
 The interrupt step passes on the older writer too. The writer starts an interrupt command ahead of
