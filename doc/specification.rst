@@ -507,8 +507,11 @@ next completion joins the line or the next write of its ring head. Either
 event can make the check pass, because a joining completion lowers *R* and the
 empty slots together, and a head write raises *F*. The ring is then flagged
 again within one pass. If only a packet or reservation of the ring held the
-padding, the writer asks for a token for the same ring again at once, before
-its service pointer moves on, so the ring keeps its turn.
+padding, or a reservation of the ring still waited in the writer's queue, the
+writer asks for a token for the same ring again at once, before its service
+pointer moves on, so the ring keeps its turn. After three such holds in a row
+the ring waits for the next turn instead, so a hold that lasts cannot stop the
+pointer; such a ring can then wait one turn longer than the bound below.
 After a padded line the ring continues at the next line.
 
 The ring timer is a latency setting. It must be 0 or from 6 to 32,767 ticks,

@@ -1142,10 +1142,13 @@ module rxp_completion
   logic                 pad_asked = 1'b0;
   logic                 pad_retry = 1'b0;
   logic [RING_BITS-1:0] pad_retry_ring = '0;
+  logic [1:0]           pad_retry_tries = '0;
 
   // A pad command held by a packet or reservation of its own ring gives its token back, and the
-  // ring is tried again before the pointer moves on, so it keeps its turn.
-  wire pad_held = token_e && live_cmd == CMD_SCAN_RING && pad_fit_e && !pad_e;
+  // ring is tried again before the pointer moves on, so it keeps its turn. A ring held three
+  // times in a row waits for the next pass instead, so a hold that lasts cannot stop the pointer.
+  wire pad_held  = token_e && live_cmd == CMD_SCAN_RING && pending_e && open_e != 3'd0 && pad_room_e && !pad_e;
+  wire held_same = pad_retry_ring == ring_e;
 
   function automatic logic [1:0] lowest(input logic [2:0] flags);
     if (flags[0])      return 2'd0;
@@ -1208,12 +1211,16 @@ module rxp_completion
     pad_fresh      <= !pad_pick;
     irq_fresh      <= !irq_pick;
 
-    if (rst || timer_off) pad_retry <= 1'b0;
-    else if (pad_held && (!pad_retry || retry_pick)) begin
-      pad_retry      <= 1'b1;
-      pad_retry_ring <= ring_e;
-    end else if (retry_pick) begin
-      pad_retry <= 1'b0;
+    if (rst || timer_off) begin
+      pad_retry       <= 1'b0;
+      pad_retry_tries <= 2'd0;
+    end else if (pad_held && (!pad_retry || retry_pick) && !(held_same && pad_retry_tries == 2'd3)) begin
+      pad_retry       <= 1'b1;
+      pad_retry_ring  <= ring_e;
+      pad_retry_tries <= held_same ? pad_retry_tries + 2'd1 : 2'd1;
+    end else begin
+      if (retry_pick) pad_retry <= 1'b0;
+      if (token_e && live_cmd == CMD_SCAN_RING) pad_retry_tries <= 2'd0;
     end
 
     // Ask the bucket for a token for the candidate, and hold the grant until the pad starts.

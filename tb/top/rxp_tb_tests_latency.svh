@@ -171,6 +171,9 @@ endtask
 
 // age of the oldest completion in each completion line sent inside the window, from the ACK that
 // released it, for runs whose packets each fill exactly one line
+int      oldest_port, oldest_ring;
+realtime oldest_released, oldest_sent;
+
 function automatic real oldest_completion_age(output bit measured);
   real oldest = 0.0;
   measured = 1;
@@ -213,8 +216,13 @@ function automatic real oldest_completion_age(output bit measured);
         if (t_ack >= 0 && (released < 0 || t_ack < released)) released = t_ack;
       end
       if (released >= 0 && f.t_sent >= rate_window_start && f.t_sent < rate_window_end
-          && (f.t_sent - released) / US > oldest)
+          && (f.t_sent - released) / US > oldest) begin
         oldest = (f.t_sent - released) / US;
+        oldest_port = port;
+        oldest_ring = int'(f.header[59:53]);
+        oldest_released = released;
+        oldest_sent = f.t_sent;
+      end
     end
   end
   return oldest;
@@ -258,6 +266,19 @@ function automatic void rate_budget_report(real window_ns);
   else begin
     note($sformatf("rate: oldest completion age %.2f us, bound %.2f us (ring timer %0d ticks and %0d rings)", age,
                    bound_us, board.settings.ring_timer_ticks, rings));
+    // split the oldest completion's age at the close of its line
+    begin
+      realtime closed = -1;
+      bit      line_padded = 0;
+      foreach (close_time[oldest_port][i])
+        if (close_ring[oldest_port][i] == oldest_ring && close_time[oldest_port][i] <= oldest_sent) begin
+          closed = close_time[oldest_port][i];
+          line_padded = close_padded[oldest_port][i];
+        end
+      note($sformatf("rate: oldest completion on port %0d ring %0d, release to %s line close %.2f us, close to link %.2f us",
+                     oldest_port, oldest_ring, line_padded ? "padded" : "full", (closed - oldest_released) / US,
+                     (oldest_sent - closed) / US));
+    end
     if ($test$plusargs("budget_checks") && age > bound_us)
       fail($sformatf("rate: oldest completion %.2f us old, beyond the bound of %.2f us", age, bound_us));
   end

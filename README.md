@@ -89,7 +89,9 @@ tree is listed here, and what was not is in the known issues.
   less a reserve of 2 points (runs/padded_budget.md). The ring timer is 0 or 6 to 32,767 ticks,
   resets to 64, and no longer depends on the active rings. The writer serves flagged rings in
   turn, so busy rings of one search group no longer starve a quiet ring, and a padding held by a
-  packet of its own ring is tried again before the pointer moves on (runs/writer_fairness.md).
+  packet or reservation of its own ring is tried again before the pointer moves on, up to three
+  times (runs/writer_fairness.md). Alone the writer meets 125 MHz on three seeds (133.6, 130.9
+  and 139.7 MHz).
 - **Replay.** An ACK taken during a replay stops the resend of the packets it covers: none starts
   more than 5 cycles after the ACK. The link model checks the rule and finds its two planted bugs,
   and the replay tests pass (runs/replay_skip.md).
@@ -115,12 +117,15 @@ copy had no git metadata, so its planted-bug stage could not list the files and 
 `bash .ci/run` then passed in 692 s from a clean clone of commit d8a7102 with an empty HOME,
 planted bugs included (4 of 4 caught), with the 51 tests of the CI list.
 
-On the tree of the commit that brings this text: all seven unit testbenches pass; the 51 tests of
-the CI list, the 31 release 1.2 lines, the hold-entry check and the five readout tests pass
-(88 of 88); place and route (run 30) meets every clock with no hold violation, with 90 crossing
+On the tree of the commit that brings this text: lint and all seven unit testbenches pass, and
+the 51 tests of the CI list, the 31 release 1.2 lines, the hold-entry check and the five readout
+tests pass (88 of 88). On commit 091a91f, whose writer lacks only the bounded retry of a held
+padding: place and route (run 30) meets every clock with no hold violation, with 90 crossing
 groups, the readouts' record crossings among them, within their bounds, and totals of 55,949
-logic cells (66 %), 35,059 flip-flops and 156 EBR. `make model` with its planted bugs and
-findings passed on commit 4892076, whose model/ folder this tree keeps (runs/model.md).
+logic cells (66 %), 35,059 flip-flops and 156 EBR; `make ooc-all` meets every unit's clocks on
+three seeds (runs/ooc_units.md); `bash .ci/run` passed from a clean clone with an empty HOME in
+1,425 s on a loaded machine. `make model` with its planted bugs and findings passed on commit
+4892076, whose model/ folder this tree keeps (runs/model.md).
 
 ### Met (release 1.1)
 
@@ -243,8 +248,8 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
 24. **Writer search starvation (fixed in the tree).** The writer served a search group until none
     of its rings was flagged, so busy rings 0 to 3 starved the quiet ring 4 and `latency_load_min`
     missed its bar by up to 33 µs. The writer now serves flagged rings in turn and clears the flag
-    of a ring that its pad or interrupt command has served (runs/writer_fairness.md). The latency
-    and padded-line runs have not yet been run at full length on this writer.
+    of a ring that its pad or interrupt command has served, and retries a ring whose padding its
+    own reservations held (runs/writer_fairness.md).
 25. **Readout tests left out.** The top-level readout tests use clock window 0 only (1.6 ms),
     since one 16 ms window takes about 11 minutes of simulation. The return link's records cannot
     be read before its first attempt or during its reset, and its clock cannot be stopped, because
@@ -261,13 +266,11 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
     161.9 MHz on two seeds, the thinnest of the other clocks.
 28. **Latency against release 1.1.** The latency runs measure the tree's RTL at release 1.1's
     ring timer settings, not release 1.1's own writer with its 512-cycle sweep.
-29. **Padded-line runs with every ring on one port miss their age bound.** In the short runs
-    (3,000 packets a port) on the tree of the commit that brings this text,
-    `rate_padded_one_port_min` finds its oldest completion 122.8 µs old against a bound of
-    110.8 µs (ring timer, *N* / *B* + 1 µs and the 45 µs egress wait), and its 16-byte run 253.2 µs
-    against 220.1 µs. Both hold 3 Gb/s a port with nothing dropped and pad at the budget. The
-    retry of a held padding did not change them, so the cause is not yet found; the run does not
-    yet split the age at the padding (runs/latency.md).
+29. **Latency and padded-line runs only short.** With the writer's service in turn and the retry of
+    a held padding, the short runs (3,000 packets a port, 3 lone packets) all pass: the oldest
+    completion of `rate_padded_one_port_min` is 64.4 µs against 110.8 µs, and
+    `latency_load_min` 7.2 µs against 51.9 µs (runs/latency.md). The full-length runs of
+    tests/rate.list have not been made on this writer.
 30. **Writer faults the unit testbench does not catch.** Of 42 planted faults of the writer's table,
     `pick_keeps_flag` and `pad_copy_keeps_flag` change nothing that the bench can see, and
     `irq_pointer_moves_during_wait` is not caught because no step checks the order in which due

@@ -105,3 +105,55 @@ The full-length runs of these rows (20 lone packets a port, 20,000 packets a por
 made. No fault was planted for the latency bars.
 
 The bench edits behind these figures (the 15 us lead in standard_setup, the link-reset settle, the reworked timer_change and the latency split lines) are not in a commit yet, and on the committed bench six of the tests still fail as tests/known_failures.list gives.
+
+## After the service in turn
+
+The same short runs on the RTL of commit 091a91f (writer service in turn, retry of a held
+padding), with the testbench built unoptimized (`run_tests.py`, -O1) and run through
+`run_rate.py --no-build`, which gives the same times as the optimized build. The bars now follow
+the specification to the first word on the link: under load the ring timer, *N* / *B* + 1 µs and
+the completion line's egress wait of 45 µs (*Derivations, Completion line wait in the egress*);
+the latency runs also assert the writer's own part, from release to padding, against the ring
+timer and *N* / *B* + 1 µs.
+
+| Run | Writer's share, median / most µs | Bar µs | Verdict |
+|---|---|---|---|
+| `latency_load_min` | 4.48 / 8.75 | 51.91 | pass |
+| `latency_load_min_wide` | 4.98 / 7.82 | 60.38 | pass |
+
+On the tree of commit 4892076 (service in turn without the retry), `latency_idle_min`,
+`latency_load_reset`, `latency_load_floor` and `latency_load_floor_wide` also passed.
+
+| Run | Padded lines a µs, budget | Oldest completion µs, bound | Verdict |
+|---|---|---|---|
+| `rate_padded_min` | 2.020, 2.020 | 126.21, 173.70 | pass |
+| `rate_padded_min_wide` | 0.746, 0.745 | 228.00, 390.45 | pass |
+| `rate_padded_one_port_min` | 2.020, 2.020 | 122.80, 110.83 | miss |
+| `rate_padded_one_port_min_wide` | 0.746, 0.745 | 253.17, 220.05 | miss |
+| `rate_spread_64_min_irq_min` | 2.020, 2.020 | 123.08, 173.70 | pass |
+
+Every run holds 3.0 Gb/s a port with nothing dropped and no pause. The starvation of the quiet
+ring is gone: `latency_load_min` fell from 39.66 µs to 8.75 µs at most. The two runs with every
+trickle ring on port 0 still miss. A split of the oldest completion's age shows that the whole
+excess is before the padding: ring 102 of port 0 was padded 122.35 µs after its completion's
+release and its line reached the link 0.45 µs later (16-byte run: ring 12, 252.76 µs and 0.41 µs).
+That is nearly two turns of the service pointer over 129 rings (63.9 µs each) with 8-byte entries,
+where the specification gives one. A trace of ring 102 showed why: its first pad command found a
+reservation of the ring still in the writer's queue and did not pad, and the ring, flagged again,
+waited for the next turn (runs/writer_fairness.md). The writer now retries such a ring before the
+pointer moves on, up to three times.
+
+On the tree of the commit after 091a91f, with that retry, the same short runs give:
+
+| Run | Padded lines a µs, budget | Oldest completion µs, bound | Release to padding, padding to link µs | Verdict |
+|---|---|---|---|---|
+| `rate_padded_min` | 2.020, 2.020 | 126.21, 173.70 | 125.80, 0.41 | pass |
+| `rate_padded_one_port_min` | 2.020, 2.020 | 64.42, 110.83 | 63.98, 0.45 | pass |
+| `rate_padded_one_port_min_wide` | 0.746, 0.745 | 170.76, 220.05 | 170.40, 0.37 | pass |
+| `rate_spread_64_min_irq_min` | 2.020, 2.020 | 120.40, 173.70 | 119.98, 0.42 | pass |
+| `latency_load_min` (writer's share, median / most) | | 5.80 / 7.16, bar 51.91 | | pass |
+
+Every run holds 3.0 Gb/s a port with nothing dropped, no pause and padding at the budget. The
+oldest completion now waits one turn of the pointer, *N* / *B*, as the specification gives, and
+its line reaches the link within 0.5 µs of the padding in every run, far inside the 45 µs that the
+specification allows.

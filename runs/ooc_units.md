@@ -119,3 +119,40 @@ Both meet 125 MHz on every seed, with less to spare than on b092327 (admission 1
 the writer 139.7 to 142.9). Alone, the ring compares do not show in the worst paths, because the
 hold entries are ports of the unit with no delay in front of them. In the whole device they do
 (runs/full_pnr.md, run 19).
+
+## Release 1.2 tree
+
+`make ooc-all` ran on a clean clone of commit 091a91f (writer search, budget and service in turn,
+readouts, replay skip, run 23's path fixes and the head check in one carry chain), two units side
+by side on a machine that ran simulations at the same time. Every unit meets its clocks alone on
+three seeds. The figures are MHz for seeds 1, 2 and 3.
+
+| Unit | Clock (target) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| ingress | clk_link (200) | 205.3 | 208.1 | 206.2 |
+| | clk_pk (125) | 188.9 | 198.7 | 173.8 |
+| return | clk_link (200) | 212.3 | 210.8 | 227.8 |
+| packer | clk (125) | 133.1 | 140.7 | 144.6 |
+| admission | clk (125) | 145.7 | 141.4 | 138.9 |
+| completion | clk (125) | 140.2 | 141.2 | 141.9 |
+| egress | clk_eg (200) | 203.7 | 205.0 | 204.7 |
+| control | clk_ctl (67) | 73.7 | 79.7 | 72.6 |
+
+```
+ooc-all: return exit 0
+ooc-all: ingress exit 0
+ooc-all: admission exit 0
+ooc-all: packer exit 0
+ooc-all: completion exit 0
+ooc-all: egress exit 0
+ooc-all: control exit 0
+Every seed meets every clock.   (seven times, once a unit)
+```
+
+The return link's other clocks reach 259.7 to 537.4 MHz, the egress's packer and control clocks
+157.2 to 242.0, and the control block's other clocks 222.2 to 353.7. The writer, which was 128.8
+to 134.9 MHz before the head check moved into one carry chain, now reaches 140.2 to 141.9, and
+admission, with run 23's flush-waiting tree, 138.9 to 145.7 against 129.2 to 130.9 in release
+1.1. The egress keeps only 1.9 to 2.5 % above 200 MHz. With the writer's later change, a retry of a padding held by
+its own ring's reservations, bounded to three tries, `make ooc UNIT=completion` gives 133.6, 130.9
+and 139.7 MHz (the tree of the commit after 091a91f).

@@ -95,11 +95,19 @@ so a stale flag is cleared before the ring can be picked again.
 
 The short padded-line runs with every trickle ring on port 0 (runs/latency.md) then found the
 oldest completion 122.6 µs old against a bound of 110.8 µs with 8-byte entries, and 253.3 µs
-against 220.1 µs with 16-byte entries. Port 0 counted 7 held expiries in the 8-byte run. A pad
-command held by a packet or reservation of its own ring returned its token, and the ring, flagged
-again on the next pass, waited for a whole turn of the pointer, about *N* / *B* more. The writer
-now keeps such a ring in a retry register and asks for a token for it again before the pointer
-moves on, and the specification says so. The unit testbench passes with this change.
+against 220.1 µs with 16-byte entries. A first change kept a ring whose pad command was held by a
+packet of its ring in admission, or by a reservation arriving in the padding cycle, in a retry
+register, and asked for a token for it again before the pointer moved on. The figures did not
+change (122.8 µs and 253.2 µs on commit 091a91f).
+
+A trace of the oldest completion's ring (ring 102) then showed its line opened at 659.50 µs,
+flagged at 660.46 µs and granted a token at 719.09 µs, a turn later, but not padded. The ring was
+flagged again at 719.51 µs and padded only at the next grant, 781.47 µs. The pad command had found
+a reservation of the ring still in the writer's own queue, a hold that the first change did not
+count, so the ring lost its turn and waited a second one. The writer now retries on every hold of
+a pad command whose line is open, expired and has room, and after three holds of one ring in a
+row lets the ring wait for the next turn, so that a lasting hold cannot stop the pointer. The unit
+testbench passes on seeds 1 to 6 with this change.
 
 ## Planted faults
 
