@@ -105,8 +105,9 @@ tree is listed here, and what was not is in the known issues.
   with their reset copies. Runs 25 and 26 had stalled because the return link's post FIFO RAM and
   the admission flip-flops that it feeds were held in regions that do not meet; the floorplan now
   lets such a flip-flop follow its driver. With run 23's path fixes and the writer's head check
-  in one carry chain, run 30 (runs/full_pnr.md) meets every clock on four seeds with the packer
-  at 98.3 to 106.1 MHz, 4.9 % above 93.75 on its worst seed.
+  in one carry chain, run 30 (runs/full_pnr.md) met every clock on four seeds with the packer
+  at 98.3 to 106.1 MHz, 4.9 % above 93.75 on its worst seed; on commit 9761c69 run 31 meets
+  every clock with the packer only 1.1 % above it on its worst seed (known issue 27).
 - **Completion size through table 0.** Port table 0 entry 9 is applied only through the size
   switch's idle check.
 
@@ -117,15 +118,16 @@ copy had no git metadata, so its planted-bug stage could not list the files and 
 `bash .ci/run` then passed in 692 s from a clean clone of commit d8a7102 with an empty HOME,
 planted bugs included (4 of 4 caught), with the 51 tests of the CI list.
 
-On the tree of the commit that brings this text: lint and all seven unit testbenches pass, and
-the 51 tests of the CI list, the 31 release 1.2 lines, the hold-entry check and the five readout
-tests pass (88 of 88). On commit 091a91f, whose writer lacks only the bounded retry of a held
-padding: place and route (run 30) meets every clock with no hold violation, with 90 crossing
-groups, the readouts' record crossings among them, within their bounds, and totals of 55,949
-logic cells (66 %), 35,059 flip-flops and 156 EBR; `make ooc-all` meets every unit's clocks on
-three seeds (runs/ooc_units.md); `bash .ci/run` passed from a clean clone with an empty HOME in
-1,425 s on a loaded machine. `make model` with its planted bugs and findings passed on commit
-4892076, whose model/ folder this tree keeps (runs/model.md).
+On commit 9761c69: lint and all seven unit testbenches pass; the 51 tests of the CI list, the 31
+release 1.2 lines, the hold-entry check and the five readout tests pass (88 of 88); `bash .ci/run`
+passes from a clean clone with an empty HOME (1,107 s); place and route (run 31) meets every clock
+on four seeds with no hold violation and 90 crossing groups, the readouts' record crossings among
+them, within their bounds, with 55,981 logic cells (66 %), 35,063 flip-flops and 156 EBR, but the
+packer only 1.1 % above its clock on its worst seed. On commit 091a91f, whose writer lacks only the
+bounded retry: the whole full list with 96.1 % line coverage, `make ooc-all`, CI, and place and
+route run 30 with the packer 4.9 % above its clock on its worst seed (runs/tree_checks.md,
+runs/full_pnr.md). `make model` with its planted bugs and findings passed on commit 4892076,
+whose model/ folder this tree keeps (runs/model.md).
 
 ### Met (release 1.1)
 
@@ -153,9 +155,9 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
 
 1. **Packer margin of release 1.1.** Release run 3 (the netlist of run 19) reaches 95.0 to 97.4
    MHz against 93.75, 1.3 % above it on its worst seed, against 4.3 % in release 1.0 and a 4 %
-   aim. The tree's unit regions reach 4.9 % on the worst of four seeds (run 30, known issue 27),
-   but that is not yet a release. The paths left in run 30 are admission's request logic of 11 LUT
-   levels and, on one seed, admission's calc stage into the writer's row bypass (runs/full_pnr.md).
+   aim. The tree's unit regions reached 4.9 % on the worst of four seeds on commit 091a91f (run
+   30), and 1.1 % on commit 9761c69 (run 31), whose change of a few writer LUTs moved placement
+   only. Known issue 27 gives the limit.
 2. **Unit budgets.** Against the requirements' unit table the completion writer uses 11 EBRs a
    port (22) against 16 for the unit, and 4,432 LUT cells alone; the egress 16 EBRs against 12;
    admission, which also keeps the page posts and flush timers, 12 against 4 + 6 a port. The
@@ -232,19 +234,18 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
 21. **Completion size through table 0 (fixed in the tree, not released).** In release 1.1 port
     table 0 entry 9 set the completion size without a check. Since commit d8a7102 the writer
     takes the entry only through the size switch's idle check.
-22. **Release 1.2 not released.** The tree's RTL (writer search and padded-line budget, replay
-    skip, bring-up readouts, map version 3) has passed lint, the unit testbenches, the CI list and
-    the new top-level tests, full place and route on four seeds (run 27) and `make model`. `make
-    full` (the whole list with coverage), `make rate` at full length, `make netlist`, `make seeds`
-    and `make ooc-all` have not yet run on it as a whole, and the release run (`make release` from
-    a clean checkout) has not been made.
-23. **New top-level tests, now passing.** The six lines of tests/full.list that failed on commit
-    d8a7102 (`timer_change`, `reset_return_padded` and `reset_control_padded`, each in both sizes)
-    had testbench faults: the timer test expected a line opened while the ring timer was 0 to pad
-    at the next timer, where the specification gives it the longest deadline, and the bench counted
-    packets that a link reset discards as committed. With the bench fixed, the 31 new lines and the
-    51 tests of the CI list pass together (82 of 82) on the RTL of the commit that brings this text.
-    The rest of the full list has not been run on it.
+22. **Release 1.2 not released.** The release run (`make release` from a clean checkout, with
+    the flash image and its hashes reproduced on a second clone) has not been made. Of its
+    stages, the whole full list with coverage (96.1 %) and `make ooc-all` ran on commit 091a91f,
+    and place and route on that commit and on the tree (runs/tree_checks.md, runs/full_pnr.md);
+    `make netlist` passed on commit 9761c69; `make seeds`, the release 1.1 rate runs at full
+    length and `make flash` have not run on the release 1.2 RTL.
+23. **Six release 1.2 tests fixed in the bench.** The six lines of tests/full.list that failed on
+    commit d8a7102 (`timer_change`, `reset_return_padded` and `reset_control_padded`, each in both
+    sizes) had testbench faults: the timer test expected a line opened while the ring timer was 0
+    to pad at the next timer, where the specification gives it the longest deadline, and the
+    bench counted packets that a link reset discards as committed. They pass since commit
+    4892076, and the whole full list passes on commit 091a91f (runs/tree_checks.md).
 24. **Writer search starvation (fixed in the tree).** The writer served a search group until none
     of its rings was flagged, so busy rings 0 to 3 starved the quiet ring 4 and `latency_load_min`
     missed its bar by up to 33 µs. The writer now serves flagged rings in turn and clears the flag
@@ -255,22 +256,26 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
     be read before its first attempt or during its reset, and its clock cannot be stopped, because
     every register access travels over it. Whether a forced link reset should show link state 0
     in STATUS is not specified (runs/readout_tests.md).
-26. **Resources of the new logic.** Place and route of the tree (run 30) gives 55,949 logic cells
-    (66 %), 35,059 flip-flops and 156 EBR, against 48,802, 32,524 and 156 in release 1.1. The
-    7,147 more logic cells include the writers' deadline copies in distributed RAM and the
+26. **Resources of the new logic.** Place and route of commit 9761c69 (run 31) gives 55,981 logic
+    cells (66 %), 35,063 flip-flops and 156 EBR, against 48,802, 32,524 and 156 in release 1.1.
+    The 7,179 more logic cells include the writers' deadline copies in distributed RAM and the
     readouts' record registers, and exceed the plan's few thousand LUTs.
-27. **Packer floorplan, not yet released.** Run 30 reaches 4.9 % on the worst of four seeds with
-    unit regions, above the 4 % aim, on the tree's RTL. How much of the gain comes from the regions
-    and how much from the head check was not separated, the HeAP placer was not tried, and no
-    bitstream or netlist test has been made from this floorplan. The egress is at 159.1 and
-    161.9 MHz on two seeds, the thinnest of the other clocks.
+27. **Packer margin of 4 % not held.** Three well-founded attempts have been placed: path fixes on
+    release 1.1's floorplan (runs 20 to 24, best worst seed 96.9 MHz), unit regions with the
+    legaliser fix, run 23's fixes and the head check (runs 29 and 30: 99.5 and 98.3 MHz, 6.1 and
+    4.9 %), and the same on commit 9761c69 (run 31: 94.8 MHz, 1.1 %). The best figure on the tree's
+    RTL is 4.9 % (run 30); the final commit's is 1.1 %. What limits it is admission's request logic,
+    11 LUT levels through the request row compares and the first-request choice, with hops of up to
+    12 tiles inside the admission region; its placement moves from one netlist to the next. Not yet
+    tried: that logic registered a cycle ahead, a narrower admission region, the HeAP placer.
 28. **Latency against release 1.1.** The latency runs measure the tree's RTL at release 1.1's
     ring timer settings, not release 1.1's own writer with its 512-cycle sweep.
-29. **Latency and padded-line runs only short.** With the writer's service in turn and the retry of
-    a held padding, the short runs (3,000 packets a port, 3 lone packets) all pass: the oldest
-    completion of `rate_padded_one_port_min` is 64.4 µs against 110.8 µs, and
-    `latency_load_min` 7.2 µs against 51.9 µs (runs/latency.md). The full-length runs of
-    tests/rate.list have not been made on this writer.
+29. **Rate runs of release 1.1 not rerun.** On commit 9761c69 the latency runs and the padded-line
+    runs at the smallest ring timer ran at full length (runs/latency.md): 17 of 18 pass, with a
+    lone completion line on the link 2.8 µs after its packet on an idle card and the writer's share
+    at most 7.6 µs under 3 Gb/s a port; `latency_load_floor_wide` printed passing figures but had
+    not finished its end-of-test checks after 45 minutes, so its verdict is open. The 35 rate runs
+    of release 1.1 have not been run at full length on the release 1.2 RTL.
 30. **Writer faults the unit testbench does not catch.** Of 42 planted faults of the writer's table,
     `pick_keeps_flag` and `pad_copy_keeps_flag` change nothing that the bench can see, and
     `irq_pointer_moves_during_wait` is not caught because no step checks the order in which due

@@ -967,3 +967,46 @@ has the thinnest margin of the other clocks on seeds 1 and 3 (161.9 and 159.1 MH
 The limit is now admission's request logic (11 LUT levels) and, on seed 3, the path from
 admission's calc stage into the writer's row bypass, the cross-unit path that run 29's seed 4
 ended on. runs/placement.png is seed 1 of this run.
+
+## Run 31: the tree with the bounded retry, the margin falls back
+
+Run 31 (`make pnr` in a clean clone of commit 9761c69) placed the tree after the writer's retry
+of a held padding was widened and bounded, a change of a few LUTs in the writer, on the floorplan
+of runs 29 and 30.
+
+| Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| target | 150 | 150 | 150 | 150 | 93.75 | 50 | 25 | | |
+| 1 (committed) | 182.1 | 172.2 | 186.9 | 183.1 | 94.8 | 69.8 | 158.7 | 0 | met |
+| 2 | 172.1 | 180.2 | 190.4 | 195.1 | 98.9 | 68.7 | 166.3 | 0 | met |
+| 3 | 173.5 | 178.2 | 194.4 | 184.8 | 101.2 | 63.8 | 159.7 | 0 | met |
+| 4 | 172.0 | 182.1 | 189.0 | 192.0 | 96.3 | 68.5 | 155.8 | 0 | met |
+
+```
+check_crossings: PASS, 90 crossing groups within their bounds (5.0 ns, or one destination period for a single-bit level)
+Info: 	              DP16KD:     156/    208    75%
+Info: 	          TRELLIS_FF:   35063/  83640    41%
+Info: 	        TRELLIS_COMB:   55981/  83640    66%
+```
+
+Every clock is met with no hold violation, and the record crossings reach 1.41 to 2.26 ns against
+5 ns, but the packer's worst seed (seed 1, 94.8 MHz) is only 1.1 % above 93.75 MHz, against 4.9 %
+in run 30. Every seed ends inside admission, on paths that the writer change does not touch:
+
+| Seed | Worst packer path | ns | LUT levels | Wire ns |
+|---|---|---|---|---|
+| 1 | `g_port[0].admission.cancel_queue` to `request_single` | 10.55 | 11 | 8.17 |
+| 2 | `g_port[0].admission.request_any` to `request_first[0]` | 10.11 | 11 | 7.74 |
+| 3 | `g_port[0].admission.request_head` to `request_first[1]` | 9.88 | 11 | 7.50 |
+| 4 | `g_port[1].admission.request_row[0]` to `request_single` | 10.39 | 11 | 8.01 |
+
+```
+run 31 seed 1: Info:    routing  1.23  5.28 Net g_port[0].admission.request_first[1]_..._D[3] (50,35) -> (50,47)
+```
+
+The seed-1 path runs 11 LUTs through admission's request row compares and first-request choice,
+with hops of up to 12 tiles inside the admission region (x 48-94, y 23-50). Runs 29, 30 and 31
+place nearly the same netlist, and their worst packer seeds are 99.5, 98.3 and 94.8 MHz, so the
+regions alone do not hold 4 % from one netlist to the next. The next step is admission's request
+logic itself (a registered first-request choice, or the row compares a cycle ahead) and a
+narrower admission region, neither tried yet. runs/placement.png stays seed 1 of run 30.

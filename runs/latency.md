@@ -157,3 +157,45 @@ Every run holds 3.0 Gb/s a port with nothing dropped, no pause and padding at th
 oldest completion now waits one turn of the pointer, *N* / *B*, as the specification gives, and
 its line reaches the link within 0.5 µs of the padding in every run, far inside the 45 µs that the
 specification allows.
+
+## Full-length runs, commit 9761c69
+
+The latency runs (20 lone packets a port) and the padded-line runs at the smallest ring timer
+(20,000 packets a port) of tests/rate.list, on commit 9761c69's testbench built unoptimized and run
+through `run_rate.py --no-build --jobs 9`:
+
+| Run | Last word to line, median / most µs | Last word to interrupt, median / most µs | Writer's share, median / most µs | Bar µs | Verdict |
+|---|---|---|---|---|---|
+| `latency_idle_min` | 2.77 / 3.14 | 3.39 / 3.85 | 1.91 / 2.28 | 2.96 | pass |
+| `latency_idle_reset` | 12.01 / 12.38 | 12.65 / 13.09 | 11.18 / 11.53 | 12.24 | pass |
+| `latency_idle_floor` | 114.36 / 114.76 | 114.97 / 115.46 | 113.51 / 113.86 | 114.64 | pass |
+| `latency_load_min` | 5.51 / 7.77 | 6.22 / 8.44 | 4.53 / 6.97 | 51.91 | pass |
+| `latency_load_reset` | 12.25 / 14.24 | 13.06 / 14.80 | 11.37 / 13.27 | 61.19 | pass |
+| `latency_load_floor` | 114.71 / 119.31 | 115.46 / 120.10 | 113.79 / 118.11 | 163.59 | pass |
+| `latency_idle_min_wide` | 2.73 / 3.03 | 3.35 / 3.70 | 1.89 / 2.24 | 2.96 | pass |
+| `latency_idle_reset_wide` | 11.99 / 12.34 | 12.61 / 13.01 | 11.14 / 11.50 | 12.24 | pass |
+| `latency_idle_floor_wide` | 308.90 / 309.23 | 309.49 / 309.89 | 308.05 / 308.42 | 309.20 | pass |
+| `latency_load_min_wide` | 4.68 / 8.60 | 5.64 / 9.28 | 3.58 / 7.64 | 60.38 | pass |
+| `latency_load_reset_wide` | 12.30 / 13.71 | 13.15 / 14.54 | 11.38 / 12.94 | 69.66 | pass |
+| `latency_load_floor_wide` | | | | | see below |
+
+| Run | Delivered a port, Gb/s (port 0) | Drops | Pause µs | Egress load | Padded lines a µs, budget | Oldest completion µs, bound | Verdict |
+|---|---|---|---|---|---|---|---|
+| `rate_padded_min` | 3.0005 | 0 | 0 | 91.2 % | 2.020, 2.020 | 127.43, 173.70 | pass |
+| `rate_padded_min_wide` | 3.0005 | 0 | 0 | 93.0 % | 0.745, 0.745 | 341.50, 390.45 | pass |
+| `rate_padded_one_port_min` | 3.0000 | 0 | 0 | 90.9 % | 2.020, 2.020 | 64.33, 110.83 | pass |
+| `rate_padded_one_port_min_wide` | 3.0004 | 0 | 0 | 92.9 % | 0.745, 0.745 | 171.08, 220.05 | pass |
+| `rate_spread_64_min_irq_min` | 3.0004 | 0 | 0 | 89.8 % | 2.020, 2.020 | 120.20, 173.70 | pass |
+| `rate_spread_64_min_wide_irq_min` | 3.0000 | 0 | 0 | 94.9 % | 0.745, 0.745 | 242.30, 390.45 | pass |
+
+Port 1 delivered the same rates within 0.001 Gb/s with nothing dropped in every run. On an idle
+card a lone packet's completion line reaches the link 2.8 µs after its last word at the smallest
+ring timer, 12.0 µs at the reset value and 114.4 µs (8-byte) or 308.9 µs (16-byte) at release 1.1's
+floors for 256 rings. Under 3 Gb/s a port on other rings the writer's share at the smallest timer
+is 7.0 µs (8-byte) and 7.6 µs (16-byte) at most, far inside the bar, whose 45 µs egress term the
+runs never came near (the padding-to-link split stayed under 1.4 µs).
+
+`latency_load_floor_wide` printed all its figures at 7.74 ms of simulated time (writer's share
+308.46 µs median and 309.34 µs most against a bar of 366.62 µs, none above it) but had not finished
+its end-of-test checks after more than 45 minutes, when the record was written; its verdict is
+open. The 35 rate runs of release 1.1 have not been run at full length on the release 1.2 RTL.

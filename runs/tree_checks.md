@@ -1,0 +1,72 @@
+# Checks of the release 1.2 tree
+
+These are the full-size checks run on the release 1.2 tree outside CI, each on a clean clone
+with an empty build folder, while the tree was not yet released. The release run itself
+(`make release`) has not been made.
+
+## Full list with line coverage, commit 091a91f
+
+```
+python3 scripts/run_tests.py --list full --coverage --jobs 5 --build <clone>/build/coverage
+python3 scripts/coverage.py --build <clone>/build/coverage --markdown <clone>/build/coverage/coverage.md
+```
+
+All 171 lines of tests/full.list behave as listed (`171 passed, 0 failed`): the tests of release
+1.1, the 31 release 1.2 lines, the hold-entry check and the five readout tests pass, and the
+planted-fault lines fail as they must. Line coverage of the RTL is 96.1 % (4,050 of 4,215 lines),
+against 96.2 % in release 1.1.
+
+| File | Lines hit | Lines | % |
+|---|---|---|---|
+| rtl/admit/rxp_admission.sv | 514 | 521 | 98.7 |
+| rtl/cpl/rxp_completion.sv | 849 | 864 | 98.3 |
+| rtl/cpl/rxp_pad_bucket.sv | 25 | 25 | 100.0 |
+| rtl/ctrl/rxp_control.sv | 500 | 546 | 91.6 |
+| rtl/ctrl/rxp_record_copy.sv | 6 | 6 | 100.0 |
+| rtl/egress/rxp_egress_tx.sv | 405 | 443 | 91.4 |
+| rtl/egress/rxp_egress_parity.sv | 0 | 15 | 0.0 |
+| rtl/ingress/rxp_crc32_step.sv | 0 | 9 | 0.0 |
+| all RTL | 4,050 | 4,215 | 96.1 |
+
+The two files at 0 % hold only functions, whose lines Verilator's line coverage does not count,
+as in release 1.1 (runs/simulation_race.md). The run was on commit 091a91f. Commit 9761c69
+changes only the writer's retry of a held padding, and its CI list, release 1.2 lines and readout
+tests (88 of 88) were run separately; the whole list with coverage has not been run on it.
+
+## Units alone, commit 091a91f
+
+`make ooc-all` met every unit's clocks on three seeds (runs/ooc_units.md, section *Release 1.2
+tree*).
+
+## CI from a clean clone
+
+`bash .ci/run` with an empty HOME passed on commit 091a91f in 1,425 s and on commit 9761c69 in
+1,107 s, on a machine that ran place-and-route and simulation runs at the same time
+(`ci exit 0`, the 51 tests of the CI list passed in both).
+
+## Not run on the release 1.2 tree
+
+- `make seeds` (the full list on simulation seeds 2 and 3).
+- `make rate` at full length for the 35 rate runs of release 1.1. The latency runs and the
+  padded-line runs at the smallest ring timer ran at full length on commit 9761c69, 17 of 18 pass
+  and one had not finished (runs/latency.md).
+- `make flash` and the bitstreams of both images.
+
+## Netlist, commit 9761c69
+
+`make netlist` on a clean clone: the smoke tests of both sizes, the seven domain resets and the
+clock loss pass on the synthesized netlist, and the two planted-fault tests fail in the host data
+and completion ring checks as they must (`netlist_smoke: PASS`). The checks that the netlist cannot
+make are reported as not run, as in release 1.1 (runs/netlist_smoke.md). A lone packet padded at
+the smallest ring timer is not one of the netlist tests yet.
+
+| Test | Checks passed | Failed | Not run | Verdict |
+|---|---|---|---|---|
+| smoke | 7 | 0 | 2 | pass |
+| smoke_corrupt_host | 6 | host data lines | 2 | fails as expected |
+| smoke_16 | 7 | 0 | 2 | pass |
+| smoke_16_model_hash | 6 | completion rings | 2 | fails as expected |
+| reset_ingress0, reset_ingress1, reset_return | 7 | 0 | 3 | pass |
+| reset_egress, reset_control, reset_sequencer | 7 | 0 | 4 | pass |
+| reset_packer | 7 | 0 | 5 | pass |
+| ingress0_clock_loss | 7 | 0 | 2 | pass |
