@@ -67,7 +67,8 @@ every stage from a clean clone with an empty build folder. It carries the flow h
 completions beside the 8-byte ones, with the rebuilt completion writer, on the pins of release 1.0.
 Its RTL is that of commit e9d3126 with one cast that Icarus needs, and its synthesized netlist is
 byte for byte that of e9d3126, so figures of e9d3126 hold for it. Every figure below names the
-run and the commit it comes from. Commits after 3a1f348 change only documents and run records.
+run and the commit it comes from. The commits after 3a1f348 that change the RTL carry the release
+1.2 work below, which is not released.
 
 | Image | Bytes | SHA-256 |
 |---|---|---|
@@ -78,7 +79,7 @@ run and the commit it comes from. Commits after 3a1f348 change only documents an
 ### Release 1.2 under way
 
 The tree after commit f7b35ce carries the first parts of release 1.2 (map version 3, RELEASE
-0x00000102), which is not yet built or released. The figures in *Met* below are those of release
+0x00000102), which is not yet released. The figures in *Met* below are those of release
 1.1 and do not hold for this RTL until they are run again. What was run on the new RTL in this
 tree is listed here, and what was not is in the known issues.
 
@@ -90,8 +91,8 @@ tree is listed here, and what was not is in the known issues.
   resets to 64, and no longer depends on the active rings. The writer serves flagged rings in
   turn, so busy rings of one search group no longer starve a quiet ring, and a padding held by a
   packet or reservation of its own ring is tried again before the pointer moves on, up to three
-  times (runs/writer_fairness.md). Alone the writer meets 125 MHz on three seeds (133.6, 130.9
-  and 139.7 MHz).
+  times (runs/writer_fairness.md). Alone the writer meets 125 MHz on three seeds on commit
+  9761c69 (133.6, 130.9 and 139.7 MHz).
 - **Replay.** An ACK taken during a replay stops the resend of the packets it covers: none starts
   more than 5 cycles after the ACK. The link model checks the rule and finds its two planted bugs,
   and the replay tests pass (runs/replay_skip.md).
@@ -123,7 +124,8 @@ release 1.2 lines, the hold-entry check and the five readout tests pass (88 of 8
 passes from a clean clone with an empty HOME (1,107 s); place and route (run 31) meets every clock
 on four seeds with no hold violation and 90 crossing groups, the readouts' record crossings among
 them, within their bounds, with 55,981 logic cells (66 %), 35,063 flip-flops and 156 EBR, but the
-packer only 1.1 % above its clock on its worst seed. On commit 091a91f, whose writer lacks only the
+packer only 1.1 % above its clock on its worst seed; `make netlist` passes; the latency and
+padded-line runs at full length pass but for one unfinished run (runs/latency.md). On commit 091a91f, whose writer lacks only the
 bounded retry: the whole full list with 96.1 % line coverage, `make ooc-all`, CI, and place and
 route run 30 with the packer 4.9 % above its clock on its worst seed (runs/tree_checks.md,
 runs/full_pnr.md). `make model` with its planted bugs and findings passed on commit 4892076,
