@@ -125,7 +125,8 @@ passes from a clean clone with an empty HOME (1,107 s); place and route (run 31)
 on four seeds with no hold violation and 90 crossing groups, the readouts' record crossings among
 them, within their bounds, with 55,981 logic cells (66 %), 35,063 flip-flops and 156 EBR, but the
 packer only 1.1 % above its clock on its worst seed; `make netlist` passes; the latency and
-padded-line runs at full length pass but for one unfinished run (runs/latency.md). On commit 091a91f, whose writer lacks only the
+padded-line runs at full length pass but for one that hit its time limit in the reference
+model's checks (runs/latency.md). On commit 091a91f, whose writer lacks only the
 bounded retry: the whole full list with 96.1 % line coverage, `make ooc-all`, CI, and place and
 route run 30 with the packer 4.9 % above its clock on its worst seed (runs/tree_checks.md,
 runs/full_pnr.md). `make model` with its planted bugs and findings passed on commit 4892076,
@@ -275,8 +276,9 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
 29. **Rate runs of release 1.1 not rerun.** On commit 9761c69 the latency runs and the padded-line
     runs at the smallest ring timer ran at full length (runs/latency.md): 17 of 18 pass, with a
     lone completion line on the link 2.8 µs after its packet on an idle card and the writer's share
-    at most 7.6 µs under 3 Gb/s a port; `latency_load_floor_wide` printed passing figures but had
-    not finished its end-of-test checks after 45 minutes, so its verdict is open. The 35 rate runs
+    at most 7.6 µs under 3 Gb/s a port; `latency_load_floor_wide` printed passing figures but hit
+    the 3,600 s limit in the reference model's interrupt check, whose ACK search grows with the
+    square of the run's frames, so it is a listed miss. The 35 rate runs
     of release 1.1 have not been run at full length on the release 1.2 RTL.
 30. **Writer faults the unit testbench does not catch.** Of 42 planted faults of the writer's table,
     `pick_keeps_flag` and `pad_copy_keeps_flag` change nothing that the bench can see, and

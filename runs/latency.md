@@ -196,6 +196,9 @@ is 7.0 µs (8-byte) and 7.6 µs (16-byte) at most, far inside the bar, whose 45 
 runs never came near (the padding-to-link split stayed under 1.4 µs).
 
 `latency_load_floor_wide` printed all its figures at 7.74 ms of simulated time (writer's share
-308.46 µs median and 309.34 µs most against a bar of 366.62 µs, none above it) but had not finished
-its end-of-test checks after more than 45 minutes, when the record was written; its verdict is
-open. The 35 rate runs of release 1.1 have not been run at full length on the release 1.2 RTL.
+308.46 µs median and 309.34 µs most against a bar of 366.62 µs, none above it) and then failed on
+`run_rate.py`'s limit (`exit time-out after 3600 s`, `no closing line`): its end-of-test checks
+did not finish. A stack of the running process showed the reference model's interrupt check
+(`check_interrupts`) inside the scoreboard's `ack_time` search, which looks up each interrupt's
+ACK in the whole list of ACKs, so the check grows with the square of the run's frames (116,566
+here). The run stays a listed miss until that search is made faster or the run is given the time. The 35 rate runs of release 1.1 have not been run at full length on the release 1.2 RTL.

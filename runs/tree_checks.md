@@ -49,7 +49,7 @@ tree*).
 - `make seeds` (the full list on simulation seeds 2 and 3).
 - `make rate` at full length for the 35 rate runs of release 1.1. The latency runs and the
   padded-line runs at the smallest ring timer ran at full length on commit 9761c69, 17 of 18 pass
-  and one had not finished (runs/latency.md).
+  and one hit its time limit in the reference model's checks (runs/latency.md).
 - `make flash` and the bitstreams of both images.
 
 ## Netlist, commit 9761c69
