@@ -73,14 +73,18 @@ rate:
 # place and route on every seed side by side
 pnr: synth
 	@mkdir -p $(BUILD)/pnr
+	status=0; pids=""; \
 	for seed in $(SEEDS); do \
 	  $(STAGE) pnr-$$seed --inputs $(BUILD)/synth/rxp_top.json $(LPF) $(FLOORPLAN) flow/dump_placement.py \
 	    --outputs $(BUILD)/pnr/seed$$seed.config --log $(BUILD)/pnr/seed$$seed.log -- \
 	    env PLACEMENT_OUT=$(BUILD)/pnr/seed$$seed.placement.tsv nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/rxp_top.json --lpf $(LPF) --seed $$seed \
 	    --placer static --pre-place $(FLOORPLAN) --report $(BUILD)/pnr/seed$$seed.json --detailed-timing-report \
 	    --post-route flow/dump_placement.py --textcfg $(BUILD)/pnr/seed$$seed.config & \
-	done; wait
-	status=0; \
+	  pids="$$pids $$seed:$$!"; \
+	done; \
+	for job in $$pids; do \
+	  wait $${job#*:} || { echo "pnr: seed $${job%%:*} failed, nextpnr or its stage exited non-zero"; status=1; }; \
+	done; \
 	python3 scripts/pnr_summary.py --committed $(SEED) --markdown $(BUILD)/pnr/summary.md \
 	  $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed).log) || status=1; \
 	python3 scripts/check_crossings.py $(BUILD)/pnr/seed$(SEED).json --markdown $(BUILD)/pnr/crossings.md || status=1; \
