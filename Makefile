@@ -13,10 +13,10 @@ STAGE       := python3 scripts/stage.py
 
 export RTL_SOURCES := $(RTL)
 
-.PHONY: ci lint docs unit test fourstate synth pack pins bugs flashcheck model rate full pnr flash ooc ooc-all netlist \
+.PHONY: ci lint docs unit test fourstate synth pack pins bugs flashcheck signoffcheck model rate full pnr flash ooc ooc-all netlist \
   seeds release clean
 
-ci: lint docs unit test fourstate synth pack pins bugs flashcheck
+ci: lint docs unit test fourstate synth pack pins bugs flashcheck signoffcheck
 
 # lint the RTL with the cell models as the library
 lint:
@@ -60,6 +60,11 @@ bugs: synth
 # the flash image check passes a good synthetic image and fails each bad one
 flashcheck:
 	python3 scripts/check_flash.py --self-test
+
+# the timing and crossing checks pass a good synthetic report and fail each bad one
+signoffcheck:
+	python3 scripts/check_timing.py --self-test
+	python3 scripts/check_crossings.py --self-test
 
 model:
 	$(MAKE) -C model model

@@ -135,9 +135,14 @@ report of nextpnr and looks at every net whose source and destination are
 clocked by different clocks. Each one must end at the first flop of a
 synchronizer (``meta``) or at the capture register of a held-value handshake
 (``dst_reg``), or come from a dual-clock distributed memory, and its routed
-delay must be at most 5 ns. The bound is below the shortest destination
-period (6.67 ns), so the bits of one Gray count or one held value never arrive
-a cycle apart. The check fails if it finds no crossing at all, and pins have
+delay must be at most 5 ns. A memory source is recognized only by the whole
+name of a distributed RAM slice of an array named ``storage`` or ``memory``
+(``<array>.<row>.<column>$DPRAM_COMB<n>`` or ``$RAMW_SLICE``), so a register
+whose name merely contains such a word is judged as a register. In the routed
+design no crossing comes from a memory slice, because nextpnr times the read
+of a distributed RAM from its read address, in the reading clock. The bound
+is below the shortest destination period (6.67 ns), so the bits of one Gray
+count or one held value never arrive a cycle apart. The check fails if it finds no crossing at all, and pins have
 no bound because their source has no clock in the design.
 
 The block RAM crossings (the ingress packet and descriptor memories and the

@@ -4,8 +4,12 @@
 import argparse
 import collections
 import json
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from self_test import judge_cases  # noqa: E402
 
 # Bits of a multi-bit crossing (Gray pointer, held value) must arrive within one source cycle of
 # each other, which the 5 ns bound keeps below the fastest period. A single-bit level entering a
@@ -17,7 +21,9 @@ BOUND_NS = 5.0
 SYNCHRONIZER_ENDPOINT = re.compile(r"\.(meta|dst_reg)(_|\b|\[)")
 # the held side of a value handshake, whose capture flop may carry the name of the port it drives
 HELD_SOURCE = re.compile(r"\.src_held(_|\b|\[)")
-DUAL_CLOCK_MEMORY = re.compile(r"(DPRAM|storage|memory|\$DPRAM|_RAMW|ram)", re.IGNORECASE)
+# a distributed RAM cell of a dual-clock array, which is named storage or memory in the RTL, as the
+# packer names its two slices: <array>.<row>.<column>$DPRAM_COMB<n> or $RAMW_SLICE
+DUAL_CLOCK_MEMORY = re.compile(r"^(?:[^.$]+\.)*(?:storage|memory)\.\d+\.\d+\$(?:DPRAM_COMB\d+|RAMW_SLICE)$")
 
 
 def clock_of(event):
@@ -73,18 +79,32 @@ def ingress_clock_errors(report):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("report", help="nextpnr --report JSON written with --detailed-timing-report")
+    parser.add_argument("report", nargs="?", help="nextpnr --report JSON written with --detailed-timing-report")
     parser.add_argument("--markdown", help="write the crossing table here")
+    parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
+    if args.self_test:
+        sys.exit(self_test())
+    if not args.report:
+        parser.error("a report or --self-test is required")
     report = json.load(open(args.report))
+    errors = check(report, args.markdown)
+    for error in errors[:40]:
+        print("check_crossings: FAIL " + error)
+    if errors:
+        sys.exit("check_crossings: %d errors" % len(errors))
+
+
+def check(report, markdown=None, quiet=False):
+    say = (lambda text: None) if quiet else (lambda text: print(text, flush=True))
     if "detailed_net_timings" not in report:
-        sys.exit("check_crossings: FAIL the report has no detailed net timings")
+        return ["the report has no detailed net timings"]
 
     # confirm that each ingress clock name follows its port
     clocks, cells, errors = ingress_clock_errors(report)
     for port, clock in sorted(clocks.items()):
-        print("check_crossings: %s carries %d cells of ingress port %d and %d of port %d"
-              % (clock, cells.get((clock, port), 0), port, cells.get((clock, 1 - port), 0), 1 - port), flush=True)
+        say("check_crossings: %s carries %d cells of ingress port %d and %d of port %d"
+            % (clock, cells.get((clock, port), 0), port, cells.get((clock, 1 - port), 0), 1 - port))
 
     crossings = collections.defaultdict(lambda: {"worst": 0.0, "count": 0, "bound": BOUND_NS, "cells": set()})
     late = []
@@ -125,16 +145,46 @@ def main():
     rows = ["| From | To | Synchronizer | Bits | Worst routed delay (ns) | Bound (ns) |", "|---|---|---|---|---|---|"]
     for (source, destination, group), values in sorted(crossings.items()):
         rows.append("| %s | %s | %s | %d | %.2f | %.2f |" % (source, destination, group, values["count"], values["worst"], values["bound"]))
-        print("check_crossings: %-14s -> %-14s %-60s %4d bits %.2f ns"
-              % (source, destination, group[:60], values["count"], values["worst"]), flush=True)
-    if args.markdown:
-        open(args.markdown, "w").write("\n".join(rows) + "\n")
-    for error in errors[:40]:
-        print("check_crossings: FAIL " + error)
-    if errors:
-        sys.exit("check_crossings: %d errors" % len(errors))
-    print("check_crossings: PASS, %d crossing groups within their bounds (%.1f ns, or one destination period for a single-bit level), "
-          "each ingress clock named for its port" % (len(crossings), BOUND_NS))
+        say("check_crossings: %-14s -> %-14s %-60s %4d bits %.2f ns"
+            % (source, destination, group[:60], values["count"], values["worst"]))
+    if markdown:
+        open(markdown, "w").write("\n".join(rows) + "\n")
+    if not errors:
+        say("check_crossings: PASS, %d crossing groups within their bounds (%.1f ns, or one destination period for a single-bit level), "
+            "each ingress clock named for its port" % (len(crossings), BOUND_NS))
+    return errors
+
+
+# a small routed report: both ingress clocks with a cell each, a Gray pointer into a synchronizer,
+# a dual-clock memory read, and the crossing under test
+def report_with(driver, endpoint, source="clk_pk", destination="clk_eg"):
+    def net(name, driver, clock, cell, cell_clock, delay=0.9):
+        return {"net": name, "driver": driver, "port": "Q", "event": "posedge $glbnet$" + clock,
+                "endpoints": [{"cell": cell, "port": "DI0", "event": "posedge $glbnet$" + cell_clock, "delay": [0.2, delay]}]}
+    nets = [net("a", "g_ingress[0].link.lost_TRELLIS_FF_Q", "clk_in[0]", "g_ingress[0].link.word_TRELLIS_FF_Q", "clk_in[0]"),
+            net("b", "g_ingress[1].link.lost_TRELLIS_FF_Q", "clk_in[1]", "g_ingress[1].link.word_TRELLIS_FF_Q", "clk_in[1]"),
+            net("c", "g_ingress[0].link.fifo.write_gray_TRELLIS_FF_Q", "clk_in[0]",
+                "g_ingress[0].link.fifo.sync_write.meta_TRELLIS_FF_Q", "clk_pk"),
+            net("d", "egress.pctl_fifo.storage.0.3$DPRAM_COMB1", "clk_pk", "egress.pctl_fifo.read_data_TRELLIS_FF_Q", "clk_eg"),
+            net("e", driver, source, endpoint, destination)]
+    clocks = ["clk_in[0]", "clk_in[1]", "clk_pk", "clk_eg"]
+    return {"fmax": {"$glbnet$" + clock: {"constraint": 150.0, "achieved": 180.0} for clock in clocks},
+            "detailed_net_timings": nets}
+
+
+def self_test():
+    line_fifo = "egress.g_lines[0].line_fifo."
+    cases = [
+        ("a Gray count into a synchronizer", report_with(line_fifo + "written_gray_TRELLIS_FF_Q", line_fifo + "sync_written.meta_TRELLIS_FF_Q"), True),
+        ("a dual-clock memory read", report_with(line_fifo + "prefetch.storage.1.2$RAMW_SLICE", line_fifo + "word_TRELLIS_FF_Q"), True),
+        ("a count straight into another clock", report_with(line_fifo + "written_frames_TRELLIS_FF_Q", line_fifo + "written_at_rd_TRELLIS_FF_Q"), False),
+        ("the same count renamed", report_with(line_fifo + "written_count_TRELLIS_FF_Q", line_fifo + "written_at_rd_TRELLIS_FF_Q"), False),
+        ("a framing flag into another clock", report_with("g_ingress[0].link.framing_TRELLIS_FF_Q", "control.lost_TRELLIS_FF_Q", "clk_in[0]", "clk_pk"), False),
+        ("a LUT of a memory's input logic", report_with("egress.completion_fifo.memory.g_half[0].data_in_LUT4_Z", line_fifo + "word_TRELLIS_FF_Q"), False),
+        ("a synchronizer over its bound", report_with(line_fifo + "written_gray_TRELLIS_FF_Q", line_fifo + "sync_written.meta_TRELLIS_FF_Q"), False),
+    ]
+    cases[-1][1]["detailed_net_timings"][-1]["endpoints"][0]["delay"] = [0.2, 7.2]
+    return judge_cases("check_crossings", cases, lambda report: check(report, quiet=True))
 
 
 if __name__ == "__main__":

@@ -40,7 +40,7 @@ another run.
 | `bash .ci/run` | the CI test command: installs packages, then `make -j4 ci` | 9.3 min on commit 902fb71, from a clean clone with an empty HOME |
 | `make ci` | lint, document check, unit testbenches, the CI list of top-level tests, four-state Icarus run, synthesis, packing, pin check, planted bugs, flash-image check | |
 | `make test` | the CI list of top-level tests (`scripts/run_tests.py --list ci`) | |
-| `make pnr` | place and route on four seeds side by side, timing and crossing checks, placement picture | |
+| `make pnr` | place and route on four seeds side by side, timing and crossing checks, placement picture. It fails when any seed's nextpnr exits non-zero, and the timing check fails on any clock line that fails or is not one of the seven clocks | |
 | `make flash` | golden and update bitstreams of seed 1 and the manufacturing flash image, with its check | |
 | `make full` | `make pnr`, `make flash`, and every top-level test with line coverage | 52 min |
 | `make netlist` | the smoke tests in both completion sizes, seven domain resets and a clock loss on the synthesized netlist | 15 min |
