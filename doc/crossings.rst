@@ -118,14 +118,13 @@ handshake toggles are not reset either. No crossing carries a reset as an
 asynchronous clear. Every reset is synchronized into its domain by
 ``rxp_reset_sync`` (three flops) and applied on the domain's own edge.
 
-Three synchronizers take a level that is formed by logic rather than straight
+Two synchronizers take a level that is formed by logic rather than straight
 from a flop. The link reset request is the OR of the supervision reset, the
 sequencer request and the lock loss, which only adds a reset. The lock flag of
 ``control.sync_lock`` is a compare of two synchronized bits. The page-held
-level of ``control.sync_held`` is a compare of admission's count of queues
-holding a page, and it can pulse low for part of a cycle when the count
-changes, which the page-size check of the validator would then miss. This
-last source is open.
+level of ``control.sync_held`` comes from a flop in admission that registers
+the compare of its count of queues holding a page, so it cannot pulse while
+the count changes.
 
 Route bound
 -----------

@@ -675,6 +675,72 @@ word where idle or start is expected. That is at most one maximum packet later,
 2 + 2,304 + 2 words or 15.4 µs. The 10 µs limit of *Requirements, Board
 constraints* applies to clock loss, which the monitor covers.
 
+Packets near a link event
+-------------------------
+
+A packet's CRC word is taken through the receiver in nine link-clock edges
+after its last bit reaches the pins. The input delay and the 4:1 gearing give
+the first edge at most 9.2 ns after the word ends (the 2.5 ns sampling offset
+and up to one cycle to fill the nibble), the lane alignment takes four edges,
+the word classification two, the framer takes the CRC word on the eighth, and
+the packet is committed to the FIFO on the ninth. A link reset is applied
+three link edges after its request, through the link's reset synchronizer. A
+packet is lost when the reset is taken before the sixth edge, so that the
+framer never reaches its CRC word.
+
+================================ ============================================
+Event                            Latest end of the CRC word at the pins, before
+                                 the event, of a packet that can be lost
+================================ ============================================
+forwarded clock stops            9.2 ns + 5 × 6.67 ns = 42.5 ns
+word that breaks framing         none, the packet ahead of it commits
+``board_reset_n`` falls          none, the reset comes 80 ns or more later
+a PLL loses lock                 2.5 ns
+================================ ============================================
+
+A stopped clock freezes the receiver, and the reset that the clock monitor
+asserts (*Clock monitor*) takes effect only three edges after the clock
+returns. A packet is therefore lost when fewer than six link edges followed its
+CRC word before the clock stopped. The framer handles words in order, so a
+word that breaks framing reaches it only after the packet ahead has been
+committed. A board reset reaches the link reset through two oscillator flops,
+the sequencer's request flop and the link's synchronizer, no sooner than 80 ns
+after the fall, when a packet that had ended has been committed. A lock loss
+enters the link's reset request directly, and the link takes that reset no
+sooner than 40 ns after the lock falls.
+
+A packet whose CRC word reached the framer in the last link cycle before the
+reset is discarded without a count in ingress counter 7, because the framer
+has already left the packet and the commit is held off by the reset. A packet
+whose start word had not reached the framer when the reset was taken is also
+discarded without a count. A sweep of clock stop times in simulation agrees
+with the bound (runs/link_event_bounds.md).
+
+Replay after an ACK at the pins
+-------------------------------
+
+*Receive packer specification, Egress* bounds a covered resend at 5 egress
+cycles from the cycle in which the transmitter takes the ACK. From the end of
+the link status message at the return-link pins to the first bit of a covered
+resend at the egress pins the parts are these.
+
+================================== ========================== ==========
+Part                               Cycles                     ns
+================================== ========================== ==========
+input delay and gearing            up to 1 return + 2.5 ns    9.2
+lane alignment                     4 return                   26.7
+message CRC check and ACK register 2 return                   13.3
+held-value crossing to the egress  4 return + 8 egress        80.0
+ACK taken by the transmitter       1 egress                   6.7
+replay decision and pipeline       5 egress                   33.3
+output register to the first bit   1.5 egress                 10.0
+total                                                         179.2
+================================== ========================== ==========
+
+The crossing is charged the handshake in progress and its own, with one extra
+cycle for each synchronizer (*Clock-crossing lag*). The serializer's latency
+comes from the cell models of sim/prims, not from silicon.
+
 Clock-crossing lag
 ------------------
 

@@ -206,9 +206,9 @@ Bits   Contents
 
 A link packet with frames takes the next 12-bit sequence number, starting at
 zero. A control-only link packet carries the sequence number of the last link
-packet sent, does not advance it, needs no credit and is never replayed. The
-bridge never passes a control-only packet through its sequence check, and it
-takes the return ACK and NAK count from the trailer of every link packet with
+packet sent (0xFFF before the first link packet), does not advance it, needs
+no credit and is never replayed. The bridge never passes a control-only
+packet through its sequence check, and it takes the return ACK and NAK count from the trailer of every link packet with
 a correct CRC, in sequence or not, so that a lost link packet never hides an
 acknowledgement. Every transmission, replays included, builds its trailer
 afresh with the current return ACK, NAK count and CRC, because the replay

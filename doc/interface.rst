@@ -158,9 +158,10 @@ A table 0 entry 9 write and a busy port  The entry is taken only through the siz
                                          the size in force it changes nothing, and differing on a port with an
                                          enabled ring or completion work it is ignored and counted as an
                                          internal check failure.
-A ring size write while the ring is in   The write clears the ring's producer index, reservations and interrupt
-use                                      state. Change the size only while no enabled queue maps to the ring and
-                                         no completion for it waits.
+A ring size write while the ring is in   The write sets the ring's head and tail to 0 and clears its reservations
+use                                      and interrupt state. Change the size only while no enabled queue maps to
+                                         the ring, no completion for it waits, and the interrupt for its last line
+                                         has been seen.
 A ring base write while the ring is in   The new base applies from the next line that the writer sends for the
 use                                      ring. The producer index does not move.
 Ring-table writes close together         The writer queues four. A write that finds the queue full is lost and
@@ -206,16 +207,25 @@ Frames of different streams              The order between streams is free. With
 A page release and a new post for that   The bridge posts into the slot only after it has received the release, so
 slot                                     the post always finds the slot free.
 A commit that changes the completion     Each port decides against its own state in one cycle. A packet that
-size and a packet of a ring that was     read its ring's room bit before the last ring disable reached the
-just disabled                            writer is either still waiting as a reservation, event or line, so
-                                         the port refuses and the commit is answered REFUSED with error code
-                                         11, or it was dropped for lack of room. A packet that reads the room
-                                         bit after the disable is dropped and counted. A 16-byte entry
-                                         is never written into a ring set up for 8-byte entries, nor the
+size and a packet of a ring that was     was accepted before its ring's size write and whose completion was not
+just disabled                            yet in a closed line is not kept waiting. A completion that reaches the
+                                         writer after the write is discarded and counted (port counter 22), and
+                                         one in the open line is lost with the line that the write clears. A
+                                         reservation, event or closed line still in the port makes it refuse,
+                                         and the commit is answered REFUSED with error code 11. A packet that
+                                         reads the room bit after the disable is dropped and counted. A 16-byte
+                                         entry is never written into a ring set up for 8-byte entries, nor the
                                          reverse.
-A packet that ends just before its       A packet whose CRC word is still inside the receiver when the link reset
-forwarded clock stops                    begins is discarded with the cut packet and counted as lost. This
-                                         covers a packet that ended up to about 0.1 µs before the clock stopped.
+A packet that ends just before its       A packet whose CRC word has not reached the framer when the link reset
+forwarded clock stops                    is taken is discarded with the cut packet and counted in ingress counter
+                                         7. The reset is taken only after the clock returns, so this covers a
+                                         packet whose CRC word ended at the pins up to 43 ns before the clock
+                                         stopped (*Derivations, Packets near a link event*). A packet whose CRC
+                                         word reached the framer in the last link cycle before the reset, and
+                                         one whose clock stops before its header has reached the framer, may go
+                                         uncounted. Lost framing and a board reset lose no packet that had
+                                         ended at the pins before them, and a PLL lock loss one that ended up to
+                                         2.5 ns before it.
 ======================================== =======================================================================
 
 .. include:: registers.rst

@@ -138,15 +138,24 @@ completions before you set up the rings, or follow these steps to change the
 size later:
 
 1. Read VERSION. Only map version 2 or later has CPL_SIZE.
-2. Disable every queue, then write RING_SIZE 0 to every ring of both ports.
-3. Wait until the ring tails have stopped moving and you have seen the
-   interrupt for the last line of every ring.
-4. Write CPL_SIZE and the ring timer for the new size (at least 1,920 ticks
+2. Disable every queue.
+3. Wait until every packet that the queues accepted has its completion
+   (the QUEUE_ACCEPTED counts of a ring's queues against the entries that you
+   have read) and you have seen the interrupt for the last line of every ring.
+   This takes up to the longest flush timeout plus the ring timer and the
+   interrupt time, and needs a nonzero ring timer.
+4. Write RING_SIZE 0 to every ring of both ports.
+5. Write CPL_SIZE and the ring timer for the new size (at least 1,920 ticks
    for 256 rings with 16-byte entries), then COMMIT.
-5. Check the write ack. REFUSED with error code 11 means that a port still
+6. Check the write ack. REFUSED with error code 11 means that a port still
    had an enabled ring or a completion in progress, and nothing changed, so
    wait and commit again. ACTIVE_CPL_SIZE (0x01AC) shows the size in force.
-6. Set up the rings again and enable the queues.
+7. Set up the rings again and enable the queues.
+
+A packet whose completion still waits when its ring's size is written 0 gets
+no completion, although its bytes are in host memory. The completion is
+discarded and counted (port counter 22), or it goes with the open line that
+the size write clears.
 
 The size is global, so a change stops the completions of both ports. A ring
 of 2\ :sup:`n` entries takes 2\ :sup:`n` × 16 bytes with 16-byte entries, so
@@ -162,7 +171,8 @@ Pages
 
 You post a page with a page-post message (type 0x10) on the return link,
 which carries the host queue in bits 10:0 and the page frame number, in 4 KB
-units, in bits 47:12. Each queue has two page slots, so post two pages to
+units, in bits 47:12. A page may start at any 4 KB boundary, whatever the page
+size. Each queue has two page slots, so post two pages to
 each queue at the start. A queue fills its pages in the order you posted
 them. When a queue moves on from a page, it sends you a page release frame
 (type 5), and the slot is free for one new post. Post only into a free slot,
@@ -204,8 +214,9 @@ Code Name               Recovery
 8    RING_TIMER_RANGE   lower RING_TIMER to 32,767 ticks or less
 9    IRQ_RANGE          write IRQ_COUNT and IRQ_TIME from 1 to 32,767
 10   RING_SIZE_RANGE    write 0 or 3 to 15 to RING_SIZE
-11   CPL_SIZE_BUSY      disable every ring of both ports, let the last
-                        completions drain and commit again, and write 0 or 1
+11   CPL_SIZE_BUSY      disable every queue, let the last completions
+                        and interrupts arrive, then write RING_SIZE 0 to every
+                        ring of both ports and commit again, and write 0 or 1
                         to CPL_SIZE
 ==== ================== ========================================================
 
@@ -325,11 +336,15 @@ ingress link lost        A stopped clock or lost framing takes the link state
                          in STATUS to 0 within 0.28 µs. It stays there until
                          the clock has run for 10 µs, then goes through 1
                          back to 2. LINK_LOSSES0 or 1 counts the loss. The
-                         packet on the wire, and one that ended up to about
-                         0.1 µs before the clock stopped, is discarded and
-                         counted in ingress counter 7 and never produces a
-                         completion. Packets already received are delivered,
-                         and the other port is not affected.
+                         packet on the wire, and one whose CRC word ended at
+                         the pins up to 43 ns before the clock stopped, is
+                         discarded, never produces a completion and is
+                         counted in ingress counter 7. A packet whose header
+                         had not reached the framer, and one whose CRC word
+                         reached it in the last link cycle, go uncounted.
+                         Lost framing loses no packet that had ended before
+                         the word that broke it. Packets already received are
+                         delivered, and the other port is not affected.
 return link lost         Register requests and page posts stop until the link
                          has retrained. The bridge then resends every
                          sequenced message from the expected sequence number,
@@ -346,8 +361,12 @@ board reset              Every domain is reset together and every link
                          retrains as at power-on. Register requests in flight
                          get no answer. Settings, tables, pages and statistics
                          are kept, and the other registers return to their
-                         values in the map.
-PLL lock loss            as for a board reset
+                         values in the map. A packet that had ended at the
+                         ingress pins when ``board_reset_n`` fell is
+                         delivered.
+PLL lock loss            as for a board reset, but a packet whose CRC word
+                         ended at the pins up to 2.5 ns before the lock fell
+                         can be lost without a count
 ======================== =====================================================
 
 A single clock domain is reset alone only by link supervision, which resets

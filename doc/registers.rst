@@ -148,6 +148,10 @@ Address        Name                 Access Reset       Contents
 Every address not in the table answers ADDRESS. Writes to the registers marked
 R answer READ_ONLY. Unused bits read as zero and are ignored on a write.
 
+At configuration every queue and ring table entry is 0. Every queue is then
+disabled, with ring 0, timer select 0 and its accepted and dropped counts 0,
+and every ring has base 0, size 0, and head and tail 0.
+
 RELEASE is set when the image is built (release 1.2 reads 0x00000102,
 release 1.1 read 0x00000101 and release 1.0 read 0x00000100). The golden and the update image can carry
 different releases and different map versions.
@@ -236,8 +240,8 @@ limits:
   ring disabled and no reservation, waiting completion, or open or closed
   ring line (see *Receive packer specification, Completion size*). If either
   port refuses, the commit is refused with error code 11 and both ports keep
-  the old size. Disable every ring and let its last completions drain before
-  you switch.
+  the old size. Disable every queue and let the last completions and their
+  interrupts arrive, then disable every ring, before you switch.
 
 Error codes:
 
@@ -575,7 +579,8 @@ FLASH_BUFFER_INDEX on by one.
 FLASH_COMMAND fields are bits 3:0 the operation, and for a raw command bits
 15:8 the opcode, bits 17:16 the number of bytes sent (from FLASH_RAW_DATA
 bits 7:0 upward) and bits 20:18 the number of bytes received (0 to 4, into
-FLASH_RAW_DATA bits 7:0 upward).
+FLASH_RAW_DATA bits 7:0 upward). A raw command replaces FLASH_RAW_DATA with the
+bytes received, zero above them, also when it receives none.
 
 ==== ========= ================================================================
 Op   Name      Action
@@ -594,8 +599,8 @@ Op   Name      Action
 
 A write of FLASH_COMMAND answers OK when the operation starts, BUSY while
 another one runs and REFUSED for an unknown operation, a misaligned or
-protected address, an opcode not in the list, or a status write that would
-change the lock. Poll FLASH_STATUS until bit 0 is clear, then read the result.
+protected address, an opcode not in the list, a status write that would
+change the lock, or a BOOT without a CHECK that passed. Poll FLASH_STATUS until bit 0 is clear, then read the result.
 
 FLASH_STATUS fields are bit 0 busy, bit 1 verified (the last CHECK passed and
 neither the boot page nor the update region has changed since) and bits 7:4

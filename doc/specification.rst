@@ -273,7 +273,8 @@ Pages and admission
 -------------------
 
 Each queue has two page slots, current and next, each holding a 36-bit page
-frame number. The page size is a global register, and the validator allows
+frame number in 4 KB units. A page starts at its frame number times 4 KB, so it
+may start at any 4 KB boundary, whatever the page size. The page size is a global register, and the validator allows
 16, 32 or 64 KB (log2 sizes 14 to 16). Admission itself works with log2 sizes
 12 to 16. You post a page with a page-post message on the return link. A post
 fills the current slot if it is empty and otherwise the next slot. A post to a
@@ -403,10 +404,10 @@ after port 0 has switched, the set in force is sent to both ports again
 before the commit is answered, and its size entry switches port 0 back. Every
 later access reaches port 0 behind it, and nothing can enable a ring of port 0
 in between, because port 0 was found idle. The size is global, so a switch stops the
-completions of both ports. To switch, disable every ring of both ports, wait
-until every enabled queue's packets have been completed and read (the ring
-tails stop moving and the last line has been accepted), commit the new size,
-and set up the rings again.
+completions of both ports. To switch, disable every queue, wait until every
+packet that the queues accepted has its completion and the interrupt for the
+last line of every ring has been seen, then disable every ring of both ports,
+commit the new size, and set up the rings again.
 
 The size in force is also sent with the rest of the active set, as entry 9 of
 table 0, after every commit and after a control or packer reset. A port takes
@@ -425,10 +426,13 @@ The ring head and tail are 16-bit free-running entry counts. The tail
 (table 7) counts every slot written, padding included. A head write that
 would make the used entries exceed the ring size is ignored, and a read of the
 head returns the head that the writer works with. A ring size write (log2 3 to
-15, or 0 to disable) clears the ring's producer and interrupt state, so you
-must change the size only while the ring is idle, with no enabled queue
-mapped to it and no completion waiting. A base write applies from the next
-line that the writer sends for the ring.
+15, or 0 to disable) sets the ring's head and tail to 0 and clears its
+producer and interrupt state, so you must change the size only while the ring
+is idle, with no enabled queue mapped to it, no completion waiting, and the
+interrupt for its last line seen. Lines that closed before the write are still
+sent, as *Line buffers* describes, and an interrupt that was due for them
+still comes, carrying the old producer index while RING_TAIL reads 0. A base
+write applies from the next line that the writer sends for the ring.
 
 The writer takes table writes into a queue of four. A write that finds the
 queue full is lost and counted as an internal check failure, which must stay
@@ -657,7 +661,10 @@ with its pointer in the next cycle, so one more resend can begin in that
 cycle, and its first word reaches the transmitter output 4 cycles later, after
 three pipeline stages and the output register. No resend of a link packet that
 the ACK covers therefore starts at the transmitter output more than 5 cycles
-after the ACK is taken. A link packet holds at most 73 words (eight line frames
+after the ACK is taken. Counted from the pins, the first word of a covered
+resend starts at the egress pins at most 180 ns after the last byte of the
+link status message at the return-link pins (*Derivations, Replay after an ACK
+at the pins*). A link packet holds at most 73 words (eight line frames
 of 9 words and the trailer), so the last word of a covered packet leaves the
 transmitter at most 77 cycles (513 ns) after the ACK. One-frame link packets
 start every 2 cycles, so at most three that the ACK covers start after it, at
@@ -1037,12 +1044,14 @@ to 7, the packer counters as 8 to 15 and the completion writer's as 16 to 23.
 === ============================ ============================ ============================
 k   Ingress link                 Return link                  Egress
 === ============================ ============================ ============================
-0   packets committed            sequenced messages accepted  link packets closed
+0   packets committed            sequenced messages accepted  link packets with frames
+                                                              closed
 1   CRC-32 errors                CRC errors                   frames sent first time
 2   lost framing                 sequence gaps                replays
-3   trainings completed          messages refused for lack of NAKs received
-                                 room
-4   words received               lost framing                 replay-timer expiries
+3   trainings completed          messages refused for lack of steps of the NAK count
+                                 room                         received in link status
+4   words received since traffic lost framing                 replay-timer expiries
+    began, idle words included
 5   good packets lost for lack   trainings completed          control-only link packets
     of FIFO room
 6   payload bytes committed      link status messages         cycles held for credit

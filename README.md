@@ -225,8 +225,11 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
     because flow/ooc_rams.py places its 16 block RAMs on one row first. Without it the placer's
     RAM overlap stays at 25 % on about half of the seeds (runs/ooc_units.md).
 19. **Rings of size 0.** A ring of size 0 never shows room, so admission drops every packet of
-    its queues and the writer's discard of a completion for such a ring cannot be reached at the
-    top level. The discard itself is covered by the writer's unit testbench only
+    its queues. The writer's discard of a completion for a ring of size 0 (port counter 22) is
+    reached at the top level whenever a ring's size is written 0 while a completion for it still
+    waits, and the completion is then lost. The completion-size procedure of doc/operation.rst
+    therefore waits for the last completions and interrupts before it disables the rings. The
+    discard is checked by the writer's unit testbench, and no top-level test checks it
     (runs/ring_size_zero.md).
 20. **A Verilator fault in the unit testbenches.** Verilator 5.046 split a fork of the
     bench's main initial block across two C++ functions when three accesses were added. The bench
