@@ -455,6 +455,43 @@ Tests are named as follows.
        own.
      - the load check of ``rate_padded`` and its variants (runs/rate_wide.md),
        the hold steps of the ``cpl`` and ``admit`` unit testbenches
+   * - V-17
+     - With a forwarded clock stopped from power-up, the lane alignment's
+       link-ready, training and pattern-error flags had no power-up value,
+       so link-ready could read high or unknown until the clock started,
+       and a trainings-completed counter could read 2 after one training.
+     - medium
+     - Every lane alignment output starts at 0 in the RTL. The netlist is
+       unchanged, because the device starts every flop at 0.
+     - ``top: powerup_stopped_ingress0``, ``powerup_stopped_ingress1``
+       and ``powerup_stopped_return`` with a random register start, their
+       planted cases, and the stopped-clock cases of ``make fourstate``
+       (runs/powerup_link_state.md)
+   * - V-18
+     - ``make pnr`` ended on a bare ``wait``, so a seed whose nextpnr
+       failed did not fail the target, and the timing check judged only the
+       first report line of each of its seven clocks.
+     - medium
+     - The target fails on any seed's exit status, and the timing check
+       judges every clock line and fails on a clock outside its table.
+     - ``make signoffcheck`` (in CI) and the stand-in run of
+       runs/signoff_checks.md
+   * - V-19
+     - The crossing check took a source for a dual-clock memory when its
+       name merely contained ``ram`` or ``memory``, so registers named
+       ``frame`` or ``param`` passed as memories.
+     - medium
+     - A memory source is recognized only by the whole name of a
+       distributed RAM slice of a ``storage`` or ``memory`` array.
+     - ``make signoffcheck`` (in CI), runs/signoff_checks.md
+   * - V-20
+     - The completion-size procedure wrote RING_SIZE 0 while completions
+       still waited, so accepted packets got no completion.
+     - medium
+     - The procedure waits for every accepted packet's completion and the
+       last interrupts before it disables the rings (*Bring-up and
+       operation, Completion size*).
+     - documents only, no test (known issue 19)
    * - CR-1
      - In 8-byte mode at a ring timer near the release 1.0 floor, with one
        heavy ring a port and 254 rings each getting one completion just

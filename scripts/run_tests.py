@@ -26,8 +26,11 @@ def sources():
 
 def build(build_dir, coverage, jobs):
     binary = os.path.join(build_dir, "obj", "rxp_tb")
+    # Modules are kept apart with -fno-inline. Inlined, a flop that drives an output port into part
+    # of a vector (link_ready[port]) becomes a temporary that starts at 0, whatever
+    # +verilator+rand+reset asks, so a random start would miss it.
     command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--timescale", "1ps/1ps",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Itb/top", "--top-module", "rxp_tb",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-fno-inline", "-Itb/top", "--top-module", "rxp_tb",
                "-Mdir", os.path.join(build_dir, "obj"), "-o", "rxp_tb", "--output-split", "20000",
                "-CFLAGS", "-O1"] + (["--coverage-line"] if coverage else []) + sources()
     print("run_tests: building the testbench", flush=True)

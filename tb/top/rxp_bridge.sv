@@ -28,6 +28,7 @@ module rxp_bridge (
   real ret_jitter_ps = 0.0;
   real ret_lane_jitter_ps [2] = '{-1.0, -1.0};  // negative takes ret_jitter_ps
   real ret_skew_ps [2] = '{0.0, 0.0};
+  bit  ret_enabled = 1;
   real replay_timeout_ps = 4.0 * US;
   bit  ret_gap_request = 0;
   bit  ret_gap_done = 0;
@@ -638,6 +639,13 @@ module rxp_bridge (
       int         target [3];
       logic       level [3];
 
+      // hold the return clock while it is stopped
+      if (!ret_enabled) begin
+        #(10_000);
+        t_next = $realtime;
+        continue;
+      end
+
       if (ret_gap_request && !ret_training && message_index >= 3 && message_index < 9) begin
         note($sformatf("bridge: return clock stops for %.3f us, %0d bits slip", ret_gap_ps / US,
                        ret_gap_slip_bits));
@@ -692,13 +700,13 @@ module rxp_bridge (
           target[j-1] = t;
           level[j-1] = v;
         end
-      // drive them in whole picoseconds, as the packet engine does
+      // drive them in whole picoseconds, and drop the clock edge once stopped, as the packet engine does
       for (int i = 0; i < 3; i++) begin
         longint wait_ps;
         wait_ps = longint'(t_next + offsets[i] - $realtime);
         if (wait_ps > 0) #(wait_ps);
-        if (target[i] == 2) ret_clock_level = level[i];
-        else ret_lanes[target[i]] = level[i];
+        if (target[i] != 2) ret_lanes[target[i]] = level[i];
+        else if (ret_enabled) ret_clock_level = level[i];
       end
       t_next += BIT_PS / (1.0 + ret_ppm * 1.0e-6);
     end

@@ -290,12 +290,14 @@ module rxp_packet_engine #(
 
       // Drive them in skew order and wait in whole picoseconds only. A wait below half a picosecond
       // is a #0, after which Verilator can hold the change back until the next event.
+      // The clock edge is dropped once the clock is stopped, because this bit time was set up
+      // before, and a clock stopped at time 0 would otherwise give one edge about 2 ns in.
       for (int i = 0; i < 9; i++) begin
         longint wait_ps;
         wait_ps = longint'(t_next + offsets[i] - $realtime);
         if (wait_ps > 0) #(wait_ps);
-        if (target[i] == 8) clock_level = level[i];
-        else lanes[target[i]] = level[i];
+        if (target[i] != 8) lanes[target[i]] = level[i];
+        else if (enabled) clock_level = level[i];
       end
 
       ppm_now = ppm + wander_ppm * $sin(6.283185307 * $realtime / wander_period_ps);

@@ -1009,4 +1009,36 @@ with hops of up to 12 tiles inside the admission region (x 48-94, y 23-50). Runs
 place nearly the same netlist, and their worst packer seeds are 99.5, 98.3 and 94.8 MHz, so the
 regions alone do not hold 4 % from one netlist to the next. The next step is admission's request
 logic itself (a registered first-request choice, or the row compares a cycle ahead) and a
-narrower admission region, neither tried yet. runs/placement.png stays seed 1 of run 30.
+narrower admission region, neither tried yet. runs/placement.png showed seed 1 of run 30 until run
+32 replaced it.
+
+## Run 32: power-up values of the lane alignment outputs
+
+Run 32 (`make pnr` in a clean clone of commit 2f5111a) placed the tree after the lane alignment's
+link-ready, training, traffic and pattern-error flags, its output word and its delay controls were
+given a power-up value of 0 (runs/powerup_link_state.md). The device starts every flip-flop at 0,
+and the synthesized netlist of 2f5111a is byte for byte that of commit f19f4b4, whose RTL is that of
+run 31's commit 9761c69 (both synthesized in clean clones with `make synth`, then `cmp`). The four
+seeds therefore repeat run 31 to the last digit. Synthesis and four seeds took 24.5 minutes.
+
+| Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| target | 150 | 150 | 150 | 150 | 93.75 | 50 | 25 | | |
+| 1 (committed) | 182.1 | 172.2 | 186.9 | 183.1 | 94.8 | 69.8 | 158.7 | 0 | met |
+| 2 | 172.1 | 180.2 | 190.4 | 195.1 | 98.9 | 68.7 | 166.3 | 0 | met |
+| 3 | 173.5 | 178.2 | 194.4 | 184.8 | 101.2 | 63.8 | 159.7 | 0 | met |
+| 4 | 172.0 | 182.1 | 189.0 | 192.0 | 96.3 | 68.5 | 155.8 | 0 | met |
+
+```
+run 32 seed 1: Info: Max frequency for clock                '$glbnet$clk_pk': 94.83 MHz (PASS at 93.76 MHz)
+run 32 seed 1: Info: 	          TRELLIS_FF:   35063/  83640    41%
+run 32 seed 1: Info: 	        TRELLIS_COMB:   55981/  83640    66%
+check_crossings: PASS, 90 crossing groups within their bounds (5.0 ns, or one destination period for a single-bit level), each ingress clock named for its port
+```
+
+Each of the four nextpnr processes exited 0. The run's own recipe was the one of commit 2f5111a,
+which already keeps each seed's exit status, but its timing and crossing scripts were the old
+ones. The fixed scripts of commit 090c461 (runs/signoff_checks.md) were then run on the four logs
+and seed 1's report, and both pass: `pnr: seed 1 and seeds [2, 3, 4] meet every clock`. The packer
+is still 1.1 % above its clock on seed 1, limited by admission's request logic as in run 31.
+runs/placement.png is seed 1 of this run.
