@@ -37,8 +37,8 @@ another run.
 
 | Command | What it does | Time |
 |---|---|---|
-| `bash .ci/run` | the CI test command: installs packages, then `make -j4 ci` | 9.3 min on commit 902fb71, from a clean clone with an empty HOME |
-| `make ci` | lint, document check, unit testbenches, the CI list of top-level tests, four-state Icarus run, synthesis, packing, pin check, planted bugs, flash-image check | |
+| `bash .ci/run` | the CI test command: installs packages, then `make -j4 ci` | 19.3 min on commit 5339ddd, from a clean clone with an empty HOME, beside other runs |
+| `make ci` | lint, document check, unit testbenches, the CI list of top-level tests, four-state Icarus run, synthesis, packing, pin check, planted bugs, flash-image check, timing and crossing check self-tests | |
 | `make test` | the CI list of top-level tests (`scripts/run_tests.py --list ci`) | |
 | `make pnr` | place and route on four seeds side by side, timing and crossing checks, placement picture. It fails when any seed's nextpnr exits non-zero, and the timing check fails on any clock line that fails or is not one of the seven clocks | |
 | `make flash` | golden and update bitstreams of seed 1 and the manufacturing flash image, with its check | |
@@ -111,6 +111,14 @@ tree is listed here, and what was not is in the known issues.
   every clock with the packer only 1.1 % above it on its worst seed (known issue 27).
 - **Completion size through table 0.** Port table 0 entry 9 is applied only through the size
   switch's idle check.
+- **Power-up link state.** The lane alignment's outputs start at 0 in the RTL, so a link whose
+  forwarded clock has not started drives link-ready low, and a first training counts once. The
+  synthesized netlist is unchanged, because the device starts every flip-flop at 0. Top-level
+  tests with a random register start and four-state cases stop each forwarded clock from power-up
+  (runs/powerup_link_state.md).
+- **Sign-off gates.** `make pnr` fails when any seed's nextpnr fails, the timing check judges every
+  clock line of the routed report, and the crossing check takes a memory source only by the whole
+  name of a distributed RAM slice. Both checks have self-tests in CI (runs/signoff_checks.md).
 
 Before the commit that brought these parts, `make -j4 ci` on a copy of the tree passed lint, the
 document check, all seven unit testbenches, the 51 tests of the CI list, the four-state Icarus
@@ -131,6 +139,16 @@ bounded retry: the whole full list with 96.1 % line coverage, `make ooc-all`, CI
 route run 30 with the packer 4.9 % above its clock on its worst seed (runs/tree_checks.md,
 runs/full_pnr.md). `make model` with its planted bugs and findings passed on commit 4892076,
 whose model/ folder this tree keeps (runs/model.md).
+
+On commit 5339ddd, whose RTL is that of 2f5111a: all 176 lines of tests/full.list behave as
+listed with 96.3 % line coverage (4,063 of 4,219), the five power-up tests among them; `bash
+.ci/run` passes from a clean clone with an empty HOME in 1,155 s, with 56 of 56 tests of the CI
+list, the four-state run with each forwarded clock stopped, and the sign-off self-tests; `make
+netlist` passes (runs/tree_checks.md). Place and route of 2f5111a (run 32) meets every clock on four
+seeds with no hold violation and 90 crossing groups within their bounds, judged again by the fixed
+checks of commit 090c461. Its netlist is byte for byte that of run 31, so its figures are run 31's,
+with the packer 1.1 % above its clock on its worst seed (runs/full_pnr.md). `make pins` passes on
+2f5111a.
 
 ### Met (release 1.1)
 
@@ -244,8 +262,8 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
     the flash image and its hashes reproduced on a second clone) has not been made. Of its
     stages, the whole full list with coverage (96.1 %) and `make ooc-all` ran on commit 091a91f,
     and place and route on that commit and on the tree (runs/tree_checks.md, runs/full_pnr.md);
-    `make netlist` passed on commit 9761c69; `make seeds`, the release 1.1 rate runs at full
-    length and `make flash` have not run on the release 1.2 RTL.
+    `make netlist` passed on commits 9761c69 and 2f5111a; `make seeds`, the release 1.1 rate runs
+    at full length and `make flash` have not run on the release 1.2 RTL.
 23. **Six release 1.2 tests fixed in the bench.** The six lines of tests/full.list that failed on
     commit d8a7102 (`timer_change`, `reset_return_padded` and `reset_control_padded`, each in both
     sizes) had testbench faults: the timer test expected a line opened while the ring timer was 0
@@ -269,8 +287,9 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
 27. **Packer margin of 4 % not held.** Three well-founded attempts have been placed: path fixes on
     release 1.1's floorplan (runs 20 to 24, best worst seed 96.9 MHz), unit regions with the
     legaliser fix, run 23's fixes and the head check (runs 29 and 30: 99.5 and 98.3 MHz, 6.1 and
-    4.9 %), and the same on commit 9761c69 (run 31: 94.8 MHz, 1.1 %). The best figure on the tree's
-    RTL is 4.9 % (run 30); the final commit's is 1.1 %. What limits it is admission's request logic,
+    4.9 %), and the same on commit 9761c69 (run 31: 94.8 MHz, 1.1 %). Run 32 on commit 2f5111a,
+    whose netlist is byte for byte that of run 31, repeats its figures. The best figure on the
+    tree's RTL is 4.9 % (run 30); the final commit's is 1.1 % (run 32). What limits it is admission's request logic,
     11 LUT levels through the request row compares and the first-request choice, with hops of up to
     12 tiles inside the admission region; its placement moves from one netlist to the next. Not yet
     tried: that logic registered a cycle ahead, a narrower admission region, the HeAP placer.
@@ -287,6 +306,18 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
     `pick_keeps_flag` and `pad_copy_keeps_flag` change nothing that the bench can see, and
     `irq_pointer_moves_during_wait` is not caught because no step checks the order in which due
     interrupts are served (runs/writer_fairness.md).
+31. **Packets lost without a count near a link reset.** A packet whose CRC word reached the
+    framer in the last link cycle before a link reset is discarded but not counted in ingress
+    counter 7, because the framer has left the packet and the reset holds off its commit. After a
+    clock stop this is a packet whose CRC word ended 35.8 to 42.5 ns before the stop (34.2 to
+    39.2 ns in a sweep). The specification states it. Raising the cut-packet event also on a
+    commit that the reset holds off would count it, and is not made. `ingress0_cut_header`
+    passes although counter 7 rose by one for two lost packets in its log
+    (runs/link_event_bounds.md).
+32. **Power-up tests on one random start each.** The three power-up tests run in the lists on
+    one Verilator seed each, chosen so that the RTL before commit 2f5111a fails them, and the
+    return link's counter fault showed on only 2 of the 12 seeds tried. The netlist testbench does
+    not compile them (runs/powerup_link_state.md).
 
 ### Release notes, 1.1
 

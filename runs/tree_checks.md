@@ -70,3 +70,20 @@ the smallest ring timer is not one of the netlist tests yet.
 | reset_egress, reset_control, reset_sequencer | 7 | 0 | 4 | pass |
 | reset_packer | 7 | 0 | 5 | pass |
 | ingress0_clock_loss | 7 | 0 | 2 | pass |
+
+## Commit 5339ddd: power-up link state and sign-off gates
+
+The RTL of commit 5339ddd is that of 2f5111a. Its testbench is built with `-fno-inline` and carries
+the five power-up tests (runs/powerup_link_state.md).
+
+| Check | Result |
+|---|---|
+| `python3 scripts/run_tests.py --list full --coverage --jobs 10` | all 176 lines of tests/full.list behave as listed (`176 passed, 0 failed`) |
+| `python3 scripts/coverage.py` | 96.3 % of RTL lines, 4,063 of 4,219 |
+| `bash .ci/run` from a clean clone, empty HOME | passed in 1,155 s: 56 of 56 tests of the CI list, four-state run with 6 cases, both sign-off self-tests, flash-image self-test, planted bugs |
+| `make netlist` from a clean clone | `netlist_smoke: PASS`, the same 12 tests and checks not run as on commit 9761c69 |
+| `make pnr` on commit 2f5111a (run 32) and the fixed checks of 090c461 | every clock met on four seeds, no hold violation, 90 crossing groups within their bounds (runs/full_pnr.md) |
+| `make netlist` and `make pins` on commit 2f5111a | both pass |
+
+`make seeds`, `make ooc-all`, `make model`, `make flash` and the rate runs were not run on this
+commit.
