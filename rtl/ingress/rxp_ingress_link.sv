@@ -162,6 +162,8 @@ module rxp_ingress_link
       endcase
 
     // decide on the packet in the cycle after its CRC word
+    // A reset in that cycle discards it, and the cut-packet count takes it, because the framer
+    // has already left the packet.
     if (ending && !rst_link) begin
       commit  = ending_good && !overflow && !desc_full;
       discard = !commit;
@@ -272,7 +274,7 @@ module rxp_ingress_link
     event_overflow  <= ending && !rst_link && ending_good && !commit;
     event_lost      <= framing_error && !lost && !rst_link;
     event_word      <= word_valid && !rst_link && !lost;
-    event_abort     <= in_packet && (rst_link || framing_error);
+    event_abort     <= (in_packet && (rst_link || framing_error)) || (ending && rst_link);
 
     if (event_commit) begin
       count_committed <= count_committed + 32'd1;
