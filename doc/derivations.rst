@@ -709,12 +709,8 @@ after the fall, when a packet that had ended has been committed. A lock loss
 enters the link's reset request directly, and the link takes that reset no
 sooner than 40 ns after the lock falls.
 
-A packet whose CRC word reached the framer in the last link cycle before the
-reset is discarded without a count in ingress counter 7, because the framer
-has already left the packet and the commit is held off by the reset. A packet
-whose start word had not reached the framer when the reset was taken is also
-discarded without a count. A sweep of clock stop times in simulation agrees
-with the bound (runs/link_event_bounds.md).
+A sweep of clock stop times in simulation agrees with the bound
+(runs/link_event_bounds.md).
 
 Replay after an ACK at the pins
 -------------------------------

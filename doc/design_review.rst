@@ -492,6 +492,18 @@ Tests are named as follows.
        last interrupts before it disables the rings (*Bring-up and
        operation, Completion size*).
      - documents only, no test (known issue 19)
+   * - V-21
+     - A packet whose CRC word reached the framer in the last link cycle
+       before a link reset was discarded and counted nowhere, because the
+       reset held off its commit and the framer had already left it. After
+       a clock stop this hit stops about 34 to 41 ns after the CRC word.
+     - medium
+     - The cut-packet event also fires when the reset meets the framer's
+       decision cycle, so ingress counter 0 or 7 takes every packet whose
+       header reached the framer.
+     - ``top: ingress0_stop_sweep`` and ``ingress1_stop_sweep``, the
+       ingress unit testbench's reset sweep and its mutant
+       (runs/link_reset_count.md)
    * - CR-1
      - In 8-byte mode at a ring timer near the release 1.0 floor, with one
        heavy ring a port and 254 rings each getting one completion just

@@ -216,16 +216,14 @@ just disabled                            yet in a closed line is not kept waitin
                                          reads the room bit after the disable is dropped and counted. A 16-byte
                                          entry is never written into a ring set up for 8-byte entries, nor the
                                          reverse.
-A packet that ends just before its       A packet whose CRC word has not reached the framer when the link reset
-forwarded clock stops                    is taken is discarded with the cut packet and counted in ingress counter
-                                         7. The reset is taken only after the clock returns, so this covers a
-                                         packet whose CRC word ended at the pins up to 43 ns before the clock
-                                         stopped (*Derivations, Packets near a link event*). A packet whose CRC
-                                         word reached the framer in the last link cycle before the reset, and
-                                         one whose clock stops before its header has reached the framer, may go
-                                         uncounted. Lost framing and a board reset lose no packet that had
-                                         ended at the pins before them, and a PLL lock loss one that ended up to
-                                         2.5 ns before it.
+A packet that ends just before its       A packet that has not been committed when the link reset is taken is
+forwarded clock stops                    discarded with the cut packet, and *Receive packer specification,
+                                         Quiesce, reset and resume* gives how it is counted. The reset is taken
+                                         only after the clock returns, so this covers a packet whose CRC word
+                                         ended at the pins up to 43 ns before the clock stopped (*Derivations,
+                                         Packets near a link event*). Lost framing and a board reset lose no
+                                         packet that had ended at the pins before them, and a PLL lock loss one
+                                         that ended up to 2.5 ns before it.
 ======================================== =======================================================================
 
 .. include:: registers.rst

@@ -334,17 +334,16 @@ Event                    What you see
 ======================== =====================================================
 ingress link lost        A stopped clock or lost framing takes the link state
                          in STATUS to 0 within 0.28 µs. It stays there until
-                         the clock has run for 10 µs, then goes through 1
-                         back to 2. LINK_LOSSES0 or 1 counts the loss. The
-                         packet on the wire, and one whose CRC word ended at
-                         the pins up to 43 ns before the clock stopped, is
-                         discarded, never produces a completion and is
-                         counted in ingress counter 7. A packet whose header
-                         had not reached the framer, and one whose CRC word
-                         reached it in the last link cycle, go uncounted.
-                         Lost framing loses no packet that had ended before
-                         the word that broke it. Packets already received are
-                         delivered, and the other port is not affected.
+                         the clock has run for 10 µs, then goes through 1 back
+                         to 2. LINK_LOSSES0 or 1 counts the loss. The packet
+                         on the wire, and one whose CRC word ended at the pins
+                         up to 43 ns before the clock stopped, is discarded
+                         and never produces a completion. Ingress counter 7
+                         counts it as *Receive packer specification, Quiesce,
+                         reset and resume* gives. Lost framing loses no packet
+                         that had ended before the word that broke it. Packets
+                         already received are delivered, and the other port is
+                         not affected.
 return link lost         Register requests and page posts stop until the link
                          has retrained. The bridge then resends every
                          sequenced message from the expected sequence number,
@@ -366,7 +365,8 @@ board reset              Every domain is reset together and every link
                          delivered.
 PLL lock loss            as for a board reset, but a packet whose CRC word
                          ended at the pins up to 2.5 ns before the lock fell
-                         can be lost without a count
+                         can be discarded, and ingress counter 7 then counts
+                         it
 ======================== =====================================================
 
 A single clock domain is reset alone only by link supervision, which resets

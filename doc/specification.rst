@@ -814,7 +814,11 @@ clock. While it is asserted the following happens.
 
 * The link drives link-ready low and, for an ingress port, pause high.
 * The uncommitted packet is discarded by moving the FIFO write pointer back to
-  the committed pointer, which the reset does not touch.
+  the committed pointer, which the reset does not touch. It is counted in
+  ingress counter 7 once its header has reached the framer, and this includes
+  a packet whose CRC word reached the framer in the last cycle before the
+  reset. A packet whose header had not reached the framer is discarded without
+  a count.
 * The packer drains the packets already committed. No half packet ever reached
   admission, so queue state and completions stay consistent.
 * On the return link, the expected sequence number survives, and the bridge
@@ -824,7 +828,7 @@ When the reset ends, the receiver trains as described in *Link and data
 formats, Lane mapping and training* and raises link-ready. Training takes up
 to about 100 µs when the training pattern is present. The port then resumes at
 a packet boundary with no register write. Each loss and each lost-framing
-event is counted, as is the discarded packet.
+event is counted.
 
 Resets
 ------

@@ -58,6 +58,18 @@ module rxp_packet_engine #(
   real     gap_ps;
   int      gap_slip_bits;
 
+  // clock stop after a chosen packet's CRC word, stop_after_ps past its last bit on the latest lane
+  bit          stop_request = 0;
+  bit          stop_pending = 0;
+  bit          stop_done = 0;
+  int unsigned stop_packet_id = 0;
+  real         stop_after_ps = 0.0;
+  real         stop_hold_ps = 1.0 * US;
+  int          stop_word_slots = 0;
+  realtime     stop_crc_end;
+  realtime     stop_time;
+  realtime     stop_resume_time;
+
   // bit stream state
   logic [31:0] word = '0;
   int          slot = 0;
@@ -173,6 +185,10 @@ module rxp_packet_engine #(
           current.state = PKT_SENT;
           current.order = board.committed[PORT].size();
           board.committed[PORT].push_back(current);
+        end
+        if (stop_request && current.id == stop_packet_id) begin
+          stop_request = 0;
+          stop_word_slots = 4;
         end
         packets_sent++;
         current = null;
@@ -303,6 +319,17 @@ module rxp_packet_engine #(
       ppm_now = ppm + wander_ppm * $sin(6.283185307 * $realtime / wander_period_ps);
       period = BIT_PS / (1.0 + ppm_now * 1.0e-6);
       t_next += period;
+
+      // time the end of a chosen CRC word on its latest lane
+      if (stop_word_slots > 0) begin
+        stop_word_slots--;
+        if (stop_word_slots == 0) begin
+          stop_crc_end = t_next;
+          foreach (skew_ps[lane])
+            if (t_next + skew_ps[lane] > stop_crc_end) stop_crc_end = t_next + skew_ps[lane];
+          stop_pending = 1;
+        end
+      end
     end
   end
 
@@ -330,4 +357,20 @@ module rxp_packet_engine #(
       cut_resume_time = $realtime;
       cut_done = 1;
     end
+
+  // stop the forwarded clock a chosen time after the last bit of a chosen packet's CRC word
+  always @(posedge stop_pending) begin
+    longint wait_ps;
+    wait_ps = longint'(stop_crc_end + stop_after_ps - $realtime);
+    if (wait_ps > 0) #(wait_ps);
+    enabled = 0;
+    stop_time = $realtime;
+    note($sformatf("ingress %0d: clock stops for %.3f us, %.3f ns after the CRC word of packet %0d", PORT,
+                   stop_hold_ps / US, (stop_time - stop_crc_end) / 1000.0, stop_packet_id));
+    #(stop_hold_ps);
+    enabled = 1;
+    stop_resume_time = $realtime;
+    stop_pending = 0;
+    stop_done = 1;
+  end
 endmodule

@@ -533,6 +533,203 @@ task automatic ingress_cut(int port, int point, bit hashed = 0);
     end
 endtask
 
+// ---------------------------------------------------------------- clock stop just after a packet
+
+// the link edge on which each ingress framer last took a CRC word
+realtime framer_crc_time [2] = '{0.0, 0.0};
+
+always @(posedge dut.g_ingress[0].link.ending) framer_crc_time[0] = $realtime;
+always @(posedge dut.g_ingress[1].link.ending) framer_crc_time[1] = $realtime;
+
+function automatic void request_stop(int port, int unsigned packet_id, real after_ps, real hold_ps);
+  if (port == 0) begin
+    engine0.stop_packet_id = packet_id;
+    engine0.stop_after_ps = after_ps;
+    engine0.stop_hold_ps = hold_ps;
+    engine0.stop_done = 0;
+    engine0.stop_request = 1;
+  end else begin
+    engine1.stop_packet_id = packet_id;
+    engine1.stop_after_ps = after_ps;
+    engine1.stop_hold_ps = hold_ps;
+    engine1.stop_done = 0;
+    engine1.stop_request = 1;
+  end
+endfunction
+
+function automatic bit stop_finished(int port);
+  return port == 0 ? engine0.stop_done : engine1.stop_done;
+endfunction
+
+// when the framer took the stopped packet's CRC word
+function automatic string framer_take(int port);
+  realtime crc_end = port == 0 ? engine0.stop_crc_end : engine1.stop_crc_end;
+  realtime stopped = port == 0 ? engine0.stop_time : engine1.stop_time;
+  if (framer_crc_time[port] < crc_end) return "framer never took the CRC word";
+  if (framer_crc_time[port] > stopped) return "framer took the CRC word after the clock returned";
+  return $sformatf("framer took the CRC word %.1f ns after its end", (framer_crc_time[port] - crc_end) / 1000.0);
+endfunction
+
+// true once the link is ready again and its packet engine has left training
+function automatic bit link_in_traffic(int port, int trainings_before);
+  if (port == 0) return in0_link_ready && !engine0.training && engine0.trainings > trainings_before;
+  return in1_link_ready && !engine1.training && engine1.trainings > trainings_before;
+endfunction
+
+function automatic int completions_of(int port, int queue, int length);
+  int count = 0;
+  foreach (board.cpl_frames[port][i])
+    for (int slot = 0; slot < line_entries(); slot++) begin
+      logic [63:0] entry = line_entry(board.cpl_frames[port][i], slot);
+      count += entry[63] && entry[29:16] == 14'(length) && entry[39:30] == 10'(queue);
+    end
+  return count;
+endfunction
+
+// Send lone packets on one port and stop its forwarded clock for 1 us at each time of a sweep
+// after the end of the packet's CRC word. Every packet must be committed or counted as cut short,
+// never both and never neither. The fate changes inside one link cycle, whose place moves with
+// lane skew and with the word alignment of each training, so the full sweep steps by 1 ns from
+// 28 to 48 ns. The narrow form takes 3 ns steps from 27 to 45 ns, which puts at least two stops
+// inside any one-cycle window between 31 and 44 ns.
+task automatic ingress_stop_sweep(int port, bit narrow = 0);
+  localparam int QUEUE = 1;
+  int          other = 1 - port;
+  int          stops_ps [$];
+  tb_packet    packets [$];
+  string       outcomes [$];
+  int          trainings;
+  int          ops_before [2];
+  logic [31:0] other_before [2];
+  logic [31:0] other_after [2];
+  logic [31:0] losses_before [2];
+  logic [31:0] losses_after [2];
+  string       summary;
+  bit          seen_cut = 0;
+  bit          seen_committed = 0;
+
+  bring_up();
+  standard_setup(3);
+  if (narrow) begin
+    for (int t = 27_000; t <= 45_000; t += 3_000) stops_ps.push_back(t);
+  end else begin
+    for (int t = 0; t < 28_000; t += 4_000) stops_ps.push_back(t);
+    for (int t = 28_000; t <= 48_000; t += 1_000) stops_ps.push_back(t);
+    stops_ps.push_back(51_000);
+    stops_ps.push_back(55_000);
+    stops_ps.push_back(60_000);
+  end
+
+  read_unit_counter(other, 0, other_before[0]);
+  read_unit_counter(other, 7, other_before[1]);
+  for (int link = 0; link < 2; link++) read_register(REG_LINK_LOSSES + 16'(4 * link), losses_before[link]);
+
+  begin_check("packets stopped just after their CRC word");
+  foreach (stops_ps[i]) begin
+    tb_packet    target;
+    logic [31:0] committed_before, cut_before, committed_after, cut_after;
+    int          committed_rise, cut_rise;
+    realtime     returned;
+    string       taken;
+    string       outcome;
+
+    // read the counters, then send one packet and stop the clock after it
+    read_unit_counter(port, 0, committed_before);
+    read_unit_counter(port, 7, cut_before);
+    trainings = port == 0 ? engine0.trainings : engine1.trainings;
+    target = send(port, QUEUE, 64 + 7 * i, 0, 0, 0);
+    request_stop(port, target.id, stops_ps[i], 1.0 * US);
+    returned = $realtime;
+    while (!stop_finished(port) && $realtime - returned < 20.0 * US) wait_us(0.1);
+    if (!stop_finished(port)) begin
+      fail($sformatf("ingress %0d: no clock stop within 20 us of sending packet %0d", port, target.id));
+      break;
+    end
+    returned = $realtime;
+
+    // wait for the retrained link
+    while (!link_in_traffic(port, trainings) && $realtime - returned < 300.0 * US) wait_us(0.2);
+    if (!link_in_traffic(port, trainings)) begin
+      fail($sformatf("ingress %0d: link not back in traffic 300 us after the stop at %.1f ns", port, stops_ps[i] / 1000.0));
+      break;
+    end
+    taken = framer_take(port);
+    read_unit_counter(port, 0, committed_after);
+    read_unit_counter(port, 7, cut_after);
+
+    committed_rise = committed_after - committed_before;
+    cut_rise = cut_after - cut_before;
+    if (committed_rise == 1 && cut_rise == 0) outcome = "committed";
+    else if (committed_rise == 0 && cut_rise == 1) outcome = "counted as cut";
+    else if (committed_rise == 0 && cut_rise == 0) outcome = "neither";
+    else outcome = $sformatf("committed %0d, cut %0d", committed_rise, cut_rise);
+    note($sformatf("ingress %0d: stop %.1f ns after the CRC word of packet %0d (%0d bytes): %s, %s", port,
+                   stops_ps[i] / 1000.0, target.id, target.length, outcome, taken));
+    if (committed_rise + cut_rise != 1)
+      fail($sformatf("ingress %0d: stop %.1f ns after the CRC word: counters 0 and 7 rose by %0d and %0d, expected 1 in all",
+                     port, stops_ps[i] / 1000.0, committed_rise, cut_rise));
+
+    // a packet that was not committed leaves the packet engine's list
+    if (committed_rise == 0) begin
+      int last = board.committed[port].size() - 1;
+      if (last >= 0 && board.committed[port][last] == target) begin
+        target.state = PKT_LOST;
+        void'(board.committed[port].pop_back());
+      end
+    end
+    packets.push_back(target);
+    outcomes.push_back(outcome);
+  end
+
+  // the other port stays untouched
+  read_unit_counter(other, 0, other_after[0]);
+  read_unit_counter(other, 7, other_after[1]);
+  for (int link = 0; link < 2; link++) read_register(REG_LINK_LOSSES + 16'(4 * link), losses_after[link]);
+  note($sformatf("ingress %0d: %0d stops, %0d losses counted; ingress %0d counters 0 and 7 rose by %0d and %0d", port,
+                 stops_ps.size(), losses_after[port] - losses_before[port], other, other_after[0] - other_before[0],
+                 other_after[1] - other_before[1]));
+  if (losses_after[port] - losses_before[port] != stops_ps.size())
+    fail($sformatf("ingress %0d: %0d losses counted for %0d clock stops", port, losses_after[port] - losses_before[port],
+                   stops_ps.size()));
+  if (other_after[0] != other_before[0] || other_after[1] != other_before[1] || losses_after[other] != losses_before[other])
+    fail($sformatf("ingress %0d: counters moved while the clock of ingress %0d was stopped", other, port));
+
+  // resume traffic on both ports
+  ops_before = board.ops_seen;
+  for (int i = 0; i < 20; i++) begin
+    void'(send(0, 2 * (i % 2), 100 + 9 * i));
+    void'(send(1, 2 * (i % 2), 110 + 9 * i));
+  end
+  drain();
+  for (int p = 0; p < 2; p++)
+    if (board.ops_seen[p] - ops_before[p] != 20)
+      fail($sformatf("ingress %0d: %0d of 20 packets delivered after the sweep", p, board.ops_seen[p] - ops_before[p]));
+
+  // committed packets have a completion, packets counted as cut have none
+  begin_check("completions of the stopped packets");
+  foreach (packets[i]) begin
+    int found = completions_of(port, QUEUE, packets[i].length);
+    if (outcomes[i] == "committed" && (found == 0 || !packets[i].admitted))
+      fail($sformatf("ingress %0d: packet %0d, committed at a stop %.1f ns after it, was not delivered", port,
+                     packets[i].id, stops_ps[i] / 1000.0));
+    if (outcomes[i] != "committed" && (found != 0 || packets[i].admitted || packets[i].dropped))
+      fail($sformatf("ingress %0d: packet %0d, not committed at a stop %.1f ns after it, reached admission", port,
+                     packets[i].id, stops_ps[i] / 1000.0));
+  end
+
+  // list the outcomes, the sweep must have crossed from cut to committed
+  summary = "";
+  foreach (packets[i]) begin
+    summary = {summary, $sformatf(" %.1f:%s", stops_ps[i] / 1000.0, outcomes[i] == "committed" ? "C"
+                                  : outcomes[i] == "counted as cut" ? "X" : "-")};
+    seen_cut |= outcomes[i] == "counted as cut";
+    seen_committed |= outcomes[i] == "committed";
+  end
+  note($sformatf("ingress %0d sweep (ns, C committed, X counted as cut, - neither):%s", port, summary));
+  if (!seen_cut || !seen_committed)
+    fail($sformatf("ingress %0d: the sweep did not reach both a cut and a committed packet", port));
+endtask
+
 // stop the return clock inside a page-post message
 task automatic return_cut_post();
   realtime     detect, returned;
@@ -621,5 +818,8 @@ endtask
 `RXP_TEST("ingress1_cut_payload", ingress_cut(1, 1))
 `RXP_TEST("ingress1_cut_before_crc", ingress_cut(1, 2))
 `RXP_TEST("ingress0_cut_short", ingress_cut(0, 1))
+`RXP_TEST("ingress0_stop_sweep", ingress_stop_sweep(0))
+`RXP_TEST("ingress1_stop_sweep", ingress_stop_sweep(1))
+`RXP_TEST("ingress0_stop_window", ingress_stop_sweep(0, 1))
 `RXP_TEST("return_cut_post", return_cut_post())
 `RXP_TEST("return_cut_short", return_cut_post())

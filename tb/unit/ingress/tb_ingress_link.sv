@@ -313,6 +313,13 @@ module tb_ingress_link;
     @(posedge clk_link) rst_link <= 1'b0;
   endtask
 
+  // assert the reset at once, from a falling edge
+  task automatic link_reset_now(input int n);
+    rst_link = 1'b1;
+    cycles(n);
+    @(posedge clk_link) rst_link <= 1'b0;
+  endtask
+
   task automatic wait_ready(input string what);
     int n;
     n = 0;
@@ -743,15 +750,63 @@ module tb_ingress_link;
         n++;
       end while (!(tx_current == p && dut.frame_state.name() == header_states[i]) && n < 20000);
       check(n < 20000, {"framer never in ", header_states[i]});
-      rst_link = 1'b1;
-      cycles(4);
-      @(posedge clk_link) rst_link <= 1'b0;
+      link_reset_now(4);
       check(stat(7) == aborted_before + 1, "packet cut in its header not counted");
       check(stat(0) == committed_before + 1, "packet cut in its header committed");
       wait_ready("after a reset in a three-word header");
       send_mix(4);
       wait_drained("after a reset in a three-word header");
       check(stat(0) == committed_before + 5, "packets after a reset in a three-word header");
+    end
+
+    // link reset in each cycle from three before to three after the framer takes the CRC word
+    for (int offset = -3; offset <= 3; offset++) begin
+      int    committed_rise;
+      int    cut_rise;
+      string outcome;
+      $display("%0t link reset %0d cycles from the CRC word at the framer", $time, offset);
+      aborted_before = stat(7);
+      committed_before = stat(0);
+      pk_stall = 1'b1;
+      p = plain_packet(70, 64 + 4 * (offset + 3));
+      p.expect_commit = 1'b0;
+      send(p);
+
+      // find the cycle, counting payload words left before the CRC word
+      for (n = 0; n < 20000; n++) begin
+        @(negedge clk_link);
+        if (tx_current == p && (offset < 0 ? dut.frame_state.name() == "F_PAYLOAD" && dut.words_left == -offset
+                                           : dut.frame_state.name() == "F_CRC")) break;
+      end
+      check(n < 20000, $sformatf("framer never %0d cycles from the CRC word", offset));
+      repeat (offset > 0 ? offset : 0) @(negedge clk_link);
+      link_reset_now(4);
+      cycles(4);
+
+      // exactly one of committed and cut short, and a cut packet is never offered
+      committed_rise = stat(0) - committed_before;
+      cut_rise = stat(7) - aborted_before;
+      outcome = committed_rise == 1 && cut_rise == 0 ? "committed" :
+                committed_rise == 0 && cut_rise == 1 ? "counted as cut" :
+                $sformatf("committed %0d, cut %0d", committed_rise, cut_rise);
+      $display("%0t reset %0d cycles from the CRC word: %s", $time, offset, outcome);
+      check(committed_rise + cut_rise == 1,
+            $sformatf("reset %0d cycles from the CRC word: committed rose by %0d and cut short by %0d, expected 1 in all",
+                      offset, committed_rise, cut_rise));
+      if (offset == -3) check(cut_rise == 1, "packet reset three cycles before its CRC word not counted as cut");
+      if (offset == 3) check(committed_rise == 1, "packet reset three cycles after its CRC word not committed");
+      cycles(200);
+      if (committed_rise == 1) begin
+        check(desc_valid, $sformatf("committed packet not offered after a reset %0d cycles from its CRC word", offset));
+        expected.push_back(p);
+      end else begin
+        check(!desc_valid, $sformatf("packet cut %0d cycles from its CRC word offered to the packer", offset));
+      end
+      pk_stall = 1'b0;
+      wait_ready("after a reset near a CRC word");
+      send(random_packet(71, 64));
+      wait_drained("after a reset near a CRC word");
+      check(stat(0) == committed_before + committed_rise + 1, "packet after a reset near a CRC word not committed");
     end
 
     // packer reset blocks transfers, the first cycle after it transfers

@@ -119,6 +119,11 @@ tree is listed here, and what was not is in the known issues.
 - **Sign-off gates.** `make pnr` fails when any seed's nextpnr fails, the timing check judges every
   clock line of the routed report, and the crossing check takes a memory source only by the whole
   name of a distributed RAM slice. Both checks have self-tests in CI (runs/signoff_checks.md).
+- **Packets discarded by a link reset.** A packet whose CRC word reached the framer in the last
+  link cycle before a link reset is counted in ingress counter 7, so every packet that a link
+  reset discards after its header reached the framer is committed or counted. Top-level tests
+  stop a forwarded clock at a sweep of times after a lone packet's CRC word, and a unit step takes
+  the reset in each cycle around it (runs/link_reset_count.md).
 
 Before the commit that brought these parts, `make -j4 ci` on a copy of the tree passed lint, the
 document check, all seven unit testbenches, the 51 tests of the CI list, the four-state Icarus
@@ -306,18 +311,22 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
     `pick_keeps_flag` and `pad_copy_keeps_flag` change nothing that the bench can see, and
     `irq_pointer_moves_during_wait` is not caught because no step checks the order in which due
     interrupts are served (runs/writer_fairness.md).
-31. **Packets lost without a count near a link reset.** A packet whose CRC word reached the
-    framer in the last link cycle before a link reset is discarded but not counted in ingress
-    counter 7, because the framer has left the packet and the reset holds off its commit. After a
-    clock stop this is a packet whose CRC word ended 35.8 to 42.5 ns before the stop (34.2 to
-    39.2 ns in a sweep). The specification states it. Raising the cut-packet event also on a
-    commit that the reset holds off would count it, and is not made. `ingress0_cut_header`
-    passes although counter 7 rose by one for two lost packets in its log
-    (runs/link_event_bounds.md).
-32. **Power-up tests on one random start each.** The three power-up tests run in the lists on
+31. **Power-up tests on one random start each.** The three power-up tests run in the lists on
     one Verilator seed each, chosen so that the RTL before commit 2f5111a fails them, and the
     return link's counter fault showed on only 2 of the 12 seeds tried. The netlist testbench does
     not compile them (runs/powerup_link_state.md).
+32. **Tests near a link reset.** `ingress0_cut_header` stops the clock before the cut packet's
+    header has reached the framer, so by rule that packet is not counted, and the test passes on
+    the count of an earlier packet that ended 21 ns before the stop. `ingress1_cut_header` stops at
+    the same point of its packet. `pll_lock_loss` does not read counter 7. The stop sweeps run on
+    seed 1 only. The one-cycle window in which the outcome moves from cut to committed lay at 31 to
+    37 ns after the CRC word in one run and between 33 and 42 ns in another. A training that
+    chooses another word alignment may move it, but the cause was not traced
+    (runs/link_reset_count.md).
+33. **Two stale ingress mutants.** The rows `resync_after_bad_header` and `hash_word_as_payload` of
+    tb/unit/ingress/mutants.tsv no longer match the RTL, whose framer casts its hashed-header
+    choice to the state type, so `mutate.py` plants 32 of the 34 bugs and exits with an error. The
+    table is not run in CI.
 
 ### Release notes, 1.1
 

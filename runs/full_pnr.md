@@ -1042,3 +1042,38 @@ ones. The fixed scripts of commit 090c461 (runs/signoff_checks.md) were then run
 and seed 1's report, and both pass: `pnr: seed 1 and seeds [2, 3, 4] meet every clock`. The packer
 is still 1.1 % above its clock on seed 1, limited by admission's request logic as in run 31.
 runs/placement.png is seed 1 of this run.
+
+## Run 33: the cut-packet count at the framer's decision
+
+Run 33 (`make pnr` in a clean clone of commit 0087475) placed the tree after the ingress link's
+cut-packet event was extended to a link reset in the framer's decision cycle
+(runs/link_reset_count.md). The change adds one term to one event flop of each ingress link, but
+synthesis maps the whole tree again and placement moves everywhere. Synthesis and four seeds took
+26.1 minutes.
+
+| Seed | Ingress 0 | Ingress 1 | Return | Egress | Packer | Control | Oscillator | Hold violations | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| target | 150 | 150 | 150 | 150 | 93.75 | 50 | 25 | | |
+| 1 (committed) | 177.6 | 171.8 | 172.7 | 177.5 | 96.5 | 67.4 | 173.3 | 0 | met |
+| 2 | 162.0 | 177.9 | 184.4 | 176.2 | 94.2 | 71.1 | 164.2 | 0 | met |
+| 3 | 171.4 | 169.4 | 186.8 | 186.6 | 99.4 | 68.3 | 160.6 | 0 | met |
+| 4 | 186.5 | 179.2 | 167.1 | 183.6 | 95.7 | 66.1 | 155.0 | 0 | met |
+
+```
+run 33 seed 2: Info: Max frequency for clock                '$glbnet$clk_pk': 94.21 MHz (PASS at 93.76 MHz)
+run 33 seed 1: Info: 	          TRELLIS_FF:   35063/  83640    41%
+run 33 seed 1: Info: 	        TRELLIS_COMB:   55964/  83640    66%
+pnr: seed 1 and seeds [2, 3, 4] meet every clock
+check_crossings: PASS, 90 crossing groups within their bounds (5.0 ns, or one destination period for a single-bit level), each ingress clock named for its port
+```
+
+Each of the four nextpnr processes exited 0, and the recipe, timing check and crossing check were
+those of the commit, so `make pnr` exited 0 on its own verdict. Every clock is met on every seed
+with no hold violation, and the ingress clocks keep 8.0 to 24.3 % above 150 MHz. The packer is
+0.5 % above its clock on its worst seed (seed 2), against 1.1 % in run 32. That seed's worst path
+runs 11 LUT levels from the writer's reset copy through admission's reservation pulse to the
+writer's padding and full-line decisions and a ring-table write (2.38 ns logic, 8.24 ns routing),
+which is placement, not the change. runs/placement.png is seed 1 of this run.
+
+`make ooc UNIT=ingress` on the same clone meets both clocks on three seeds: the link clock at
+206.1, 201.5 and 203.1 MHz against 200, and the packer clock at 192.0, 195.9 and 197.2 against 125.

@@ -39,6 +39,9 @@ before the stop, discarded and counted, while the cut packet 81 is not counted, 
 by one for two lost packets. The test does not see the difference, which is listed with the
 uncounted window.
 
+The RTL now counts such a packet in counter 7, and the tests of runs/link_reset_count.md sweep the
+stop time across the window.
+
 ## Covered resend at the pins
 
 No measurement was made. The bound of 179.2 ns from the end of the link status message at the

@@ -19,6 +19,7 @@ The testbench drives `rxp_ingress_link` through a bit-level model of its eight l
 | FIFO full | a sender that ignores pause loses the packet that does not fit, and 256 minimum packets fit exactly |
 | Link reset in mid-packet | the open packet is discarded and counted, committed packets are read during the reset, and nothing is written in it |
 | Link reset in a three-word header | with the framer holding the start code, then the header word, the packet is discarded and counted as cut short, and traffic resumes after training |
+| Link reset near the CRC word | a reset taken in each link cycle from three before to three after the framer takes a packet's CRC word raises the committed count or the cut-short count (counter 7) by exactly 1, a packet counted as cut is never offered to the packer, and a committed one is offered and read |
 | Packer reset | no descriptor or data word is offered during it, and one is taken in the first cycle after it |
 | DELAYF model | at every tap from 0 to 127, every edge of a 600 Mb/s stream (alternating bits, then an LFSR) leaves the cell model of sim/prims exactly 25 ps per tap later, in Verilator and in Icarus (`tb_delayf.sv`, `PRIMS` names another model file) |
 
