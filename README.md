@@ -37,7 +37,7 @@ another run.
 
 | Command | What it does | Time |
 |---|---|---|
-| `bash .ci/run` | the CI test command: installs packages, then `make -j4 ci` | 19.3 min on commit 5339ddd, from a clean clone with an empty HOME, beside other runs |
+| `bash .ci/run` | the CI test command: installs packages, then `make -j4 ci` | 20.0 min on commit 6be2f85, from a clean clone with an empty HOME, beside other runs |
 | `make ci` | lint, document check, unit testbenches, the CI list of top-level tests, four-state Icarus run, synthesis, packing, pin check, planted bugs, flash-image check, timing and crossing check self-tests | |
 | `make test` | the CI list of top-level tests (`scripts/run_tests.py --list ci`) | |
 | `make pnr` | place and route on four seeds side by side, timing and crossing checks, placement picture. It fails when any seed's nextpnr exits non-zero, and the timing check fails on any clock line that fails or is not one of the seven clocks | |
@@ -108,7 +108,8 @@ tree is listed here, and what was not is in the known issues.
   lets such a flip-flop follow its driver. With run 23's path fixes and the writer's head check
   in one carry chain, run 30 (runs/full_pnr.md) met every clock on four seeds with the packer
   at 98.3 to 106.1 MHz, 4.9 % above 93.75 on its worst seed; on commit 9761c69 run 31 meets
-  every clock with the packer only 1.1 % above it on its worst seed (known issue 27).
+  every clock with the packer only 1.1 % above it on its worst seed, and run 33 on commit
+  0087475 with it 0.5 % above (known issue 27).
 - **Completion size through table 0.** Port table 0 entry 9 is applied only through the size
   switch's idle check.
 - **Power-up link state.** The lane alignment's outputs start at 0 in the RTL, so a link whose
@@ -154,6 +155,15 @@ seeds with no hold violation and 90 crossing groups within their bounds, judged 
 checks of commit 090c461. Its netlist is byte for byte that of run 31, so its figures are run 31's,
 with the packer 1.1 % above its clock on its worst seed (runs/full_pnr.md). `make pins` passes on
 2f5111a.
+
+On commit 6be2f85, whose RTL is that of 0087475 (runs/tree_checks.md): all 179 lines of
+tests/full.list behave as listed with 96.3 % line coverage (4,063 of 4,219), the three stop-sweep
+tests among them; `bash .ci/run` passes from a clean clone with an empty HOME in 1,198 s, with 57
+of 57 tests of the CI list; `make netlist` passes. Place and route of 0087475 (run 33) meets
+every clock on four seeds with no hold violation and 90 crossing groups within their bounds, with
+55,964 logic cells (66 %), 35,063 flip-flops and 156 EBR, and the packer 0.5 % above its clock on
+its worst seed (runs/full_pnr.md). On 0087475 `make ooc-all` meets every unit's clocks alone on
+three seeds, and `make flash` and `make pins` pass.
 
 ### Met (release 1.1)
 
@@ -267,8 +277,9 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
     the flash image and its hashes reproduced on a second clone) has not been made. Of its
     stages, the whole full list with coverage (96.1 %) and `make ooc-all` ran on commit 091a91f,
     and place and route on that commit and on the tree (runs/tree_checks.md, runs/full_pnr.md);
-    `make netlist` passed on commits 9761c69 and 2f5111a; `make seeds`, the release 1.1 rate runs
-    at full length and `make flash` have not run on the release 1.2 RTL.
+    `make netlist` passed on commits 9761c69, 2f5111a and 6be2f85; the whole full list with
+    coverage on 6be2f85, and `make ooc-all` and `make flash` on 0087475. `make seeds` and the
+    release 1.1 rate runs at full length have not run on the release 1.2 RTL.
 23. **Six release 1.2 tests fixed in the bench.** The six lines of tests/full.list that failed on
     commit d8a7102 (`timer_change`, `reset_return_padded` and `reset_control_padded`, each in both
     sizes) had testbench faults: the timer test expected a line opened while the ring timer was 0
@@ -285,19 +296,23 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
     be read before its first attempt or during its reset, and its clock cannot be stopped, because
     every register access travels over it. Whether a forced link reset should show link state 0
     in STATUS is not specified (runs/readout_tests.md).
-26. **Resources of the new logic.** Place and route of commit 9761c69 (run 31) gives 55,981 logic
+26. **Resources of the new logic.** Place and route of commit 0087475 (run 33) gives 55,964 logic
     cells (66 %), 35,063 flip-flops and 156 EBR, against 48,802, 32,524 and 156 in release 1.1.
-    The 7,179 more logic cells include the writers' deadline copies in distributed RAM and the
+    The 7,162 more logic cells include the writers' deadline copies in distributed RAM and the
     readouts' record registers, and exceed the plan's few thousand LUTs.
 27. **Packer margin of 4 % not held.** Three well-founded attempts have been placed: path fixes on
     release 1.1's floorplan (runs 20 to 24, best worst seed 96.9 MHz), unit regions with the
     legaliser fix, run 23's fixes and the head check (runs 29 and 30: 99.5 and 98.3 MHz, 6.1 and
     4.9 %), and the same on commit 9761c69 (run 31: 94.8 MHz, 1.1 %). Run 32 on commit 2f5111a,
-    whose netlist is byte for byte that of run 31, repeats its figures. The best figure on the
-    tree's RTL is 4.9 % (run 30); the final commit's is 1.1 % (run 32). What limits it is admission's request logic,
-    11 LUT levels through the request row compares and the first-request choice, with hops of up to
-    12 tiles inside the admission region; its placement moves from one netlist to the next. Not yet
-    tried: that logic registered a cycle ahead, a narrower admission region, the HeAP placer.
+    whose netlist is byte for byte that of run 31, repeats its figures. Run 33 on commit 0087475,
+    whose netlist differs by one term in each ingress link, reaches 94.2 MHz on its worst seed.
+    The best figure on the tree's RTL is 4.9 % (run 30); the final RTL's is 0.5 % (run 33). What
+    limits it is 11 LUT levels of the packer domain with long hops inside the unit regions: in
+    runs 31 and 32 admission's request logic, through the request row compares and the
+    first-request choice, and in run 33 the writer's padding and full-line decisions behind
+    admission's reservation pulse (8.24 ns of routing). Which path comes last moves from one
+    netlist to the next. Not yet tried: that logic registered a cycle ahead, a narrower admission
+    region, the HeAP placer.
 28. **Latency against release 1.1.** The latency runs measure the tree's RTL at release 1.1's
     ring timer settings, not release 1.1's own writer with its 512-cycle sweep.
 29. **Rate runs of release 1.1 not rerun.** On commit 9761c69 the latency runs and the padded-line

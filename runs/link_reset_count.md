@@ -90,7 +90,8 @@ hashed-header choice to its enum, so the script exits with an error.
 
 ## Not run
 
-Only seed 1 was run. The full list, CI, `make netlist`, synthesis and place and route were not
-run on the RTL of 0087475. `ingress0_cut_header` still passes on a counter 7 rise that comes from
+Only seed 1 was run for this record. The full list with coverage, CI, `make netlist` and place
+and route ran afterwards on commits 0087475 and 6be2f85 (runs/tree_checks.md, runs/full_pnr.md,
+run 33). `ingress0_cut_header` still passes on a counter 7 rise that comes from
 packet 79, which ended 21 ns before the stop, while the cut packet, stopped before its header
 reached the framer, is not counted by rule.

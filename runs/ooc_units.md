@@ -156,3 +156,35 @@ admission, with run 23's flush-waiting tree, 138.9 to 145.7 against 129.2 to 130
 1.1. The egress keeps only 1.9 to 2.5 % above 200 MHz. With the writer's later change, a retry of a padding held by
 its own ring's reservations, bounded to three tries, `make ooc UNIT=completion` gives 133.6, 130.9
 and 139.7 MHz (the tree of the commit after 091a91f).
+
+## Commit 0087475
+
+`make ooc-all` ran on a clean clone of commit 0087475, after place-and-route run 33 on the same
+clone. Every unit meets its clocks alone on three seeds. Only the ingress link's RTL changed since
+the section above (one term of its cut-packet event flop), and every other unit repeats its
+earlier figures to the last digit, the completion writer those of its bounded retry.
+
+| Unit | Clock (target) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| ingress | clk_link (200) | 206.1 | 201.5 | 203.1 |
+| | clk_pk (125) | 192.0 | 195.9 | 197.2 |
+| return | clk_link (200) | 212.3 | 210.8 | 227.8 |
+| packer | clk (125) | 133.1 | 140.7 | 144.6 |
+| admission | clk (125) | 145.7 | 141.4 | 138.9 |
+| completion | clk (125) | 133.6 | 130.9 | 139.7 |
+| egress | clk_eg (200) | 203.7 | 205.0 | 204.7 |
+| control | clk_ctl (67) | 73.7 | 79.7 | 72.6 |
+
+```
+ooc-all: return exit 0
+ooc-all: ingress exit 0
+ooc-all: admission exit 0
+ooc-all: packer exit 0
+ooc-all: completion exit 0
+ooc-all: egress exit 0
+ooc-all: control exit 0
+```
+
+The ingress link alone keeps 0.8 to 3.1 % above its 200 MHz link clock, against 2.7 to 4.1 %
+before. Its worst path on seed 2 runs from the link's lane alignment (`align.phase_locked` to
+`align.rounds`), not through the counter that changed. `make ooc-all` took 4.5 minutes.

@@ -87,3 +87,30 @@ the five power-up tests (runs/powerup_link_state.md).
 
 `make seeds`, `make ooc-all`, `make model`, `make flash` and the rate runs were not run on this
 commit.
+
+## Commits 0087475 and 6be2f85: packets discarded by a link reset
+
+Commit 0087475 counts a packet in ingress counter 7 when a link reset meets the framer's decision
+cycle. Commit 6be2f85 adds its tests and documents and changes no RTL
+(runs/link_reset_count.md). Each check ran on a clean clone with an empty build folder.
+
+| Check | Commit | Result |
+|---|---|---|
+| `make pnr` (run 33) | 0087475 | every clock met on four seeds, no hold violation, 90 crossing groups within their bounds, packer 0.5 % above its clock on its worst seed (runs/full_pnr.md) |
+| `make ooc UNIT=ingress`, `make ooc-all` | 0087475 | every unit meets its clocks alone on three seeds (runs/ooc_units.md) |
+| `make flash` | 0087475 | `check_flash: PASS`, both images with USERCODE 0087475C, 13,294 frames each |
+| `make pins` | 0087475 | `check_pins: PASS`, pin table current |
+| `python3 scripts/run_tests.py --list full --coverage --jobs 8` | 6be2f85 | all 179 lines of tests/full.list behave as listed (`179 passed, 0 failed`), the three stop-sweep tests among them, in 39.7 minutes |
+| `python3 scripts/coverage.py` | 6be2f85 | 96.3 % of RTL lines, 4,063 of 4,219, rtl/ingress/rxp_ingress_link.sv 154 of 154 |
+| `bash .ci/run` with an empty HOME | 6be2f85 | passed in 1,198 s beside the full-list and netlist runs: 57 of 57 tests of the CI list, `ingress0_stop_window` in 87 s, the four-state run with 6 cases, the unit testbenches, the self-tests, planted bugs 4 of 4 |
+| `make netlist` | 6be2f85 | `netlist_smoke: PASS`, the same 12 tests and checks not run as on commit 9761c69, in 21.8 minutes |
+
+The flash images carry the RTL of 0087475 and are not a release. `make flash` gave these sums.
+
+| Image | SHA-256 |
+|---|---|
+| golden.bit | 9118f83c48aa85fbb730f261d5ee57ea1fd1563ff82ed50bcef67fab84f9cc98 |
+| update.bit | b62d25866ef53acc010bdaca3cae79209931d610071d788cc577c23242b8035a |
+| rxp_flash.bin | e946d20d85e3093f66fe883d57242bdd2e6cedf49878f13e1c33badb1981eca3 |
+
+`make model` and the rate runs were not run on these commits.
