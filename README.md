@@ -163,7 +163,9 @@ of 57 tests of the CI list; `make netlist` passes. Place and route of 0087475 (r
 every clock on four seeds with no hold violation and 90 crossing groups within their bounds, with
 55,964 logic cells (66 %), 35,063 flip-flops and 156 EBR, and the packer 0.5 % above its clock on
 its worst seed (runs/full_pnr.md). On 0087475 `make ooc-all` meets every unit's clocks alone on
-three seeds, and `make flash` and `make pins` pass.
+three seeds, and `make flash` and `make pins` pass. `make seeds` on 6be2f85 passes the whole
+full list on simulation seed 3 and 178 of 179 lines on seed 2 (known issue 34). CI passes again
+on commit b44a836 (1,206 s).
 
 ### Met (release 1.1)
 
@@ -278,8 +280,9 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
     stages, the whole full list with coverage (96.1 %) and `make ooc-all` ran on commit 091a91f,
     and place and route on that commit and on the tree (runs/tree_checks.md, runs/full_pnr.md);
     `make netlist` passed on commits 9761c69, 2f5111a and 6be2f85; the whole full list with
-    coverage on 6be2f85, and `make ooc-all` and `make flash` on 0087475. `make seeds` and the
-    release 1.1 rate runs at full length have not run on the release 1.2 RTL.
+    coverage and `make seeds` on 6be2f85 (one miss on seed 2, known issue 34), and `make ooc-all`
+    and `make flash` on 0087475. The release 1.1 rate runs at full length have not run on the
+    release 1.2 RTL.
 23. **Six release 1.2 tests fixed in the bench.** The six lines of tests/full.list that failed on
     commit d8a7102 (`timer_change`, `reset_return_padded` and `reset_control_padded`, each in both
     sizes) had testbench faults: the timer test expected a line opened while the ring timer was 0
@@ -342,6 +345,13 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
     tb/unit/ingress/mutants.tsv no longer match the RTL, whose framer casts its hashed-header
     choice to the state type, so `mutate.py` plants 32 of the 34 bugs and exits with an error. The
     table is not run in CI.
+34. **Replay bound on simulation seed 2.** `replay_window_timer` fails on seed 2 of `make seeds`
+    (commit 6be2f85): a covered link packet measures 5.001 egress cycles after its ACK against the
+    bound of 5. Both times are sampled at rising edges of the egress clock, so the resend came
+    exactly 5 cycles after the ACK, within the bound. The check divides by the nominal 6,666.667
+    ps, while the testbench's egress clock, made by the PLL model in whole picoseconds, runs
+    slightly long. The check is unchanged, so the test stays a miss on seed 2
+    (runs/tree_checks.md).
 
 ### Release notes, 1.1
 

@@ -104,6 +104,8 @@ cycle. Commit 6be2f85 adds its tests and documents and changes no RTL
 | `python3 scripts/coverage.py` | 6be2f85 | 96.3 % of RTL lines, 4,063 of 4,219, rtl/ingress/rxp_ingress_link.sv 154 of 154 |
 | `bash .ci/run` with an empty HOME | 6be2f85 | passed in 1,198 s beside the full-list and netlist runs: 57 of 57 tests of the CI list, `ingress0_stop_window` in 87 s, the four-state run with 6 cases, the unit testbenches, the self-tests, planted bugs 4 of 4 |
 | `make netlist` | 6be2f85 | `netlist_smoke: PASS`, the same 12 tests and checks not run as on commit 9761c69, in 21.8 minutes |
+| `make seeds` | 6be2f85 | seed 3: all 179 lines behave as listed; seed 2: 178 of 179, `replay_window_timer` fails (below); 70.4 minutes for both |
+| `bash .ci/run` with an empty HOME | b44a836 | passed in 1,206 s beside `make seeds`, 57 of 57 tests of the CI list |
 
 The flash images carry the RTL of 0087475 and are not a release. `make flash` gave these sums.
 
@@ -112,5 +114,21 @@ The flash images carry the RTL of 0087475 and are not a release. `make flash` ga
 | golden.bit | 9118f83c48aa85fbb730f261d5ee57ea1fd1563ff82ed50bcef67fab84f9cc98 |
 | update.bit | b62d25866ef53acc010bdaca3cae79209931d610071d788cc577c23242b8035a |
 | rxp_flash.bin | e946d20d85e3093f66fe883d57242bdd2e6cedf49878f13e1c33badb1981eca3 |
+
+On simulation seed 2, `replay_window_timer` reports one covered link packet resent just past the
+bound of 5 egress cycles after the ACK that covers it.
+
+```
+[312099 ns] ERROR timer trial 4, 16 write acks: link packet 164 resent 5 cycles after the ACK that covers it, bound 5 cycles
+[312099 ns] replay window: timer trial 4, 16 write acks: resent after the ACK: 163 (+3 cycles, +29 ns at the bridge) 164 (+5 cycles, +43 ns at the bridge)
+```
+
+A scratch copy of the test that prints three decimals (not kept in the tree) gives 5.001 cycles
+for packet 164 and 3.001 for packet 163, against the nominal period of 6,666.667 ps that the check
+divides by. The monitors sample both the ACK and the start of a link packet at rising edges of the
+egress clock, so the difference is a whole number of cycles, and the packet started exactly 5
+cycles after the ACK. The check fails because the testbench's egress clock, made by the PLL model
+in whole picoseconds, is slightly longer than the nominal period. The check was not changed. The
+test passes on seeds 1 and 3 and is a listed miss in the README.
 
 `make model` and the rate runs were not run on these commits.
