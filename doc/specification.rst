@@ -723,7 +723,10 @@ Training watches each tap for four settle times of 16 link cycles, which is
 256 bits of the pattern on each lane and 32 data edges, and a tap is good
 when none of those bits arrives wrong. The widest run is therefore an upper
 bound on the eye: a tap at which a few edges in a thousand fail usually
-passes.
+passes. Every tap, the first included, is watched only after one further
+settle time, in which the DELAYF takes its step. The scan therefore lasts 640
+settle times (10,240 link cycles, 68.3 µs at 150 MHz), and a link raises
+link-ready no sooner than that after its reset ends.
 
 Lane skew costs no eye, because every lane has its own tap and its own slip,
 so the links take the full 2 bit times of skew. Jitter between a lane and its
