@@ -583,8 +583,8 @@ Receive eye
 
 A lane of an ingress or return link is sampled by its IDDRX2F half a bit time
 after the data edge, and training moves the sampling point through the lane's
-DELAYF in steps of 25 ps. At each of the 128 taps it watches 256 bits of the
-training pattern, which hold 32 data edges, and a tap counts as good when none
+DELAYF in steps of 25 ps. At each of the 128 taps it judges 272 bits of the
+training pattern, which hold 34 data edges, and a tap counts as good when none
 of them arrives wrong. The eye that training can find is the bit time less the
 setup and hold window of the input register and less the jitter. The return
 link runs its two lanes at the same 600 Mb/s as the ingress lanes, so the
@@ -648,7 +648,7 @@ whole-bit slip takes up the 2 bit times of skew. Drift of the skew or of the
 DELAYF delay after training uses the same margin, since the taps do not move
 until the next retrain.
 
-The 32 edges at each tap see only a sample of random jitter, so a measured
+The 34 edges at each tap see only a sample of random jitter, so a measured
 window can be wider than the true one. The sampling point stays in the middle
 while the jitter is symmetric, which is why the margin above is counted from
 the specified peak-to-peak figure and not from what training measures.

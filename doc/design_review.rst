@@ -504,6 +504,17 @@ Tests are named as follows.
      - ``top: ingress0_stop_sweep`` and ``ingress1_stop_sweep``, the
        ingress unit testbench's reset sweep and its mutant
        (runs/link_reset_count.md)
+   * - V-22
+     - A scan that watched each DELAYF tap for one settle time instead of
+       four passed every test of the CI list. The links still trained, only
+       sooner, and no test timed training from below or judged how far a
+       widest run reached into the fringe of a jittered eye.
+     - medium
+     - Tests only. The specification gives the scan's length and the 272
+       bits on which a tap is judged (*Receive packer specification,
+       Receive lanes*).
+     - ``top: lanes_training_time`` and ``lanes_dwell_fringe``, ``ingress:
+       dwell per tap`` with its three mutants (runs/training_dwell.md)
    * - CR-1
      - In 8-byte mode at a ring timer near the release 1.0 floor, with one
        heavy ring a port and 254 rings each getting one completion just

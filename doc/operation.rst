@@ -435,7 +435,7 @@ Clock offset             CLOCK_PPM0..2                                   −300 
 ======================== =============================================== ====================
 
 The window reading is an upper bound on the eye, not a measure of it.
-Training watches 256 bits of the pattern at each tap, which hold 32 data
+Training judges 272 bits of the pattern at each tap, which hold 34 data
 edges, and calls the tap good when none of them arrives wrong. A tap at
 which one edge in a few hundred fails is still likely to look good, so the
 true eye is narrower than the window by an amount that the readings cannot

@@ -719,14 +719,17 @@ pattern arrives without error, and then slips the lane by whole bits. A run
 shorter than 8 taps (200 ps) starts training again. The taps stay where
 training put them while traffic runs, and only a retrain moves them.
 
-Training watches each tap for four settle times of 16 link cycles, which is
-256 bits of the pattern on each lane and 32 data edges, and a tap is good
-when none of those bits arrives wrong. The widest run is therefore an upper
-bound on the eye: a tap at which a few edges in a thousand fail usually
-passes. Every tap, the first included, is watched only after one further
-settle time, in which the DELAYF takes its step. The scan therefore lasts 640
-settle times (10,240 link cycles, 68.3 µs at 150 MHz), and a link raises
-link-ready no sooner than that after its reset ends.
+Training watches each tap for four settle times of 16 link cycles. The
+pattern check compares every nibble with the nibbles two and four link cycles
+before it, so the first nibbles watched are also checked against the last
+four of the settle time before the watch. A tap is therefore judged on 272
+bits of the pattern on each lane, which hold 34 data edges, and it is good
+when none of those bits arrives wrong. The widest run is an upper bound on
+the eye: a tap at which a few edges in a thousand fail usually passes. Every
+tap, the first included, is watched only after one further settle time, in
+which the DELAYF takes its step. The scan therefore lasts 640 settle times
+(10,240 link cycles, 68.3 µs at 150 MHz), and a link raises link-ready no
+sooner than that after its reset ends.
 
 Lane skew costs no eye, because every lane has its own tap and its own slip,
 so the links take the full 2 bit times of skew. Jitter between a lane and its

@@ -91,6 +91,7 @@ module rxp_tb;
   `include "rxp_tb_tests_latency.svh"
   `include "rxp_tb_tests_readouts.svh"
   `include "rxp_tb_tests_powerup.svh"
+  `include "rxp_tb_tests_dwell.svh"
   `include "rxp_tb_tests.svh"
 `endif
 

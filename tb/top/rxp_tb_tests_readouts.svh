@@ -18,7 +18,7 @@ localparam real         READOUT_BIT_PS     = 1_666.666_667;
 localparam real         EDGES_PER_US       = 18.75;
 localparam real         WINDOW0_US         = 1_600.0;
 localparam int          WINDOW0_EDGES      = 30_000;
-localparam int          TRAINING_EDGES     = 32;
+localparam int          TRAINING_EDGES     = 34;
 
 // The DELAYF step and the sampler's setup and hold window are those of the cell models in
 // sim/prims/rxp_prims.sv, read from one lane's instances so that the expectations follow the models.
@@ -100,7 +100,7 @@ endfunction
 
 // Chance that one tap passes. The drivers draw each edge's jitter from 2,001 evenly spaced values
 // and cut it at the bit boundaries, and the IDDRX2F model gives a noise bit for an edge within its
-// window before a sampling edge, wrong half the time, so the tap passes with (1 - bad / 2) ^ 32.
+// window before a sampling edge, wrong half the time, so the tap passes with (1 - bad / 2) ^ 34.
 function automatic real tap_chance(real skew_ps, real jitter_ps, int tap, output bit sure);
   int  whole;
   real fraction;

@@ -406,6 +406,13 @@ module tb_ingress_link;
     int scans_before;
     int attempts_before;
     logic [8*29+10:0] copy_before;
+    int eye_first;
+    int eye_last;
+    int run_first;
+    int run_width;
+    int expected_first;
+    int expected_width;
+    int widest_runs;
     int n;
     Packet p;
     byte inner[];
@@ -501,6 +508,65 @@ module tb_ingress_link;
     check(8'(records.attempts() - attempts_before) == 8'(scans_seen - scans_before),
           $sformatf("pattern broken: %0d attempts recorded for %0d scans",
                     8'(records.attempts() - attempts_before), scans_seen - scans_before));
+
+    // Give lane 3 a jitter-free eye from tap 47 to 81, so its record depends only on the dwell. One
+    // bit in the fourth settle time of the watch fails taps 67 to 81, and bits in the settle time
+    // before the watch and in a fifth settle time of the watch, which the scan never reaches,
+    // leave taps 47 to 66 good.
+    $display("%0t dwell per tap", $time);
+    set_lanes(0, 0);
+    lanes.set_lag(3, 892);
+    lanes.set_jitter_free(3, 1'b1);
+    eye_first = 64;
+    while (lanes.tap_in_eye(3, eye_first - 1)) eye_first--;
+    eye_last = 64;
+    while (lanes.tap_in_eye(3, eye_last + 1)) eye_last++;
+    lanes.add_upset(3, eye_first + 20, eye_last, 70);
+    lanes.add_upset(3, eye_first, eye_first + 19, 5);
+    lanes.add_upset(3, eye_first, eye_first + 19, 88);
+
+    // find the widest run that the dwell leaves, which must be unique
+    expected_first = 0;
+    expected_width = 0;
+    run_first = 0;
+    run_width = 0;
+    widest_runs = 0;
+    for (int tap = 0; tap < 128; tap++) begin
+      if (lanes.tap_in_eye(3, tap) && !(tap >= eye_first + 20 && tap <= eye_last)) begin
+        if (run_width == 0) run_first = tap;
+        run_width++;
+        if (run_width > expected_width) begin
+          expected_first = run_first;
+          expected_width = run_width;
+          widest_runs = 1;
+        end else if (run_width == expected_width) begin
+          widest_runs++;
+        end
+      end else begin
+        run_width = 0;
+      end
+    end
+    check(widest_runs == 1 && expected_first == eye_first && expected_width == 20 && eye_last - eye_first + 1 > 20,
+          $sformatf("dwell per tap: eye %0d..%0d leaves %0d widest runs of %0d taps at %0d", eye_first, eye_last,
+                    widest_runs, expected_width, expected_first));
+
+    // train and compare lane 3 exactly
+    scans_before = scans_seen;
+    attempts_before = records.attempts();
+    link_reset(20);
+    wait_ready("dwell per tap");
+    check_records("dwell per tap", scans_before, attempts_before);
+    $display("%0t dwell per tap: lane 3 window %0d taps at %0d, tap %0d, expected %0d taps at %0d, tap %0d", $time,
+             records.width(3), records.first(3), lanes.tap_of(3), expected_width, expected_first,
+             expected_first + expected_width / 2);
+    check(records.first(3) == expected_first && records.width(3) == expected_width,
+          $sformatf("dwell per tap: lane 3 window %0d taps at %0d, expected %0d taps at %0d", records.width(3),
+                    records.first(3), expected_width, expected_first));
+    check(lanes.tap_of(3) == expected_first + expected_width / 2,
+          $sformatf("dwell per tap: lane 3 at tap %0d, expected %0d", lanes.tap_of(3),
+                    expected_first + expected_width / 2));
+    lanes.clear_upsets();
+    lanes.set_jitter_free(3, 1'b0);
 
     set_lanes(2, 3);
     scans_before = scans_seen;

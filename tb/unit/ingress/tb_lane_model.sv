@@ -30,6 +30,12 @@ module tb_lane_model #(
   int     tap_late1 [LANES];
   int     tap_late2 [LANES];
   logic   move_seen [LANES];
+  bit     jitter_free [LANES];
+  int     since_step [LANES];
+  int     upset_lane [$];
+  int     upset_first [$];
+  int     upset_last [$];
+  int     upset_cycle [$];
   logic   stream [LANES][RING];
   longint cycle_count = 0;
 
@@ -41,6 +47,8 @@ module tb_lane_model #(
       tap_late1[l] = DEFAULT_TAP;
       tap_late2[l] = DEFAULT_TAP;
       move_seen[l] = 1'b0;
+      jitter_free[l] = 1'b0;
+      since_step[l] = -1;
       for (int k = 0; k < RING; k++) stream[l][k] = 1'b0;
     end
     lane_bits   = '0;
@@ -61,6 +69,42 @@ module tb_lane_model #(
     guard_ps[lane] = guard;
   endfunction
 
+  // sample one lane at its DELAYF setting alone, without jitter or outliers
+  function automatic void set_jitter_free(input int lane, input bit free);
+    jitter_free[lane] = free;
+  endfunction
+
+  // whether a jitter-free sample at a tap lies inside the eye of its bit
+  function automatic bit tap_in_eye(input int lane, input int at_tap);
+    longint fraction;
+    fraction = (BIT_PS - (lag_ps[lane] + longint'(at_tap * TAP_PS)) % BIT_PS) % BIT_PS;
+    return fraction >= guard_ps[lane] && fraction <= BIT_PS - guard_ps[lane];
+  endfunction
+
+  // Invert the first bit that a lane samples a given number of cycles after each upward DELAYF step,
+  // while its tap lies in a band. Only the scan steps upward, so descent and centring see nothing.
+  function automatic void add_upset(input int lane, input int first_tap, input int last_tap, input int cycle);
+    upset_lane.push_back(lane);
+    upset_first.push_back(first_tap);
+    upset_last.push_back(last_tap);
+    upset_cycle.push_back(cycle);
+  endfunction
+
+  function automatic void clear_upsets();
+    upset_lane.delete();
+    upset_first.delete();
+    upset_last.delete();
+    upset_cycle.delete();
+  endfunction
+
+  function automatic bit upset_now(input int lane);
+    foreach (upset_lane[u])
+      if (upset_lane[u] == lane && upset_cycle[u] == since_step[lane] && tap_late2[lane] >= upset_first[u] &&
+          tap_late2[lane] <= upset_last[u])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // delay from the transmitted bit to the sampling point, lag and tap
   function automatic longint delay_of(input int lane);
     return lag_ps[lane] + longint'(tap[lane] * TAP_PS);
@@ -69,11 +113,14 @@ module tb_lane_model #(
   always @(posedge clk) begin
     // DELAYF steps, the new tap reaches the sampler two cycles later
     for (int l = 0; l < LANES; l++) begin
+      if (since_step[l] >= 0) since_step[l] = since_step[l] + 1;
       if (!delay_load_n[l]) begin
         tap[l] = DEFAULT_TAP;
+        since_step[l] = -1;
       end else if (delay_move[l] && !move_seen[l]) begin
         if (delay_direction[l] && tap[l] > 0) tap[l] = tap[l] - 1;
         else if (!delay_direction[l] && tap[l] < 127) tap[l] = tap[l] + 1;
+        since_step[l] = delay_direction[l] ? -1 : 0;
       end
       move_seen[l] = delay_move[l];
       tap_late2[l] = tap_late1[l];
@@ -90,10 +137,12 @@ module tb_lane_model #(
     for (int l = 0; l < LANES; l++)
       for (int t = 0; t < 4; t++) begin
         longint sample_time, bit_index, fraction;
-        sample_time = (4 * cycle_count + t) * BIT_PS - lag_ps[l] - tap_late2[l] * TAP_PS
-                      + longint'($urandom_range(2 * JITTER_PS)) - JITTER_PS;
-        if ($urandom_range(OUTLIER_ODDS - 1) == 0)
-          sample_time = sample_time + longint'($urandom_range(2 * OUTLIER_PS)) - OUTLIER_PS;
+        sample_time = (4 * cycle_count + t) * BIT_PS - lag_ps[l] - tap_late2[l] * TAP_PS;
+        if (!jitter_free[l]) begin
+          sample_time = sample_time + longint'($urandom_range(2 * JITTER_PS)) - JITTER_PS;
+          if ($urandom_range(OUTLIER_ODDS - 1) == 0)
+            sample_time = sample_time + longint'($urandom_range(2 * OUTLIER_PS)) - OUTLIER_PS;
+        end
         if (sample_time < 0) begin
           lane_bits[4*l + t] <= 1'b0;
         end else begin
@@ -102,7 +151,7 @@ module tb_lane_model #(
           if (fraction < guard_ps[l] || fraction > BIT_PS - guard_ps[l])
             lane_bits[4*l + t] <= 1'($urandom_range(1));
           else
-            lane_bits[4*l + t] <= stream[l][bit_index % RING];
+            lane_bits[4*l + t] <= stream[l][bit_index % RING] ^ (t == 0 && upset_now(l));
         end
       end
     cycle_count = cycle_count + 1;

@@ -1,6 +1,6 @@
 # Ingress link testbench
 
-The testbench drives `rxp_ingress_link` through a bit-level model of its eight lanes, and copies its lane records into a 50 MHz domain through the control block's `rxp_record_copy`. Each lane has its own lag, a DELAYF with 128 taps of 25 ps, and an eye that returns random bits within 400 ps of every bit edge, with occasional jitter outliers. A transmitter model sends the training pattern until it sees link-ready and then packets in the ingress format, about half of them with the three-word header that carries a flow hash. A packer model takes descriptors and data words with random stalls and compares every descriptor field, the hash and its valid bit included, and every data word. You run it with `tb/unit/ingress/run.sh`, and it prints `PASS tb_ingress_link` or stops with an error.
+The testbench drives `rxp_ingress_link` through a bit-level model of its eight lanes, and copies its lane records into a 50 MHz domain through the control block's `rxp_record_copy`. Each lane has its own lag, a DELAYF with 128 taps of 25 ps, and an eye that returns random bits within 400 ps of every bit edge, with occasional jitter outliers. The model can also sample a lane without jitter and invert single bits of it at chosen cycles after each upward DELAYF step, at taps within a chosen band. A transmitter model sends the training pattern until it sees link-ready and then packets in the ingress format, about half of them with the three-word header that carries a flow hash. A packer model takes descriptors and data words with random stalls and compares every descriptor field, the hash and its valid bit included, and every data word. You run it with `tb/unit/ingress/run.sh`, and it prints `PASS tb_ingress_link` or stops with an error.
 
 | Step | What is checked |
 |---|---|
@@ -8,6 +8,7 @@ The testbench drives `rxp_ingress_link` through a bit-level model of its eight l
 | Lane records | after every lock the record's result is 1, one attempt is counted per finished scan, the chosen tap is the middle of the widest run and is the tap that the DELAYF model holds, the slips align every lane to one word, and the edge pair lies one bit time from the widest run (a mean step of 24 to 26.5 ps over all locked lanes, against the 25 ps of the model, because jitter trims the widest run more than the outermost tap of the other eye), with no pair where the sweep cuts the widest run |
 | Lane that never locks | with lane 5's eye closed, every finished scan is counted with result 2 and only lane 5 is at fault, a 200 µs link reset after a scan leaves the record copy unchanged, and the link locks again once the eye opens |
 | Pattern broken before traffic | a pattern word out of place after link-ready gives result 6 without counting a new attempt |
+| Dwell per tap | with lane 3 sampled without jitter, its eye spans exactly taps 47 to 81. One wrong bit in the fourth settle time of each watch fails taps 67 to 81, while wrong bits in the settle time before the watch and 88 cycles after the step (in a fifth settle time of the watch, which the scan never reaches) leave taps 47 to 66 good, so the record must show a window of 20 taps at tap 47 and the DELAYF must hold tap 57 |
 | Bad CRC-32 | that packet only is dropped and counted, framing stays locked |
 | Padding | bytes past the length are zero in the FIFO, with either header |
 | Mixed headers | three-word and two-word headers back to back, with hash words of 0, all ones, the idle code and both start codes, each delivered with its hash, and a zero hash with the valid bit clear for a two-word header |
