@@ -37,7 +37,7 @@ another run.
 
 | Command | What it does | Time |
 |---|---|---|
-| `bash .ci/run` | the CI test command: installs packages, then `make -j4 ci` | 20.0 min on commit 6be2f85, from a clean clone with an empty HOME, beside other runs |
+| `bash .ci/run` | the CI test command: installs packages, then `make -j4 ci` | 19.5 min on commit 2b20482, from a clean clone with an empty HOME, beside other runs |
 | `make ci` | lint, document check, unit testbenches, the CI list of top-level tests, four-state Icarus run, synthesis, packing, pin check, planted bugs, flash-image check, timing and crossing check self-tests | |
 | `make test` | the CI list of top-level tests (`scripts/run_tests.py --list ci`) | |
 | `make pnr` | place and route on four seeds side by side, timing and crossing checks, placement picture. It fails when any seed's nextpnr exits non-zero, and the timing check fails on any clock line that fails or is not one of the seven clocks | |
@@ -125,6 +125,12 @@ tree is listed here, and what was not is in the known issues.
   reset discards after its header reached the framer is committed or counted. Top-level tests
   stop a forwarded clock at a sweep of times after a lone packet's CRC word, and a unit step takes
   the reset in each cycle around it (runs/link_reset_count.md).
+- **Training dwell.** Tests hold training to its watch of four settle times at each tap. At the
+  pins, `lanes_training_time` requires every link's link-ready to rise no sooner than the scan's
+  10,240 link cycles after the board reset and after a clock restart, and `lanes_dwell_fringe`
+  compares the widest runs of all 18 lanes under 300 ps of jitter either way with their
+  expectation for the 34 edges on which a tap is judged. The ingress unit testbench checks the
+  watch's start and end exactly (runs/training_dwell.md).
 
 Before the commit that brought these parts, `make -j4 ci` on a copy of the tree passed lint, the
 document check, all seven unit testbenches, the 51 tests of the CI list, the four-state Icarus
@@ -166,6 +172,13 @@ its worst seed (runs/full_pnr.md). On 0087475 `make ooc-all` meets every unit's 
 three seeds, and `make flash` and `make pins` pass. `make seeds` on 6be2f85 passes the whole
 full list on simulation seed 3 and 178 of 179 lines on seed 2 (known issue 34). CI passes again
 on commit b44a836 (1,206 s).
+
+On commit 2b20482, whose RTL is that of 0087475 (runs/tree_checks.md): all 181 lines of
+tests/full.list behave as listed with 96.3 % line coverage (4,063 of 4,219), the two training
+dwell tests among them, and `bash .ci/run` passes from a clean clone with an empty HOME in
+1,168 s with 59 of 59 tests of the CI list. Both dwell tests fail with the dwell fault of
+runs/training_dwell.md planted, and so does the ingress unit testbench, which CI's planted-bug
+stage now shows as row B5. `make netlist` and `make seeds` were not run on it.
 
 ### Met (release 1.1)
 

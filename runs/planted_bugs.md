@@ -38,3 +38,15 @@ bugs: B3 caught: check_pins: FAIL in0_data[2]: I/O type LVCMOS25, the plan gives
 bugs: B4 caught: check_timing: FAIL packer: no 93.75 MHz constraint on a net matching clk_pk
 4 passed, 0 failed
 ```
+
+## Row B5
+
+Row B5 was not drawn. It is the `==` to `!=` fault in the dwell test of the lane alignment's
+scan, which passed every test of the CI list until the tests of runs/training_dwell.md were
+written, and it keeps that fault in the harness that CI runs. Its status is `given`, which the
+harness runs like a drawn row. Run alone, on the tree that adds it:
+
+```
+bugs: B5 rtl/ingress/rxp_lane_align.sv:272 invert-equality, running python3 scripts/run_units.py ingress --build build
+bugs: B5 caught: %Error: /tmp/planted_4szkl86y/tb/unit/ingress/tb_ingress_link.sv:906: Verilog $stop | Aborting... | units: 0 passed, 1 failed
+```

@@ -132,3 +132,20 @@ in whole picoseconds, is slightly longer than the nominal period. The check was 
 test passes on seeds 1 and 3 and is a listed miss in the README.
 
 `make model` and the rate runs were not run on these commits.
+
+## Commits 153149a and 2b20482: training dwell tests
+
+Commit 153149a states the scan's length in the specification, and commit 2b20482 adds the tests
+of runs/training_dwell.md, corrects the count of bits and edges on which a tap is judged, and
+changes no RTL. The RTL is that of 0087475, so run 33, `make ooc-all`, `make flash` and `make
+pins` above hold for it. Each check ran on a clean clone with an empty build folder.
+
+| Check | Commit | Result |
+|---|---|---|
+| `python3 scripts/run_tests.py --list full --coverage --jobs 8` | 2b20482 | all 181 lines of tests/full.list behave as listed (`181 passed, 0 failed`), `lanes_training_time` and `lanes_dwell_fringe` among them, in 34.5 minutes beside the CI run |
+| `python3 scripts/coverage.py` | 2b20482 | 96.3 % of RTL lines, 4,063 of 4,219, rtl/ingress/rxp_lane_align.sv 321 of 330 |
+| `bash .ci/run` with an empty HOME | 2b20482 | passed in 1,168 s beside the full list: 59 of 59 tests of the CI list, `lanes_training_time` in 11 s and `lanes_dwell_fringe` in 24 s, the unit testbenches with the ingress step "dwell per tap", planted bugs 4 of 4 |
+
+`make netlist`, `make seeds`, `make model` and the rate runs were not run on these commits. The
+netlist testbench does not compile the new tests.
+
