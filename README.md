@@ -37,7 +37,7 @@ another run.
 
 | Command | What it does | Time |
 |---|---|---|
-| `bash .ci/run` | the CI test command: installs packages, then `make -j4 ci` | 19.5 min on commit 2b20482, from a clean clone with an empty HOME, beside other runs |
+| `bash .ci/run` | the CI test command: installs packages, then `make -j4 ci` | 17.5 min on commit 807ea0e, from a clean clone with an empty HOME |
 | `make ci` | lint, document check, unit testbenches, the CI list of top-level tests, four-state Icarus run, synthesis, packing, pin check, planted bugs, flash-image check, timing and crossing check self-tests | |
 | `make test` | the CI list of top-level tests (`scripts/run_tests.py --list ci`) | |
 | `make pnr` | place and route on four seeds side by side, timing and crossing checks, placement picture. It fails when any seed's nextpnr exits non-zero, and the timing check fails on any clock line that fails or is not one of the seven clocks | |
@@ -178,7 +178,8 @@ tests/full.list behave as listed with 96.3 % line coverage (4,063 of 4,219), the
 dwell tests among them, and `bash .ci/run` passes from a clean clone with an empty HOME in
 1,168 s with 59 of 59 tests of the CI list. Both dwell tests fail with the dwell fault of
 runs/training_dwell.md planted, and so does the ingress unit testbench, which CI's planted-bug
-stage now shows as row B5. `make netlist` and `make seeds` were not run on it.
+stage now shows as row B5. CI passes on commit 807ea0e in 1,049 s, planted bugs 5 of 5.
+`make netlist` and `make seeds` were not run on these commits.
 
 ### Met (release 1.1)
 

@@ -145,6 +145,8 @@ pins` above hold for it. Each check ran on a clean clone with an empty build fol
 | `python3 scripts/run_tests.py --list full --coverage --jobs 8` | 2b20482 | all 181 lines of tests/full.list behave as listed (`181 passed, 0 failed`), `lanes_training_time` and `lanes_dwell_fringe` among them, in 34.5 minutes beside the CI run |
 | `python3 scripts/coverage.py` | 2b20482 | 96.3 % of RTL lines, 4,063 of 4,219, rtl/ingress/rxp_lane_align.sv 321 of 330 |
 | `bash .ci/run` with an empty HOME | 2b20482 | passed in 1,168 s beside the full list: 59 of 59 tests of the CI list, `lanes_training_time` in 11 s and `lanes_dwell_fringe` in 24 s, the unit testbenches with the ingress step "dwell per tap", planted bugs 4 of 4 |
+| five readout tests and `lanes_high_taps`, simulation seeds 2 and 3 | 2b20482 | 12 of 12 pass with the readout tests' tap chance at 34 edges |
+| `bash .ci/run` with an empty HOME | 807ea0e | passed in 1,049 s with no other run beside it: 59 of 59 tests of the CI list, planted bugs 5 of 5 with row B5 caught by the ingress unit testbench |
 
 `make netlist`, `make seeds`, `make model` and the rate runs were not run on these commits. The
 netlist testbench does not compile the new tests.
